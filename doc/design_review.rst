@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan of the block was reviewed for faults that a concrete case can show, before design work
+and again after the later changes to alignment and seed qualification (findings 12 to 14). Every
+fix below is part of the specification. Testbench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tau at column 2, row 1 (seed Et 200) lies next to seed (2, 0) with seed Et 150, isolated
+       and scoring 300 against a minimum of 100. The seed word carried no local-maximum flag, so the
+       collector took (2, 0) as a second candidate of one tau. The planned word also needed 33 bits.
+     - high
+     - The tile raises ``seed_valid`` only for a local maximum that passes isolation, and the
+       collector applies the minimum score. The word is score 12, Et 15 and index 5 bits.
+     - ``+test=extremes``, ``+test=model_extremes``, ``+test=review``
+   * - 2
+     - An alignment written during a reload was lost behind the closed read pointer gate. A
+       freeze of m cycles left the readers m words further behind and the candidates m cycles
+       late, and after about 129 crossings at delay 41 the writer overwrote the frame being
+       resumed.
+     - high
+     - The read side aligns again after every rise of ``enable_q``, and the collector drops the
+       seeds of rows in flight at the freeze.
+     - ``+test=freeze``, ``+test=model_control``, ``+test=review``
+   * - 3
+     - Links whose frames start two cycles apart gave link 5 a different crossing when alignment
+       acted one cycle later, with no visible error.
+     - medium
+     - Alignment acts at link 0's frame start and samples every link's last boundary there, a frame
+       start in that cycle included.
+     - ``+test=links``, ``+test=model_random``, ``+test=review``
+   * - 4
+     - The output register held each crossing for three cycles. A sorter that samples every cycle
+       took six candidates from a crossing with two.
+     - medium
+     - ``cand_valid`` is high only in the cycle after the last merge, and never while frozen.
+     - The testbench's ``cand_valid`` assertions in every run, ``+test=freeze``, ``+test=review``
+   * - 5
+     - ``bist_enable`` taken at edge n changed BIST_EN within the hold window of a write at edge n,
+       and a BIST read fired at n + 1, which the macro datasheet forbids. Timing sign-off has no arc
+       on BIST_EN to flag it.
+     - high
+     - BIST_EN follows one cycle after the port register. Every MEN pin is low in the cycle before
+       and after each change, and the BIST port ignores requests in those cycles.
+     - ``+test=bist``, ``+test=review``, the guard assertion in ``tau_sram``
+   * - 6
+     - A ``link_valid`` gap inside a frame, a misplaced frame start, slots skipped during BIST or
+       words never written since power-up were read as the current crossing (for example Et 1023 in
+       supercells 6 to 8 from 170 crossings earlier).
+     - high
+     - A framed link writes every cycle, with zero words where valid is low. A misplaced frame start
+       unframes the link, and alignment waits until every link has been framed for 41 crossings.
+     - ``+test=links``, ``+test=model_control``, ``+test=review``, the four-state reset simulation
+   * - 7
+     - BIST entry stopped link 0's writer mid-frame, and no port showed where the newest crossing
+       was.
+     - medium
+     - The write pointers are captured at BIST entry and read with ``bist_read_select`` 8 to 15.
+     - ``+test=bist``, ``+test=review``
+   * - 8
+     - Metal1 and Metal5 both run horizontally in this kit, so Metal5 straps at a 75.6 um pitch fed
+       one rail in ten and the tile's power grid check failed.
+     - high
+     - Vertical Metal4 straps join the rails to the Metal5 straps and are counted against the
+       Metal2 to Metal4 congestion.
+     - The tile's grid and IR checks
+   * - 9
+     - Turned 90 degrees, the macros' Metal4 supply bars run east to west, parallel to Metal5. The
+       planned Metal5 stripes crossed nothing, and no macro supply pin reached the grid.
+     - medium
+     - Vertical TopMetal1 in a macro grid crosses the bars and joins them through Metal5.
+     - The top's macros and grid checks
+   * - 10
+     - The planned 780 um tile was at 54% before about 2,400 tie cells, the clock tree and repair
+       (15 to 20%), which bring it to 67%, or 75% at six trees.
+     - medium
+     - Utilization is judged on the routed tile. The tile is about 870 um (920 um at six trees) and
+       the block about 3,900 x 2,000 um, and the outline is set from the first placed netlist and
+       fixed at RTL freeze.
+     - The utilization script on the placed and routed tile
+   * - 11
+     - At a 0.19 ns clock slew the SRAM address hold is 0.97 ns at the slow corner, not 0.85 ns.
+     - low
+     - The hold budget is corrected and the macro inputs get delay cells.
+     - The top's hold timing runs at the slow and fast corners
+   * - 12
+     - ``enable`` rises after a reload during which link 2 was out of lock but stayed framed. The
+       read side aligned at the next link-0 frame start and scored link 2's frames from the reload,
+       up to 41 crossings old, as current crossings. A BIST exit or a link gap did the same with
+       frames from before the interruption.
+     - high
+     - The 41-crossing boundary count restarts at every rise of ``enable_q``, at BIST exit and at
+       any unframing, and alignment is cleared at BIST entry.
+     - ``+test=review``, ``+test=freeze``, ``+test=bist``
+   * - 13
+     - With ``enable`` high, link 3's frame starts slip from cycles 0, 3 and 6 to 10 and 13. The
+       start at 10 unframes the link and the one at 13 frames it again in a later frame of its
+       buffer. The read side stayed aligned with the old phase and paired link 3's words with the
+       wrong crossing of the other links.
+     - high
+     - Any unframing clears alignment and discards the rows in flight, and the read side aligns
+       again after 41 crossings.
+     - ``+test=review``, ``+test=links``
+   * - 14
+     - In an empty crossing seed 0 has Et 0 and only neighbours of higher index, so it passes the
+       local maximum. Its isolation difference is 0 and passes, and all-zero features can reach
+       leaves that sum above the minimum score, which gives a candidate at seed 0.
+     - high
+     - The seed Et must be above zero, and absent neighbours are left out of the local maximum.
+     - ``+test=review``, ``+test=extremes``
