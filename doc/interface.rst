@@ -312,7 +312,10 @@ n + 1. Otherwise it is ignored.
 - A write goes to every macro whose bit is set in ``bist_write_select``.
 - A read with ``bist_read_select`` 0 to 7 reads that macro at ``bist_read_address``. With 8 to 15
   it returns the write pointer of link (select - 8) captured at BIST entry.
-- ``bist_read_data`` changes at edge n + 2 for a read taken at edge n and holds otherwise.
+- ``bist_read_data`` changes at edge n + 3 for a read taken at edge n and holds otherwise. The
+  macro word is taken at edge n + 2 by the read side's capture register beside the macro pins and
+  selected into ``bist_read_data`` one cycle later, because ``B_DOUT`` arrives too late in the cycle
+  (6.62 ns at the slow corner) to cross both banks to the port register.
 
 If ``bist_enable`` is first taken high at edge E, ``A_BIST_EN`` and ``B_BIST_EN`` rise at edge
 E + 1. The requests taken at edges E and E + 1 fall in the guard and are ignored, and the first

@@ -185,6 +185,7 @@ class TauBlockModel:
         self.request = Stimulus()
         self.bist_read_data = 0
         self.bist_pending = None
+        self.bist_captured = None
         self.captured = [None] * LINKS
         for link in self.links:
             link.reset()
@@ -355,8 +356,9 @@ class TauBlockModel:
 
         # BIST port
         perform = mode and not guard
-        if self.bist_pending is not None:
-            self.bist_read_data = self.bist_pending[0]
+        if self.bist_captured is not None:
+            self.bist_read_data = self.bist_captured[0]
+        self.bist_captured = self.bist_pending
         self.bist_pending = None
         request = self.request
         if perform and request.bist_read_enable:

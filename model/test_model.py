@@ -309,12 +309,12 @@ def test_bist_and_reset():
     model = TauBlockModel(4)
     expected = model.run(timeline.lines)
     data = [line.bist_read_data if line.check_bist else None for line in expected]
-    check("read data 0 in and after reset", data[1:27], [0] * 26)
-    check("link 1 pointer 15 at entry, seen at line 27", data[27], 15)
-    check("framing word at address 3 of macro 0, guard write ignored", data[28], config_word)
-    check("write to macros 0 and 7 read back", data[30], 0x12345678)
-    check("read and write of one word left open", data[31], None)
-    check("link 0 pointer 17 after framing", data[32], 17)
+    check("read data 0 in and after reset", data[1:28], [0] * 27)
+    check("link 1 pointer 15 at entry, seen at line 28", data[28], 15)
+    check("framing word at address 3 of macro 0, guard write ignored", data[29], config_word)
+    check("write to macros 0 and 7 read back", data[31], 0x12345678)
+    check("read and write of one word left open", data[32], None)
+    check("link 0 pointer 17 after framing", data[33], 17)
     check("link 0 delay taken from the first access", model.delays[0], 4)
 
 
