@@ -1,0 +1,55 @@
+include = "signoff/tau_tile.limits.toml"
+design = "designs/tau_tile.json"
+
+# The tile is tested inside the block's bench, which needs the SRAM model
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[files]
+synth = "build/synth/tau_tile.v"
+odb = "build/tau_tile/final.odb"
+gds = "build/tau_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tau_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tau_tile_shift.sdc"]
+
+[[timing.port]]
+name = ["enable", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["row_*", "cfg_*", "tile_column"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["seed_*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -1,0 +1,908 @@
+// Bench runs
+
+localparam int LINES = 6000;
+
+logic [339:0] stim [LINES];
+logic [167:0] expect_line [LINES];
+int          crossings_due;
+int          checks_open;
+int          crossings_seen;
+logic [31:0] bist_results [$];
+
+// Reset the block with the links idle
+task automatic apply_reset(int cycles);
+  rst_n = 1'b0;
+  repeat (cycles)
+    next_cycle();
+  rst_n = 1'b1;
+endtask
+
+function automatic void set_gap(int link, int first, int last);
+  gap_first[link] = first;
+  gap_last[link] = last;
+endfunction
+
+function automatic void set_skews(int s0, int s1, int s2, int s3, int s4, int s5, int s6, int s7);
+  skew = '{s0, s1, s2, s3, s4, s5, s6, s7};
+endfunction
+
+// Reset, configure with enable low, then enable
+task automatic begin_run(settings_t settings, int delay0);
+  apply_reset(3);
+  repeat (3)
+    next_cycle();
+  match_delays(settings, delay0);
+  start_links(0);
+  send_settings(settings);
+  enable = 1'b1;
+endtask
+
+task automatic wait_aligned();
+  int limit = 0;
+  while (!aligned && limit < 1000) begin
+    next_cycle();
+    limit++;
+  end
+  if (!aligned)
+    fail("the reference never aligned");
+endtask
+
+function automatic int delay0_now();
+  return clamp_delay(test_settings.delay[0]);
+endfunction
+
+// Check a crossing at the port, from the stimulus, at P + 3*D0 + 20
+task automatic expect_crossing(int crossing);
+  int due;
+  logic [127:0] want_data;
+  logic [3:0] want_valid;
+  crossings_due++;
+  wait_crossing(crossing);
+  due = cycle_number + 1 + 3*delay0_now() + 20;
+  while (cycle_number < due)
+    next_cycle();
+  classify(stimulus[crossing % CROSSINGS], test_settings, want_data, want_valid);
+  if (cand_valid !== want_valid) begin
+    fail($sformatf("crossing %0d: cand_valid %b, stimulus gives %b", crossing, cand_valid, want_valid));
+    return;
+  end
+  for (int k = 0; k < 4; k++)
+    if (want_valid[k] && cand_data[32*k +: 32] !== want_data[32*k +: 32]) begin
+      fail($sformatf("crossing %0d slot %0d: %h, stimulus gives %h", crossing, k, cand_data[32*k +: 32], want_data[32*k +: 32]));
+      return;
+    end
+  repeat (2) begin
+    next_cycle();
+    if (cand_valid != '0)
+      fail($sformatf("crossing %0d: cand_valid %b again %0d cycles later", crossing, cand_valid, cycle_number - due));
+  end
+  crossings_seen++;
+  $display("cycle %0d: crossing %0d out as expected (valid %b)", due, crossing, want_valid);
+endtask
+
+task automatic expect_later(int crossing);
+  checks_open++;
+  fork
+    begin
+      expect_crossing(crossing);
+      checks_open--;
+    end
+  join_none
+endtask
+
+task automatic wait_checks();
+  while (checks_open > 0)
+    next_cycle();
+endtask
+
+// Check the seed indices of a crossing, worked out by hand
+task automatic expect_indices(int crossing, int count, int index0, int index1);
+  int due;
+  crossings_due++;
+  wait_crossing(crossing);
+  due = cycle_number + 1 + 3*delay0_now() + 20;
+  while (cycle_number < due)
+    next_cycle();
+  if (cand_valid != 4'((1 << count) - 1))
+    fail($sformatf("crossing %0d: cand_valid %b, %0d candidates wanted", crossing, cand_valid, count));
+  else if (count > 0 && int'(cand_data[4:0]) != index0)
+    fail($sformatf("crossing %0d: slot 0 index %0d, wanted %0d", crossing, cand_data[4:0], index0));
+  else if (count > 1 && int'(cand_data[36:32]) != index1)
+    fail($sformatf("crossing %0d: slot 1 index %0d, wanted %0d", crossing, cand_data[36:32], index1));
+  else begin
+    crossings_seen++;
+    $display("cycle %0d: crossing %0d gives %0d candidates as worked out", cycle_number, crossing, count);
+  end
+  repeat (2) begin
+    next_cycle();
+    if (cand_valid != '0)
+      fail($sformatf("crossing %0d: cand_valid %b again %0d cycles later", crossing, cand_valid, cycle_number - due));
+  end
+endtask
+
+// Find a crossing at the port and return its latency from the read address
+task automatic measure_latency(int crossing, output int latency);
+  int start;
+  logic [127:0] want_data;
+  logic [3:0] want_valid;
+  latency = -1;
+  wait_crossing(crossing);
+  start = cycle_number + 1;
+  classify(stimulus[crossing % CROSSINGS], test_settings, want_data, want_valid);
+  if (want_valid == '0)
+    fail($sformatf("crossing %0d has no candidate to time", crossing));
+  repeat (3*41 + 60) begin
+    next_cycle();
+    if (cand_valid == want_valid && (cand_data & {{32{want_valid[3]}}, {32{want_valid[2]}}, {32{want_valid[1]}}, {32{want_valid[0]}}}) == want_data) begin
+      latency = cycle_number - (start + 3*delay0_now() + 1);
+      return;
+    end
+  end
+  fail($sformatf("crossing %0d never reached the candidate port", crossing));
+endtask
+
+// Pipelined BIST reads, request {select, address}, results four cycles later
+task automatic bist_reads(logic [12:0] requests [$]);
+  int count = requests.size();
+  bist_results.delete();
+  for (int i = 0; i < count + 4; i++) begin
+    if (i < count) begin
+      bist_read_enable = 1'b1;
+      bist_read_select = requests[i][12:9];
+      bist_read_address = requests[i][8:0];
+    end
+    else
+      bist_read_enable = 1'b0;
+    if (i >= 4)
+      bist_results.push_back(bist_read_data);
+    next_cycle();
+  end
+endtask
+
+task automatic bist_write(logic [7:0] select, int address, logic [31:0] data);
+  bist_write_enable = 1'b1;
+  bist_write_select = select;
+  bist_write_address = 9'(address);
+  bist_write_data = data;
+  next_cycle();
+  bist_write_enable = 1'b0;
+endtask
+
+// Wait for the read side, then for a few crossings
+task automatic settle(int crossings);
+  wait_aligned();
+  repeat (3*crossings + 3*delay0_now() + 22)
+    next_cycle();
+endtask
+
+function automatic int current_crossing();
+  return driven_word[0] < 0 ? 0 : driven_word[0] / 3;
+endfunction
+
+task automatic require_checks(int minimum);
+  if (checked_crossings < minimum)
+    fail($sformatf("only %0d crossings were compared, at least %0d wanted", checked_crossings, minimum));
+  if (crossings_seen != crossings_due)
+    fail($sformatf("%0d of %0d stimulus checks passed", crossings_seen, crossings_due));
+endtask
+
+// Sustained workload
+task automatic run_workload();
+  settings_t settings;
+  int count;
+  int window;
+  int latency;
+  int marker;
+  logic [127:0] data;
+  logic [3:0] valid;
+
+  set_skews(0, 1, 2, 0, 1, 2, 2, 1);
+  settings = random_settings(-2048);
+  match_delays(settings, 6);
+  // Keep one tau that qualifies in every crossing
+  for (int c = 0; c < CROSSINGS; c++)
+    do begin
+      stimulus[c] = random_crossing();
+      classify(stimulus[c], settings, data, valid);
+    end while (valid == '0);
+  apply_reset(3);
+  repeat (3)
+    next_cycle();
+  start_links(0);
+  send_settings(settings);
+  enable = 1'b1;
+  settle(2);
+
+  $display("cycle %0d: steady state, counting crossings", cycle_number);
+  marker = current_crossing() + 4;
+  checks_open++;
+  fork
+    begin
+      measure_latency(marker, latency);
+      checks_open--;
+    end
+  join_none
+  count = 0;
+  window = 3*800;
+  repeat (window) begin
+    next_cycle();
+    if (cand_valid != '0)
+      count++;
+  end
+  wait_checks();
+  $display("FIGURE seeds_per_cycle %0.2f", 18.0 * count / window);
+  $display("FIGURE latency_cycles %0d", latency);
+  if (latency != 19)
+    fail($sformatf("latency %0d cycles, 19 expected", latency));
+  require_checks(800);
+endtask
+
+// Vector files written by the model's generator
+task automatic run_vectors(string name);
+  string stim_path = {"tests/cases/", name, ".stim.hex"};
+  string expect_path = {"tests/cases/", name, ".expect.hex"};
+  int handle;
+  int lines;
+  int compared;
+
+  replay_mode = 1;
+  foreach (stim[i])
+    stim[i] = '1;
+  foreach (expect_line[i])
+    expect_line[i] = '1;
+  handle = $fopen(stim_path, "r");
+  if (handle == 0) begin
+    fail($sformatf("%s is missing", stim_path));
+    return;
+  end
+  $fclose(handle);
+  handle = $fopen(expect_path, "r");
+  if (handle == 0) begin
+    fail($sformatf("%s is missing", expect_path));
+    return;
+  end
+  $fclose(handle);
+  $readmemh(stim_path, stim);
+  $readmemh(expect_path, expect_line);
+  lines = 0;
+  while (lines < LINES && !stim[lines][339])
+    lines++;
+  if (lines == 0 || lines == LINES || expect_line[lines - 1][167:166] != 2'b00 || expect_line[lines][167:166] != 2'b11) begin
+    fail($sformatf("%s: %0d stimulus lines, or the expect file has another length", name, lines));
+    return;
+  end
+  $display("%s: %0d cycles", name, lines);
+
+  compared = 0;
+  for (int k = 0; k < lines; k++) begin
+    logic [339:0] line;
+    logic [167:0] want;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    line = stim[k];
+    rst_n = line[338];
+    enable = line[337];
+    bist_enable = line[336];
+    bist_write_enable = line[335];
+    bist_write_select = line[334:327];
+    bist_write_address = line[326:318];
+    bist_write_data = line[317:286];
+    bist_read_enable = line[285];
+    bist_read_select = line[284:281];
+    bist_read_address = line[280:272];
+    link_valid = line[271:264];
+    link_frame_start = line[263:256];
+    link_data = line[255:0];
+    @(negedge clk);
+    want = expect_line[k];
+    if (want[164]) begin
+      bit wrong = cand_valid !== want[163:160];
+      for (int s = 0; s < 4; s++)
+        if (want[160 + s] && cand_data[32*s +: 32] !== want[32 + 32*s +: 32])
+          wrong = 1;
+      if (wrong)
+        fail($sformatf("%s line %0d: candidates valid %b data %h, expected valid %b data %h",
+                       name, k, cand_valid, cand_data, want[163:160], want[159:32]));
+      compared++;
+    end
+    if (want[165] && bist_read_data !== want[31:0])
+      fail($sformatf("%s line %0d: bist_read_data %h, expected %h", name, k, bist_read_data, want[31:0]));
+    if (k % 1000 == 999)
+      $display("%s: %0d lines replayed", name, k + 1);
+  end
+  if (compared < lines / 2)
+    fail($sformatf("%s: only %0d of %0d lines judge the candidates", name, compared, lines));
+endtask
+
+// Freeze and resume
+task automatic run_freeze();
+  settings_t settings;
+  int crossing;
+  int hold;
+
+  set_skews(1, 0, 2, 1, 0, 2, 1, 0);
+  settings = random_settings(-100);
+  fill_random(0, CROSSINGS);
+  begin_run(settings, 5);
+  settle(2);
+  expect_crossing(current_crossing() + 1);
+
+  // Freeze at each cycle of a crossing
+  for (int phase = 0; phase < 3; phase++) begin
+    crossing = current_crossing() + 1;
+    wait_crossing(crossing);
+    repeat (phase)
+      next_cycle();
+    $display("cycle %0d: freeze at word %0d of link 0 for %0d cycles", cycle_number, phase, 4 + 2*phase);
+    enable = 1'b0;
+    repeat (4 + 2*phase)
+      next_cycle();
+    enable = 1'b1;
+    expect_crossing(crossing + 50);
+  end
+
+  // Reload with changed delays
+  enable = 1'b0;
+  match_delays(settings, 9);
+  send_delays(settings);
+  enable = 1'b1;
+  $display("cycle %0d: resumed with link 0 delay 9", cycle_number);
+  expect_crossing(current_crossing() + 52);
+  expect_crossing(current_crossing() + 1);
+
+  // Freeze longer than the buffer
+  enable = 1'b0;
+  hold = 3*175;
+  $display("cycle %0d: freeze for %0d cycles", cycle_number, hold);
+  repeat (hold)
+    next_cycle();
+  enable = 1'b1;
+  expect_crossing(current_crossing() + 52);
+  require_checks(40);
+endtask
+
+// Reset in mid-traffic, with accesses in the first cycle after it ends
+task automatic run_reset();
+  settings_t settings;
+  logic [12:0] requests [$];
+
+  set_skews(0, 0, 1, 2, 0, 1, 2, 0);
+  settings = random_settings(-300);
+  fill_random(0, CROSSINGS);
+  begin_run(settings, 4);
+  settle(2);
+  expect_crossing(current_crossing() + 1);
+
+  // Frame start and delay write in the first cycle, enable high throughout
+  next_cycle();
+  $display("cycle %0d: reset in mid-traffic", cycle_number);
+  apply_reset(2);
+  next_cycle();
+  settings = reset_settings();
+  match_delays(settings, 4);
+  for (int t = 0; t < 6; t++)
+    for (int j = 0; j < 8; j++)
+      settings.leaf[t][j] = 8'(17*t + 9*j - 60);
+  first_cycle_access(settings);
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+  expect_crossing(current_crossing() + 1);
+
+  // Frame start, delay write and BIST entry with requests in the first cycle
+  repeat (2)
+    next_cycle();
+  $display("cycle %0d: reset in mid-traffic", cycle_number);
+  apply_reset(1);
+  next_cycle();
+  bist_enable = 1'b1;
+  bist_write_enable = 1'b1;
+  bist_write_select = 8'hFF;
+  bist_write_address = 9'd300;
+  bist_write_data = 32'h1234_5678;
+  bist_read_enable = 1'b1;
+  bist_read_select = 4'd8;
+  first_cycle_access(settings);
+  bist_write_enable = 1'b0;
+  bist_read_enable = 1'b0;
+  repeat (3)
+    next_cycle();
+  requests = '{13'h1000, 13'h1200, 13'h1E00, {4'd0, 9'd300}, {4'd7, 9'd300}};
+  bist_reads(requests);
+  // The first edge out of reset writes a zero word on every unframed link, so each pointer is 1
+  for (int i = 0; i < 3; i++)
+    if (bist_results[i] !== 32'd1)
+      fail($sformatf("captured pointer %0d reads %h after a BIST entry in the first cycle", i, bist_results[i]));
+  if (bist_results[3] === 32'h1234_5678 || bist_results[4] === 32'h1234_5678)
+    fail("a BIST write in the first cycle after reset was performed");
+  bist_write(8'h20, 300, 32'hCAFE_0005);
+  requests = '{{4'd5, 9'd300}};
+  bist_reads(requests);
+  if (bist_results[0] !== 32'hCAFE_0005)
+    fail($sformatf("macro 5 word 300 reads %h after a BIST write", bist_results[0]));
+  bist_enable = 1'b0;
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+
+  // Reset during a freeze, enable in the first cycle
+  enable = 1'b0;
+  repeat (4)
+    next_cycle();
+  $display("cycle %0d: reset during a freeze", cycle_number);
+  apply_reset(2);
+  next_cycle();
+  first_cycle_access(settings);
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+
+  // Frame starts in the last cycle of reset are not taken
+  engine_on = 0;
+  apply_reset(3);
+  next_cycle();
+  link_valid = '1;
+  link_frame_start = '1;
+  $display("cycle %0d: frame starts in the last cycle of reset", cycle_number);
+  repeat (2)
+    next_cycle();
+  link_valid = '1;
+  link_frame_start = '1;
+  next_cycle();
+  bist_enable = 1'b1;
+  repeat (4)
+    next_cycle();
+  requests.delete();
+  for (int l = 0; l < 8; l++)
+    requests.push_back({4'(8 + l), 9'd0});
+  bist_reads(requests);
+  // Two zero words, then the frame start at word 0 of frame 1
+  for (int l = 0; l < 8; l++)
+    if (bist_results[l] !== 32'd4)
+      fail($sformatf("captured pointer %0d reads %h, 4 expected", l, bist_results[l]));
+  bist_enable = 1'b0;
+  first_cycle_access(settings);
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+  require_checks(20);
+endtask
+
+// Put a frame start on link 0 and the first delay write in the next cycle, the first after reset
+// Thresholds, selects and K keep their reset values, so a register that reset missed changes the scores.
+task automatic first_cycle_access(settings_t settings);
+  int crossing = current_crossing() + 2;
+  engine_cycle = 3*crossing + skew[0];
+  engine_on = 1;
+  for (int l = 0; l < 8; l++)
+    config_queue.push_back(config_word(1, l, settings.delay[l]));
+  for (int t = 0; t < 6; t++)
+    for (int j = 0; j < 8; j++)
+      config_queue.push_back(config_word(0, 32*t + 16 + j, settings.leaf[t][j]));
+  test_settings = settings;
+  enable = 1'b1;
+  next_cycle();
+  $display("cycle %0d: first cycle after reset", cycle_number);
+  if (link_frame_start[0] !== 1'b1 || link_data[31:30] !== 2'b01)
+    fail("the first cycle after reset carries no frame start and configuration word");
+endtask
+
+// Link gaps, misplaced frame starts, skews and an early start
+task automatic run_links();
+  settings_t settings;
+  int crossing;
+
+  set_skews(3, 3, 4, 5, 0, 9, 2, 13);
+  settings = random_settings(-200);
+  match_delays(settings, 8);
+  fill_random(0, CROSSINGS);
+  apply_reset(3);
+
+  // Enable before any link is framed
+  enable = 1'b1;
+  repeat (20)
+    next_cycle();
+  send_settings(settings);
+  $display("cycle %0d: links start with enable high", cycle_number);
+  start_links(0);
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+
+  // Valid gaps inside and at the start of frames
+  crossing = current_crossing() + 2;
+  set_gap(2, 3*crossing + 1, 3*crossing + 1);
+  set_gap(6, 3*crossing + 3, 3*crossing + 3);
+  set_gap(0, 3*crossing + 8, 3*crossing + 8);
+  set_gap(5, 3*crossing + 7, 3*crossing + 8);
+  $display("cycle %0d: valid gaps in crossings %0d to %0d", cycle_number, crossing, crossing + 2);
+  for (int i = 0; i < 4; i++)
+    expect_later(crossing + i);
+  wait_checks();
+
+  // Misplaced frame start on every link in turn, nothing out until the last has 41 crossings again
+  for (int i = 0; i < 8; i++) begin
+    int link = (i + 3) % 8;
+    crossing = current_crossing() + 1;
+    stray_word[link] = 3*crossing + 1 + i % 2;
+    $display("cycle %0d: misplaced frame start on link %0d in crossing %0d", cycle_number, link, crossing);
+    repeat (3*20)
+      next_cycle();
+  end
+  expect_later(crossing + 50);
+  expect_later(crossing + 51);
+  wait_checks();
+  require_checks(30);
+endtask
+
+// BIST entry and exit under traffic
+task automatic run_bist();
+  settings_t settings;
+  logic [12:0] requests [$];
+  int crossing;
+  int pointer [8];
+  int last_word [8];
+  int guard_address;
+  logic [31:0] want;
+
+  set_skews(0, 1, 0, 2, 1, 0, 2, 1);
+  settings = random_settings(-150);
+  fill_random(0, CROSSINGS);
+  begin_run(settings, 4);
+  settle(100);
+  expect_crossing(current_crossing() + 1);
+
+  // Enter in mid-frame with writes in the guard cycles
+  crossing = current_crossing() + 1;
+  wait_crossing(crossing);
+  next_cycle();
+  guard_address = 3*write_frame[0];
+  for (int l = 0; l < 8; l++)
+    last_word[l] = previous_word[l];
+  $display("cycle %0d: BIST entry, guard writes to word %0d", cycle_number, guard_address);
+  bist_enable = 1'b1;
+  bist_write_enable = 1'b1;
+  bist_write_select = 8'hFF;
+  bist_write_address = 9'(guard_address);
+  bist_write_data = 32'hDEAD_BEEF;
+  bist_read_enable = 1'b1;
+  bist_read_select = 4'd3;
+  bist_read_address = 9'(guard_address);
+  next_cycle();
+  bist_write_address = 9'(guard_address + 1);
+  bist_read_select = 4'd9;
+  next_cycle();
+  bist_write_enable = 1'b0;
+  bist_read_enable = 1'b0;
+
+  // Read the captured pointers
+  requests.delete();
+  for (int l = 0; l < 8; l++)
+    requests.push_back({4'(8 + l), 9'd0});
+  bist_reads(requests);
+  for (int l = 0; l < 8; l++) begin
+    pointer[l] = int'(bist_results[l][8:0]);
+    if (bist_results[l][31:9] != '0 || pointer[l] > 509)
+      fail($sformatf("captured pointer of link %0d reads %h", l, bist_results[l]));
+  end
+
+  // Read the spy window, newest word first, and compare with the stimulus
+  $display("cycle %0d: reading 128 crossings of every link", cycle_number);
+  for (int l = 0; l < 8; l++) begin
+    requests.delete();
+    for (int j = 0; j < 384; j++)
+      requests.push_back({4'(l), 9'((pointer[l] - 1 - j + 1020) % 510)});
+    bist_reads(requests);
+    for (int j = 0; j < 384; j++) begin
+      int u = last_word[l] - j;
+      want = stimulus[(u / 3) % CROSSINGS][u % 3][32*l +: 32];
+      if (bist_results[j] !== want) begin
+        fail($sformatf("spy window link %0d word %0d back: %h, stimulus %h", l, j, bist_results[j], want));
+        break;
+      end
+    end
+  end
+
+  // Write every macro, alone and together, and read back
+  for (int m = 0; m < 8; m++)
+    bist_write(8'(1 << m), 7*m + 3, {8'(m), 24'hA5A5A5});
+  bist_write(8'hFF, 511, 32'h0F0F_F0F0);
+  bist_write_enable = 1'b1;
+  bist_write_select = 8'h04;
+  bist_write_address = 9'd100;
+  bist_write_data = 32'h5555_AAAA;
+  bist_read_enable = 1'b1;
+  bist_read_select = 4'd2;
+  bist_read_address = 9'd101;
+  next_cycle();
+  bist_write_enable = 1'b0;
+  bist_read_enable = 1'b0;
+  requests.delete();
+  for (int m = 0; m < 8; m++) begin
+    requests.push_back({4'(m), 9'(7*m + 3)});
+    requests.push_back({4'(m), 9'd511});
+  end
+  requests.push_back({4'd2, 9'd100});
+  bist_reads(requests);
+  for (int m = 0; m < 8; m++) begin
+    if (bist_results[2*m] !== {8'(m), 24'hA5A5A5})
+      fail($sformatf("macro %0d: own word reads %h", m, bist_results[2*m]));
+    if (bist_results[2*m + 1] !== 32'h0F0F_F0F0)
+      fail($sformatf("macro %0d: shared word reads %h", m, bist_results[2*m + 1]));
+  end
+  if (bist_results[16] !== 32'h5555_AAAA)
+    fail($sformatf("macro 2 word 100 reads %h", bist_results[16]));
+
+  // Leave with writes in the exit guard cycles
+  $display("cycle %0d: BIST exit, guard writes to word 511", cycle_number);
+  bist_enable = 1'b0;
+  bist_write_enable = 1'b1;
+  bist_write_select = 8'hFF;
+  bist_write_address = 9'd511;
+  bist_write_data = 32'hBAD0_0511;
+  repeat (2)
+    next_cycle();
+  bist_write_enable = 1'b0;
+  settle(1);
+  expect_crossing(current_crossing() + 1);
+  expect_crossing(current_crossing() + 1);
+
+  // Enter again and find word 511 untouched
+  bist_enable = 1'b1;
+  repeat (3)
+    next_cycle();
+  requests.delete();
+  for (int m = 0; m < 8; m++)
+    requests.push_back({4'(m), 9'd511});
+  for (int l = 0; l < 8; l++)
+    requests.push_back({4'(8 + l), 9'd0});
+  bist_reads(requests);
+  for (int m = 0; m < 8; m++)
+    if (bist_results[m] !== 32'h0F0F_F0F0)
+      fail($sformatf("macro %0d: word 511 reads %h after exit guard writes", m, bist_results[m]));
+  bist_enable = 1'b0;
+  repeat (6)
+    next_cycle();
+  require_checks(100);
+endtask
+
+// Values at the ends of every range
+task automatic run_extremes();
+  settings_t settings;
+  grid_t et;
+  int crossing;
+
+  set_skews(0, 0, 0, 0, 0, 0, 0, 0);
+  settings = '0;
+  for (int t = 0; t < 6; t++)
+    for (int n = 0; n < 7; n++) begin
+      settings.select[t][n] = 3'((t + n) % 8);
+      settings.threshold[t][n] = n % 2 ? 16'sd32766 : -16'sd32767;
+    end
+  settings.select[0][0] = 3'd0;
+  settings.threshold[0][0] = 16'sd32766;
+  settings.select[1][0] = 3'd1;
+  settings.threshold[1][0] = -16'sd32768;
+  settings.select[2][0] = 3'd7;
+  settings.threshold[2][0] = 16'sd1022;
+  for (int t = 0; t < 6; t++)
+    for (int j = 0; j < 8; j++)
+      settings.leaf[t][j] = 8'(j % 2 ? 127 - 9*j : -128 + 11*j);
+  settings.k[0] = 10'd1023;
+  settings.k[1] = 10'd0;
+  settings.k[2] = 10'd0;
+  settings.k[3] = 10'd1023;
+  settings.k[4] = 10'd200;
+  settings.k[5] = 10'd200;
+  settings.min_score = -12'sd2048;
+  fill_random(0, CROSSINGS);
+  begin_run(settings, 3);
+  settle(1);
+  crossing = current_crossing() + 2;
+
+  // All zeros
+  clear_grid(et);
+  stimulus[crossing % CROSSINGS] = pack_crossing(et);
+  // All 1023, every sum saturates
+  for (int c = 0; c < 6; c++)
+    for (int r = 0; r < 3; r++)
+      for (int layer = 0; layer < 4; layer++)
+        et[c][r][layer] = 1023;
+  stimulus[(crossing + 1) % CROSSINGS] = pack_crossing(et);
+  // Hadronic only
+  clear_grid(et);
+  for (int c = 1; c < 4; c++)
+    for (int r = 0; r < 3; r++)
+      et[c][r][3] = 1023;
+  et[2][1][1] = 1;
+  stimulus[(crossing + 2) % CROSSINGS] = pack_crossing(et);
+  // Equal scores, mirrored taus
+  clear_grid(et);
+  add_tau(et, 0, 1, 600);
+  add_tau(et, 5, 1, 600);
+  stimulus[(crossing + 3) % CROSSINGS] = pack_crossing(et);
+  // Equal neighbours
+  clear_grid(et);
+  et[2][1][1] = 500;
+  et[3][1][1] = 500;
+  stimulus[(crossing + 4) % CROSSINGS] = pack_crossing(et);
+  // Tau over two rows and two columns
+  clear_grid(et);
+  for (int c = 2; c < 4; c++)
+    for (int r = 0; r < 2; r++) begin
+      et[c][r][1] = 400;
+      et[c][r][0] = 100;
+    end
+  stimulus[(crossing + 5) % CROSSINGS] = pack_crossing(et);
+  // Isolation difference exactly zero, then one count over
+  clear_grid(et);
+  et[2][1][1] = 300;
+  et[0][1][1] = 300;
+  stimulus[(crossing + 6) % CROSSINGS] = pack_crossing(et);
+  et[0][1][1] = 301;
+  stimulus[(crossing + 7) % CROSSINGS] = pack_crossing(et);
+  // Non-data words carry no Et
+  for (int c = 0; c < 6; c++)
+    for (int r = 0; r < 3; r++)
+      for (int layer = 0; layer < 4; layer++)
+        et[c][r][layer] = 1023;
+  stimulus[(crossing + 8) % CROSSINGS] = pack_crossing(et);
+  for (int r = 0; r < 3; r++)
+    for (int l = 0; l < 8; l++)
+      stimulus[(crossing + 8) % CROSSINGS][r][32*l + 30 +: 2] = l == 0 ? 2'd3 : 2'(1 + (l + r) % 3);
+
+  $display("cycle %0d: extreme crossings from %0d", cycle_number, crossing);
+  for (int i = 0; i < 9; i++)
+    expect_later(crossing + i);
+  fork
+    expect_indices(crossing, 0, 0, 0);
+    expect_indices(crossing + 1, 1, 0, 0);
+    expect_indices(crossing + 2, 1, 8, 0);
+    expect_indices(crossing + 3, 2, 6, 11);
+    expect_indices(crossing + 4, 1, 8, 0);
+    expect_indices(crossing + 5, 1, 2, 0);
+    expect_indices(crossing + 6, 2, 6, 8);
+    expect_indices(crossing + 7, 1, 6, 0);
+    expect_indices(crossing + 8, 0, 0, 0);
+  join
+  wait_checks();
+  require_checks(10);
+endtask
+
+// Cases of the design review
+task automatic run_review();
+  settings_t settings;
+  grid_t et;
+  int crossing;
+  int resume;
+  int first;
+  logic [12:0] requests [$];
+  logic [127:0] data_clean;
+  logic [127:0] data_stale;
+  logic [3:0] valid_clean;
+  logic [3:0] valid_stale;
+  crossing_t stale;
+
+  set_skews(2, 2, 0, 1, 3, 4, 2, 0);
+  settings = '0;
+  for (int t = 0; t < 6; t++) begin
+    for (int n = 0; n < 7; n++) begin
+      settings.threshold[t][n] = -16'sd1;
+      settings.select[t][n] = 3'(n);
+    end
+    for (int j = 0; j < 8; j++)
+      settings.leaf[t][j] = 8'sd60;
+  end
+  settings.k[0] = 10'd512;
+  settings.k[1] = 10'd256;
+  settings.k[2] = 10'd512;
+  settings.k[3] = 10'd256;
+  settings.k[4] = 10'd100;
+  settings.k[5] = 10'd600;
+  settings.min_score = 12'sd100;
+  fill_random(0, CROSSINGS);
+
+  // Stale words: Et 1023 on link 2 in crossing 2, a gap 170 crossings later
+  for (int r = 0; r < 3; r++)
+    stimulus[2][r][64 +: 32] = 32'h3FFF_FFFF;
+  clear_grid(et);
+  add_tau(et, 1, 1, 400);
+  stimulus[172] = pack_crossing(et);
+  stale = stimulus[172];
+  for (int r = 0; r < 3; r++) begin
+    stale[r][64 +: 32] = 32'h3FFF_FFFF;
+    stimulus[172][r][64 +: 32] = ZERO_WORD;
+  end
+  classify(stale, settings, data_stale, valid_stale);
+  classify(stimulus[172], settings, data_clean, valid_clean);
+  if (valid_clean == valid_stale && data_clean == data_stale)
+    fail("the stale-word crossing does not tell old words from zero words");
+  set_gap(2, 3*172, 3*172 + 2);
+  begin_run(settings, 5);
+  expect_crossing(172);
+
+  // Seed next to a tau in the row above
+  crossing = current_crossing() + 2;
+  clear_grid(et);
+  et[2][1][1] = 200;
+  et[2][0][1] = 150;
+  et[2][1][0] = 40;
+  stimulus[crossing % CROSSINGS] = pack_crossing(et);
+  // Two taus, two candidates in one cycle
+  clear_grid(et);
+  add_tau(et, 0, 0, 500);
+  add_tau(et, 4, 2, 300);
+  stimulus[(crossing + 1) % CROSSINGS] = pack_crossing(et);
+  // Empty crossing whose zero features reach leaves above the minimum score
+  clear_grid(et);
+  stimulus[(crossing + 2) % CROSSINGS] = pack_crossing(et);
+  fork
+    expect_indices(crossing, 1, 8, 0);
+    expect_indices(crossing + 1, 2, 0, 16);
+    expect_indices(crossing + 2, 0, 0, 0);
+  join
+  expect_crossing(current_crossing() + 1);
+
+  // Freeze in mid-crossing, nothing out until 41 crossings after the rise
+  crossing = current_crossing() + 1;
+  wait_crossing(crossing);
+  next_cycle();
+  enable = 1'b0;
+  repeat (10)
+    next_cycle();
+  enable = 1'b1;
+  resume = cycle_number + 1;
+  while (cand_valid == '0 && cycle_number < resume + 400)
+    next_cycle();
+  first = cycle_number;
+  $display("cycle %0d: first candidates after the freeze, %0d cycles after the rise", first, first - resume);
+  if (first - resume < 3*40 + 19 || first - 3*delay0_now() - 20 < resume)
+    fail($sformatf("candidates %0d cycles after the rise of enable", first - resume));
+  expect_crossing(current_crossing() + 1);
+
+  // Reloads of different lengths with skewed links
+  for (int reload = 0; reload < 2; reload++) begin
+    enable = 1'b0;
+    repeat (5 + 8*reload)
+      next_cycle();
+    enable = 1'b1;
+    expect_crossing(current_crossing() + 50);
+  end
+
+  // Frame starts of link 4 slip by one cycle
+  crossing = current_crossing() + 1;
+  slip_word[4] = 3*crossing + 3;
+  $display("cycle %0d: link 4 slips in crossing %0d", cycle_number, crossing + 1);
+  expect_crossing(crossing + 55);
+
+  // BIST entry under traffic, spy order, guard requests ignored
+  crossing = current_crossing() + 1;
+  wait_crossing(crossing);
+  next_cycle();
+  bist_enable = 1'b1;
+  bist_write_enable = 1'b1;
+  bist_write_select = 8'h01;
+  bist_write_address = 9'(3*write_frame[0]);
+  bist_write_data = 32'hDEAD_0001;
+  begin
+    int entry_word = previous_word[0];
+    next_cycle();
+    bist_write_enable = 1'b0;
+    repeat (2)
+      next_cycle();
+    requests = '{13'h1000};
+    bist_reads(requests);
+    requests.delete();
+    for (int j = 0; j < 6; j++)
+      requests.push_back({4'd0, 9'((int'(bist_results[0][8:0]) - 1 - j + 510) % 510)});
+    bist_reads(requests);
+    for (int j = 0; j < 6; j++) begin
+      int u = entry_word - j;
+      if (bist_results[j] !== stimulus[(u / 3) % CROSSINGS][u % 3][31:0])
+        fail($sformatf("spy window link 0 word %0d back reads %h", j, bist_results[j]));
+    end
+  end
+  bist_enable = 1'b0;
+  resume = cycle_number + 1;
+  while (cand_valid == '0 && cycle_number < resume + 400)
+    next_cycle();
+  if (cycle_number - resume < 3*40 + 19 || cycle_number - 3*delay0_now() - 20 < resume)
+    fail($sformatf("candidates %0d cycles after BIST exit", cycle_number - resume));
+  expect_crossing(current_crossing() + 1);
+  require_checks(60);
+endtask
