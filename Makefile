@@ -1,0 +1,120 @@
+# Tau classifier build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+PLACE_THREADS ?= 8
+CORNER_VIEWS := slow fast typ
+ABSTRACT_STAGE ?= place
+
+TILE_RTL := $(sort $(wildcard rtl/tau_tile*.sv)) rtl/tau_clock_gate.sv
+BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-place-report tile-abstract \
+        block-floorplan block-place block-place-report ci-flow clean-tile clean-block FORCE
+
+all: tile-place
+
+# Rewrite a hash file only when the content of its inputs changed
+# Stages depend on these files, not on dates, so a touched but unchanged input reruns nothing.
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+# Synthesis
+build/synth/tau_tile.hash: FORCE
+	$(call content_hash,flow/synth.tcl $(TILE_RTL))
+
+build/synth/tau_tile.v: build/synth/tau_tile.hash
+	LEVEL=tau_tile yosys -c flow/synth.tcl -q -l build/synth/tau_tile.log
+
+build/synth/tau_block.hash: FORCE
+	$(call content_hash,flow/synth.tcl $(BLOCK_RTL))
+
+build/synth/tau_block.v: build/synth/tau_block.hash
+	LEVEL=tau_block yosys -c flow/synth.tcl -q -l build/synth/tau_block.log
+
+synth-tile: build/synth/tau_tile.v
+synth-block: build/synth/tau_block.v
+
+# One OpenROAD stage: level, stage, script, inputs, previous database, threads
+# A stage hashes its scripts and the previous stage's hash, or the netlist itself after synthesis, so
+# a synthesis run that writes the same netlist reruns nothing. The previous database is order-only.
+define stage
+build/$(1)/$(2).hash: FORCE $(filter build/%,$(4))
+	$$(call content_hash,$(4))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).hash | $(5)
+	@mkdir -p build/$(1)
+	LEVEL=$(1) STAGE=$(2) THREADS=$(6) openroad -no_init -no_splash -exit -threads $(6) \
+	    -log build/$(1)/$(2).log $(3)
+endef
+
+TILE_SETUP := flow/tau_tile/setup.tcl $(FLOW_LIB) constraints/tau_tile_func.sdc constraints/tau_tile_clock.sdc
+
+$(eval $(call stage,tau_tile,floorplan,flow/tau_tile/floorplan.tcl,\
+    $(TILE_SETUP) flow/tau_tile/floorplan.tcl build/synth/tau_tile.v,build/synth/tau_tile.v,$(THREADS)))
+$(eval $(call stage,tau_tile,place,flow/tau_tile/place.tcl,\
+    $(TILE_SETUP) flow/tau_tile/place.tcl build/tau_tile/floorplan.hash,build/tau_tile/floorplan.odb,$(PLACE_THREADS)))
+
+$(eval $(call stage,tau_tile,cts,flow/tau_tile/clock.tcl,\
+    $(TILE_SETUP) flow/tau_tile/clock.tcl build/tau_tile/place.hash,build/tau_tile/place.odb,$(THREADS)))
+
+tile-floorplan: build/tau_tile/floorplan.odb
+tile-place: build/tau_tile/place.odb
+tile-cts: build/tau_tile/cts.odb
+
+# Congestion and pictures of the placed tile
+tile-place-report: build/tau_tile/place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=tau_tile STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log build/tau_tile/place_report.log flow/place_report.tcl
+
+# Tile abstract, one corner a session
+TILE_ABSTRACT := build/tau_tile/abstract/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),build/tau_tile/abstract/tau_tile_$(corner).lib)
+
+build/tau_tile/abstract.hash: FORCE
+	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl build/tau_tile/$(ABSTRACT_STAGE).hash)
+
+$(TILE_ABSTRACT) &: build/tau_tile/abstract.hash | build/tau_tile/$(ABSTRACT_STAGE).odb
+	@mkdir -p build/tau_tile/abstract
+	for corner in $(CORNER_VIEWS); do \
+	    LEVEL=tau_tile STAGE=abstract CORNERS=$$corner SOURCE_STAGE=$(ABSTRACT_STAGE) THREADS=$(THREADS) \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) \
+	        -log build/tau_tile/abstract_$$corner.log flow/tau_tile/abstract.tcl || exit 1; \
+	done
+
+tile-abstract: $(TILE_ABSTRACT)
+
+# Block
+BLOCK_SETUP := flow/tau_block/setup.tcl $(FLOW_LIB) constraints/tau_block_func.sdc constraints/tau_block_clock.sdc \
+    constraints/tau_block_ports.sdc
+BLOCK_FLOORPLAN := $(wildcard flow/tau_block/floorplan.tcl flow/tau_block/macros.tcl flow/tau_block/pins.tcl \
+    flow/tau_block/pdn.tcl)
+
+$(eval $(call stage,tau_block,floorplan,flow/tau_block/floorplan.tcl,\
+    $(BLOCK_SETUP) $(BLOCK_FLOORPLAN) build/synth/tau_block.v $(TILE_ABSTRACT),build/synth/tau_block.v $(TILE_ABSTRACT),$(THREADS)))
+$(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/place.tcl $(wildcard flow/tau_block/place_setup.tcl) build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
+
+block-floorplan: build/tau_block/floorplan.odb
+block-place: build/tau_block/place.odb
+
+block-place-report: build/tau_block/place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=tau_block STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log build/tau_block/place_report.log flow/place_report.tcl
+
+# Continuous integration: the tile through placement, whose checks fail the run
+ci-flow: tile-place
+
+clean-tile:
+	rm -rf build/tau_tile build/synth/tau_tile.*
+
+clean-block:
+	rm -rf build/tau_block build/synth/tau_block.*
+
+FORCE:

@@ -1,0 +1,18 @@
+# Tile scan shift mode
+
+set clock_period 40.0
+source constraints/tau_tile_clock.sdc
+
+# Hold scan on for shift
+set_case_analysis 1 [get_ports scan_enable]
+set_case_analysis 1 [get_ports scan_mode]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Budget every port
+set port_budget [expr {0.4 * $clock_period}]
+set_input_delay {*}$outside -max $port_budget $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,44 @@
+# Block setup
+
+set ::level tau_block
+set ::build build/tau_block
+set ::netlist build/synth/tau_block.v
+file mkdir $::build/reports $::build/images
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set ::platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set ::cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram $kit/sg13g2_sram
+set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Tile abstract
+set tile build/tau_tile/abstract
+set ::macro_lefs [list $sram/lef/$sram_name.lef $tile/tau_tile.lef]
+
+set ::libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram/lib/${sram_name}_slow_1p08V_125C.lib $tile/tau_tile_slow.lib]
+set ::libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram/lib/${sram_name}_fast_1p32V_m55C.lib $tile/tau_tile_fast.lib]
+set ::libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram/lib/${sram_name}_typ_1p20V_25C.lib $tile/tau_tile_typ.lib]
+
+set ::corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set ::corners $::env(CORNERS)
+}
+
+set ::sdc constraints/tau_block_func.sdc
+set ::site CoreSite
+set ::signal_layers Metal2-Metal5
+
+set ::threads 4
+if {[info exists ::env(THREADS)]} {
+    set ::threads $::env(THREADS)
+}
+set_thread_count $::threads
+
+foreach file [lsort [glob flow/lib/*.tcl]] {
+    source $file
+}
