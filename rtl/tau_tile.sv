@@ -76,6 +76,7 @@ module tau_tile #(
   logic [1:0]                   feature_index;
 
   logic [TREES-1:0][7:0]        leaf_value;
+  logic [2:0]                   column;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
@@ -109,6 +110,13 @@ module tau_tile #(
     .constant_k(constant_k)
   );
 
+  // Register the column number
+  // The top ties tile_column to a constant, so this register runs on the free
+  // clock and holds its column long before reset ends. It keeps the column
+  // clipping and the seed index off the port budget.
+  always_ff @(posedge clk)
+    column <= tile_column;
+
   // Row input and window, edges 4 and 5
   tau_tile_row_input u_row_input (
     .row_clock(row_clock),
@@ -117,7 +125,7 @@ module tau_tile #(
     .row_data(row_data),
     .row_valid(row_valid),
     .row_index(row_index),
-    .tile_column(tile_column),
+    .tile_column(column),
     .next_slice(next_slice),
     .current_middle(current_middle),
     .previous_middle(previous_middle),
@@ -234,7 +242,7 @@ module tau_tile #(
     .isolated_maximum(isolated_maximum),
     .feature_valid(feature_valid),
     .feature_index(feature_index),
-    .tile_column(tile_column),
+    .tile_column(column),
     .seed_data(seed_data),
     .seed_valid(seed_valid)
   );
