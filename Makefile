@@ -111,6 +111,33 @@ block-place-report: build/tau_block/place.odb
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place
 
+# Continuous integration, the README's test command
+# Each step stops the run on its first failure. Sign-off runs write their reports under build/ci.
+CI_OUT := build/ci
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan-check
+
+ci: ci-model ci-bench ci-mutants ci-flow ci-early ci-floorplan-check
+	@echo "ci: every step passed"
+
+ci-model:
+	python3 model/test_model.py
+
+ci-bench:
+	$(SIGNOFF) signoff/tau_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
+	$(SIGNOFF) signoff/tau_block.toml --only lock,design,bench --out $(CI_OUT)/block_bench
+
+ci-mutants:
+	$(SIGNOFF) signoff/tau_block.toml --only mutants --out $(CI_OUT)/block_mutants
+
+ci-early: tile-place tile-abstract synth-block
+	$(SIGNOFF) signoff/tau_tile.toml --early build/tau_tile/place.odb --out $(CI_OUT)/tile_early
+	$(SIGNOFF) signoff/tau_block.toml --early build/synth/tau_block.v --out $(CI_OUT)/block_early
+
+ci-floorplan-check: tile-place block-floorplan
+	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
 clean-tile:
 	rm -rf build/tau_tile build/synth/tau_tile.*
 

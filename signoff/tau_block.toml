@@ -17,3 +17,10 @@ sdc = ["constraints/tau_block_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/tau_block_bist.sdc"]
+
+# Hardened tile, placed six times
+[[macro]]
+name = "tau_tile"
+lef = "build/tau_tile/abstract/tau_tile.lef"
+gds = "build/tau_tile/final.gds"
+lib = { slow = "build/tau_tile/abstract/tau_tile_slow.lib", typical = "build/tau_tile/abstract/tau_tile_typ.lib", fast = "build/tau_tile/abstract/tau_tile_fast.lib" }
