@@ -27,13 +27,29 @@
     "rtl/tau_block.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.3167, "target_ns": 8.3167}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tau_block_tb",
-    "files": ["tb/tau_block_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tau_block_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=model_random",
@@ -49,16 +65,29 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tau_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "tau_tile"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,
-    "sdc": ["constraints/tau_block_func.sdc", "constraints/tau_block_shift.sdc", "constraints/tau_block_bist.sdc"]
+    "sdc": [
+      "constraints/tau_block_func.sdc",
+      "constraints/tau_block_shift.sdc",
+      "constraints/tau_block_bist.sdc"
+    ]
   },
-  "goal": {"figure": "bench_seeds_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Design of Multiplier-less Continuously Variable Bandwidth Sharp FIR Filters, Section 4",
-    "Pipelined 41-tap FIR compensation filter, Section 3.5",
-    "IHP SG13G2 RM_IHPSG13_2P_512x32_c2_bm_bist datasheet"
-  ]}
+  "goal": {
+    "figure": "bench_seeds_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of Multiplier-less Continuously Variable Bandwidth Sharp FIR Filters, Section 4",
+      "Pipelined 41-tap FIR compensation filter, Section 3.5",
+      "IHP SG13G2 RM_IHPSG13_2P_512x32_c2_bm_bist datasheet"
+    ]
+  }
 }

@@ -171,6 +171,7 @@ module tau_block_tb;
       gap_last[l] = -1;
       slip_word[l] = -1;
       stray_word[l] = -1;
+      unframed_until[l] = -1;
       driven_word[l] = -1;
     end
     last_config_edge = -1000;

@@ -12,6 +12,7 @@ int          gap_first [8];
 int          gap_last [8];
 int          slip_word [8];
 int          stray_word [8];
+int          unframed_until [8];
 int          driven_word [8];
 int          previous_word [8];
 bit          replay_mode;
@@ -60,8 +61,13 @@ always @(posedge clk) begin
           link_data[32*l +: 32] = junk;
           stimulus[c][w][32*l +: 32] = ZERO_WORD;
         end
-        if (u == stray_word[l])
+        // A misplaced frame start unframes the link, which writes zero words to the end of the frame
+        if (u == stray_word[l]) begin
           link_frame_start[l] = 1'b1;
+          unframed_until[l] = 3*(u / 3) + 2;
+        end
+        if (u >= stray_word[l] && u <= unframed_until[l])
+          stimulus[c][w][32*l +: 32] = ZERO_WORD;
       end
     end
     if (config_queue.size() > 0) begin

@@ -368,6 +368,10 @@ task automatic run_reset();
 
   set_skews(0, 0, 1, 2, 0, 1, 2, 0);
   settings = random_settings(-300);
+  // Select Et sums, so that a select that reset missed shows after reset
+  for (int t = 0; t < 6; t++)
+    for (int n = 0; n < 7; n++)
+      settings.select[t][n] = 3'(3 + (t + n) % 5);
   fill_random(0, CROSSINGS);
   begin_run(settings, 4);
   settle(2);
@@ -382,9 +386,9 @@ task automatic run_reset();
   match_delays(settings, 4);
   for (int t = 0; t < 6; t++)
     for (int j = 0; j < 8; j++)
-      settings.leaf[t][j] = 8'(17*t + 9*j - 60);
+      settings.leaf[t][j] = 8'(17*t + 9*j + 5);
   first_cycle_access(settings);
-  settle(1);
+  settle(12);
   expect_crossing(current_crossing() + 1);
   expect_crossing(current_crossing() + 1);
 
@@ -434,13 +438,14 @@ task automatic run_reset();
   settle(1);
   expect_crossing(current_crossing() + 1);
 
-  // Frame starts in the last cycle of reset are not taken
+  // Frame starts and a configuration word in the last cycle of reset are not taken
   engine_on = 0;
   apply_reset(3);
   next_cycle();
   link_valid = '1;
   link_frame_start = '1;
-  $display("cycle %0d: frame starts in the last cycle of reset", cycle_number);
+  link_data[31:0] = config_word(1, 'h10, 12'h7FF);
+  $display("cycle %0d: frame starts and a configuration word in the last cycle of reset", cycle_number);
   repeat (2)
     next_cycle();
   link_valid = '1;
@@ -459,7 +464,7 @@ task automatic run_reset();
       fail($sformatf("captured pointer %0d reads %h, 4 expected", l, bist_results[l]));
   bist_enable = 1'b0;
   first_cycle_access(settings);
-  settle(1);
+  settle(4);
   expect_crossing(current_crossing() + 1);
   require_checks(20);
 endtask
@@ -515,18 +520,14 @@ task automatic run_links();
     expect_later(crossing + i);
   wait_checks();
 
-  // Misplaced frame start on every link in turn, nothing out until the last has 41 crossings again
+  // Misplaced frame start on every link in turn, each followed by a whole realignment
   for (int i = 0; i < 8; i++) begin
     int link = (i + 3) % 8;
     crossing = current_crossing() + 1;
     stray_word[link] = 3*crossing + 1 + i % 2;
     $display("cycle %0d: misplaced frame start on link %0d in crossing %0d", cycle_number, link, crossing);
-    repeat (3*20)
-      next_cycle();
+    expect_crossing(crossing + 50);
   end
-  expect_later(crossing + 50);
-  expect_later(crossing + 51);
-  wait_checks();
   require_checks(30);
 endtask
 
@@ -546,6 +547,13 @@ task automatic run_bist();
   begin_run(settings, 4);
   settle(100);
   expect_crossing(current_crossing() + 1);
+
+  // Leave a misplaced frame start of every link in the spy window
+  crossing = current_crossing() + 2;
+  for (int l = 0; l < 8; l++)
+    stray_word[l] = 3*(crossing + l) + 1 + l % 2;
+  repeat (3*12)
+    next_cycle();
 
   // Enter in mid-frame with writes in the guard cycles
   crossing = current_crossing() + 1;
@@ -736,6 +744,9 @@ task automatic run_extremes();
   stimulus[(crossing + 6) % CROSSINGS] = pack_crossing(et);
   et[0][1][1] = 301;
   stimulus[(crossing + 7) % CROSSINGS] = pack_crossing(et);
+  et[0][1][1] = 302;
+  et[2][1][1] = 303;
+  stimulus[(crossing + 9) % CROSSINGS] = pack_crossing(et);
   // Non-data words carry no Et
   for (int c = 0; c < 6; c++)
     for (int r = 0; r < 3; r++)
@@ -747,7 +758,7 @@ task automatic run_extremes();
       stimulus[(crossing + 8) % CROSSINGS][r][32*l + 30 +: 2] = l == 0 ? 2'd3 : 2'(1 + (l + r) % 3);
 
   $display("cycle %0d: extreme crossings from %0d", cycle_number, crossing);
-  for (int i = 0; i < 9; i++)
+  for (int i = 0; i < 10; i++)
     expect_later(crossing + i);
   fork
     expect_indices(crossing, 0, 0, 0);
@@ -759,6 +770,7 @@ task automatic run_extremes();
     expect_indices(crossing + 6, 2, 6, 8);
     expect_indices(crossing + 7, 1, 6, 0);
     expect_indices(crossing + 8, 0, 0, 0);
+    expect_indices(crossing + 9, 1, 8, 0);
   join
   wait_checks();
   require_checks(10);
