@@ -681,5 +681,11 @@ Block outline
 Measured size
 -------------
 
-The tile is synthesized with TREES = XXXX, which gives XXXX cells (XXXX flip-flops) a tile and
-XXXX cells for the top's own logic, or XXXX cells as placed.
+The tile is synthesized with TREES = 4, the accepted value nearest the estimate. Its first
+synthesis gave 17,264 cells and 2,265 flip-flops. The project's synthesis script gives 21,819 cells
+(1,408 of them tie cells that hold the reset pins of flip-flops without a reset, because every
+flip-flop of the kit has one), and the placed tile with scan flops and repair buffers has 25,050.
+A tree costs about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1
+feature multiplexers and comparators. The top's own logic synthesizes to 11,661 cells. The tile
+is therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to
+meet it. The counts for each value of TREES are kept with the run records.

@@ -41,11 +41,12 @@ proc snap_x {value} { return [expr {ceil($value / $::site_width - 1e-6) * $::sit
 proc snap_y {value} { return [expr {ceil($value / $::row_height - 1e-6) * $::row_height}] }
 
 # Derive the width
-# West margin for the ingress registers, two SRAM banks side by side in x (two pairs each, every pair
-# two macros across an 80 um logic channel), a gap for the spine head, three tiles with plain channels,
-# and an east margin for the candidate register.
+# West margin for the ingress registers, the SRAM banks (two pairs side by side, every pair two macros
+# across a logic channel), a gap for the spine head, three tiles with plain channels, and an east
+# margin for the candidate register. The logic channel is 120 um because each one faces 752 macro pins,
+# and at 80 um its global routes overflowed.
 set west_margin 40.0
-set logic_channel 80.0
+set logic_channel 120.0
 set pair_gap 30.0
 set bank_gap 60.0
 set tile_channel 30.0

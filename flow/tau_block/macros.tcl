@@ -34,11 +34,13 @@ foreach inst $srams {
 # Place the tiles
 # Tile t scores column t, so the columns run west to east. The upper row stands R0 and the lower row MX,
 # which turns every tile's pin edge to the spine.
+# The pitch is rounded down to the site grid, so a plain channel never exceeds its width.
 set tile_x0 [snap_x [expr {$west_margin + $bank_width + $bank_gap}]]
+set tile_pitch [expr {floor(($tile_width + $tile_channel) / $::site_width + 1e-6) * $::site_width}]
 foreach inst $tiles {
     set tile [macro_number $inst]
     set column [expr {$tile % 3}]
-    set x [snap_x [expr {$tile_x0 + $column * ($tile_width + $tile_channel)}]]
+    set x [expr {$tile_x0 + $column * $tile_pitch}]
     if {$tile < 3} {
         set y [floor_y [expr {$spine_bottom - $tile_height}]]
         set orient MX

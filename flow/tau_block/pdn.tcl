@@ -23,9 +23,11 @@ add_pdn_connect -grid block_grid -layers {Metal1 TopMetal1}
 
 # Join the SRAMs
 # Turned 90 degrees, the macros' Metal4 supply bars run east to west, parallel to Metal5. The block's
-# TopMetal1 straps cross them and join them through via stacks that land on Metal5.
+# TopMetal1 straps cross them and join them through via stacks that land on Metal5. Two rows of cuts
+# a stack keep the Metal5 landings short, because Metal5 is the only free signal layer over a macro
+# and full-width landings would close half of its tracks there.
 define_pdn_grid -name sram_grid -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE
-add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1} -max_rows 2
 
 # Join the tiles
 # The block's TopMetal1 straps cross each tile's horizontal Metal5 supply straps, which are its pins.

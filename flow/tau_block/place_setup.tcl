@@ -4,7 +4,10 @@
 # B_DOUT arrives 6.95 ns after the clock at the slow corner with derate, which leaves about 0.6 ns
 # for the wire and the flop's setup. Each capture flop is therefore put in the row level with its
 # B_DOUT pin, at the channel end of that row next to the macro, and held FIRM through placement.
+# The BIST read multiplexer also loads B_DOUT from far away, so it is moved behind a buffer beside
+# the flop, and repair_design then cannot put its long-wire buffers ahead of the flop.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set captured 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
@@ -62,7 +65,35 @@ foreach inst [$block getInsts] {
         $flop setOrient [$chosen getOrient]
         $flop setLocation $x [$row_box yMin]
         $flop setPlacementStatus FIRM
+
+        # Move the other loads behind a buffer next to the flop
+        set net [$iterm getNet]
+        set far_loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ne $flop} {
+                lappend far_loads $load
+            }
+        }
+        if {[llength $far_loads] > 0} {
+            set buffer [odb::dbInst_create $block $buffer_master "capture_split_$captured"]
+            set far_net [odb::dbNet_create $block "capture_split_net_$captured"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $far_net
+            foreach load $far_loads {
+                $load disconnect
+                $load connect $far_net
+            }
+            if {$facing_east} {
+                set buffer_x [expr {$x + [[$flop getMaster] getWidth]}]
+            } else {
+                set buffer_x [expr {$x - [$buffer_master getWidth]}]
+            }
+            $buffer setOrient [$chosen getOrient]
+            $buffer setLocation $buffer_x [$row_box yMin]
+            $buffer setPlacementStatus FIRM
+        }
         incr captured
     }
 }
+global_connect
 puts "Placed $captured read capture flops beside their SRAM pins"
