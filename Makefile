@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 CORNER_VIEWS := slow fast typ
 ABSTRACT_STAGE ?= place
 
@@ -13,8 +14,8 @@ TILE_RTL := $(sort $(wildcard rtl/tau_tile*.sv)) rtl/tau_clock_gate.sv
 BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-place-report tile-abstract \
-        block-floorplan block-place block-place-report ci-flow clean-tile clean-block FORCE
+.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-place-report tile-grt-report tile-abstract \
+        block-floorplan block-place block-grt block-place-report ci-flow clean-tile clean-block FORCE
 
 all: tile-place
 
@@ -64,15 +65,25 @@ $(eval $(call stage,tau_tile,place,flow/tau_tile/place.tcl,\
 
 $(eval $(call stage,tau_tile,cts,flow/tau_tile/clock.tcl,\
     $(TILE_SETUP) flow/tau_tile/clock.tcl build/tau_tile/place.hash,build/tau_tile/place.odb,$(THREADS)))
+$(eval $(call stage,tau_tile,grt,flow/tau_tile/grt.tcl,\
+    $(TILE_SETUP) flow/tau_tile/grt.tcl build/tau_tile/cts.hash,build/tau_tile/cts.odb,$(THREADS)))
+$(eval $(call stage,tau_tile,route,flow/tau_tile/route.tcl,\
+    $(TILE_SETUP) flow/tau_tile/route.tcl build/tau_tile/grt.hash,build/tau_tile/grt.odb,$(ROUTE_THREADS)))
 
 tile-floorplan: build/tau_tile/floorplan.odb
 tile-place: build/tau_tile/place.odb
 tile-cts: build/tau_tile/cts.odb
+tile-grt: build/tau_tile/grt.odb
+tile-route: build/tau_tile/route.odb
 
-# Congestion and pictures of the placed tile
+# Congestion and pictures of the placed and the globally routed tile
 tile-place-report: build/tau_tile/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=tau_tile STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    -log build/tau_tile/place_report.log flow/place_report.tcl
+
+tile-grt-report: build/tau_tile/grt.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=tau_tile STAGE=grt_report SOURCE_STAGE=grt THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) -log build/tau_tile/grt_report.log flow/place_report.tcl
 
 # Tile abstract, one corner a session
 TILE_ABSTRACT := build/tau_tile/abstract/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),build/tau_tile/abstract/tau_tile_$(corner).lib)
@@ -99,10 +110,14 @@ BLOCK_FLOORPLAN := $(wildcard flow/tau_block/floorplan.tcl flow/tau_block/macros
 $(eval $(call stage,tau_block,floorplan,flow/tau_block/floorplan.tcl,\
     $(BLOCK_SETUP) $(BLOCK_FLOORPLAN) build/synth/tau_block.v $(TILE_ABSTRACT),build/synth/tau_block.v $(TILE_ABSTRACT),$(THREADS)))
 $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/place.tcl $(wildcard flow/tau_block/place_setup.tcl) build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/place.tcl flow/tau_block/place_setup.tcl build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
+
+$(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/grt.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
 
 block-floorplan: build/tau_block/floorplan.odb
 block-place: build/tau_block/place.odb
+block-grt: build/tau_block/grt.odb
 
 block-place-report: build/tau_block/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=tau_block STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -116,9 +131,9 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan-check
+.PHONY: ci ci-model ci-bench ci-coverage ci-mutants ci-early ci-floorplan-check
 
-ci: ci-model ci-bench ci-mutants ci-flow ci-early ci-floorplan-check
+ci: ci-model ci-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
 	@echo "ci: every step passed"
 
 ci-model:
@@ -127,6 +142,9 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) signoff/tau_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) signoff/tau_block.toml --only lock,design,bench --out $(CI_OUT)/block_bench
+
+ci-coverage:
+	$(SIGNOFF) signoff/tau_block.toml --only coverage --out $(CI_OUT)/block_coverage
 
 ci-mutants:
 	$(SIGNOFF) signoff/tau_block.toml --only mutants --out $(CI_OUT)/block_mutants

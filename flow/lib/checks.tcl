@@ -1,12 +1,37 @@
 # Stage checks
 
 # Fail on an unconstrained endpoint, an unclocked register, a port without a delay or a loop
-proc check_constraints {} {
+# An asynchronous input named by the caller may go without an input delay, but only if every path from
+# it is bounded by a set_max_delay, since an input with neither would go untimed.
+proc check_constraints {{asynchronous_inputs {}}} {
     utl::teeStringBegin
-    check_setup -verbose
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     set messages [utl::teeStringEnd]
     if {[regexp {Warning: There (is|are) [^\n]*} $messages line]} {
         flow_fail "constraints: $line"
+    }
+
+    # Accept only bounded asynchronous inputs without an input delay
+    utl::teeStringBegin
+    check_setup -verbose -no_input_delay
+    set messages [utl::teeStringEnd]
+    foreach line [split $messages "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> port]} {
+            continue
+        }
+        if {$port ni $asynchronous_inputs} {
+            flow_fail "constraints: input $port has no set_input_delay"
+        }
+        set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        if {$ends eq ""} {
+            flow_fail "constraints: asynchronous input $port reaches no timed endpoint"
+        }
+        foreach end $ends {
+            if {![$end is_path_delay]} {
+                flow_fail "constraints: asynchronous input $port reaches [get_full_name [$end pin]] without a set_max_delay"
+            }
+        }
+        puts "Constraints: $port is asynchronous, [llength $ends] endpoints bounded by set_max_delay"
     }
     puts "Constraints: every endpoint constrained"
 }

@@ -63,3 +63,19 @@ proc save_stage {stage} {
 proc report_file {name} {
     return $::build/reports/$::env(STAGE)_$name.rpt
 }
+
+# Standard cell area over the core area, in percent, with fill left out
+proc cell_utilization {} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    return [expr {100.0 * $area / $core_area}]
+}

@@ -4,7 +4,7 @@
 set ::abstract_view 1
 
 set stage $::env(SOURCE_STAGE)
-if {$stage in {cts route final eco}} {
+if {$stage in {cts grt route final eco}} {
     set ::clock_tree_built 1
 }
 source flow/tau_tile/setup.tcl

@@ -4,6 +4,15 @@ source flow/tau_tile/setup.tcl
 load_stage floorplan
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
+# Clock the gates early on the ideal clock
+# Once the tree is built, a configuration gate's clock pin is reached about 0.65 ns before the registers'
+# mean arrival, from which the port budgets count. The decode into the gates is placed and repaired
+# against that early clock here. The zero latency on the gated clocks keeps the registers behind the
+# gates on the ideal clock.
+set gates [get_cells -filter "ref_name == sg13g2_slgcp_1"]
+set_clock_latency -0.7 [get_pins -of_objects $gates -filter "name == CLK"]
+set_clock_latency 0.0 [get_pins -of_objects $gates -filter "name == GCLK"]
+
 # Place cells, then pins beside their cells
 global_placement -skip_io -density 0.62
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
@@ -15,11 +24,13 @@ stitch_scan_chains [scan_flops] 2
 check_scan_chains
 
 # Repair slew, capacitance and fanout
+# The kit allows 2.5 ns of slew and 0.3 pF on a x1 output, so repair works to 40% of the slew limit and 60%
+# of the capacitance limit. A weak gate otherwise keeps a long net, which costs over 1 ns once routed.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 60 -cap_margin 40
 
 # Repair setup on the worst paths
-repair_timing -setup -repair_tns 20 -verbose
+repair_timing -setup -repair_tns 100 -verbose
 
 # Legalize
 detailed_placement

@@ -24,6 +24,10 @@ set ::sdc constraints/tau_tile_func.sdc
 set ::site CoreSite
 set ::signal_layers Metal2-Metal4
 
+# Global routing capacity held back for the detailed router
+# Metal3 carries every horizontal signal wire of the tile, so it keeps 85% of its tracks.
+set ::route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
 set ::threads 4
 if {[info exists ::env(THREADS)]} {
     set ::threads $::env(THREADS)

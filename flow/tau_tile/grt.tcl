@@ -1,0 +1,55 @@
+# Tile global routing
+
+set ::clock_tree_built 1
+source flow/tau_tile/setup.tcl
+load_stage cts
+set_routing_layers -signal $::signal_layers -clock $::signal_layers
+
+# Route globally with the detailed router's layer adjustments
+foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file [report_file congestion] -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+
+# Repair slew and capacitance on the routed lengths
+repair_design -slew_margin 60 -cap_margin 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_design]
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_timing]
+
+# Protect gates from long wires
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file [report_file antenna]
+
+# Check legality, constraints and supplies
+check_legal
+check_constraints
+global_connect
+check_supplies
+
+save_stage grt
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_clock_skew -digits 3 > [report_file skew]
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [report_file setup]
+report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [report_file hold]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+puts [format "Cell utilization: %.1f%%" [cell_utilization]]
