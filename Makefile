@@ -8,13 +8,13 @@ THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 CORNER_VIEWS := slow fast typ
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 
 TILE_RTL := $(sort $(wildcard rtl/tau_tile*.sv)) rtl/tau_clock_gate.sv
 BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-place-report tile-grt-report tile-abstract \
+.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-place-report tile-grt-report tile-abstract \
         block-floorplan block-place block-grt block-place-report ci-flow clean-tile clean-block FORCE
 
 all: tile-place
@@ -69,12 +69,15 @@ $(eval $(call stage,tau_tile,grt,flow/tau_tile/grt.tcl,\
     $(TILE_SETUP) flow/tau_tile/grt.tcl build/tau_tile/cts.hash,build/tau_tile/cts.odb,$(THREADS)))
 $(eval $(call stage,tau_tile,route,flow/tau_tile/route.tcl,\
     $(TILE_SETUP) flow/tau_tile/route.tcl build/tau_tile/grt.hash,build/tau_tile/grt.odb,$(ROUTE_THREADS)))
+$(eval $(call stage,tau_tile,final,flow/tau_tile/final.tcl,\
+    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/route.hash,build/tau_tile/route.odb,$(THREADS)))
 
 tile-floorplan: build/tau_tile/floorplan.odb
 tile-place: build/tau_tile/place.odb
 tile-cts: build/tau_tile/cts.odb
 tile-grt: build/tau_tile/grt.odb
 tile-route: build/tau_tile/route.odb
+tile-final: build/tau_tile/final.odb
 
 # Congestion and pictures of the placed and the globally routed tile
 tile-place-report: build/tau_tile/place.odb

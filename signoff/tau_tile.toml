@@ -53,3 +53,15 @@ driver = "sg13g2_buf_8"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and chained by location after placement, so scan_in and scan_out are wired only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile receives a reset that the block has already synchronized and bypassed in scan mode, so scan_mode has no load inside the tile; the port keeps every tile's scan interface the same as the block's"

@@ -43,10 +43,10 @@ proc snap_y {value} { return [expr {ceil($value / $::row_height - 1e-6) * $::row
 # Derive the width
 # West margin for the ingress registers, the SRAM banks (two pairs side by side, every pair two macros
 # across a logic channel), a gap for the spine head, three tiles with plain channels, and an east
-# margin for the candidate register. The logic channel is 120 um because each one faces 752 macro pins,
-# and at 80 um its global routes overflowed.
+# margin for the candidate register. Each logic channel faces 752 macro pins. It routes at 100 um once
+# the tie cells of those pins stand beside them.
 set west_margin 40.0
-set logic_channel 120.0
+set logic_channel 100.0
 set pair_gap 30.0
 set bank_gap 60.0
 set tile_channel 30.0

@@ -5,14 +5,16 @@ proc macro_number {inst} {
     return $number
 }
 
+proc floor_x {value} { return [expr {floor($value / $::site_width + 1e-6) * $::site_width}] }
 proc floor_y {value} { return [expr {floor($value / $::row_height + 1e-6) * $::row_height}] }
 
 # Place the SRAM banks
 # u_sram<l> serves link l. Links 0 to 3 fill the north bank and 4 to 7 the south bank, west to east in
 # link order. Every link runs the same way, from its ingress on the west edge through its own channel to
-# the spine head, so no order is shorter. Keeping the links in order keeps each link's pins on the west
-# edge level with its own bank. In a pair the west macro is turned R90 and the east one MXR90, so both
+# the spine head, so no order is shorter. Keeping the links in order also orders their pins on the west
+# edge. In a pair the west macro is turned R90 and the east one MXR90, so both
 # pin edges face the channel and equal bits of the two macros sit at the same height.
+# The east macro is rounded down to the site grid, so a logic channel never exceeds its width.
 set sram_y(north) $spine_top
 set sram_y(south) [floor_y [expr {$spine_bottom - $sram_height}]]
 foreach inst $srams {
@@ -24,7 +26,7 @@ foreach inst $srams {
         set x $pair_x
         set orient R90
     } else {
-        set x [snap_x [expr {$pair_x + $sram_width + $logic_channel}]]
+        set x [floor_x [expr {$pair_x + $sram_width + $logic_channel}]]
         set orient MXR90
     }
     place_macro -macro_name [$inst getName] -location [list $x $sram_y($bank)] -orientation $orient -exact
@@ -110,6 +112,34 @@ foreach {west east} $plain_channels {
     create_blockage -region [list $x1 $y1 $x2 $y2]
     puts [format "Blockage between %s and %s: x %.2f to %.2f um" [$west getName] [$east getName] $x1 $x2]
 }
+
+# Block the areas that face only a macro's back or side
+# A cell beyond a bank, beside it in the west margin or in the gap before the tiles reaches its logic
+# channel only across a macro, where no wire can turn north or south. The outer ends of the logic
+# channels stay open for the ingress.
+set core [[ord::get_db_block] getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}] \
+    core_x1 core_y1 core_x2 core_y2
+set closed {}
+foreach inst $srams {
+    lassign [box_um $inst] x1 y1 x2 y2
+    if {[macro_number $inst] < 4} {
+        lappend closed [list $x1 $y2 $x2 $core_y2]
+    } else {
+        lappend closed [list $x1 $core_y1 $x2 $y1]
+    }
+}
+lassign [box_um $tile_at(0)] tile_x
+foreach bank {0 4} {
+    lassign [box_um $sram_at($bank)] x1 y1 - y2
+    lappend closed [list $core_x1 $y1 $x1 $y2]
+    lassign [box_um $sram_at([expr {$bank + 3}])] - - x2
+    lappend closed [list $x2 $y1 $tile_x $y2]
+}
+foreach region $closed {
+    create_blockage -region $region
+}
+puts "Blocked [llength $closed] areas beside the SRAM banks"
 
 # Cut rows around the macros
 # One row and a few sites of halo keep cells off the pin edges, where the router needs access.

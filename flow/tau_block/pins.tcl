@@ -43,9 +43,15 @@ lassign [box_um $tile_at(1)] tile1_west
 spread_pins clk south Metal4 $tile0_east $tile1_west
 
 # Place the ingress on the west edge
-# Each bank's height is split into four stretches, one a link, counted outward from the spine in link
-# order, so every link enters level with its own bank.
-set stretch [expr {$sram_height / 4}]
+# Links 0 to 3 enter north of the north bank and links 4 to 7 south of the south bank, each in its own
+# stretch counted outward from the bank in link order. The words then run east beside the bank and turn
+# into the outer end of their logic channel. Level with a bank they would have to cross the macros, over
+# which only Metal5 is free and no wire can turn north or south.
+lassign [box_um $sram_at(0)] - - - north_bank_top
+lassign [box_um $sram_at(4)] - south_bank_bottom
+set north_from [expr {$north_bank_top + $row_height}]
+set south_to [expr {$south_bank_bottom - $row_height}]
+set stretch [expr {min($die_height - $core_margin_y - $north_from, $south_to - $core_margin_y) / 4}]
 for {set link 0} {$link < 8} {incr link} {
     set names {}
     for {set bit 0} {$bit < 32} {incr bit} {
@@ -54,9 +60,9 @@ for {set link 0} {$link < 8} {incr link} {
     lappend names "link_valid\[$link\]" "link_frame_start\[$link\]"
     set step [expr {$link % 4}]
     if {$link < 4} {
-        set from [expr {$spine_top + $step * $stretch}]
+        set from [expr {$north_from + $step * $stretch}]
     } else {
-        set from [expr {$spine_bottom - ($step + 1) * $stretch}]
+        set from [expr {$south_to - ($step + 1) * $stretch}]
     }
     spread_pins $names west Metal3 $from [expr {$from + $stretch}]
 }
@@ -72,15 +78,21 @@ for {set slot 0} {$slot < 4} {incr slot} {
 }
 spread_pins $names east Metal3 [expr {$spine_bottom - 120}] [expr {$spine_top + 120}]
 
-# Place the BIST port under the south bank
+# Place the BIST port under the south logic channels
+# Half of the port enters under each channel and runs up it to the spine, because no wire can cross a
+# macro from south to north.
 set names {}
 foreach pattern {bist_enable bist_write_enable bist_write_select* bist_write_address* bist_write_data*
                  bist_read_enable bist_read_select* bist_read_address* bist_read_data*} {
     lappend names {*}[port_names $pattern]
 }
-lassign [box_um $sram_at(4)] bank_west
+set half [expr {[llength $names] / 2}]
+foreach {west east} {4 5 6 7} part [list [lrange $names 0 [expr {$half - 1}]] [lrange $names $half end]] {
+    lassign [box_um $sram_at($west)] - - channel_west
+    lassign [box_um $sram_at($east)] channel_east
+    spread_pins $part south Metal4 $channel_west $channel_east
+}
 lassign [box_um $sram_at(7)] - - bank_east
-spread_pins $names south Metal4 $bank_west $bank_east
 
 # Place reset, enable and the top's scan chains
 # They share the gap between the SRAM banks and the first tile column with the scan ports of u_tile0

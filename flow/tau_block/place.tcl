@@ -4,17 +4,25 @@ source flow/tau_block/setup.tcl
 load_stage floorplan
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
-# Fix the SRAM capture flops beside their pins
+# Time the functional mode
+# Placement repairs setup only, so scan_enable and scan_mode are held low again for this stage. Left
+# free, the scan paths at the compute clock would steer placement and repair, and they belong to the
+# 40 ns shift mode.
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+
+# Fix the capture flops and ties beside the SRAM pins
 source flow/tau_block/place_setup.tcl
 
 # Place cells around the fixed macros and pins
-global_placement -timing_driven -routability_driven -density 0.60
+# Routability mode is left off. Its congestion estimate stays near 1.25 whatever the cell spreading,
+# because the congestion lies at the macro edges and in the spine, and it ran 2,600 extra iterations.
+global_placement -timing_driven -density 0.60
 
 # Stitch the top's own registers into four chains
 # The synchronizer's second stage follows its first, so no chain ends on the first stage.
 set block [ord::get_db_block]
-set first [$block findInst {u_reset_sync.stage[0]$_DFF_PN0_}]
-set second [$block findInst {u_reset_sync.stage[1]$_DFF_PN0_}]
+set first [$block findInst {u_reset_sync.stage\[0\]$_DFF_PN0_}]
+set second [$block findInst {u_reset_sync.stage\[1\]$_DFF_PN0_}]
 if {$first eq "NULL" || $second eq "NULL"} {
     flow_fail "scan: reset synchronizer flops not found"
 }
@@ -23,16 +31,27 @@ check_scan_chains
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 60 -cap_margin 40
 
 # Legalize
+# The capture flops are released first, because a flop that repair sized up overhangs its row end.
+foreach flop $capture_flops {
+    $flop setPlacementStatus PLACED
+}
 detailed_placement
 optimize_mirroring
+
+# Repair setup on the legal placement
+# Legalizing moved some buffers far enough to lose 0.3 ns, so setup is repaired after it, with a margin
+# for the routes and the clock tree still to come.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+detailed_placement
 check_legal
 check_macros
 
 # Check constraints and supplies
-check_constraints
+check_constraints rst_n
 global_connect
 check_supplies
 

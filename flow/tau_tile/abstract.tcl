@@ -18,8 +18,25 @@ set output $::build/abstract
 file mkdir $output
 
 # Estimate or extract parasitics
+# The extraction rules are nominal. Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off does for its maximum and minimum RC, by rewriting the unit of the extracted SPEF.
 if {$stage in {route final eco}} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    set spef $output/tau_tile_$corner.spef
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        flow_fail "abstract: no capacitance unit of 1 PF in $spef"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $channel
+    read_spef $spef
+    puts "Parasitics extracted, capacitance scaled by $scale"
 } else {
     estimate_parasitics -placement
 }

@@ -15,7 +15,9 @@ report_worst_slack -max
 report_tns -max
 
 # Repair slew and capacitance on the routed lengths
-repair_design -slew_margin 60 -cap_margin 40
+# Nets are also split at 400 um, because a weak configuration gate left a 650 um net to a clock gate
+# whose slow slew raised the gate's setup time, and repair_timing did not buffer it.
+repair_design -slew_margin 60 -cap_margin 40 -max_wire_length 400
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_design]

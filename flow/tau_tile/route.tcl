@@ -5,23 +5,33 @@ source flow/tau_tile/setup.tcl
 load_stage grt
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
-# Fill the rows before routing
-# The kit's decap cells are left out, and fill placed ahead of the router stays clean.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_legal
-
 # Route on the guides of the global-route stage
-detailed_route -output_drc [report_file drc] -droute_end_iter 64 -verbose 1
+# Fill is left to the final stage, so that antenna diodes still find free sites here.
+set route_options [list -output_drc [report_file drc] -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+
+# Repair antennas on the detailed routes
+# Each round adds diodes and routes again, and the router's first passes run over the whole tile.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
+        break
+    }
+    puts "Antenna round $round: diodes added, routing again"
+    detailed_route {*}$route_options
+}
+check_antennas -report_file [report_file antenna]
+
+# Stop on any violation left by the router
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
     write_db $::build/route_violations.odb
     flow_fail "routing: $markers violations left, see [report_file drc] and route_violations.odb"
 }
 
-# Check antennas, constraints and supplies
-check_antennas -report_file [report_file antenna]
+# Check placement, constraints and supplies
+check_legal
 check_constraints
+global_connect
 check_supplies
 
 save_stage route

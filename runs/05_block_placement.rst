@@ -1,0 +1,85 @@
+Block placement in the functional mode
+======================================
+
+The block was taken from a clean ``build/tau_block`` through ``make block-floorplan`` and
+``make block-place`` on the netlist of the current RTL, in which BIST read data leaves at edge n+3
+from the read side's capture register. The tile enters as its placed abstract (848.64 x 854.28 um),
+so every figure here is an estimate until the tile's routed views exist. Timing is at the slow
+corner with 5% OCV and 0.25 ns of setup uncertainty, on ideal clocks, with ``scan_enable`` and
+``scan_mode`` held low.
+
+Flow fixes
+----------
+
+- The reset synchronizer's flops are found under their escaped names
+  (``u_reset_sync.stage\[0\]$_DFF_PN0_``), so the scan stitch keeps the first stage inside a chain.
+- ``rst_n`` has no input delay, because it is asynchronous and bounded by ``set_max_delay``.
+  ``check_constraints`` now takes a list of such inputs and accepts one only if every path from it
+  ends on that bound. Without the list, or with the bound removed from the SDC, it stops the flow:
+
+  .. code-block:: text
+
+     FLOW ERROR: constraints: input rst_n has no set_input_delay
+     FLOW ERROR: constraints: asynchronous input rst_n reaches no timed endpoint
+     Constraints: rst_n is asynchronous, 3 endpoints bounded by set_max_delay
+
+- Placement holds ``scan_enable`` and ``scan_mode`` low again after reading the SDC, so the
+  timing-driven placer, repair and the reports see the functional mode. The flow's SDC reading
+  frees them for hold repair at later stages.
+- The Makefile names ``place_setup.tcl`` as an input of the place stage.
+- A global-route stage (``make block-grt``, flow/tau_block/grt.tcl) routes the placed block, reports
+  timing on the routes and draws the pictures.
+
+Failed run
+----------
+
+The first run with ``repair_timing -setup`` stopped at the legality check:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (17).
+    captured\[111\]$_DFF_P_
+    ...
+   FLOW ERROR: placement: DPL-0033
+
+All 17 were capture flops of the macros whose pins face west. They stand FIRM at the east end of
+their row, and repair had sized them up, so the wider flop overhung the row. The capture flops are
+now released to the legalizer before ``detailed_placement``.
+
+Routability mode
+----------------
+
+With ``-routability_driven`` the placer ran 2,662 routability iterations and inflated the cells by
+61%, while its congestion estimate stayed at 1.25, because the overflow lies at the macros and in
+the spine and not in dense cells. Placement took about 17 minutes against 6 without it. The mode was
+left off, and the blockages and tie placement in the congestion record did more for the routes.
+
+Repair order
+------------
+
+With repair before legalization, ``repair_timing`` found no violation, yet the legal placement read
+-0.005 ns on a path from ``bist_mode`` to ``read_address[42]``. Legalization had moved cells by up
+to 405 um, and two ``sg13g2_buf_1`` on the path drove 0.17 pF each (1.1 ns a stage). Setup is now
+repaired after legalization with a 0.3 ns margin, and the new buffers are legalized again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS (ns)
+     - Runtime
+   * - Routability mode, ingress beside the banks
+     - 0.64
+     - 17 min
+   * - Plain, ingress beside the banks
+     - 0.49
+     - 6 min
+   * - Plain, blockages beside the banks
+     - 0.83
+     - 7 min
+   * - Plain, ties beside their pins, repair before legalization
+     - -0.01
+     - 7 min
+
+Not checked: hold (no tree yet; -0.32 ns at the fast corner on ideal clocks), the shift and BIST
+modes, and ``signoff run --early`` on the placed database.
