@@ -136,7 +136,9 @@ SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: ci ci-model ci-bench ci-coverage ci-mutants ci-early ci-floorplan-check
 
-ci: ci-model ci-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
+# CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
+ci:
+	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
 	@echo "ci: every step passed"
 
 ci-model:

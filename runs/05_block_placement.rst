@@ -80,6 +80,29 @@ repaired after legalization with a 0.3 ns margin, and the new buffers are legali
    * - Plain, ties beside their pins, repair before legalization
      - -0.01
      - 7 min
+   * - Committed flow, 99.91 um channels, repair after legalization
+     - 0.81
+     - 5 min
+
+Timing on the global routes
+---------------------------
+
+On the global routes of the committed placement, before any repair there, setup read -1.73 ns
+(TNS -9.52 ns, 14 endpoints). The worst path is the BIST read multiplexer of the current RTL, from
+``u_bist.read_source[0]`` through the multiplexer of the 256 captured bits to
+``bist_read_data[7]``. It spans both banks and came out on weak drivers:
+
+.. code-block:: text
+
+   1    0.183    2.480    2.014    5.113 v _13121_/Y (sg13g2_nand3_1)
+   1    0.103    1.199    1.746    6.859 ^ _13122_/Y (sg13g2_nand3_1)
+   1    0.204    1.294    0.991    9.008 ^ place4395/X (sg13g2_buf_1)
+                                   -1.729   slack (VIOLATED)
+
+The others are ``cfg_data`` to the east tiles (-0.86 ns against the tile's 5.5 ns budget) and
+``cand_valid`` (-0.66 ns). All are wire and drive problems rather than logic depth, so the
+global-route stage now repairs slew, capacitance and setup on the routed lengths, as the tile's
+does.
 
 Not checked: hold (no tree yet; -0.32 ns at the fast corner on ideal clocks), the shift and BIST
 modes, and ``signoff run --early`` on the placed database.

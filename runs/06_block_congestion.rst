@@ -103,3 +103,26 @@ Fixes
 
 The ties also shortened the routed wire: the global router's demand fell from 477,299 to 367,808
 track units.
+
+Result
+------
+
+The committed flow (100 um channels, the east macro of each pair rounded down to the site grid,
+so the channels are 99.91 um) was run from a clean ``build/tau_block`` through ``make block-grt``
+with 30 congestion iterations. The global route took 15 minutes and left 879 overflows, 786 of them
+over the macros and their pin edges, 19 in the logic channels and 19 in the spine:
+
+.. code-block:: text
+
+   Metal2          164915         71632           43.44%             0 /  1 / 23
+   Metal3          311735        143045           45.89%             2 /  0 / 363
+   Metal4          408380        108703           26.62%             1 /  3 / 205
+   Metal5          558902        137017           24.52%             3 /  1 / 288
+   Total          1443932        460397           31.88%             6 /  5 / 879
+
+The trial placement had 17,865 after four iterations. The floorplan check passes on this floorplan.
+
+Not done: the supply vias over the macros were left as they are, and the remaining overflow over
+the macros was not traced net by net. The figures rest on the tile's placed abstract, which
+obstructs Metal1 to Metal5 over the whole tile, so the top cannot route over a tile on Metal5
+between its straps.

@@ -14,6 +14,19 @@ foreach {layer adjustment} $::route_adjustments {
 }
 global_route -allow_congestion -congestion_iterations $::route_iterations -verbose \
     -congestion_report_file [report_file congestion]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+
+# Repair on the routed lengths
+# Placement saw the Manhattan distance, and several long nets (the BIST read multiplexer across both
+# banks, the configuration bus to the east tiles) came out on weak drivers.
+repair_design -slew_margin 60 -cap_margin 40
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_repair]
 
 # Check legality, constraints and supplies
 check_legal
@@ -38,12 +51,12 @@ report_design_area
 set ::env(QT_QPA_PLATFORM) offscreen
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
-set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
-save_image -area $area -resolution $resolution {*}$hidden $::build/images/block_place.png
-save_image -area $area -resolution $resolution {*}$hidden \
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 700.0}]
+set wires [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+set supplies [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -area $area -resolution $resolution {*}$wires {*}$supplies $::build/images/block_place.png
+gui::set_heatmap Routing rebuild
+save_image -area $area -resolution $resolution {*}$wires {*}$supplies \
     -display_option {{Heat Maps/Routing Congestion} true} $::build/images/block_congestion.png
-save_image -area $area -resolution $resolution -display_option {Instances/StdCells false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::build/images/block_grid.png
+save_image -area $area -resolution $resolution {*}$wires $::build/images/block_grid.png
 puts "Wrote block_place.png, block_congestion.png and block_grid.png to $::build/images"

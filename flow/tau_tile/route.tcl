@@ -5,10 +5,43 @@ source flow/tau_tile/setup.tcl
 load_stage grt
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
+# Return the signal nets named in the router's violation report
+proc violating_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
 # Route on the guides of the global-route stage
+# The router reaches a handful of Metal2 markers within 20 iterations and then holds them through
+# further iterations at up to 15 minutes each, so it stops at 20 and the nets with markers are routed again.
 # Fill is left to the final stage, so that antenna diodes still find free sites here.
-set route_options [list -output_drc [report_file drc] -droute_end_iter 64 -verbose 1]
+set route_options [list -output_drc [report_file drc] -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_options
+
+# Route the nets with markers again
+for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+    set nets [violating_nets [report_file drc]]
+    if {$nets eq ""} {
+        break
+    }
+    puts "Reroute round $round: [detailed_route_num_drvs] violations on [llength $nets] nets: $nets"
+    file copy -force [report_file drc] [report_file drc_round$round]
+    foreach name $nets {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route {*}$route_options
+}
 
 # Repair antennas on the detailed routes
 # Each round adds diodes and routes again, and the router's first passes run over the whole tile.
