@@ -527,7 +527,7 @@ back to the collector, together with the configuration bus and the enable.
           south edge: BIST, enable, scan, clk, rst_n
 
 The SRAMs sit in the west in a north and a south bank. Each bank is two pairs of macros turned 90
-degrees, with the pin edges of a pair facing each other across a logic channel of about 80 um. The
+degrees, with the pin edges of a pair facing each other across a logic channel of about 100 um. The
 channel contains the write, read, capture and BIST logic and opens onto the spine. The tiles stand
 in two rows of three east of the banks. The upper row is placed R0 and the lower row MX, which turns
 every tile's pin edge towards the spine. The plain channels between tiles are 30 um wide.
@@ -672,8 +672,10 @@ Cells and area
    870 um to leave room at the edges.
 
 Block outline
-   A bank is two pairs, each of two turned macros 219.77 um wide around an 80 um channel, or
-   2 x (2 x 219.77 + 80) = 1,039 um in all. A turned macro is 685.49 um tall. The three tile
+   A bank is two pairs, each of two turned macros 219.77 um wide around a 100 um channel, or
+   2 x (2 x 219.77 + 100) = 1,079 um in all. The channel holds the tie cells of about 200 tied
+   macro pins (byte masks, the unused data inputs and DLY) beside their pins, and an 80 um channel
+   overflowed the global router. A turned macro is 685.49 um tall. The three tile
    columns take 3 x 870 + 2 x 30 = 2,670 um. With the gaps and core margins this gives about
    3,900 um in width. Two tile rows and the spine give 2 x 870 + 160 = 1,900 um, or about 2,000 um
    in height.
@@ -689,3 +691,9 @@ A tree costs about 1,400 cells rather than the estimated 950, mostly in its seve
 feature multiplexers and comparators. The top's own logic synthesizes to 11,661 cells. The tile
 is therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to
 meet it. The counts for each value of TREES are kept with the run records.
+
+The floorplan scripts derive both outlines from the netlist and the macro sizes. The tile's core is
+850.56 x 850.50 um (die 860.16 x 865.62 um), which its cells fill to 54.0% on the global routes.
+On that tile the top's outline is 3,889.92 x 1,973.16 um (aspect 1.97), with 99.91 um logic
+channels and 29.76 um plain channels, because the tile pitch is rounded down to the site grid. The
+outlines are fixed at RTL freeze.

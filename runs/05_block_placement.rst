@@ -102,7 +102,18 @@ On the global routes of the committed placement, before any repair there, setup 
 The others are ``cfg_data`` to the east tiles (-0.86 ns against the tile's 5.5 ns budget) and
 ``cand_valid`` (-0.66 ns). All are wire and drive problems rather than logic depth, so the
 global-route stage now repairs slew, capacitance and setup on the routed lengths, as the tile's
-does.
+does. In its first run ``repair_design`` inserted 228 buffers and resized 114 cells, after which
+two endpoints were left and ``repair_timing`` closed them:
 
-Not checked: hold (no tree yet; -0.32 ns at the fast corner on ideal clocks), the shift and BIST
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 228 buffers in 187 nets.
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+       final |       1 |       2 |        7 |      0 |     0 |    +0.0% |    0.351 |  ...
+
+The incremental reroute that follows ran on one thread for more than 45 minutes without finishing
+and was stopped, so the +0.35 ns is the repair's own estimate on the old routes. No global-route
+database of the repaired block exists yet.
+
+Not checked: hold (no tree yet; -0.41 ns at the fast corner on ideal clocks), the shift and BIST
 modes, and ``signoff run --early`` on the placed database.

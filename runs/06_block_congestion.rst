@@ -121,6 +121,9 @@ over the macros and their pin edges, 19 in the logic channels and 19 in the spin
    Total          1443932        460397           31.88%             6 /  5 / 879
 
 The trial placement had 17,865 after four iterations. The floorplan check passes on this floorplan.
+That run then stopped while drawing (``GUI-0013``, an unknown display control), and make removed
+its database. The pictures in ``build/tau_block/images`` were drawn from the same placement after a
+global route without congestion iterations, by the drawing steps as now committed.
 
 Not done: the supply vias over the macros were left as they are, and the remaining overflow over
 the macros was not traced net by net. The figures rest on the tile's placed abstract, which

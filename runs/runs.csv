@@ -9,15 +9,16 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 04,2026-12-20,ff96cd7,tau_tile,place,-0.01,-0.09,0.05,,,350878,25156,core 850.56 x 850.50 um; gate clocks 0.7 ns early
 04,2026-12-20,ff96cd7,tau_tile,cts,-0.02,-0.05,0.02,,,389866,26489,column register trimmed by one delay buffer; 269 hold buffers
 04,2026-12-20,ff96cd7,tau_tile,grt,-0.13,-0.20,0.02,0,,390559,26555,utilization 54.0%; 46 diodes
-05,2026-12-20,ff96cd7,tau_block,place,0.64,0.00,-0.22,,,250166,14176,ingress beside the banks; routability mode; 17 min
-05,2026-12-20,ff96cd7,tau_block,place,0.49,0.00,-0.33,,,249119,14143,ingress beside the banks; plain placement; 6 min
-05,2026-12-20,ff96cd7,tau_block,place,-0.01,-0.01,-0.32,,,249317,14136,ties beside their pins; repair before legalization
-05,2026-12-20,ff96cd7,tau_block,place,0.81,0.00,-0.41,,,248373,14018,committed flow; 99.91 um channels; repair after legalization; hold on ideal clocks
+05,2026-12-20,1f50567,tau_block,place,0.64,0.00,-0.22,,,250166,14176,ingress beside the banks; routability mode; 17 min
+05,2026-12-20,1f50567,tau_block,place,0.49,0.00,-0.33,,,249119,14143,ingress beside the banks; plain placement; 6 min
+05,2026-12-20,1f50567,tau_block,place,-0.01,-0.01,-0.32,,,249317,14136,ties beside their pins; repair before legalization
+05,2026-12-20,1f50567,tau_block,place,0.81,0.00,-0.41,,,248373,14018,committed flow; 99.91 um channels; repair after legalization; hold on ideal clocks
 06,2026-12-20,,tau_block,grt,,,,20630,,,,trial placement of a netlist from before the n+3 BIST read; ingress level with the banks; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,12228,,250166,14176,ingress beside the banks; routability mode; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,16020,,249119,14143,ingress beside the banks; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,11662,,,,blockages beside the banks; 120 um channels; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,20142,,246007,13929,blockages; 100 um channels; ties left to the placer; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,2456,,249317,14136,ties beside their pins; 120 um channels; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,,,,2956,,247134,13934,ties beside their pins; 100 um channels; 2 iterations
-06,2026-12-20,ff96cd7,tau_block,grt,-1.73,-9.52,,879,,248373,14018,committed flow; 30 iterations; no repair on the routes
+06,2026-12-20,1f50567,tau_block,grt,,,,12228,,250166,14176,ingress beside the banks; routability mode; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,,,,16020,,249119,14143,ingress beside the banks; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,,,,11662,,,,blockages beside the banks; 120 um channels; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,,,,20142,,246007,13929,blockages; 100 um channels; ties left to the placer; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,,,,2456,,249317,14136,ties beside their pins; 120 um channels; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,,,,2956,,247134,13934,ties beside their pins; 100 um channels; 2 iterations
+06,2026-12-20,1f50567,tau_block,grt,-1.73,-9.52,,879,,248373,14018,committed flow; 30 iterations; no repair on the routes
+05,2026-12-20,1f50567,tau_block,grt,0.35,,,879,,,,repair estimate on the unrepaired routes; incremental reroute stopped after 45 min

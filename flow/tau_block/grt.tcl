@@ -46,17 +46,22 @@ report_tns -max
 report_design_area
 
 # Draw the block
-# The pictures are drawn offscreen because the flow runs without a display. Power and ground are left
-# out of the placement and the congestion map, whose straps would hide the cells.
+# The pictures are drawn offscreen because the flow runs without a display. Cells are too small to
+# show at this scale, so the placed block is drawn as its placement density. The display options
+# persist from one picture to the next, so each picture sets every option it depends on.
 set ::env(QT_QPA_PLATFORM) offscreen
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 700.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 560.0}]
 set wires [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
 set supplies [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-save_image -area $area -resolution $resolution {*}$wires {*}$supplies $::build/images/block_place.png
+save_image -area $area -resolution $resolution {*}$wires {*}$supplies \
+    -display_option {{Heat Maps/Placement Density} true} $::build/images/block_place.png
 gui::set_heatmap Routing rebuild
 save_image -area $area -resolution $resolution {*}$wires {*}$supplies \
+    -display_option {{Heat Maps/Placement Density} false} \
     -display_option {{Heat Maps/Routing Congestion} true} $::build/images/block_congestion.png
-save_image -area $area -resolution $resolution {*}$wires $::build/images/block_grid.png
+save_image -area $area -resolution $resolution {*}$wires \
+    -display_option {Nets/Power true} -display_option {Nets/Ground true} \
+    -display_option {{Heat Maps/Routing Congestion} false} $::build/images/block_grid.png
 puts "Wrote block_place.png, block_congestion.png and block_grid.png to $::build/images"
