@@ -27,7 +27,9 @@ set route_options [list -output_drc [report_file drc] -droute_end_iter 20 -verbo
 detailed_route {*}$route_options
 
 # Route the nets with markers again
-for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+# A gated clock's root net keeps the tree's double Metal2 spacing, and between two adjacent cell pins
+# it cannot meet it (run 5 held four markers so), so a net with markers also loses its non-default rule.
+for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
     set nets [violating_nets [report_file drc]]
     if {$nets eq ""} {
         break
@@ -35,7 +37,12 @@ for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
     puts "Reroute round $round: [detailed_route_num_drvs] violations on [llength $nets] nets: $nets"
     file copy -force [report_file drc] [report_file drc_round$round]
     foreach name $nets {
-        set wire [[[ord::get_db_block] findNet $name] getWire]
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            puts "Reroute round $round: $name loses rule [[$net getNonDefaultRule] getName]"
+            $net setNonDefaultRule NULL
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
