@@ -1,9 +1,11 @@
 Tile detailed routing
 =====================
 
-Run 5 took the tile from synthesis through global routing with ``repair_design`` limited in wire
-length, and then started the detailed router with 8 threads (``make tile-route``,
-flow/tau_tile/route.tcl as committed in 812b978). The router cleared the first passes quickly and
+Run 07 took the clock-tree database of run 04 through global routing again, with
+``repair_design`` now limited in wire length (setup -0.01 ns and TNS -0.01 ns at the slow corner,
+hold +0.03 ns at the fast corner, no overflow, 54.8% cell utilization), and then started the
+detailed router with 8 threads (``make tile-route``, flow/tau_tile/route.tcl as committed in
+1f50567). The router cleared the first passes quickly and
 then held four markers:
 
 .. code-block:: text
@@ -35,7 +37,7 @@ have not run.
 .. list-table::
    :header-rows: 1
 
-   * - Run 5, Metal2 to Metal4
+   * - Run 07, Metal2 to Metal4
      - Figure
    * - Markers after 20 iterations
      - 4 (Metal2 spacing)

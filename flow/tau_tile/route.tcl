@@ -28,7 +28,7 @@ detailed_route {*}$route_options
 
 # Route the nets with markers again
 # A gated clock's root net keeps the tree's double Metal2 spacing, and between two adjacent cell pins
-# it cannot meet it (run 5 held four markers so), so a net with markers also loses its non-default rule.
+# it cannot meet it (run 07 held four markers so), so a net with markers also loses its non-default rule.
 for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
     set nets [violating_nets [report_file drc]]
     if {$nets eq ""} {

@@ -23,12 +23,12 @@ tile's abstract taken from its placement, and no level has been extracted yet.
 |---|---|---|---|
 | Clock, tile placed (slow, WNS) | 8.3167 ns, within 0.42 ns at placement | -0.01 ns, TNS -0.09 ns | runs/04, ff96cd7 |
 | Clock, tile after the tree | met | -0.02 ns setup, +0.02 ns hold at fast | runs/04, ff96cd7 |
-| Clock, tile on global routes | met | -0.13 ns, TNS -0.20 ns, no overflow | runs/04, ff96cd7 |
+| Clock, tile on global routes | met | -0.01 ns, TNS -0.01 ns, hold +0.03 ns, no overflow | runs/07, 1f50567 |
 | Clock, top placed (func mode, ideal clocks) | within 0.42 ns at placement | +0.81 ns | runs/05, 1f50567 |
 | Clock, top on global routes | met | -1.73 ns (BIST read data multiplexer), overflow 879 | runs/06, 1f50567 |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles | bench workload, 190286f |
 | Throughput | at least 6.0 seeds a cycle | 6.0 | bench workload, 190286f |
-| Tile utilization (routed, as the plan defines it) | 54% | 54.0% on global routes; detailed routing not finished | runs/04, ff96cd7 |
+| Tile utilization (routed, as the plan defines it) | 54% | 54.8% on global routes; detailed routing not finished | runs/07, 1f50567 |
 | Tile outline | near-square | die 860.16 x 865.62 um (aspect 0.994) | runs/04, ff96cd7 |
 | Top outline | about 2:1 | 3889.92 x 1973.16 um (aspect 1.97) | scripts/check_floorplan.tcl on 1f50567 |
 | Plain channels between tiles | at most 30 um | 29.76 um | same |
@@ -54,8 +54,8 @@ Open, and not signed off:
 
 - Neither level has been through a whole `signoff run` yet, so no figure here is extracted or
   signed off, and signoff/pending is not yet written for them.
-- The tile's detailed routing has not converged (the best run ended with a handful of Metal2
-  spacing and short markers), so it has no routed database, GDS or routed views. The top reads the
+- The tile's detailed routing has not converged (run 07 held four Metal2 spacing markers at a
+  gated clock's root net), so it has no routed database, GDS or routed views. The top reads the
   tile's abstract taken from its placement.
 - The top misses setup on its global routes by 1.73 ns on the BIST read data multiplexer, which
   gathers the eight capture registers across both banks, and still overflows by 879 after 30
