@@ -22,5 +22,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 06,2026-12-20,1f50567,tau_block,grt,,,,2956,,247134,13934,ties beside their pins; 100 um channels; 2 iterations
 06,2026-12-20,1f50567,tau_block,grt,-1.73,-9.52,,879,,248373,14018,committed flow; 30 iterations; no repair on the routes
 05,2026-12-20,1f50567,tau_block,grt,0.35,,,879,,,,repair estimate on the unrepaired routes; incremental reroute stopped after 45 min
-07,2026-12-20,1f50567,tau_tile,grt,-0.01,-0.01,0.03,0,,396680,,global route of run 04's tree again with repair_design limited in wire length; cell utilization 54.8%
-07,2026-12-20,1f50567,tau_tile,route,,,,0,4,,,detailed routing held 4 Metal2 spacing markers on a gated clock root net with double spacing
+07,2026-12-20,1f50567,tau_tile,grt,-0.01,-0.01,0.03,0,,396680,26837,run 04's tree routed again; nets split at 400 um with 313 buffers; cell utilization 54.8%; 16 diodes
+07,2026-12-20,1f50567,tau_tile,route,,,,0,4,396680,26837,stopped at about 70 min in iteration 20; 4 Metal2 spacing markers at one gated clock root net
+07,2026-12-20,1f50567,tau_tile,route,,,,0,4,396680,26837,marked nets rerouted twice; same 4 markers; the clock net's double-spacing rule is the cause
