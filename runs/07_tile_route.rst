@@ -1,7 +1,7 @@
 Tile detailed routing
 =====================
 
-Run 5 took the tile from placement through global routing with one change, and then through
+Run 07 took the tile from placement through global routing with one change, and then through
 detailed routing, which stopped twice on the same four Metal2 markers. Placement and the clock
 tree came out exactly as in run 4 (25,156 and 26,489 cells).
 
@@ -28,7 +28,7 @@ own estimate, and one endpoint was left 15 ps short after the last incremental r
 
    * - Global-route stage, slow corner, hold at fast
      - Run 4
-     - Run 5
+     - Run 07
    * - WNS / TNS (ns)
      - -0.13 / -0.20
      - -0.01 / -0.01
@@ -63,7 +63,7 @@ Detailed routing
 
 With 8 threads the router repeated run 3's course, and reached 6 violations in the stubborn-tiles
 iteration 13 and 4 in iteration 16. After that each stubborn-tiles iteration took 7 to 15 minutes
-without a change, so run 5a was stopped after 70 minutes in iteration 20 of 64:
+without a change, so run 07a was stopped after 70 minutes in iteration 20 of 64:
 
 .. code-block:: text
 
@@ -73,7 +73,7 @@ without a change, so run 5a was stopped after 70 minutes in iteration 20 of 64:
    [INFO DRT-0195] Start 19th stubborn tiles iteration.   Number of violations = 4.
 
 The stage was changed to stop the router at 20 iterations, destroy the wires of the nets named in
-its violation report and route again. Run 5b did so and came back with the same four markers, all
+its violation report and route again. Run 07b did so and came back with the same four markers, all
 at one place in row 134:
 
 .. code-block:: text
@@ -96,12 +96,12 @@ Fix
 
 In the rerouting round, a net named in the violation report also loses its non-default rule
 before its wires are destroyed. This touches only the nets with markers, so the 253 other clock
-nets keep the rule. Run 5c, with this fix, was started from the same global-route database.
+nets keep the rule. Run 07c, with this fix, was started from the same global-route database.
 
 Not checked
 -----------
 
-- Run 5c had not finished when this record was written, so the tile still has no routed
+- Run 07c had not finished when this record was written, so the tile still has no routed
   database, no extracted timing and no count of antenna violations after detailed routing.
 - The final stage (flow/tau_tile/final.tcl, fill, DEF and the GDS from flow/tau_tile/gds.py) was
   run only on a copy of the global-route database. It covered all 398,700 sites with fill, and the
