@@ -14,7 +14,7 @@ TILE_RTL := $(sort $(wildcard rtl/tau_tile*.sv)) rtl/tau_clock_gate.sv
 BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-place-report tile-grt-report tile-abstract \
+.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-images tile-place-report tile-grt-report tile-abstract \
         block-floorplan block-place block-grt block-place-report ci-flow clean-tile clean-block FORCE
 
 all: tile-place
@@ -87,6 +87,11 @@ tile-place-report: build/tau_tile/place.odb
 tile-grt-report: build/tau_tile/grt.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=tau_tile STAGE=grt_report SOURCE_STAGE=grt THREADS=$(THREADS) openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) -log build/tau_tile/grt_report.log flow/place_report.tcl
+
+# Pictures of the finished tile
+tile-images: build/tau_tile/final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=tau_tile STAGE=images THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log build/tau_tile/images.log flow/tau_tile/images.tcl
 
 # Tile abstract, one corner a session
 TILE_ABSTRACT := build/tau_tile/abstract/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),build/tau_tile/abstract/tau_tile_$(corner).lib)
