@@ -94,17 +94,20 @@ tile-images: build/tau_tile/final.odb
 	    -log build/tau_tile/images.log flow/tau_tile/images.tcl
 
 # Tile abstract, one corner a session
-TILE_ABSTRACT := build/tau_tile/abstract/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),build/tau_tile/abstract/tau_tile_$(corner).lib)
+# Views of the finished tile go to abstract/, earlier ones to a folder named after their stage, so that
+# the block can be tried on a placed tile without overwriting the views that sign-off reads.
+export TILE_ABSTRACT_DIR := build/tau_tile/abstract$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
+TILE_ABSTRACT := $(TILE_ABSTRACT_DIR)/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),$(TILE_ABSTRACT_DIR)/tau_tile_$(corner).lib)
 
-build/tau_tile/abstract.hash: FORCE
+$(TILE_ABSTRACT_DIR).hash: FORCE
 	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl build/tau_tile/$(ABSTRACT_STAGE).hash)
 
-$(TILE_ABSTRACT) &: build/tau_tile/abstract.hash | build/tau_tile/$(ABSTRACT_STAGE).odb
-	@mkdir -p build/tau_tile/abstract
+$(TILE_ABSTRACT) &: $(TILE_ABSTRACT_DIR).hash | build/tau_tile/$(ABSTRACT_STAGE).odb
+	@mkdir -p $(TILE_ABSTRACT_DIR)
 	for corner in $(CORNER_VIEWS); do \
 	    LEVEL=tau_tile STAGE=abstract CORNERS=$$corner SOURCE_STAGE=$(ABSTRACT_STAGE) THREADS=$(THREADS) \
 	        openroad -no_init -no_splash -exit -threads $(THREADS) \
-	        -log build/tau_tile/abstract_$$corner.log flow/tau_tile/abstract.tcl || exit 1; \
+	        -log $(TILE_ABSTRACT_DIR)_$$corner.log flow/tau_tile/abstract.tcl || exit 1; \
 	done
 
 tile-abstract: $(TILE_ABSTRACT)
@@ -161,7 +164,8 @@ ci-mutants:
 
 ci-early: tile-place tile-abstract synth-block
 	$(SIGNOFF) signoff/tau_tile.toml --early build/tau_tile/place.odb --out $(CI_OUT)/tile_early
-	$(SIGNOFF) signoff/tau_block.toml --early build/synth/tau_block.v --out $(CI_OUT)/block_early
+	$(SIGNOFF) signoff/tau_block.toml --early build/synth/tau_block.v -D tile_views=$(TILE_ABSTRACT_DIR) \
+	    --out $(CI_OUT)/block_early
 
 ci-floorplan-check: tile-place block-floorplan
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl

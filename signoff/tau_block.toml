@@ -1,6 +1,10 @@
 include = "signoff/tau_block.limits.toml"
 design = "designs/tau_block.json"
 
+# The tile's views: the finished tile's by default, a placed tile's with -D tile_views=...
+[vars]
+tile_views = "build/tau_tile/abstract"
+
 [files]
 synth = "build/synth/tau_block.v"
 odb = "build/tau_block/final.odb"
@@ -21,6 +25,6 @@ sdc = ["constraints/tau_block_bist.sdc"]
 # Hardened tile, placed six times
 [[macro]]
 name = "tau_tile"
-lef = "build/tau_tile/abstract/tau_tile.lef"
+lef = "$tile_views/tau_tile.lef"
 gds = "build/tau_tile/final.gds"
-lib = { slow = "build/tau_tile/abstract/tau_tile_slow.lib", typical = "build/tau_tile/abstract/tau_tile_typ.lib", fast = "build/tau_tile/abstract/tau_tile_fast.lib" }
+lib = { slow = "$tile_views/tau_tile_slow.lib", typical = "$tile_views/tau_tile_typ.lib", fast = "$tile_views/tau_tile_fast.lib" }

@@ -15,6 +15,9 @@ set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Tile abstract
 set tile build/tau_tile/abstract
+if {[info exists ::env(TILE_ABSTRACT_DIR)]} {
+    set tile $::env(TILE_ABSTRACT_DIR)
+}
 set ::macro_lefs [list $sram/lef/$sram_name.lef $tile/tau_tile.lef]
 
 set ::libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -15,6 +15,9 @@ if {[llength $::corners] != 1} {
 }
 set corner [lindex $::corners 0]
 set output $::build/abstract
+if {[info exists ::env(TILE_ABSTRACT_DIR)]} {
+    set output $::env(TILE_ABSTRACT_DIR)
+}
 file mkdir $output
 
 # Estimate or extract parasitics

@@ -26,28 +26,73 @@ proc violating_nets {report} {
 set route_options [list -output_drc [report_file drc] -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_options
 
-# Route the nets with markers again
-# A gated clock's root net keeps the tree's double Metal2 spacing, and between two adjacent cell pins
-# it cannot meet it (run 07 held four markers so), so a net with markers also loses its non-default rule.
-for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+# Return the marker boxes of the router's violation report, in microns
+proc marker_boxes {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+}
+
+# Mirror every standard cell under a marker about its vertical axis
+# Run 07 held four Metal2 spacing markers through 20 iterations and a reroute without the tree's
+# double-spacing rule: the output pin of one o21ai_1 and the input pin of its abutting neighbour left
+# no room for a clock root's vertical wire on the track at their shared edge. Mirroring keeps each
+# cell on its sites and moves those pins to the cells' far edges. Returns the cells' signal nets.
+proc mirror_cells_under_markers {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set mirrored {}
+    foreach {match x0 y0 x1 y1} [marker_boxes $report] {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [$inst isFixed] || [$inst getName] in $mirrored} {
+                continue
+            }
+            set bbox [$inst getBBox]
+            if {[ord::dbu_to_microns [$bbox xMax]] <= $x0 || [ord::dbu_to_microns [$bbox xMin]] >= $x1 ||
+                [ord::dbu_to_microns [$bbox yMax]] <= $y0 || [ord::dbu_to_microns [$bbox yMin]] >= $y1} {
+                continue
+            }
+            set location [$inst getLocation]
+            set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setOrient $flipped
+            $inst setLocation [lindex $location 0] [lindex $location 1]
+            lappend mirrored [$inst getName]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nets} {
+                    lappend nets [$net getName]
+                }
+            }
+        }
+    }
+    puts "Mirrored under markers: $mirrored"
+    return $nets
+}
+
+# Route the nets with markers again, after mirroring the cells under the markers
+# A round that keeps its markers does not lose them in later iterations, so rounds stop at 10.
+for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
     set nets [violating_nets [report_file drc]]
     if {$nets eq ""} {
         break
     }
     puts "Reroute round $round: [detailed_route_num_drvs] violations on [llength $nets] nets: $nets"
     file copy -force [report_file drc] [report_file drc_round$round]
-    foreach name $nets {
-        set net [[ord::get_db_block] findNet $name]
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            puts "Reroute round $round: $name loses rule [[$net getNonDefaultRule] getName]"
-            $net setNonDefaultRule NULL
+    foreach name [mirror_cells_under_markers [report_file drc]] {
+        if {$name ni $nets} {
+            lappend nets $name
         }
-        set wire [$net getWire]
+    }
+    foreach name $nets {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    detailed_route {*}$route_options
+    check_placement
+    detailed_route -output_drc [report_file drc] -droute_end_iter 10 -verbose 1
 }
 
 # Repair antennas on the detailed routes
