@@ -14,7 +14,7 @@ TILE_RTL := $(sort $(wildcard rtl/tau_tile*.sv)) rtl/tau_clock_gate.sv
 BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-images tile-place-report tile-grt-report tile-abstract \
+.PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-images tile-place-report tile-grt-report tile-abstract \
         block-floorplan block-place block-grt block-place-report ci-flow clean-tile clean-block FORCE
 
 all: tile-place
@@ -69,14 +69,17 @@ $(eval $(call stage,tau_tile,grt,flow/tau_tile/grt.tcl,\
     $(TILE_SETUP) flow/tau_tile/grt.tcl build/tau_tile/cts.hash,build/tau_tile/cts.odb,$(THREADS)))
 $(eval $(call stage,tau_tile,route,flow/tau_tile/route.tcl,\
     $(TILE_SETUP) flow/tau_tile/route.tcl build/tau_tile/grt.hash,build/tau_tile/grt.odb,$(ROUTE_THREADS)))
+$(eval $(call stage,tau_tile,eco,flow/tau_tile/eco.tcl,\
+    $(TILE_SETUP) flow/tau_tile/eco.tcl build/tau_tile/route.hash,build/tau_tile/route.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,tau_tile,final,flow/tau_tile/final.tcl,\
-    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/route.hash,build/tau_tile/route.odb,$(THREADS)))
+    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/eco.hash,build/tau_tile/eco.odb,$(THREADS)))
 
 tile-floorplan: build/tau_tile/floorplan.odb
 tile-place: build/tau_tile/place.odb
 tile-cts: build/tau_tile/cts.odb
 tile-grt: build/tau_tile/grt.odb
 tile-route: build/tau_tile/route.odb
+tile-eco: build/tau_tile/eco.odb
 tile-final: build/tau_tile/final.odb
 
 # Congestion and pictures of the placed and the globally routed tile

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/tau_tile/setup.tcl
-load_stage route
+load_stage eco
 
 # Fill the empty sites
 # The kit's decap cells are left out, and the fill cells carry only the Metal1 rails, which lie on the
