@@ -1,4 +1,4 @@
-# Tile timing ECO
+# Tile routing and timing ECO
 
 set ::clock_tree_built 1
 source flow/tau_tile/setup.tcl
@@ -39,20 +39,97 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > [report_file hold_before]
 
-# Repair the last violations on the extracted wires
-# Only new and resized cells may move, so every other cell is locked around the legalization.
-if {$setup_slack < 0 || $hold_slack < 0} {
-    set block [ord::get_db_block]
+# Return the signal nets and marker boxes of a router violation report
+proc read_markers {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    return [list $nets $boxes]
+}
+
+# Mirror the standard cells under the markers about their vertical axis
+# Run 07 held four Metal2 spacing markers between an o21ai_1 output pin, the input pin of its abutting
+# neighbour and a gated clock's root wire on the track at their shared edge. Mirroring keeps each cell
+# on its sites and moves those pins to the far edges. The router keeps its own copy of the design
+# within a session, so this is done in a session of its own, before the router first runs.
+proc mirror_cells {boxes} {
+    set mirrored {}
+    foreach {match x0 y0 x1 y1} $boxes {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set bbox [$inst getBBox]
+            if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || $inst in $mirrored ||
+                [ord::dbu_to_microns [$bbox xMax]] <= $x0 || [ord::dbu_to_microns [$bbox xMin]] >= $x1 ||
+                [ord::dbu_to_microns [$bbox yMax]] <= $y0 || [ord::dbu_to_microns [$bbox yMin]] >= $y1} {
+                continue
+            }
+            set location [$inst getLocation]
+            $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setLocation {*}$location
+            lappend mirrored $inst
+        }
+    }
+    return $mirrored
+}
+
+# Return the signal and clock nets on a list of cells
+proc cell_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+set block [ord::get_db_block]
+lassign [read_markers $::build/route_markers.rpt] marker_nets marker_boxes
+set markers [expr {[llength $marker_boxes] / 5}]
+puts "Routing left $markers markers on [llength $marker_nets] nets"
+if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    puts "ECO: nothing to mend"
+} else {
+    global_route -start_incremental
+
+    # Clear the markers
+    # A clock net with a marker also loses the tree's double-spacing rule.
+    set rerouted {}
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            flow_fail "eco: net $name of a marker is not in the database"
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            puts "ECO: $name loses rule [[$net getNonDefaultRule] getName]"
+            $net setNonDefaultRule NULL
+        }
+        lappend rerouted $net
+    }
+    set mirrored [mirror_cells $marker_boxes]
+    puts "ECO: mirrored [lmap inst $mirrored {$inst getName}]"
+
+    # Repair timing on the extracted wires
+    # Only new and resized cells may move, so every other cell is locked around the legalization.
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    global_route -start_incremental
     if {$setup_slack < 0} {
         repair_timing -setup -repair_tns 100 -skip_pin_swap
     }
-    repair_timing -hold -hold_margin 0.02
-
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin 0.02
+    }
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -72,32 +149,37 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
     puts "ECO: [llength $changed] cells added or resized"
 
-    # Reroute every net on a changed cell
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
-                lappend nets $net
-            }
+    # Route the touched nets again
+    foreach net [cell_nets [concat $mirrored $changed]] {
+        if {$net ni $rerouted} {
+            lappend rerouted $net
         }
     }
-    foreach net $nets {
+    foreach net $rerouted {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+    puts "ECO: routing [llength $rerouted] nets again"
     global_route -end_incremental
-    detailed_route -output_drc [report_file drc] -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
+
+    # Repair antennas on the new wires
+    for {set round 1} {$round <= 2} {incr round} {
+        if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
+            break
+        }
+        puts "Antenna round $round: diodes added, routing again"
+        detailed_route -output_drc [report_file drc] -droute_end_iter 8 -verbose 1
+    }
+    check_antennas -report_file [report_file antenna]
+
     set markers [detailed_route_num_drvs]
     if {$markers > 0} {
         write_db $::build/eco_violations.odb
-        flow_fail "eco: $markers routing violations left, see [report_file drc]"
+        flow_fail "eco: $markers routing violations left, see [report_file drc] and eco_violations.odb"
     }
-    check_antennas -report_file [report_file antenna]
-} else {
-    puts "ECO: nothing to repair"
 }
 
 check_legal
