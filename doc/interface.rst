@@ -221,7 +221,7 @@ spent outside the tile.
      - in
      - 8
      - 5.5 ns
-     - Register address
+     - Register address, taken only with ``cfg_write`` high
    * - ``cfg_data``
      - in
      - 16
@@ -351,7 +351,8 @@ lists what you see at each port while the block is in reset.
      - ``enable_q`` is low and the pipeline is frozen until ``enable`` is taken high at edge R + 1
        or later
    * - ``bist_*``
-     - Requests are ignored, BIST is inactive and ``bist_read_data`` is 0
+     - Requests are ignored, BIST is inactive and ``bist_read_data`` is 0. A read in flight is
+       cancelled, even by a reset pulse shorter than a cycle with ``scan_mode`` high
    * - ``cand_valid``
      - Low
    * - ``cand_data``
@@ -360,6 +361,8 @@ lists what you see at each port while the block is in reset.
      - Low
    * - Tile ``seed_valid``
      - Low
+   * - Tile configuration registers
+     - 0, even while the tile write bus still holds a register's address
    * - ``scan_*``
      - With ``scan_mode`` high the synchronizer is bypassed and ``rst_n`` acts at once
 

@@ -5,6 +5,13 @@ design = "designs/tau_tile.json"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The tile's own bench checks seed words at the tile's ports, where the collector's row tags hide them
+[[extra_bench]]
+top = "tau_tile_tb"
+files = ["tb/tau_tile_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=traffic", "+test=reset"]
+
 [files]
 synth = "build/synth/tau_tile.v"
 odb = "build/tau_tile/final.odb"

@@ -42,6 +42,7 @@ module tau_block_tb;
   endtask
 
   `include "tau_classify.svh"
+  `include "tau_crossings.svh"
   `include "tau_reference.svh"
   `include "tau_stimulus.svh"
   `include "tau_tests.svh"

@@ -44,7 +44,9 @@ endfunction
 function automatic void score_seeds(input crossing_t rows, input settings_t settings,
                                     output logic [17:0][31:0] seed_word, output logic [17:0] seed_valid);
   // Keep one copy of this loop nest, since Verilator would otherwise expand it at every call.
+`ifndef TAU_INLINE_FUNCTIONS
   /* verilator no_inline_task */
+`endif
   int et [6][3][4];
   longint sum_core [4];
   longint sum_wide [3];
@@ -144,7 +146,9 @@ endfunction
 // Rank the qualifying seeds into the four candidate slots
 function automatic void classify(input crossing_t rows, input settings_t settings,
                                  output logic [127:0] data, output logic [3:0] valid);
+`ifndef TAU_INLINE_FUNCTIONS
   /* verilator no_inline_task */
+`endif
   logic [17:0][31:0] seed_word;
   logic [17:0] seed_valid;
   bit taken [18];

@@ -377,6 +377,9 @@ task automatic run_reset();
   settle(2);
   expect_crossing(current_crossing() + 1);
 
+  // Write a threshold last, which reset must clear although the tile bus still holds it
+  write_last(config_word(0, 32*3 + 2, -16'sd700));
+
   // Frame start and delay write in the first cycle, enable high throughout
   next_cycle();
   $display("cycle %0d: reset in mid-traffic", cycle_number);
@@ -384,15 +387,18 @@ task automatic run_reset();
   next_cycle();
   settings = reset_settings();
   match_delays(settings, 4);
-  for (int t = 0; t < 6; t++)
+  for (int t = 0; t < 6; t++) begin
     for (int j = 0; j < 8; j++)
       settings.leaf[t][j] = 8'(17*t + 9*j + 5);
+    settings.threshold[t][0] = t % 2 == 1 ? -16'sd1 : 16'sd0;
+  end
   first_cycle_access(settings);
   settle(12);
   expect_crossing(current_crossing() + 1);
   expect_crossing(current_crossing() + 1);
 
   // Frame start, delay write and BIST entry with requests in the first cycle
+  write_last(config_word(0, 'hC4, 16'd300));
   repeat (2)
     next_cycle();
   $display("cycle %0d: reset in mid-traffic", cycle_number);
@@ -428,6 +434,7 @@ task automatic run_reset();
   expect_crossing(current_crossing() + 1);
 
   // Reset during a freeze, enable in the first cycle
+  write_last(config_word(0, 32*1 + 16 + 4, 16'sd99));
   enable = 1'b0;
   repeat (4)
     next_cycle();
@@ -469,17 +476,29 @@ task automatic run_reset();
   require_checks(20);
 endtask
 
+// Send one register write and wait until it is taken
+task automatic write_last(logic [31:0] word);
+  config_queue.push_back(word);
+  while (config_queue.size() != 0)
+    next_cycle();
+  repeat (2)
+    next_cycle();
+endtask
+
 // Put a frame start on link 0 and the first delay write in the next cycle, the first after reset
-// Thresholds, selects and K keep their reset values, so a register that reset missed changes the scores.
+// Selects, K and the thresholds below node 0 keep their reset values, so a register that reset missed
+// changes the scores. Node 0 of the odd trees goes right, so that their node 2 is reached as well.
 task automatic first_cycle_access(settings_t settings);
   int crossing = current_crossing() + 2;
   engine_cycle = 3*crossing + skew[0];
   engine_on = 1;
   for (int l = 0; l < 8; l++)
     config_queue.push_back(config_word(1, l, settings.delay[l]));
-  for (int t = 0; t < 6; t++)
+  for (int t = 0; t < 6; t++) begin
     for (int j = 0; j < 8; j++)
       config_queue.push_back(config_word(0, 32*t + 16 + j, settings.leaf[t][j]));
+    config_queue.push_back(config_word(0, 32*t, settings.threshold[t][0]));
+  end
   test_settings = settings;
   enable = 1'b1;
   next_cycle();
@@ -667,6 +686,34 @@ task automatic run_bist();
   repeat (6)
     next_cycle();
   require_checks(100);
+
+  // Pulse reset in scan mode while a BIST read is on its way out
+  // scan_mode bypasses the reset synchronizer, so the pulse can end before the next edge. It must
+  // still cancel the read, and bist_read_data must stay at its reset value 0. The reference does not
+  // follow a bypassed reset, so it stops judging here.
+  bist_enable = 1'b1;
+  repeat (4)
+    next_cycle();
+  scan_mode = 1'b1;
+  bist_read_enable = 1'b1;
+  bist_read_select = 4'd0;
+  bist_read_address = 9'd511;
+  repeat (3) begin
+    next_cycle();
+    bist_read_enable = 1'b0;
+  end
+  $display("cycle %0d: reset pulse in scan mode with a BIST read in flight", cycle_number);
+  checking = 1'b0;
+  rst_n = 1'b0;
+  #(period_ns * 0.3);
+  rst_n = 1'b1;
+  repeat (4) begin
+    @(negedge clk);
+    if (bist_read_data !== 32'd0)
+      fail($sformatf("bist_read_data %h after a reset pulse in scan mode", bist_read_data));
+  end
+  scan_mode = 1'b0;
+  bist_enable = 1'b0;
 endtask
 
 // Values at the ends of every range

@@ -10,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from tau_block_model import TauBlockModel  # noqa: E402
-from tau_model import (COLUMNS, LAYERS, LINKS, ROWS, TileConfig,  # noqa: E402
+from tau_model import (COLUMNS, LAYERS, LINKS, ROWS, TileConfig, classify,  # noqa: E402
                        empty_grid, grid_to_rows, local_maximum, score_crossing, score_seed,
                        seed_features)
 from tau_stimulus import (TARGET_TILES, TARGET_TOP, Timeline, configuration_word,  # noqa: E402
@@ -337,6 +337,11 @@ def extreme_grids():
                       grid_with({(2, 1, 1): 3, (4, 1, 1): outer})))
     grids.append(("isolation zero at 300", grid_with({(1, 1, 1): 300, (3, 1, 1): 100})))
 
+    # Back-layer rings two columns from a lone seed, in every column
+    for column in range(COLUMNS):
+        grids.append(("back ring 600 beside column %d" % column, ring_grid(column, [0, 600, 0, 0], 200)))
+        grids.append(("back ring 300 beside column %d" % column, ring_grid(column, [300, 900, 300, 50], 100)))
+
     # More than four qualifying seeds
     rng = random.Random(11)
     grid = empty_grid()
@@ -344,6 +349,103 @@ def extreme_grids():
         et = rng.randint(100, 900)
         grid[column][row] = [et // 4, et, et // 3, et // 8]
     grids.append(("six taus of different scores", grid))
+    return grids
+
+
+def ring_grid(column, seed, back):
+    """Put a seed at (column, 1) and back-layer Et in all rows two columns away."""
+    grid = empty_grid()
+    grid[column][1] = list(seed)
+    outer = column + 2 if column + 2 < COLUMNS else column - 2
+    for row in range(ROWS):
+        grid[outer][row][2] = back
+    return grid
+
+
+def moved_ring(grid, amount):
+    """Return the grid with the back-layer sum of its ring column moved by amount."""
+    moved = [[list(cell) for cell in column] for column in grid]
+    for column in range(COLUMNS):
+        if not moved[column][0][2] or moved[column][1][1]:
+            continue
+        for row in range(ROWS):
+            change = max(-moved[column][row][2], min(1023 - moved[column][row][2], amount))
+            moved[column][row][2] += change
+            amount -= change
+    assert amount == 0
+    return moved
+
+
+def check_rings(settings):
+    """Stop unless every ring crossing changes outcome under some settings when its ring sum moves by 512."""
+    for column in range(COLUMNS):
+        for seed, back, amount in (([0, 600, 0, 0], 200, -512), ([300, 900, 300, 50], 100, 512)):
+            grid = ring_grid(column, seed, back)
+            moved = moved_ring(grid, amount)
+            if all(classify(grid, config, minimum) == classify(moved, config, minimum)
+                   for config, minimum in settings):
+                raise SystemExit("back ring %d beside column %d does not depend on its ring sum"
+                                 % (3 * back, column))
+
+
+# Threshold edges
+
+# Feature compared at every node of trees 0 to 5
+EDGE_FEATURES = (6, 4, 0, 2, 3, 5)
+EDGE_K = [700, 1023, 500, 300, 100, 1023]
+
+# Cells around a seed: (column step, row step, layer) -> Et, the steps pointing into the region
+EDGE_PATTERNS = (
+    {(0, 0, 0): 40, (0, 0, 1): 300, (0, 0, 2): 30, (0, 0, 3): 19, (1, 0, 1): 60, (0, 1, 1): 103,
+     (0, 1, 2): 20, (2, 0, 0): 23, (2, 0, 1): 16, (2, 0, 2): 300, (2, 1, 2): 300},
+    {(0, 0, 0): 100, (0, 0, 1): 700, (0, 0, 2): 210, (0, 0, 3): 42, (0, 1, 0): 30, (0, 1, 1): 200,
+     (0, 1, 3): 20, (2, 0, 0): 5, (2, 0, 2): 100, (2, 1, 2): 60},
+    {(0, 0, 0): 196, (0, 0, 1): 1000, (0, 0, 2): 300, (0, 0, 3): 100, (1, 0, 0): 57, (1, 0, 1): 300,
+     (1, 0, 2): 80, (0, 1, 1): 386, (0, 1, 3): 29, (2, 0, 0): 40, (2, 0, 1): 30},
+    {(0, 0, 1): 150, (0, 0, 3): 3, (1, 1, 1): 17, (2, 1, 1): 109, (2, 0, 2): 150})
+
+
+def edge_grid(pattern, column, row):
+    """Place an edge pattern at a seed, mirrored where the region ends."""
+    grid = empty_grid()
+    column_step = 1 if column + 2 < COLUMNS else -1
+    row_step = 1 if row + 1 < ROWS else -1
+    for (dc, dr, layer), et in pattern.items():
+        grid[column + dc * column_step][row + dr * row_step][layer] = et
+    return grid
+
+
+def edge_config(trees, shape):
+    """Give every node of a tree the one feature, with thresholds at and one below the patterns' values."""
+    config = TileConfig(trees)
+    config.k = list(EDGE_K)
+    seeds = [score_seed(edge_grid(pattern, 2, 1), 2, 1, config) for pattern in EDGE_PATTERNS]
+    for seed in seeds:
+        assert seed.valid, "edge patterns must be isolated local maxima"
+    for tree in range(trees):
+        feature = EDGE_FEATURES[tree]
+        values = sorted(seed.features[feature] for seed in seeds)
+        assert all(b - a >= 2 for a, b in zip(values, values[1:])), "feature %d values too close" % feature
+        v1, v2, v3, v4 = values
+        if shape == 0:
+            ordered = [v1 - 1, v1, v2 - 1, v2, v3 - 1, v3, v4]
+        else:
+            ordered = [v1, v2 - 1, v2, v3 - 1, v3, v4 - 1, v4]
+        # Place the sorted thresholds as a search tree, so each pattern meets its own pair of nodes
+        for node, position in enumerate((3, 1, 5, 0, 2, 4, 6)):
+            config.thresholds[tree][node] = ordered[position]
+        config.selects[tree] = [feature] * 7
+        config.leaves[tree] = [13 * leaf - 50 + tree for leaf in range(8)]
+    return config
+
+
+def edge_grids():
+    grids = []
+    for number, pattern in enumerate(EDGE_PATTERNS):
+        for column in range(COLUMNS):
+            row = (number + column) % ROWS
+            grids.append(("edge pattern %d at (%d, %d)" % (number, column, row),
+                          edge_grid(pattern, column, row)))
     return grids
 
 
@@ -411,9 +513,29 @@ def case_extremes(rng, trees):
     content = [empty] * 47 + [rows for _, rows in scenarios] + [empty] * 12
     resume = freeze + 3 * reload_crossings
     send_traffic(timeline, resume, len(content), skews, lambda number: content[number])
-    timeline.line(resume + 3 * len(content) + 3)
     timeline.enable(freeze, resume, value=0)
-    timeline.enable(resume, len(timeline))
+    timeline.enable(resume, resume + 3 * len(content))
+    check_rings([(config, minimum_score), (second, -2048)])
+
+    # Phases three and four: features at the node thresholds, one pattern a crossing
+    edges = [grid_to_rows(grid) for _, grid in edge_grids()]
+    freeze = resume + 3 * len(content)
+    for shape in (0, 1):
+        edge = edge_config(trees, shape)
+        reload = tile_writes(edge) + [(TARGET_TOP, 0x010, minimum_score_data(-2048))]
+        reload_crossings = 2 + (len(reload) + 2) // 3
+        filler = [empty] * reload_crossings
+        send_traffic(timeline, freeze, reload_crossings, skews, lambda number: filler[number],
+                     reload_overrides(1, reload))
+        content = [empty] * 47 + edges + [empty] * 12
+        resume = freeze + 3 * reload_crossings
+        send_traffic(timeline, resume, len(content), skews, lambda number: content[number])
+        timeline.enable(freeze, resume, value=0)
+        timeline.enable(resume, resume + 3 * len(content))
+        print("model_extremes: edge thresholds %d, tree 0 %s" % (shape, edge.thresholds[0]))
+        freeze = resume + 3 * len(content)
+    timeline.line(freeze + 3)
+    timeline.enable(freeze, len(timeline))
     return timeline
 
 
