@@ -15,7 +15,8 @@ BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-images tile-place-report tile-grt-report tile-abstract \
-        block-floorplan block-place block-grt block-place-report ci-flow clean-tile clean-block FORCE
+        block-floorplan block-place block-cts block-grt block-route block-final block-place-report ci-flow clean-tile \
+        clean-block FORCE
 
 all: tile-place
 
@@ -81,6 +82,7 @@ tile-grt: build/tau_tile/grt.odb
 tile-route: build/tau_tile/route.odb
 tile-eco: build/tau_tile/eco.odb
 tile-final: build/tau_tile/final.odb
+build/tau_tile/final.gds: build/tau_tile/final.odb
 
 # Congestion and pictures of the placed and the globally routed tile
 tile-place-report: build/tau_tile/place.odb
@@ -121,17 +123,31 @@ BLOCK_SETUP := flow/tau_block/setup.tcl $(FLOW_LIB) constraints/tau_block_func.s
 BLOCK_FLOORPLAN := $(wildcard flow/tau_block/floorplan.tcl flow/tau_block/macros.tcl flow/tau_block/pins.tcl \
     flow/tau_block/pdn.tcl)
 
+# Detailed routing stops on markers unless ALLOW_ROUTE_MARKERS=1, which keeps a first pass with
+# markers as route.odb. The final stage streams the tile from TILE_GDS.
+export ALLOW_ROUTE_MARKERS ?= 0
+export TILE_GDS ?= build/tau_tile/final.gds
+
 $(eval $(call stage,tau_block,floorplan,flow/tau_block/floorplan.tcl,\
     $(BLOCK_SETUP) $(BLOCK_FLOORPLAN) build/synth/tau_block.v $(TILE_ABSTRACT),build/synth/tau_block.v $(TILE_ABSTRACT),$(THREADS)))
 $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
     $(BLOCK_SETUP) flow/tau_block/place.tcl flow/tau_block/place_setup.tcl build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
 
+$(eval $(call stage,tau_block,cts,flow/tau_block/clock.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/clock.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
 $(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/grt.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/grt.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
+$(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
+$(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
 
 block-floorplan: build/tau_block/floorplan.odb
 block-place: build/tau_block/place.odb
+block-cts: build/tau_block/cts.odb
 block-grt: build/tau_block/grt.odb
+block-route: build/tau_block/route.odb
+block-final: build/tau_block/final.odb
 
 block-place-report: build/tau_block/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=tau_block STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \

@@ -25,3 +25,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 07,2026-12-20,1f50567,tau_tile,grt,-0.01,-0.01,0.03,0,,396680,26837,run 04's tree routed again; nets split at 400 um with 313 buffers; cell utilization 54.8%; 16 diodes
 07,2026-12-20,1f50567,tau_tile,route,,,,0,4,396680,26837,stopped at about 70 min in iteration 20; 4 Metal2 spacing markers at one gated clock root net
 07,2026-12-20,1f50567,tau_tile,route,,,,0,4,396680,26837,marked nets rerouted twice; same 4 markers; the clock net's double-spacing rule is the cause
+08,2026-12-20,7b14b98,tau_block,place,0.78,0.00,-0.30,,,250913,14364,margin south of the south bank open; scan_enable buffered; read gates beside B_CLK; hold on ideal clocks; flow edits committed later
+08,2026-12-20,7b14b98,tau_block,cts,-0.11,-0.21,0.03,,,287445,15974,macro clock pins hung after the tree; 681 hold buffers; tile latency 0 from the placed views; flow edits committed later
+08,2026-12-20,7b14b98,tau_block,grt,-0.07,-0.09,-0.11,758,,304625,18426,Metal3 at 70%; 5 iterations and two full routes in 8 min; 2135 diodes; 223 more hold buffers; flow edits committed later
+08,2026-12-20,7b14b98,tau_block,route,0.16,0.00,-0.23,,16,304625,18426,8 iterations in 20 min; extracted SPEF; hold misses at the SRAM A-side inputs (-0.07 at fast); ALLOW_ROUTE_MARKERS=1; flow edits committed later

@@ -114,9 +114,12 @@ foreach {west east} $plain_channels {
 }
 
 # Block the areas that face only a macro's back or side
-# A cell beyond a bank, beside it in the west margin or in the gap before the tiles reaches its logic
-# channel only across a macro, where no wire can turn north or south. The outer ends of the logic
-# channels stay open for the ingress.
+# A cell beyond the north bank, beside a bank in the west margin or in the gap before the tiles
+# reaches its logic channel only across a macro, where no wire can turn north or south. The outer ends
+# of the logic channels stay open for the ingress. The margin south of the south bank stays open as
+# well. The BIST port enters there, and its read multiplexer and write broadcast join the two south
+# channels. Placed inside the channels at the same height, that logic sent its nets across two macros
+# on Metal5, where the supply landings on the macros' bars block half of the tracks.
 set core [[ord::get_db_block] getCoreArea]
 lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}] \
     core_x1 core_y1 core_x2 core_y2
@@ -125,8 +128,6 @@ foreach inst $srams {
     lassign [box_um $inst] x1 y1 x2 y2
     if {[macro_number $inst] < 4} {
         lappend closed [list $x1 $y2 $x2 $core_y2]
-    } else {
-        lappend closed [list $x1 $core_y1 $x2 $y1]
     }
 }
 lassign [box_um $tile_at(0)] tile_x

@@ -30,13 +30,19 @@ stitch_scan_chains [scan_flops] 4 0 [dict create $second $first]
 check_scan_chains
 
 # Repair slew, capacitance and fanout
+# The scan ports are freed for this step. Held at a constant, scan_enable was left unbuffered with
+# 2,169 loads and a slew of 118 ns, and its single net crowded the spine in global routing.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 60 -cap_margin 40
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 
 # Legalize
-# The capture flops are released first, because a flop that repair sized up overhangs its row end.
-foreach flop $capture_flops {
-    $flop setPlacementStatus PLACED
+# The capture flops and read gates are released first, because a cell that repair sized up
+# overhangs its row end.
+foreach cell [concat $capture_flops $read_gates] {
+    $cell setPlacementStatus PLACED
 }
 detailed_placement
 optimize_mirroring

@@ -86,6 +86,22 @@ foreach inst $srams {
 }
 puts "Placed [llength $capture_flops] read capture flops beside their SRAM pins"
 
+# Place each read gate beside its SRAM's B_CLK pin
+# Left to the placer, the gates landed up to 230 um from their pins, in the margin south of the bank.
+# The gated clock net is not buffered by the tree builder, since it has one sink, and such a net
+# reached B_CLK with 1.1 ns of slew, which raised the macro's hold time at B_ADDR to 2.15 ns.
+set read_gates {}
+foreach inst $srams {
+    regexp {^(u_sram[0-9]+)} [$inst getName] -> wrapper
+    set gate [$block findInst $wrapper.u_read_gate.u_cell]
+    if {$gate eq "NULL"} {
+        flow_fail "placement: no read gate $wrapper.u_read_gate.u_cell"
+    }
+    place_beside_pin $gate [$inst findITerm B_CLK]
+    lappend read_gates $gate
+}
+puts "Placed [llength $read_gates] read gates beside their B_CLK pins"
+
 # Place the tie cells beside the SRAM pins
 # About 200 pins of each macro are tied (byte masks, the unused data inputs of each port, DLY). Left to
 # the global placer, these ties landed 170 to 290 um from their pins on average, many across the spine

@@ -36,9 +36,9 @@ set ::sdc constraints/tau_block_func.sdc
 set ::site CoreSite
 set ::signal_layers Metal2-Metal5
 
-# Global routing capacity held back for the detailed router
+# Global routing capacity held back for the detailed router, and congestion iterations
 set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set ::route_iterations 30
+set ::route_iterations 5
 
 set ::threads 4
 if {[info exists ::env(THREADS)]} {

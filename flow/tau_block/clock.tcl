@@ -1,0 +1,383 @@
+# Block clock tree
+
+source flow/tau_block/setup.tcl
+load_stage place
+set_routing_layers -signal $::signal_layers -clock $::signal_layers
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Read the tile's own clock latency from its timing views
+# A view written from a tile with a built tree gives the insertion as the clock pin's clock tree path,
+# and the top must clock the tile that much ahead of its own registers. A view written before the
+# tree has a minimum path of zero, because its registers were timed on an ideal clock, and its
+# maximum is not an insertion delay, so such a view counts as zero.
+proc tile_clock_latency {corner} {
+    set view [lsearch -inline $::libs($corner) */tau_tile_*.lib]
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
+        if {![regexp $pattern $text -> value]} {
+            flow_fail "clock: no ${side}_clock_tree_path on the clock pin in $view"
+        }
+        dict set found $side $value
+    }
+    if {[dict get $found min] <= 0.0} {
+        puts "Tile view $view has no built tree, latency taken as 0"
+        return 0.0
+    }
+    return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+}
+
+# TILE_CLOCK_LATENCY (corner and ns pairs) stands in for the views in a trial of the routed tile's
+# figures before its views exist.
+foreach corner $::corners {
+    if {[info exists ::env(TILE_CLOCK_LATENCY)] && [dict exists $::env(TILE_CLOCK_LATENCY) $corner]} {
+        set tile_latency($corner) [dict get $::env(TILE_CLOCK_LATENCY) $corner]
+    } else {
+        set tile_latency($corner) [tile_clock_latency $corner]
+    }
+    puts [format "Tile clock latency (%s): %.3f ns" $corner $tile_latency($corner)]
+}
+
+# Take the macros' clock pins off the clock net
+# With the SRAM and tile clock pins on the net, the builder made one tree of 654 sinks, no delay
+# balancing ran, and gated registers came 0.8 ns after free ones. With registers and clock gates alone
+# it balances the two.
+set held {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        tau_tile { set pins clk }
+        RM_IHPSG13_2P_512x32_c2_bm_bist { set pins {A_CLK A_BIST_CLK B_BIST_CLK} }
+        default { continue }
+    }
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getNet] getName] ne "clk"} {
+            flow_fail "clock: [$inst getName]/$pin is not on clk"
+        }
+        $iterm disconnect
+        lappend held $iterm
+    }
+}
+puts "Took [llength $held] macro clock pins off clk"
+
+# Build the tree
+# The kit's fanout limit of 8 binds clock nets too, so sinks are clustered by eight. The clock nets get
+# no non-default rule. The global router dropped it on the congested ones anyway, and in the tile a
+# clock net's doubled Metal2 spacing left four markers that rerouting could not clear.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
+
+# Add a clock buffer driven from a net, placed at a point, and return its output net
+proc add_clock_buffer {name master net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Hang each SRAM's free clock pins beside its read gate
+# The read gate is a sink of the balanced tree and drives B_CLK. A buffer on the gate's own clock net
+# gives A_CLK, A_BIST_CLK and B_BIST_CLK about the same arrival as B_CLK.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+        continue
+    }
+    regexp {^(u_sram[0-9]+)} [$inst getName] -> wrapper
+    set gate [$block findInst $wrapper.u_read_gate.u_cell]
+    lassign [$gate getLocation] x y
+    set output [add_clock_buffer ${wrapper}_clock_buffer sg13g2_buf_8 [[$gate findITerm CLK] getNet] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach pin {A_CLK A_BIST_CLK B_BIST_CLK} {
+        [$inst findITerm $pin] connect $output
+    }
+}
+
+# Time the tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Return the mean arrival of a clock pin's rising edge at a corner, in ns
+proc clock_arrival {pin corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk $corner]} {
+        return ""
+    }
+    return [expr {[dict get $arrivals clk $corner] * 1e9}]
+}
+
+# Return 1 for a clock net that lies behind a clock gate
+proc behind_gate {net} {
+    if {[info exists ::behind_gate($net)]} {
+        return $::behind_gate($net)
+    }
+    set result 0
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        if {[string match sg13g2_slgcp* [get_property $cell ref_name]]} {
+            set result 1
+        } else {
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            if {[llength $inputs] == 1} {
+                set result [behind_gate [get_nets -of_objects $inputs]]
+            }
+        }
+    }
+    set ::behind_gate($net) $result
+    return $result
+}
+
+# Hang each tile's clock pin on the tree net that reaches it in time
+# The tile's registers must see the clock with the top's registers, so its pin is due the tile's
+# latency before the top's mean arrival. Each tile gets a buffer beside its pin, driven from the
+# clock buffer output whose arrival plus the new buffer's delay comes nearest that time, with a
+# penalty for distance. Nets behind clock gates are left out, because the tile's configuration
+# registers keep running while enable_q is low.
+sta::worst_slack_cmd max
+set corner [lindex $::corners 0]
+set due [expr {[mean_clock_arrival clk $corner] - $tile_latency($corner)}]
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [behind_gate [get_nets -of_objects [get_pins $name/X]]]} {
+        continue
+    }
+    set arrival [clock_arrival [get_pins $name/X] $corner]
+    if {$arrival ne ""} {
+        lappend candidates [list $net $arrival [pin_center $output]]
+        set loads($net) [expr {[llength [$net getITerms]] - 1}]
+    }
+}
+
+proc pick_source {pin_x pin_y due delay} {
+    set best ""
+    foreach candidate $::candidates {
+        lassign $candidate net arrival place
+        lassign $place x y
+        if {$::loads($net) >= 8} {
+            continue
+        }
+        set cost [expr {abs($arrival + $delay - $due) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y))}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival]
+        }
+    }
+    incr ::loads([lindex $best 1])
+    return [lrange $best 1 2]
+}
+
+set tiles {}
+foreach iterm $held {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "tau_tile"} {
+        continue
+    }
+    lassign [pin_center $iterm] pin_x pin_y
+    lassign [pick_source $pin_x $pin_y $due 0.25] net arrival
+    set offset [expr {$pin_y > [ord::dbu_to_microns [[$inst getBBox] yMin]] + 1 ? 4.0 : -8.0}]
+    add_clock_buffer [$inst getName]_clock_buffer sg13g2_buf_16 $net $pin_x [expr {$pin_y + $offset}]
+    $iterm connect [$block findNet [$inst getName]_clock_buffer_clock]
+    lappend tiles $inst $net $arrival
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Choose each tile's source again with the measured delay of its buffer and wire
+sta::worst_slack_cmd max
+foreach {inst net arrival} $tiles {
+    set pin [get_pins [$inst getName]/clk]
+    set delay [expr {[clock_arrival $pin $corner] - $arrival}]
+    lassign [pin_center [$inst findITerm clk]] pin_x pin_y
+    incr loads($net) -1
+    lassign [pick_source $pin_x $pin_y $due $delay] source source_arrival
+    set input [[$block findInst [$inst getName]_clock_buffer] findITerm A]
+    $input disconnect
+    $input connect $source
+    puts [format "Tile %s: clock from %s (%.3f ns at %s) through %.3f ns, due %.3f ns" [$inst getName] \
+        [$source getName] $source_arrival $corner $delay $due]
+}
+
+# Pull late register clusters back to the mean arrival
+# The builder hung a few leaf clusters of free registers far from their branch, behind a long wire and
+# a repair buffer, so they came up to 0.9 ns after the mean. Each such leaf buffer is driven again
+# from the free tree net whose arrival suits it best.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival clk $corner]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_leaf_* $name]} {
+        continue
+    }
+    set output [get_nets -of_objects [get_pins $name/X]]
+    if {[behind_gate $output]} {
+        continue
+    }
+    set arrivals {}
+    foreach pin [get_pins -of_objects $output -filter "direction == input"] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        continue
+    }
+    set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$excess < 0.25} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set old [$input getNet]
+    set due [expr {[clock_arrival [get_pins $name/A] $corner] - $excess}]
+    lassign [pin_center $input] x y
+    lassign [pick_source $x $y $due 0.0] source source_arrival
+    $input disconnect
+    $input connect $source
+    incr moved
+    puts [format "Leaf %s: %.3f ns late, now driven from %s (%.3f ns)" $name $excess [$source getName] $source_arrival]
+
+    # Remove a repair buffer left without loads
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {[llength [$old getITerms]] == 1 && [string match wire* [$driver getName]]} {
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        if {[info exists loads($upstream)]} {
+            incr loads($upstream) -1
+        }
+    }
+}
+puts "Moved $moved late leaf buffers"
+
+# Check that no tile or SRAM free clock pin lies behind a clock gate
+foreach iterm $held {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[behind_gate [get_nets -of_objects [get_pins $name]]]} {
+        flow_fail "clock: $name is clocked behind a clock gate"
+    }
+}
+
+# Buffer the new clock wires and legalize the new buffers
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Report the arrivals of each group of sinks
+# Tile registers are the tile's pin plus the tile's own latency.
+proc sink_groups {} {
+    set groups [dict create]
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        set name [get_full_name $cell]
+        if {$master eq "tau_tile"} {
+            dict lappend groups "tile pins" [get_pins $name/clk]
+        } elseif {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+            dict lappend groups "SRAM B_CLK" [get_pins $name/B_CLK]
+            foreach pin {A_CLK A_BIST_CLK B_BIST_CLK} {
+                dict lappend groups "SRAM free pins" [get_pins $name/$pin]
+            }
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            dict lappend groups "clock gates" [get_pins $name/CLK]
+        } elseif {[string match sg13g2_*dfrbp* $master]} {
+            set pin [get_pins $name/CLK]
+            if {[behind_gate [get_nets -of_objects $pin]]} {
+                dict lappend groups "gated registers" $pin
+            } else {
+                dict lappend groups "free registers" $pin
+            }
+        }
+    }
+    return $groups
+}
+
+proc report_sink_groups {} {
+    sta::worst_slack_cmd max
+    set groups [sink_groups]
+    dict set groups "tile registers" [dict get $groups "tile pins"]
+    puts [format "%-16s %6s %-6s %8s %8s %8s %8s" group sinks corner min mean max spread]
+    foreach group {"free registers" "gated registers" "clock gates" "SRAM free pins" "SRAM B_CLK" "tile pins" "tile registers"} {
+        foreach corner $::corners {
+            set extra [expr {$group eq "tile registers" ? $::tile_latency($corner) : 0.0}]
+            set values {}
+            foreach pin [dict get $groups $group] {
+                set arrival [clock_arrival $pin $corner]
+                if {$arrival ne ""} {
+                    lappend values [expr {$arrival + $extra}]
+                }
+            }
+            if {![llength $values]} {
+                flow_fail "clock: no arrival for $group at $corner"
+            }
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            puts [format "%-16s %6d %-6s %8.3f %8.3f %8.3f %8.3f" $group [llength $values] $corner $low \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+        }
+    }
+}
+report_sink_groups
+
+# Repair setup with scan held, then hold at both corners with scan free
+# Left free in setup repair, scan_enable is timed at the compute clock, and its paths into the tiles'
+# scan enables, which belong to the 40 ns shift mode, drew 1,200 moves. Hold is repaired with the scan
+# ports free, so shift paths are covered. The SDC's 50 ps of hold uncertainty covers the tree, and the
+# margin covers the step to routed wires.
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_legal
+
+# Check constraints and supplies
+check_constraints rst_n
+global_connect
+check_supplies
+
+save_stage cts
+
+# Report the tree and timing in the functional mode
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+estimate_parasitics -placement
+report_sink_groups
+foreach corner $::corners {
+    puts [format "Mean clock arrival at the registers (%s): %.3f ns" $corner [mean_clock_arrival clk $corner]]
+}
+report_clock_skew -digits 3 > [report_file skew]
+report_clock_latency -digits 3 >> [report_file skew]
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [report_file setup]
+report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [report_file hold]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
