@@ -166,14 +166,15 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
 
     # Repair antennas on the new wires
-    for {set round 1} {$round <= 2} {incr round} {
-        if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
-            break
-        }
+    # repair_antennas returns true even when it finds nothing, so the check decides each round.
+    for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         puts "Antenna round $round: diodes added, routing again"
         detailed_route -output_drc [report_file drc] -droute_end_iter 8 -verbose 1
     }
-    check_antennas -report_file [report_file antenna]
+    if {[check_antennas -report_file [report_file antenna]] > 0} {
+        flow_fail "eco: antenna violations left, see [report_file antenna]"
+    }
 
     set markers [detailed_route_num_drvs]
     if {$markers > 0} {
