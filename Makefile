@@ -15,7 +15,7 @@ BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-images tile-place-report tile-grt-report tile-abstract \
-        block-floorplan block-place block-cts block-grt block-route block-final block-place-report ci-flow clean-tile \
+        block-floorplan block-place block-cts block-grt block-route block-eco block-final block-place-report ci-flow clean-tile \
         clean-block FORCE
 
 all: tile-place
@@ -104,7 +104,7 @@ tile-images: build/tau_tile/final.odb
 export TILE_ABSTRACT_DIR := build/tau_tile/abstract$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
 TILE_ABSTRACT := $(TILE_ABSTRACT_DIR)/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),$(TILE_ABSTRACT_DIR)/tau_tile_$(corner).lib)
 
-$(TILE_ABSTRACT_DIR).hash: FORCE
+$(TILE_ABSTRACT_DIR).hash: FORCE build/tau_tile/$(ABSTRACT_STAGE).hash
 	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl build/tau_tile/$(ABSTRACT_STAGE).hash)
 
 $(TILE_ABSTRACT) &: $(TILE_ABSTRACT_DIR).hash | build/tau_tile/$(ABSTRACT_STAGE).odb
@@ -134,19 +134,22 @@ $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
     $(BLOCK_SETUP) flow/tau_block/place.tcl flow/tau_block/place_setup.tcl build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
 
 $(eval $(call stage,tau_block,cts,flow/tau_block/clock.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/clock.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/clock.tcl flow/tau_block/clock_groups.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
 $(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
     $(BLOCK_SETUP) flow/tau_block/grt.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
 $(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
     $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
+$(eval $(call stage,tau_block,eco,flow/tau_block/eco.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/clock_groups.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
 $(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
 
 block-floorplan: build/tau_block/floorplan.odb
 block-place: build/tau_block/place.odb
 block-cts: build/tau_block/cts.odb
 block-grt: build/tau_block/grt.odb
 block-route: build/tau_block/route.odb
+block-eco: build/tau_block/eco.odb
 block-final: build/tau_block/final.odb
 
 block-place-report: build/tau_block/place.odb
