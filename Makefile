@@ -199,3 +199,5 @@ clean-block:
 	rm -rf build/tau_block build/synth/tau_block.*
 
 FORCE:
+
+include signoff.mk

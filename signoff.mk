@@ -1,0 +1,44 @@
+# Sign-off and the project's own checks
+
+PYTHON ?= python3
+OWN_CHECKS := build/own_checks
+TILE_SIGNOFF ?= build/signoff/tau_tile
+BLOCK_SIGNOFF ?= build/signoff/tau_block
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: own-checks signoff
+
+# Run the own checks on the built levels and on the parasitics and currents of their sign-off runs
+own-checks:
+	@mkdir -p $(OWN_CHECKS)
+	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(BLOCK_SIGNOFF)/parasitics FLAT_OUT=$(OWN_CHECKS)/flat_timing \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN_CHECKS)/flat_timing.log
+	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(BLOCK_SIGNOFF)/parasitics CLOCK_OUT=$(OWN_CHECKS)/clock_insertion \
+	    sta -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log
+	openroad -no_init -no_splash -exit -threads 1 scripts/tile_utilization.tcl 2>&1 | tee $(OWN_CHECKS)/tile_utilization.log
+	for level in tau_tile tau_block; do \
+	    $(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def build/signoff/$$level/layout/final.def \
+	        build/signoff/$$level/ir || exit 1; \
+	done 2>&1 | tee $(OWN_CHECKS)/current_density.log
+	@echo "own-checks: every script passed"
+
+# Rebuild every level, then run every sign-off step, and fail at the end if any of them failed
+# A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
+# Markers left by the block's router do not stop the build here, because sign-off's routing and DRC
+# checks judge them.
+signoff:
+	$(MAKE) tile-final tile-abstract
+	$(MAKE) ALLOW_ROUTE_MARKERS=1 block-final
+	@mkdir -p $(OWN_CHECKS); \
+	failed=""; \
+	for level in tau_tile tau_block; do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level 2>&1 | tee $(OWN_CHECKS)/signoff_$$level.log; \
+	    tail -n 1 $(OWN_CHECKS)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:$$level"; \
+	done; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(PYTHON) scripts/scan_shift.py tau_tile build/tau_tile/final.v --work $(OWN_CHECKS)/scan_tau_tile || failed="$$failed scan:tau_tile"; \
+	$(PYTHON) scripts/scan_shift.py tau_block build/tau_block/final.v --tile-netlist build/tau_tile/final.v \
+	    --work $(OWN_CHECKS)/scan_tau_block || failed="$$failed scan:tau_block"; \
+	scripts/xcheck.sh rtl $(OWN_CHECKS)/xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level passed sign-off and every own check passed"
