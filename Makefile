@@ -72,8 +72,11 @@ $(eval $(call stage,tau_tile,route,flow/tau_tile/route.tcl,\
     $(TILE_SETUP) flow/tau_tile/route.tcl build/tau_tile/grt.hash,build/tau_tile/grt.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,tau_tile,eco,flow/tau_tile/eco.tcl,\
     $(TILE_SETUP) flow/tau_tile/eco.tcl build/tau_tile/route.hash,build/tau_tile/route.odb,$(ROUTE_THREADS)))
+# The tile is finished from its ECO stage. TILE_FINAL_FROM=route streams a routed tile with its markers
+# and timing misses as they are, for a first pass through sign-off when the ECO cannot complete.
+export TILE_FINAL_FROM ?= eco
 $(eval $(call stage,tau_tile,final,flow/tau_tile/final.tcl,\
-    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/eco.hash,build/tau_tile/eco.odb,$(THREADS)))
+    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/$(TILE_FINAL_FROM).hash,build/tau_tile/$(TILE_FINAL_FROM).odb,$(THREADS)))
 
 tile-floorplan: build/tau_tile/floorplan.odb
 tile-place: build/tau_tile/place.odb

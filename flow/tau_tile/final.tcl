@@ -2,7 +2,14 @@
 
 set ::clock_tree_built 1
 source flow/tau_tile/setup.tcl
-load_stage eco
+set source eco
+if {[info exists ::env(TILE_FINAL_FROM)]} {
+    set source $::env(TILE_FINAL_FROM)
+}
+if {$source ni {eco route}} {
+    flow_fail "final: TILE_FINAL_FROM must be eco or route, not $source"
+}
+load_stage $source
 
 # Fill the empty sites
 # The kit's decap cells are left out, and the fill cells carry only the Metal1 rails, which lie on the
