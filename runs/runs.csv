@@ -29,3 +29,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 08,2026-12-20,7b14b98,tau_block,cts,-0.11,-0.21,0.03,,,287445,15974,macro clock pins hung after the tree; 681 hold buffers; tile latency 0 from the placed views; flow edits committed later
 08,2026-12-20,7b14b98,tau_block,grt,-0.07,-0.09,-0.11,758,,304625,18426,Metal3 at 70%; 5 iterations and two full routes in 8 min; 2135 diodes; 223 more hold buffers; flow edits committed later
 08,2026-12-20,7b14b98,tau_block,route,0.16,0.00,-0.23,,16,304625,18426,8 iterations in 20 min; extracted SPEF; hold misses at the SRAM A-side inputs (-0.07 at fast); ALLOW_ROUTE_MARKERS=1; flow edits committed later
+09,2026-12-21,4babe39,tau_block,grt,-0.18,-0.27,-0.08,708,,,,run 08's tree; open strips of the tiles' outlines obstructed (90); 402 hold buffers; 0 antenna violations; flow edits committed later
+09,2026-12-21,4babe39,tau_block,route,0.53,0.00,-0.25,,3,,,8 iterations in 14 min; no marker over a tile; 3 Metal5 shorts over SRAMs; nominal extraction; ALLOW_ROUTE_MARKERS=1; flow edits committed later
+09,2026-12-21,4babe39,tau_block,eco,0.24,0.00,-0.02,,2,,,extraction scaled 1.12 slow and 0.88 fast; 112 hold buffers; block routed again twice; 70 diodes; 9 antenna nets and 2 Metal5 shorts left; hold +0.13 slow; flow edits committed later

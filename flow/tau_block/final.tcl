@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/tau_block/setup.tcl
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # Fill the empty sites

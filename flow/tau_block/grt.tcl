@@ -52,6 +52,84 @@ global_connect
 detailed_placement
 puts "Placed $diodes diodes at the tiles' pins and loads"
 
+# Return a box of a master, in master units, at the place of an instance
+proc place_box {inst x0 y0 x1 y1} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    switch [$inst getOrient] {
+        R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+        MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+        MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+        R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+        default { flow_fail "grt: [$inst getName] stands [$inst getOrient], which the tile obstruction does not handle" }
+    }
+}
+
+# Close the tile's outline to routing
+# The tile's abstract obstructs Metal1 to Metal5 only over its core, and leaves strips of 1.8 um on
+# the west, 4.8 um on the east and 7.3 um on the far side open. Run 08's router entered u_tile2
+# through the west strip and shorted cfg_address[5] to the tile's supply straps and obstruction, so
+# each open strip gets a routing obstruction here. A strip that touches a signal pin is left open,
+# because an obstruction over a pin would make it unreachable.
+set blocked 0
+foreach tile [$block getInsts] {
+    set master [$tile getMaster]
+    if {[$master getName] ne "tau_tile"} {
+        continue
+    }
+    set pins {}
+    set cover [dict create]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        dict lappend cover [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    dict for {name boxes} $cover {
+        set low_x [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+        set low_y [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+        set high_x [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+        set high_y [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+        set strips [list [list 0 0 $low_x $height] [list $high_x 0 $width $height] \
+            [list 0 0 $width $low_y] [list 0 $high_y $width $height]]
+        foreach strip $strips {
+            lassign $strip x0 y0 x1 y1
+            if {$x1 <= $x0 || $y1 <= $y0} {
+                continue
+            }
+            set touches 0
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$px1 > $x0 && $px0 < $x1 && $py1 > $y0 && $py0 < $y1} {
+                    set touches 1
+                }
+            }
+            if {$touches} {
+                puts "Tile [$tile getName]: strip $strip on $name holds signal pins, left open"
+                continue
+            }
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}[place_box $tile {*}$strip]
+            incr blocked
+        }
+    }
+}
+puts "Closed $blocked open strips of the tiles' outlines to routing"
+
 # Route globally with the detailed router's layer adjustments
 # Only a few congestion iterations run. With 30, the router took 20 minutes and moved the nets that
 # cross the SRAMs on Metal5 around the banks, which left 1,044 overflows and cost 8.5 ns of setup.

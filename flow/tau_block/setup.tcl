@@ -2,6 +2,7 @@
 
 set ::level tau_block
 set ::build build/tau_block
+if {[info exists ::env(BLOCK_BUILD)]} {set ::build $::env(BLOCK_BUILD)}
 set ::netlist build/synth/tau_block.v
 file mkdir $::build/reports $::build/images
 
