@@ -32,3 +32,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 09,2026-12-21,4babe39,tau_block,grt,-0.18,-0.27,-0.08,708,,,,run 08's tree; open strips of the tiles' outlines obstructed (90); 402 hold buffers; 0 antenna violations; flow edits committed later
 09,2026-12-21,4babe39,tau_block,route,0.53,0.00,-0.25,,3,,,8 iterations in 14 min; no marker over a tile; 3 Metal5 shorts over SRAMs; nominal extraction; ALLOW_ROUTE_MARKERS=1; flow edits committed later
 09,2026-12-21,4babe39,tau_block,eco,0.24,0.00,-0.02,,2,,,extraction scaled 1.12 slow and 0.88 fast; 112 hold buffers; block routed again twice; 70 diodes; 9 antenna nets and 2 Metal5 shorts left; hold +0.13 slow; flow edits committed later
+10,2026-12-21,b22fff9,tau_tile,route,,,,,4,396691,26839,20 iterations in 85 min and three antenna rounds (2 diodes; two rounds needless); same 4 Metal2 markers at one gated clock root; route report unannotated
+10,2026-12-21,b262ae8,tau_tile,eco,-0.080,,-0.022,,4,396691,26839,extracted and scaled 1.12 slow and 0.88 fast before repair; stopped on DRT-1010 when routing the repaired tile in a new session
+10,2026-12-21,aacbc62,tau_tile,final,,,,,4,396691,26839,TILE_FINAL_FROM=route; 398700 sites filled; GDS streamed; views written one corner a session
