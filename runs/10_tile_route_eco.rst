@@ -106,3 +106,52 @@ tile keeps the four markers and the misses measured above (setup -0.080 ns, hold
 extraction of the ECO stage). The layout is ``runs/images/tile_10_final.png``.
 
 Not done: the ECO has not completed, so the markers and both misses stand in the streamed tile.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/tau_tile.toml -j 8`` on this tile (commit 4c9b2b8 for the configuration)
+took 22 minutes and ended ``SIGNOFF FAIL``: 23 checks passed, among them drc, lvs, routing,
+antenna, grid, ir, power, clocks, equiv, crossings, coverage and mutants, and gatesim,
+parasitics, slack, electrical and record failed. Each failure is a row of signoff/pending.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 1 of 26944 loaded nets have no or partial parasitics (unrouted or open?): net2187
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 47 ports meet logic with no buffer or pad between: cfg_address[0], ...
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.016546 ns (at least 0), cfg_address[0] to u_config.g_tree[1].g_node[2].u_feature_select.u_gate.u_cell/GATE
+   FAIL  gatesim      0 of 20 items passed
+           fail synth/test=workload: fails from ones: %Error: tau_collector.sv:166: Assertion failed in tau_block_tb.dut.u_collector: cand_valid repeated within three enabled cycles
+   SIGNOFF FAIL tau_tile (not signed off): 23 passed; failed: gatesim, parasitics, slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Tile, run 10
+   * - Setup slack, func, slow
+     - -0.017 ns (1 of 4,639 endpoints)
+   * - Hold slack
+     - +0.007 ns
+   * - Static IR drop
+     - 0.12% on VDD and on VSS (limit 1.0%)
+   * - Power
+     - 26.8 mW on the workload
+   * - Wire length
+     - 1,138,000 um
+   * - Cell area
+     - 396,690 um2
+
+The four Metal2 markers of the route stage break no rule of the kit's deck: they are the tree's
+double-spacing rule, and drc passed. The worst setup path is kept in
+runs/reports/tile_signoff_setup_worst.txt. The input budget of 5.5 ns leaves cfg_address[0] 1.6 ns
+to a clock gate's enable, through two weak buffers and a nor2_1 that drives 35 fF at a 0.46 ns
+slew. The gate-level failures from an all-ones start have not been traced.
+
+scripts/current_density.py on the run's current files passed, with Metal1 at 19.5% of its limit
+(VSS) and every other layer under 6%. scripts/tile_utilization.tcl measured 54.84% and failed
+against its band. Flat timing and clock insertion were not run, because the top has not been
+through a sign-off run.

@@ -26,8 +26,8 @@ the tile's views taken from its placement, which carry no clock tree.
 |---|---|---|---|
 | Clock, tile placed (slow, WNS) | 8.3167 ns, within 0.42 ns at placement | -0.01 ns, TNS -0.09 ns | runs/04, ff96cd7 |
 | Clock, tile on global routes | met | -0.01 ns, TNS -0.01 ns, hold +0.03 ns, no overflow | runs/07, 1f50567 |
-| Clock, tile routed (extracted) | met, hold met at fast | setup -0.080 ns, hold -0.022 ns (no ECO) | runs/10, b262ae8 |
-| Tile routing | no violation | 4 Metal2 spacing markers at one gated clock root | runs/10, b22fff9 |
+| Clock, tile routed (sign-off) | met, hold met at fast | setup -0.017 ns (1 endpoint), hold +0.007 ns | signoff run, runs/10, 4c9b2b8 |
+| Tile routing | no violation | drc, lvs, routing and antenna pass; the router kept 4 markers of the tree's double-spacing rule | signoff run, runs/10 |
 | Clock, top routed (func mode, extracted) | met, hold met at fast | setup +0.24 ns, hold +0.13 ns slow and -0.02 ns fast | runs/09, 4babe39 and later edits |
 | Top routing | no violation | 2 Metal5 shorts over SRAMs, 9 antenna nets | runs/09, same |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles | bench workload, 978387a |
@@ -43,13 +43,17 @@ the tile's views taken from its placement, which carry no clock tree.
 | Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains | scripts/check_floorplan.tcl, scripts/scan_shift.py |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% | signoff coverage, 978387a |
 | Mutants | 85% of 30, 70% of 20 in control | block 30 of 30; tile 28 of 30 by the block's bench, 30 of 30 with the tile's own bench | signoff mutants, 978387a |
-| Static IR drop | 1.0% tile, 2.0% top | not measured yet | none |
-| DC current density | technology LEF limits | not measured on a routed level yet | none |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.12% on VDD and VSS; top not measured | signoff run, runs/10 |
+| DC current density | technology LEF limits | tile within them, worst Metal1 at 19.5%; top not measured | scripts/current_density.py on runs/10 |
 
 ## RTL freeze
 
-Commit 4dd15a4 is proposed as the RTL freeze: no run since then has called for an RTL change. The
-layout uses these outlines, derived in the specification ("Measured size"):
+No commit is proposed as the RTL freeze yet. The tile's first whole sign-off run found that the
+block's bench fails on the tile's gate-level netlists from an all-ones start and from one random
+start (signoff/pending), which points to a register that the RTL leaves without a reset and the
+valid chain depends on. Commit 4dd15a4, the last RTL change, becomes the candidate once that is
+found to lie elsewhere, or its successor once it is fixed. The layout uses these outlines, derived
+in the specification ("Measured size"):
 
 - tile: die 860.16 x 865.62 um, core 850.56 x 850.50 um, 54.8% utilization on the routed tile;
 - top: 3,889.92 x 1,973.16 um (aspect 1.97), 99.91 um logic channels and 29.76 um plain channels
@@ -68,14 +72,17 @@ flat timing, clock insertion, routed utilization and current density.
 Open, and not signed off:
 
 - Neither level has passed a whole `signoff run`. The tile's first whole run (on the tile of run
-  10, without its ECO) was started on this tile; signoff/pending lists what it found where it
-  finished. The top has not yet been through a whole run.
+  10, without its ECO) failed gatesim, parasitics, slack, electrical and record, each listed in
+  signoff/pending with its figure. The top has not yet been through a whole run.
+- The block's bench fails on the tile's gate-level netlists from an all-ones start, and in two runs
+  from a random start. The cause is not yet traced.
 - The tile keeps four Metal2 spacing markers at one gated clock's root net, whose global route
   crosses a row of abutting cells on Metal2 with the tree's double-spacing rule, and misses setup by
   0.080 ns at a clock gate and hold by 0.022 ns. The ECO stage that mends both stops when the
   router, started in a new session on the routed database, reads skewed wires at port pins
   (DRT-1010). The likely fix is to drop the tree's spacing rule on the clock roots before detailed
-  routing, which needs a new detailed route of the tile.
+  routing, which needs a new detailed route of the tile. Sign-off reads the setup miss as
+  0.017 ns, and 47 of the tile's input ports are not buffered.
 - The tile is at 54.8% on the routed tile, 0.8 points over the specification's 54%.
 - The top's latest run rests on the placed tile's views and an older test stream of the tile. It
   is being rebuilt on the routed tile's views, whose clock insertion (1.45 to 1.97 ns slow, 0.63 to
