@@ -35,3 +35,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 10,2026-12-21,b22fff9,tau_tile,route,,,,,4,396691,26839,20 iterations in 85 min and three antenna rounds (2 diodes; two rounds needless); same 4 Metal2 markers at one gated clock root; route report unannotated
 10,2026-12-21,b262ae8,tau_tile,eco,-0.080,,-0.022,,4,396691,26839,extracted and scaled 1.12 slow and 0.88 fast before repair; stopped on DRT-1010 when routing the repaired tile in a new session
 10,2026-12-21,aacbc62,tau_tile,final,,,,,4,396691,26839,TILE_FINAL_FROM=route; 398700 sites filled; GDS streamed; views written one corner a session
+10,2026-12-21,4c9b2b8,tau_tile,signoff,-0.017,-0.017,0.007,,0,396690,26839,whole sign-off run on the tile of run 10 without its ECO; FAIL on gatesim, parasitics, slack, electrical, record; IR 0.12%; 22 min
