@@ -8,10 +8,11 @@ estimate_parasitics -placement
 # Build the tree
 # The kit's fanout limit of 8 binds clock nets too, so sinks are clustered by eight. Every register sits
 # behind one of the 103 clock gates, so levels are balanced across the gates to keep the large pipeline
-# branches level with the small configuration branches.
+# branches level with the small configuration branches. The tree gets no double-spacing rule, because
+# the router held four Metal2 markers beside a gated clock's root wire under it in runs 07 and 10.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -repair_clock_nets
+    -distance_between_buffers 100 -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Read the constraints again on the built tree

@@ -5,29 +5,6 @@ source flow/tau_tile/setup.tcl
 load_stage route
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
-# Extract the wires and read them at each corner
-# The extraction rules are nominal, so capacitance is scaled by 1.12 at the slow corner and 0.88 at the
-# fast one, as sign-off does for its maximum and minimum RC.
-proc extract_corners {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    set spef $::build/eco_nominal.spef
-    write_spef $spef
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    if {[string first "*C_UNIT 1 PF" $text] < 0} {
-        flow_fail "eco: no capacitance unit of 1 PF in $spef"
-    }
-    foreach corner $::corners {
-        set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
-        set channel [open $::build/eco_$corner.spef w]
-        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-        close $channel
-        read_spef -corner $corner $::build/eco_$corner.spef
-    }
-}
-
-define_process_corner -ext_model_index 0 X
 extract_corners
 
 # Measure the routed tile
@@ -57,8 +34,7 @@ proc read_markers {report} {
 # Mirror the standard cells under the markers about their vertical axis
 # Run 07 held four Metal2 spacing markers between an o21ai_1 output pin, the input pin of its abutting
 # neighbour and a gated clock's root wire on the track at their shared edge. Mirroring keeps each cell
-# on its sites and moves those pins to the far edges. The router keeps its own copy of the design
-# within a session, so this is done in a session of its own, before the router first runs.
+# on its sites and moves those pins to the far edges.
 proc mirror_cells {boxes} {
     set mirrored {}
     foreach {match x0 y0 x1 y1} $boxes {
@@ -78,18 +54,18 @@ proc mirror_cells {boxes} {
     return $mirrored
 }
 
-# Return the signal and clock nets on a list of cells
-proc cell_nets {insts} {
-    set nets {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
-                lappend nets $net
-            }
+# Destroy every wire and route the tile again on its guides
+proc route_again {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
         }
     }
-    return $nets
+    puts "ECO: routing all $count nets again from their guides"
+    detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
 }
 
 set block [ord::get_db_block]
@@ -102,8 +78,7 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     global_route -start_incremental
 
     # Clear the markers
-    # A clock net with a marker also loses the tree's double-spacing rule.
-    set rerouted {}
+    # A clock net with a marker also loses any non-default rule.
     foreach name $marker_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -113,7 +88,6 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
             puts "ECO: $name loses rule [[$net getNonDefaultRule] getName]"
             $net setNonDefaultRule NULL
         }
-        lappend rerouted $net
     }
     set mirrored [mirror_cells $marker_boxes]
     puts "ECO: mirrored [lmap inst $mirrored {$inst getName}]"
@@ -128,7 +102,7 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
         repair_timing -setup -repair_tns 100 -skip_pin_swap
     }
     if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin 0.02
+        repair_timing -hold -hold_margin 0.03
     }
     set changed {}
     foreach inst [$block getInsts] {
@@ -149,28 +123,21 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     }
     puts "ECO: [llength $changed] cells added or resized"
 
-    # Route the touched nets again
-    foreach net [cell_nets [concat $mirrored $changed]] {
-        if {$net ni $rerouted} {
-            lappend rerouted $net
-        }
-    }
-    foreach net $rerouted {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: routing [llength $rerouted] nets again"
-    global_route -end_incremental
-    detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
+    # Route every net again from its guides
+    # A router started on a routed database stops with DRT-1010 (a non-orthogonal segment) on wires
+    # that end at port pins, and destroying only those wires did not help, so every wire is destroyed
+    # and the tile is routed again on the guides, which takes about as long as the route stage.
+    global_route -end_incremental -congestion_report_file [report_file congestion]
+    route_again
 
     # Repair antennas on the new wires
-    # repair_antennas returns true even when it finds nothing, so the check decides each round.
+    # The diodes' nets get guides from an incremental global route before the tile is routed again.
     for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+        global_route -start_incremental
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        global_route -end_incremental -congestion_report_file [report_file congestion_antenna]
         puts "Antenna round $round: diodes added, routing again"
-        detailed_route -output_drc [report_file drc] -droute_end_iter 8 -verbose 1
+        route_again
     }
     if {[check_antennas -report_file [report_file antenna]] > 0} {
         flow_fail "eco: antenna violations left, see [report_file antenna]"

@@ -16,10 +16,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "Synthesized cells without buffers: %d, area %.0f um2" $logic_cells $logic_area]
 
 # Size the core
-# Scan flops add 14.6 um2 a flop, and the clock tree, repair and antenna diodes about 20% of the
-# cells, so the core is the scan netlist's area times 1.20 over the 54% utilization of the routed tile.
+# Scan flops add 14.6 um2 a flop, and the clock tree, port buffers, repair and antenna diodes about
+# 22% of the cells (run 10 routed at 54.8% with 20% allowed), so the core is the scan netlist's area
+# times 1.22 over the 54% utilization of the routed tile.
 set flop_count [llength [get_cells -filter "ref_name =~ sg13g2_dfrbp*"]]
-set routed_area [expr {($logic_area + 14.5152 * $flop_count) * 1.20}]
+set routed_area [expr {($logic_area + 14.5152 * $flop_count) * 1.22}]
 set side [expr {sqrt($routed_area / 0.54)}]
 set core_width [expr {ceil($side / 0.48) * 0.48}]
 set core_height [expr {ceil($side / 3.78) * 3.78}]

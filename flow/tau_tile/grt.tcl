@@ -23,9 +23,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_design]
 
 # Repair setup, then hold at both corners
+# The margins cover the step to extracted wires. Run 10 left -0.017 ns of setup at a clock gate and
+# +0.007 ns of hold at sign-off after repair here with no setup margin and 0.02 ns of hold margin.
+# A second setup pass took the worst datapath endpoint of run 12 from -0.11 ns to a pass.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_timing]

@@ -16,12 +16,35 @@ set_clock_latency 0.0 [get_pins -of_objects $gates -filter "name == GCLK"]
 # Place cells, then pins beside their cells
 global_placement -skip_io -density 0.62
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+
+# Buffer the inputs ahead of the final placement
+# Every port meets a buffer of its own, so that the views show one buffer's load and drive at each
+# pin. Inserted after placement, the 274 input buffers stacked at the pins in the south-west corner
+# (98% of its area) and global routing overflowed there.
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.62
 
 # Stitch scan chains by location
 # The chains are stitched ahead of repair_design so that their long nets are buffered with the rest.
 stitch_scan_chains [scan_flops] 2
 check_scan_chains
+
+# Buffer the scan inputs and the outputs
+# The chains have just been joined to their ports, and the command skips inputs that have a buffer.
+# The clock port is left to the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk" || $net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set cell [[[$pin getInst] getMaster] getName]
+        if {[$pin isInputSignal] && ![string match sg13g2_buf_* $cell]} {
+            flow_fail "place: port [$port getName] meets $cell at [[$pin getInst] getName] unbuffered"
+        }
+    }
+}
 
 # Repair slew, capacitance and fanout
 # The kit allows 2.5 ns of slew and 0.3 pF on a x1 output, so repair works to 40% of the slew limit and 60%

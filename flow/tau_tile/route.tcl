@@ -9,27 +9,31 @@ set_routing_layers -signal $::signal_layers -clock $::signal_layers
 # The router reaches a handful of Metal2 markers within 20 iterations and then holds them through
 # further iterations at up to 15 minutes each, so it stops at 20.
 # Fill is left to the final stage, so that antenna diodes still find free sites here.
+file delete -force [report_file drc]
 set route_options [list -output_drc [report_file drc] -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_options
 
 # Repair antennas on the detailed routes
 # Each round adds diodes and routes again, and the router's first passes run over the whole tile.
-# Markers that 20 iterations left stay through further ones, so these rounds stop at 8.
-for {set round 1} {$round <= 3} {incr round} {
-    if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
-        break
-    }
+# repair_antennas reports success even when it finds nothing, so the check decides each round.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     puts "Antenna round $round: diodes added, routing again"
     detailed_route -output_drc [report_file drc] -droute_end_iter 8 -verbose 1
 }
 check_antennas -report_file [report_file antenna]
 
 # Keep the markers for the ECO stage
-# Run 07 held four Metal2 spacing markers through 20 iterations and a reroute in the same session, so
-# the ECO stage mends them in a session of its own and fails on any that are left.
+# The ECO stage routes the tile again in a session of its own and fails on any markers left.
 set markers [detailed_route_num_drvs]
 puts "Routing: $markers violations left for the ECO stage"
-file copy -force [report_file drc] $::build/route_markers.rpt
+if {[file exists [report_file drc]]} {
+    file copy -force [report_file drc] $::build/route_markers.rpt
+} elseif {$markers == 0} {
+    close [open $::build/route_markers.rpt w]
+} else {
+    flow_fail "route: $markers markers but no report [report_file drc]"
+}
 
 # Check placement, constraints and supplies
 check_legal
@@ -40,8 +44,7 @@ check_supplies
 save_stage route
 
 # Report timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+extract_corners
 report_clock_skew -digits 3 > [report_file skew]
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > [report_file setup]
