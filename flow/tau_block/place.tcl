@@ -14,8 +14,14 @@ set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 source flow/tau_block/place_setup.tcl
 
 # Place cells around the fixed macros and pins
-# Routability mode is left off. Its congestion estimate stays near 1.25 whatever the cell spreading,
-# because the congestion lies at the macro edges and in the spine, and it ran 2,600 extra iterations.
+# Every input meets a buffer of its own, inserted ahead of placement so that the placer spreads them.
+# The scan ports are freed for it, because the command skips ports under case analysis. Routability
+# mode is left off. Its congestion estimate stays near 1.25 whatever the cell spreading, because the
+# congestion lies at the macro edges and in the spine, and it ran 2,600 extra iterations.
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 global_placement -timing_driven -density 0.60
 
 # Stitch the top's own registers into four chains
@@ -28,6 +34,26 @@ if {$first eq "NULL" || $second eq "NULL"} {
 }
 stitch_scan_chains [scan_flops] 4 0 [dict create $second $first]
 check_scan_chains
+
+# Buffer the scan inputs and the outputs
+# The chains have just been joined to their ports, and the command skips inputs that have a buffer.
+# The clock port is left to the tree.
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk" || $net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set cell [[[$pin getInst] getMaster] getName]
+        if {[$pin isInputSignal] && ![string match sg13g2_buf_* $cell]} {
+            flow_fail "place: port [$port getName] meets $cell at [[$pin getInst] getName] unbuffered"
+        }
+    }
+}
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 
 # Repair slew, capacitance and fanout
 # The scan ports are freed for this step. Held at a constant, scan_enable was left unbuffered with
