@@ -215,17 +215,17 @@ spent outside the tile.
    * - ``cfg_write``
      - in
      - 1
-     - 5.5 ns
+     - 4.5 ns
      - Register write strobe
    * - ``cfg_address``
      - in
      - 8
-     - 5.5 ns
+     - 4.5 ns
      - Register address, taken only with ``cfg_write`` high
    * - ``cfg_data``
      - in
      - 16
-     - 5.5 ns
+     - 4.5 ns
      - Register data
    * - ``tile_column``
      - in

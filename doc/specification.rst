@@ -662,6 +662,12 @@ Broadcast
    2.5 mm and must arrive in one cycle. The 6 x 33 seed bits run back east to the collector. Each
    tile port has a budget of 5.5 ns outside the tile.
 
+Configuration bus
+   The tile's write decode drives the clock gates of its configuration registers, and a gate's
+   clock runs about 0.6 ns ahead of the flops behind it. The bus therefore has 4.5 ns outside the
+   tile, 1 ns less than the rows. On the global routes of run 11 the top's registered bus
+   reached the tiles with 3.3 ns to spare on the 5.5 ns budget, so the top keeps over 2 ns.
+
 Cells and area
    The first estimate is 18,000 cells a tile at TREES = 4 (about 950 a tree and about 2,600
    flip-flops) and 12,000 for the top's own logic (ingress and write 1,500, read and capture 3,000,
