@@ -156,13 +156,19 @@ module tau_collector (
 
 `ifndef SYNTHESIS
   // Check the output spacing
+  // The check holds off until the first reset, because the outputs follow
+  // the power-up state of the flops before it. reset_seen is a 2-state bit,
+  // so it starts at 0 from every register start.
+  bit          reset_seen;
   int unsigned enabled_cycles;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
       enabled_cycles <= 3;
+    end
     else if (|cand_valid) begin
-      assert (enabled_cycles >= 2)
+      assert (!reset_seen || enabled_cycles >= 2)
         else $error("cand_valid repeated within three enabled cycles");
       enabled_cycles <= 0;
     end

@@ -321,7 +321,9 @@ task automatic run_freeze();
   int hold;
 
   set_skews(1, 0, 2, 1, 0, 2, 1, 0);
-  settings = random_settings(-100);
+  // Pass every seed score, because some tree draws put nearly all scores
+  // under a fixed cut and leave too few candidates to compare.
+  settings = random_settings(-2048);
   fill_random(0, CROSSINGS);
   begin_run(settings, 5);
   settle(2);
@@ -561,7 +563,9 @@ task automatic run_bist();
   logic [31:0] want;
 
   set_skews(0, 1, 0, 2, 1, 0, 2, 1);
-  settings = random_settings(-150);
+  // Pass every seed score, because some tree draws put nearly all scores
+  // under a fixed cut and leave too few candidates to compare.
+  settings = random_settings(-2048);
   fill_random(0, CROSSINGS);
   begin_run(settings, 4);
   settle(100);
