@@ -80,18 +80,19 @@ global_route -start_incremental
 
 # Repair timing on the extracted wires
 # Setup is repaired with the scan ports held and hold with them free, as in the earlier stages. The
-# hold margin covers the difference between this extraction and sign-off's. Only new and resized cells
+# whole block is routed again afterwards, so both repairs keep margins. In run 11 a hold-only repair
+# turned +0.024 ns of setup into -0.176 ns once the block was routed again, on a path where a nor2_1
+# drove 0.1 pF. Only new and resized cells
 # may move, so every other cell is locked around the legalization.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-if {$setup_slack < 0} {
-    set_case_analysis 0 [get_ports {scan_enable scan_mode}]
-    repair_timing -setup -repair_tns 100 -skip_pin_swap
-    unset_case_analysis [get_ports scan_enable]
-    unset_case_analysis [get_ports scan_mode]
-}
+repair_design -slew_margin 60 -cap_margin 40
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_pin_swap
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
 set hold_margin 0.05
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)

@@ -147,13 +147,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the routed lengths, then setup with scan held and hold with scan free
+# The margins cover the step to extracted wires, which cost run 11 0.4 ns of hold at the slow corner.
 repair_design -slew_margin 60 -cap_margin 40
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # Route again from the start

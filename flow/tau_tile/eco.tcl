@@ -93,17 +93,14 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     puts "ECO: mirrored [lmap inst $mirrored {$inst getName}]"
 
     # Repair timing on the extracted wires
-    # Only new and resized cells may move, so every other cell is locked around the legalization.
+    # The tile is routed again afterwards, so setup keeps a margin. Only new and resized cells may
+    # move, so every other cell is locked around the legalization.
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    if {$setup_slack < 0} {
-        repair_timing -setup -repair_tns 100 -skip_pin_swap
-    }
-    if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin 0.03
-    }
+    repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.03
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
