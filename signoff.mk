@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 OWN_CHECKS := build/own_checks
+SIGNOFF_RECORD ?=
 TILE_SIGNOFF ?= build/signoff/tau_tile
 BLOCK_SIGNOFF ?= build/signoff/tau_block
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -23,6 +24,7 @@ own-checks:
 	@echo "own-checks: every script passed"
 
 # Rebuild every level, then run every sign-off step, and fail at the end if any of them failed
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
 # Markers left by the block's router do not stop the build here, because sign-off's routing and DRC
 # checks judge them.
@@ -32,7 +34,7 @@ signoff:
 	@mkdir -p $(OWN_CHECKS); \
 	failed=""; \
 	for level in tau_tile tau_block; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level 2>&1 | tee $(OWN_CHECKS)/signoff_$$level.log; \
+	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$level 2>&1 | tee $(OWN_CHECKS)/signoff_$$level.log; \
 	    tail -n 1 $(OWN_CHECKS)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:$$level"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
