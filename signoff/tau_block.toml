@@ -28,3 +28,11 @@ name = "tau_tile"
 lef = "$tile_views/tau_tile.lef"
 gds = "build/tau_tile/final.gds"
 lib = { slow = "$tile_views/tau_tile_slow.lib", typical = "$tile_views/tau_tile_typ.lib", fast = "$tile_views/tau_tile_fast.lib" }
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer tau_reset_sync; scan_mode bypasses it in the shift mode"
