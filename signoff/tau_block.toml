@@ -36,3 +36,10 @@ from = ["rst_n"]
 to = ["u_reset_sync.stage"]
 modes = ["func", "bist"]
 reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer tau_reset_sync; scan_mode bypasses it in the shift mode"
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and chained by location after placement, and the tiles' chains are wired to the block's scan ports only in the layout"

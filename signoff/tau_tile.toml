@@ -31,9 +31,14 @@ modes = ["func"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["row_*", "cfg_*", "tile_column"]
+name = ["row_*", "tile_column"]
 modes = ["func"]
 input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["seed_*"]
