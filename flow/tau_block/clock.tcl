@@ -157,9 +157,10 @@ foreach {inst net arrival} $tiles {
         [$source getName] $source_arrival $corner $delay $due]
 }
 
-# Pull late register clusters back to the mean arrival
+# Pull late and early register clusters back to the mean arrival
 # The builder hung a few leaf clusters of free registers far from their branch, behind a long wire and
-# a repair buffer, so they came up to 0.9 ns after the mean. Each such leaf buffer is driven again
+# a repair buffer, so they came up to 0.9 ns after the mean, and in run 11 one leaf with the port
+# register u_collector.output_valid came 0.53 ns before it. Each such leaf buffer is driven again
 # from the free tree net whose arrival suits it best.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -185,7 +186,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    if {$excess < 0.25} {
+    if {$excess < 0.25 && $excess > -0.3} {
         continue
     }
     set input [$inst findITerm A]
@@ -196,7 +197,7 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $source
     incr moved
-    puts [format "Leaf %s: %.3f ns late, now driven from %s (%.3f ns)" $name $excess [$source getName] $source_arrival]
+    puts [format "Leaf %s: %.3f ns off the mean, now driven from %s (%.3f ns)" $name $excess [$source getName] $source_arrival]
 
     # Remove a repair buffer left without loads
     set driver [[lindex [$old getITerms] 0] getInst]
@@ -209,7 +210,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Moved $moved late leaf buffers"
+puts "Moved $moved leaf buffers"
 
 # Check that no tile or SRAM free clock pin lies behind a clock gate
 foreach iterm $held {
@@ -219,9 +220,11 @@ foreach iterm $held {
     }
 }
 
-# Buffer the new clock wires and legalize the new buffers
+# Buffer the new and the long clock wires and legalize the new buffers
+# In run 11 an ingress register hung on a branch net 540 um from its driver, and its clock slew
+# reached 173 ps at the typical corner against 150 ps, so clock wires are split at 250 um.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 250
 detailed_placement
 estimate_parasitics -placement
 
