@@ -109,12 +109,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+set exclude_nets {}
 proc pick_source {pin_x pin_y due delay} {
     set best ""
     foreach candidate $::candidates {
         lassign $candidate net arrival place
         lassign $place x y
-        if {$::loads($net) >= 8} {
+        if {$::loads($net) >= 8 || $net in $::exclude_nets} {
             continue
         }
         set cost [expr {abs($arrival + $delay - $due) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y))}]
@@ -189,11 +190,26 @@ foreach inst [$block getInsts] {
     if {$excess < 0.25 && $excess > -0.3} {
         continue
     }
+
+    # Leave early leaves that clock gates or buffers hang on, since gates' clocks run ahead on purpose
+    if {$excess < 0} {
+        set flops_only 1
+        foreach pin [get_pins -of_objects $output -filter "direction == input"] {
+            if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set flops_only 0
+            }
+        }
+        if {!$flops_only} {
+            continue
+        }
+    }
     set input [$inst findITerm A]
     set old [$input getNet]
     set due [expr {[clock_arrival [get_pins $name/A] $corner] - $excess}]
     lassign [pin_center $input] x y
+    set exclude_nets [list [[$inst findITerm X] getNet]]
     lassign [pick_source $x $y $due 0.0] source source_arrival
+    set exclude_nets {}
     $input disconnect
     $input connect $source
     incr moved
