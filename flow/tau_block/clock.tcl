@@ -236,11 +236,12 @@ foreach iterm $held {
     }
 }
 
-# Buffer the new and the long clock wires and legalize the new buffers
-# In run 11 an ingress register hung on a branch net 540 um from its driver, and its clock slew
-# reached 173 ps at the typical corner against 150 ps, so clock wires are split at 250 um.
+# Buffer the new clock wires and legalize the new buffers
+# Splitting every clock wire at 250 um, against the clock slew of 173 ps that run 11 met on a 540 um
+# branch wire, put 73 buffers on 36 trunk nets after balancing and clocked the collector 3 ns after
+# the tiles, so only the repair's own length limit is used.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 250
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
