@@ -698,8 +698,10 @@ feature multiplexers and comparators. The top's own logic synthesizes to 11,661 
 is therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to
 meet it. The counts for each value of TREES are kept with the run records.
 
-The floorplan scripts derive both outlines from the netlist and the macro sizes. The tile's core is
-850.56 x 850.50 um (die 860.16 x 865.62 um), which its cells fill to 54.0% on the global routes.
-On that tile the top's outline is 3,889.92 x 1,973.16 um (aspect 1.97), with 99.91 um logic
-channels and 29.76 um plain channels, because the tile pitch is rounded down to the site grid. The
-outlines are fixed at RTL freeze.
+The floorplan scripts derive both outlines from the netlist and the macro sizes. The tile's core
+is the scan netlist's cell area times 1.22 over 0.54, which allows 22% for the clock tree, port
+buffers, repair and antenna diodes (the routed tile of run 10 needed 20% and a little more). This
+gives a core of 857.76 x 858.06 um (die 867.36 x 873.18 um), which the routed tile of run 12 fills
+to 54.2%. On that tile the top's outline is 3,911.52 x 1,988.28 um (aspect 1.97), with 99.91 um
+logic channels and 29.76 um plain channels, because the tile pitch is rounded down to the site
+grid. The outlines are fixed at RTL freeze.
