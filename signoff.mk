@@ -10,18 +10,22 @@ TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 .PHONY: own-checks signoff
 
 # Run the own checks on the built levels and on the parasitics and currents of their sign-off runs
+# Every script runs even when an earlier one fails, and the target fails at the end if any did.
 own-checks:
-	@mkdir -p $(OWN_CHECKS)
+	@mkdir -p $(OWN_CHECKS); \
+	failed=""; \
 	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(BLOCK_SIGNOFF)/parasitics FLAT_OUT=$(OWN_CHECKS)/flat_timing \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN_CHECKS)/flat_timing.log
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN_CHECKS)/flat_timing.log || failed="$$failed flat_timing"; \
 	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(BLOCK_SIGNOFF)/parasitics CLOCK_OUT=$(OWN_CHECKS)/clock_insertion \
-	    sta -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log
-	openroad -no_init -no_splash -exit -threads 1 scripts/tile_utilization.tcl 2>&1 | tee $(OWN_CHECKS)/tile_utilization.log
+	    sta -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log || failed="$$failed clock_insertion"; \
+	openroad -no_init -no_splash -exit -threads 1 scripts/tile_utilization.tcl 2>&1 | tee $(OWN_CHECKS)/tile_utilization.log \
+	    || failed="$$failed tile_utilization"; \
 	for level in tau_tile tau_block; do \
 	    $(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def build/signoff/$$level/layout/final.def \
-	        build/signoff/$$level/ir || exit 1; \
-	done 2>&1 | tee $(OWN_CHECKS)/current_density.log
-	@echo "own-checks: every script passed"
+	        build/signoff/$$level/ir 2>&1 | tee $(OWN_CHECKS)/current_density_$$level.log || failed="$$failed current_density:$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every script passed"
 
 # Rebuild every level, then run every sign-off step, and fail at the end if any of them failed
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.

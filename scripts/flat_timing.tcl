@@ -114,7 +114,7 @@ quietly "reading $spef(block)" [list read_spef $spef(block)]
 # Check the annotation
 # A net that crosses a tile's edge is split over two SPEF files, of which OpenSTA keeps the one read last, so
 # it reads as partly annotated. The top's file is read last for the longer half. Any other loaded net
-# must be annotated whole.
+# must be annotated whole, and one that is not fails the check once the paths are reported.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set faults {}
@@ -144,7 +144,7 @@ foreach line [split [sta::redirect_string_end] "\n"] {
     }
 }
 if {$faults ne ""} {
-    fail "[llength $faults] unannotated, first [lrange $faults 0 4]"
+    puts "flat_timing $::session: [llength $faults] unannotated, first [lrange $faults 0 4]; timing them anyway"
 }
 
 # Report the worst paths, and those that cross a tile's edge either way
@@ -165,8 +165,8 @@ foreach {label from to} {"top to tile" top tile "tile to top" tile top} {
 if {$worst > 1e30} {
     fail "no constrained path"
 }
-set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
-puts [format "flat_timing %s %s: WNS %.3f ns, TNS %.3f ns, %s ns, %d loads across tile edges partly annotated: %s" \
+set verdict [expr {$worst < 0 || $faults ne "" ? "FAIL" : "PASS"}]
+puts [format "flat_timing %s %s: WNS %.3f ns, TNS %.3f ns, %s ns, %d loads across tile edges partly annotated, %d other nets unannotated: %s" \
     $::session [dict get {max setup min hold} $side] $worst [total_negative_slack -$side] [join $crossing " ns, "] \
-    $boundary $verdict]
+    $boundary [llength $faults] $verdict]
 exit [expr {$verdict eq "FAIL"}]
