@@ -57,7 +57,8 @@ def main():
     parser.add_argument("voltages", help="voltage file of the sign-off ir check (NET.voltage.csv)")
     parser.add_argument("output", help="PNG to write")
     parser.add_argument("--nominal", type=float, default=1.2, help="rail voltage, V")
-    parser.add_argument("--width", type=int, default=480, help="picture width, pixels")
+    parser.add_argument("--width", type=int, default=120, help="bins across the layout")
+    parser.add_argument("--scale", type=int, default=4, help="pixels a bin on each side")
     arguments = parser.parse_args()
 
     points = read_points(arguments.voltages)
@@ -86,11 +87,11 @@ def main():
     for line in drops:
         pixels = []
         for drop in line:
-            pixels.extend((0, 0, 0) if drop is None else colour(max(0.0, drop) / scale))
-        rows.append(pixels)
-    write_png(arguments.output, width, height, rows)
+            pixels.extend(((0, 0, 0) if drop is None else colour(max(0.0, drop) / scale)) * arguments.scale)
+        rows.extend([pixels] * arguments.scale)
+    write_png(arguments.output, width * arguments.scale, height * arguments.scale, rows)
     print(f"ir_map: worst drop {worst * 1000:.2f} mV ({100 * worst / max(arguments.nominal, 1.2):.3f}%), "
-          f"red at that drop, {width} x {height} pixels in {arguments.output}")
+          f"red at that drop, {width} x {height} bins in {arguments.output}")
 
 
 if __name__ == "__main__":
