@@ -36,3 +36,20 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 10,2026-12-21,b262ae8,tau_tile,eco,-0.080,,-0.022,,4,396691,26839,extracted and scaled 1.12 slow and 0.88 fast before repair; stopped on DRT-1010 when routing the repaired tile in a new session
 10,2026-12-21,aacbc62,tau_tile,final,,,,,4,396691,26839,TILE_FINAL_FROM=route; 398700 sites filled; GDS streamed; views written one corner a session
 10,2026-12-21,4c9b2b8,tau_tile,signoff,-0.017,-0.017,0.007,,0,396690,26839,whole sign-off run on the tile of run 10 without its ECO; FAIL on gatesim, parasitics, slack, electrical, record; IR 0.12%; 22 min
+11,2026-12-21,c7bcb61,tau_block,cts,0.09,0.00,0.03,,,,,run 10's routed tile views; tile latency 1.710 slow and 0.752 fast; 908 hold buffers
+11,2026-12-21,c7bcb61,tau_block,grt,0.12,0.00,-0.11,650,,,,164 hold buffers; 1966 diodes at the tiles' pins and 167 more
+11,2026-12-21,c7bcb61,tau_block,route,0.47,0.00,-0.40,,6,,,8 iterations; nominal extraction; 8 threads
+11,2026-12-21,c7bcb61,tau_block,eco,-0.176,-1.299,-0.028,,12,,,hold-only repair then two whole-block routes; hold +0.036 slow; 9 antenna nets
+11,2026-12-21,13604de,tau_block,signoff,-0.042,,-0.194,,6,309950,,first whole sign-off of the block; 21 groups pass incl. drc and lvs; removal miss in shift mode; 45 min
+12,2026-12-21,1fd7e04,tau_tile,grt,-0.14,,,0,,,,ports buffered; 5.5 ns configuration budget; stopped and rerun with 4.5 ns
+12,2026-12-21,dfafd88,tau_tile,place,0.44,0.00,0.09,,,353567,,290 input and 35 output buffers; core 857.76 x 858.06 um
+12,2026-12-21,dfafd88,tau_tile,cts,0.04,0.00,0.02,,,392039,,no clock spacing rule; 260 hold buffers
+12,2026-12-21,dfafd88,tau_tile,grt,0.09,0.00,0.05,0,,399034,,two setup passes with 0.1 ns margin; hold margin 0.05; utilization 54.2%
+12,2026-12-21,dfafd88,tau_tile,route,-0.037,-0.037,0.023,,0,399034,,0 markers in 24 min; one diode; extracted and scaled
+12,2026-12-21,75fcdc3,tau_tile,eco,0.13,0.00,0.03,,0,399065,26947,1 gate upsized and 1 hold buffer; whole tile routed twice from guides in 55 min
+12,2026-12-21,75fcdc3,tau_tile,signoff,0.124,,0.068,,0,399065,26947,whole sign-off on the ECO tile in its own folder; open only parasitics (net4856) and record
+13,2026-12-21,2c0a8aa,tau_tile,signoff,-0.032,-0.032,0.049,,0,399039,26945,make signoff with TILE_FINAL_FROM=route; open: slack and parasitics; 25 min
+13,2026-12-21,2c0a8aa,tau_block,cts,-0.01,-0.01,0.03,,,,,tile latency 1.785 slow and 0.782 fast; 19 late leaves moved
+13,2026-12-21,2c0a8aa,tau_block,grt,-0.43,-0.96,-0.36,697,,,,setup and hold repair stopped short
+13,2026-12-21,2c0a8aa,tau_block,route,-0.54,-1.02,-0.26,,7,,,8 iterations; nominal extraction
+13,2026-12-21,2c0a8aa,tau_block,eco,-0.268,-1.015,0.028,,14,,,378 cells; two whole-block routes; 13 antenna nets
