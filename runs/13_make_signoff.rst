@@ -160,3 +160,8 @@ The flat hold miss compares the ingress register's clock (1.378 ns at fast) with
 reference, the mean arrival over every register of both levels (1.171 ns), which the block-level
 run does not see because it reads the tiles as views. Both it and the clock insertion failure come
 from the same spread of the top's leaves as the setup miss.
+
+A reach of 200 um for the late-leaf pull was tried afterwards on run 13's placement (the tree and
+global-route stages only, in a folder of their own). It moved 16 leaves instead of 19, and global
+route read setup -1.15 ns (TNS -8.95) and hold -0.54 ns against run 13's -0.43 and -0.36 ns, so it
+was not kept. The tree's leaf choice remains the first item of the block's closure.
