@@ -165,3 +165,7 @@ A reach of 200 um for the late-leaf pull was tried afterwards on run 13's placem
 global-route stages only, in a folder of their own). It moved 16 leaves instead of 19, and global
 route read setup -1.15 ns (TNS -8.95) and hold -0.54 ns against run 13's -0.43 and -0.36 ns, so it
 was not kept. The tree's leaf choice remains the first item of the block's closure.
+
+After signoff/pending was rewritten, ``signoff run --only slack,electrical,parasitics`` on the tile
+and ``--only slack,clocks,electrical,routing,antenna`` on the block, on the same databases, read
+every listed miss as OPEN and nothing as FAIL. The lvs and levels rows were not checked that way.
