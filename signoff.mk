@@ -20,10 +20,12 @@ own-checks:
 	    sta -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(OWN_CHECKS)/clock_insertion.log || failed="$$failed clock_insertion"; \
 	openroad -no_init -no_splash -exit -threads 1 scripts/tile_utilization.tcl 2>&1 | tee $(OWN_CHECKS)/tile_utilization.log \
 	    || failed="$$failed tile_utilization"; \
-	for level in tau_tile tau_block; do \
-	    $(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def build/signoff/$$level/layout/final.def \
-	        build/signoff/$$level/ir 2>&1 | tee $(OWN_CHECKS)/current_density_$$level.log || failed="$$failed current_density:$$level"; \
-	done; \
+	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def build/signoff/tau_tile/layout/final.def \
+	    build/signoff/tau_tile/ir 2>&1 | tee $(OWN_CHECKS)/current_density_tau_tile.log || failed="$$failed current_density:tau_tile"; \
+	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def build/signoff/tau_block/layout/final.def \
+	    --macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	    --macro-lef build/tau_tile/abstract/tau_tile.lef \
+	    build/signoff/tau_block/ir 2>&1 | tee $(OWN_CHECKS)/current_density_tau_block.log || failed="$$failed current_density:tau_block"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every script passed"
 
