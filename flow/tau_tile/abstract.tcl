@@ -51,5 +51,29 @@ puts "Wrote $output/tau_tile_$corner.lib from $stage"
 # Write the LEF once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output/tau_tile.lef
-    puts "Wrote $output/tau_tile.lef"
+
+    # Obstruct the whole outline on every routing layer
+    # The writer obstructs the core alone. The first pin of the spine edge lies 45 nm inside the core's
+    # west edge, and in run 13 the top's router left a Metal2 spacing marker between that pin's wire and
+    # the obstruction's edge at two tiles. Every pin already lies inside the obstruction, so access to
+    # the pins does not change.
+    set channel [open $output/tau_tile.lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+        flow_fail "abstract: no SIZE in $output/tau_tile.lef"
+    }
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
+        flow_fail "abstract: no OBS section in $output/tau_tile.lef"
+    }
+    lassign $section first last
+    set obstruction [string range $text $first $last]
+    set count [regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ ;} $obstruction "RECT 0 0 $width $height ;" obstruction]
+    if {$count == 0} {
+        flow_fail "abstract: no obstruction rectangle in $output/tau_tile.lef"
+    }
+    set channel [open $output/tau_tile.lef w]
+    puts -nonewline $channel [string replace $text $first $last $obstruction]
+    close $channel
+    puts "Wrote $output/tau_tile.lef, with $count obstructions over the whole outline"
 }
