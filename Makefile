@@ -76,7 +76,7 @@ $(eval $(call stage,tau_tile,eco,flow/tau_tile/eco.tcl,\
 # and timing misses as they are, for a first pass through sign-off when the ECO cannot complete.
 export TILE_FINAL_FROM ?= eco
 $(eval $(call stage,tau_tile,final,flow/tau_tile/final.tcl,\
-    $(TILE_SETUP) flow/tau_tile/final.tcl flow/tau_tile/gds.py build/tau_tile/$(TILE_FINAL_FROM).hash,build/tau_tile/$(TILE_FINAL_FROM).odb,$(THREADS)))
+    $(TILE_SETUP) flow/tau_tile/final.tcl flow/split_nets.tcl flow/tau_tile/gds.py build/tau_tile/$(TILE_FINAL_FROM).hash,build/tau_tile/$(TILE_FINAL_FROM).odb,$(THREADS)))
 
 tile-floorplan: build/tau_tile/floorplan.odb
 tile-place: build/tau_tile/place.odb
@@ -139,13 +139,13 @@ $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
 $(eval $(call stage,tau_block,cts,flow/tau_block/clock.tcl,\
     $(BLOCK_SETUP) flow/tau_block/clock.tcl flow/tau_block/clock_groups.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
 $(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/grt.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/grt.tcl flow/tau_block/clock_groups.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
 $(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
     $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
 $(eval $(call stage,tau_block,eco,flow/tau_block/eco.tcl,\
     $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/clock_groups.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
 $(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
 
 block-floorplan: build/tau_block/floorplan.odb
 block-place: build/tau_block/place.odb

@@ -35,6 +35,10 @@ if {$covered != $sites} {
 }
 puts "Fill: every one of $sites sites covered"
 
+# Join the wire runs that the extractor splits
+source flow/split_nets.tcl
+repair_split_nets $::build/eco_nominal.spef
+
 # Write the database, netlist and DEF
 save_stage final
 write_def $::build/final.def
@@ -74,3 +78,6 @@ save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::build/images/block_final.png
 puts "Wrote $::build/images/block_final.png"
+
+# Check that every net extracts whole
+check_whole_nets

@@ -35,6 +35,10 @@ if {$covered != $sites} {
 }
 puts "Fill: every one of $sites sites covered"
 
+# Join the wire runs that the extractor splits
+source flow/split_nets.tcl
+repair_split_nets $::build/${source}_nominal.spef
+
 # Write the database, netlist and DEF
 save_stage final
 write_def $::build/final.def
@@ -54,3 +58,6 @@ puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" \
     [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
     [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
 puts [format "Cell utilization: %.1f%%" [cell_utilization]]
+
+# Check that every net extracts whole
+check_whole_nets
