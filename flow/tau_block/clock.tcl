@@ -40,25 +40,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
 
-# Add a clock buffer driven from a net, placed at a point, and return its output net
-proc add_clock_buffer {name master net x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # Hang each SRAM's free clock pins beside its read gate
 # The read gate is a sink of the balanced tree and drives B_CLK. A buffer on the gate's own clock net
 # gives A_CLK, A_BIST_CLK and B_BIST_CLK about the same arrival as B_CLK.
@@ -91,41 +72,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set corner [lindex $::corners 0]
 set due [expr {[mean_clock_arrival clk $corner] - $tile_latency($corner)}]
-set candidates {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
-        continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [behind_gate [get_nets -of_objects [get_pins $name/X]]]} {
-        continue
-    }
-    set arrival [clock_arrival [get_pins $name/X] $corner]
-    if {$arrival ne ""} {
-        lappend candidates [list $net $arrival [pin_center $output]]
-        set loads($net) [expr {[llength [$net getITerms]] - 1}]
-    }
-}
-
-set exclude_nets {}
-proc pick_source {pin_x pin_y due delay} {
-    set best ""
-    foreach candidate $::candidates {
-        lassign $candidate net arrival place
-        lassign $place x y
-        if {$::loads($net) >= 8 || $net in $::exclude_nets} {
-            continue
-        }
-        set cost [expr {abs($arrival + $delay - $due) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y))}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival]
-        }
-    }
-    incr ::loads([lindex $best 1])
-    return [lrange $best 1 2]
-}
+collect_clock_sources $corner
 
 set tiles {}
 foreach iterm $held {
@@ -149,7 +96,7 @@ foreach {inst net arrival} $tiles {
     set pin [get_pins [$inst getName]/clk]
     set delay [expr {[clock_arrival $pin $corner] - $arrival}]
     lassign [pin_center [$inst findITerm clk]] pin_x pin_y
-    incr loads($net) -1
+    incr ::clock_loads($net) -1
     lassign [pick_source $pin_x $pin_y $due $delay] source source_arrival
     set input [[$block findInst [$inst getName]_clock_buffer] findITerm A]
     $input disconnect
@@ -158,75 +105,10 @@ foreach {inst net arrival} $tiles {
         [$source getName] $source_arrival $corner $delay $due]
 }
 
-# Pull late and early register clusters back to the mean arrival
-# The builder hung a few leaf clusters of free registers far from their branch, behind a long wire and
-# a repair buffer, so they came up to 0.9 ns after the mean, and in run 11 one leaf with the port
-# register u_collector.output_valid came 0.53 ns before it. Each such leaf buffer is driven again
-# from the free tree net whose arrival suits it best.
+# Drive leaves and registers again that sit off the mean or across a macro
 estimate_parasitics -placement
-sta::worst_slack_cmd max
-set mean [mean_clock_arrival clk $corner]
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_leaf_* $name]} {
-        continue
-    }
-    set output [get_nets -of_objects [get_pins $name/X]]
-    if {[behind_gate $output]} {
-        continue
-    }
-    set arrivals {}
-    foreach pin [get_pins -of_objects $output -filter "direction == input"] {
-        set arrival [clock_arrival $pin $corner]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    if {![llength $arrivals]} {
-        continue
-    }
-    set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    if {$excess < 0.25 && $excess > -0.3} {
-        continue
-    }
-
-    # Leave early leaves that clock gates or buffers hang on, since gates' clocks run ahead on purpose
-    if {$excess < 0} {
-        set flops_only 1
-        foreach pin [get_pins -of_objects $output -filter "direction == input"] {
-            if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                set flops_only 0
-            }
-        }
-        if {!$flops_only} {
-            continue
-        }
-    }
-    set input [$inst findITerm A]
-    set old [$input getNet]
-    set due [expr {[clock_arrival [get_pins $name/A] $corner] - $excess}]
-    lassign [pin_center $input] x y
-    set exclude_nets [list [[$inst findITerm X] getNet]]
-    lassign [pick_source $x $y $due 0.0] source source_arrival
-    set exclude_nets {}
-    $input disconnect
-    $input connect $source
-    incr moved
-    puts [format "Leaf %s: %.3f ns off the mean, now driven from %s (%.3f ns)" $name $excess [$source getName] $source_arrival]
-
-    # Remove a repair buffer left without loads
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[llength [$old getITerms]] == 1 && [string match wire* [$driver getName]]} {
-        set upstream [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-        if {[info exists loads($upstream)]} {
-            incr loads($upstream) -1
-        }
-    }
-}
-puts "Moved $moved leaf buffers"
+collect_clock_sources $corner
+redrive_leaves $corner
 
 # Check that no tile or SRAM free clock pin lies behind a clock gate
 foreach iterm $held {

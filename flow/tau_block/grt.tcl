@@ -5,6 +5,8 @@ source flow/tau_block/setup.tcl
 load_stage cts
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 set block [ord::get_db_block]
+source flow/tau_block/clock_groups.tcl
+read_tile_latency
 
 # Add a diode on a net at a point
 proc add_diode {name net x y} {
@@ -145,6 +147,19 @@ global_route -allow_congestion -congestion_iterations $::route_iterations -verbo
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Drive leaves again that the routed lengths show off the mean
+# The global routes see the detours round the SRAM banks and tiles that placement estimates miss, so
+# each leaf is measured again here and the block is routed again before the repair.
+report_sink_groups
+collect_clock_sources [lindex $::corners 0]
+if {[redrive_leaves [lindex $::corners 0]]} {
+    estimate_parasitics -placement
+    global_route -allow_congestion -congestion_iterations $::route_iterations -verbose \
+        -congestion_report_file [report_file congestion_clock]
+    estimate_parasitics -global_routing
+    report_sink_groups
+}
 
 # Repair on the routed lengths, then setup with scan held and hold with scan free
 # The margins cover the step to extracted wires, which cost run 11 0.4 ns of hold at the slow corner.
