@@ -550,6 +550,14 @@ every tile's pin edge towards the spine. The plain channels between tiles are 30
 ``clk`` enters on the south edge under the channel between tiles 0 and 1 and runs up that channel
 to the spine, from where the clock tree reaches the tiles and the SRAM channels.
 
+The top's tree is built for its registers and clock gates, with at most eight sinks a buffer. Each
+tile's clock pin gets a buffer beside it, driven from the tree net whose arrival comes nearest the
+top's mean arrival less the tile's own insertion delay, which the flow reads from the tile's timing
+view. The SRAMs' free clock pins hang beside the read gate that drives ``B_CLK``. Wire estimates at
+placement do not see the macros, so a leaf buffer whose wire would cross an SRAM or a tile, or whose
+registers come more than 0.25 ns after or 0.3 ns before the mean, is driven from another tree net.
+This is done once when the tree is built and again on the global routes.
+
 The tile is near-square at 54% utilization, about 870 um on a side at TREES = 4 and about 920 um at
 TREES = 6. Utilization is judged on the routed tile: every placed standard cell (ties, clock tree
 and repair buffers included, fill and decap left out) over the core area. The outline is set from

@@ -71,6 +71,38 @@ proc route_again {} {
     detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
 }
 
+# Return each cell's master by name
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Legalize the cells that a repair added or resized, with every other cell locked in place
+proc legalize_changes {before} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            incr changed
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_legal
+    puts "ECO: $changed cells added or resized"
+}
+
 # Start an incremental global route with the global-route stage's adjustments
 foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -84,10 +116,7 @@ global_route -start_incremental
 # turned +0.024 ns of setup into -0.176 ns once the block was routed again, on a path where a nor2_1
 # drove 0.1 pF. Only new and resized cells
 # may move, so every other cell is locked around the legalization.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 repair_design -slew_margin 60 -cap_margin 40
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_pin_swap
@@ -98,29 +127,27 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 repair_timing -hold -hold_margin $hold_margin
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_legal
-puts "ECO: [llength $changed] cells added or resized"
+legalize_changes $before
 
 # Route the touched nets globally, then the block in detail
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion]
 route_again
+
+# Repair slew and capacitance on the detailed routes
+# The repair above sizes new buffers on estimated wires. In run 13 one of them, a buf_1 in the strip
+# south of an SRAM, drove the macro's address pin 566 um away up the channel at 1.19 ns against the
+# pin's 0.595 ns. The routed wires are extracted and repaired once more, mostly by resizing drivers.
+extract_corners
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $violations slew and capacitance violations on the detailed routes"
+if {$violations > 0} {
+    set before [cell_masters]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    legalize_changes $before
+    global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_electrical]
+    route_again
+}
 
 # Repair antennas on the detailed routes
 # The diodes' nets get guides from an incremental global route before the block is routed again.
@@ -128,13 +155,16 @@ route_again
 # the working folder.
 # check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
 # covers with its own diodes.
+# In run 13 one round took the count from 44 nets to 13, so up to three rounds run.
 set antenna_nets [check_antennas]
 puts "Antenna violations after routing on $antenna_nets nets"
-if {$antenna_nets > 0} {
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
     global_route -start_incremental
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_antenna]
     route_again
+    set antenna_nets [check_antennas]
+    puts "Antenna violations after round $round on $antenna_nets nets"
 }
 set antenna_nets [check_antennas -report_file [report_file antenna]]
 puts "Antenna violations left on $antenna_nets nets"
