@@ -53,3 +53,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 13,2026-12-21,2c0a8aa,tau_block,grt,-0.43,-0.96,-0.36,697,,,,setup and hold repair stopped short
 13,2026-12-21,2c0a8aa,tau_block,route,-0.54,-1.02,-0.26,,7,,,8 iterations; nominal extraction
 13,2026-12-21,2c0a8aa,tau_block,eco,-0.268,-1.015,0.028,,14,,,378 cells; two whole-block routes; 13 antenna nets
+14,2026-12-21,95069dd,tau_tile,eco,0.13,0.00,0.03,,0,399065,26947,clean make signoff; same tile as run 12 through its ECO
+14,2026-12-21,95069dd,tau_tile,signoff,0.124,,0.068,,0,399065,26947,open only parasitics (net4856) and a stale pending row
+14,2026-12-21,95069dd,tau_block,grt,-0.06,-0.06,-0.14,683,,,,12 late leaves moved at the tree stage
+14,2026-12-21,95069dd,tau_block,route,-0.23,-0.23,-0.34,,8,,,nominal extraction
+14,2026-12-21,95069dd,tau_block,eco,0.082,0.000,-0.021,,14,,,399 cells; two whole-block routes; 16 antenna nets
+14,2026-12-21,95069dd,tau_block,signoff,0.107,,0.007,,6,,,22 groups pass; open routing antenna clocks electrical levels
