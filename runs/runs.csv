@@ -59,3 +59,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 14,2026-12-21,95069dd,tau_block,route,-0.23,-0.23,-0.34,,8,,,nominal extraction
 14,2026-12-21,95069dd,tau_block,eco,0.082,0.000,-0.021,,14,,,399 cells; two whole-block routes; 16 antenna nets
 14,2026-12-21,95069dd,tau_block,signoff,0.107,,0.007,,6,,,22 groups pass; open routing antenna clocks electrical levels
+15,2026-12-21,f8fe18d,tau_tile,signoff,0.124,,0.068,,0,399065,26947,run 14's ECO tile finished with the split-net repair; SIGNOFF PASS
+15,2026-12-21,f8fe18d,tau_block,grt,-0.18,-2.36,-0.21,687,,,,17 leaves driven again on global routes
+15,2026-12-21,f8fe18d,tau_block,route,0.13,0.00,-0.49,,2,,,nominal extraction
+15,2026-12-21,f8fe18d,tau_block,eco,0.105,0.000,-0.009,,4,,,321 cells; electrical round of 15 cells; three antenna rounds leave 9 nets
+15,2026-12-21,f8fe18d,tau_block,signoff,0.155,,0.037,,0,,,23 groups pass; open antenna (9 nets) and clocks (port skew 0.556 ns; slew 195 ps)

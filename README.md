@@ -7,9 +7,9 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 13: SRAM banks in the west, six tiles around the spine](runs/images/block_13_final.png)
+![Routed top level of run 15: SRAM banks in the west, six tiles around the spine](runs/images/block_15_final.png)
 
-![Routed and filled tile of run 12 after its ECO, grid straps on Metal4 and Metal5](runs/images/tile_12_final.png)
+![Routed and filled tile of run 15, signed off, grid straps on Metal4 and Metal5](runs/images/tile_15_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
@@ -19,33 +19,39 @@ and the design review is doc/design_review.rst. Run records are in runs/.
 Figures name the run that made them and the commit it ran on. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock gates
 in, unless the row says otherwise. Sign-off figures come from the installed `signoff` command.
-Run 13 is `make signoff THREADS=8 TILE_FINAL_FROM=route SIGNOFF_RECORD=--record` at commit
-2c0a8aa, which finished the tile from its route stage; the ECO stage of run 12 ran on the same
-routed tile in a folder of its own, and its whole sign-off run is listed as well.
+Run 14 is `make signoff THREADS=8 SIGNOFF_RECORD=--record` from an empty build folder at commit
+95069dd, uninterrupted, with the tile's ECO. Run 15 finished run 14's tile with the final stage of
+commit f8fe18d, which repairs wires that the extractor splits, and rebuilt the top on it from its
+floorplan with the tree and ECO stages of that commit. The tile of run 15 is signed off
+(SIGNOFF PASS); the top is not.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | route stage: setup -0.032 ns (1 of 4,639 endpoints, a configuration clock gate), hold +0.049 ns; after the ECO: setup +0.124 ns, hold +0.068 ns | runs/13 and runs/12 (ECO), 2c0a8aa |
-| Clock, top (sign-off, func and bist) | met, hold met at fast | setup -0.144 ns (2 of 6,843 endpoints, read pointers), hold met in every mode | runs/13, 2c0a8aa |
-| Tile DRC, LVS, antennas, routing | no violation | all pass, 0 router markers | runs/13, runs/12 (ECO) |
-| Top DRC and LVS | no violation | DRC passes; LVS finds one Metal5 short (net5852 with net5891) over an SRAM | runs/13 |
-| Top routing and antennas | no violation | 6 Metal2 spacing markers at tile pins, 1 Metal5 short over an SRAM, 13 antenna nets | runs/13 |
-| Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles | bench workload, runs/13 |
-| Throughput | at least 6.0 seeds a cycle | 6.0 | bench workload, runs/13 |
-| Tile utilization (routed, as the plan defines it) | 54% | 54.22% (scripts/tile_utilization.tcl, band 53.5% to 54.5%) | runs/13 and runs/12 (ECO) |
-| Tile outline | near-square | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993) | runs/12 |
-| Top outline | about 2:1 | 3911.52 x 1988.28 um (aspect 1.97) | runs/13 |
-| Plain channels between tiles | at most 30 um | 29.76 um | runs/13 |
-| Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 | runs/12 |
-| Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on TopMetal1 with Metal5 landings only | runs/13 |
-| Cells, tile | about 18,000 | 21,819 synthesized (1,408 of them ties), 26,945 routed | runs/01, runs/13 |
-| Cells, top's own logic | about 12,000 | 11,661 synthesized, 19,367 routed (hold buffers and diodes included) | runs/05, runs/13 |
-| Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists | runs/13 |
-| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% | signoff coverage, runs/13 |
-| Mutants | 85% of 30, 70% of 20 in control | block 30 of 30; tile 30 of 30 | signoff mutants, runs/13 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.12%, top 0.135% | runs/13 |
-| DC current density | technology LEF limits | tile within the limits; the top's check stops on a current segment with no Metal4 shape in the DEF | scripts/current_density.py, runs/13 |
-| Power, bench workload | none set | tile 26.85 mW, top 268.5 mW with each tile at its own figure | runs/13 |
+| Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.124 ns, hold +0.068 ns; SIGNOFF PASS | runs/15, f8fe18d |
+| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.155 ns, hold +0.037 ns | runs/15, f8fe18d |
+| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.556 ns (1 of 506 port registers), clock slew 195 ps (6 of 2,119 pins), both on gated branches | runs/15 |
+| Tile DRC, LVS, antennas, routing | no violation | all pass | runs/15 |
+| Top DRC, LVS, routing | no violation | all pass | runs/15 |
+| Top antennas | no violation | 9 nets over the ratio, up to 279 against 200 | runs/15 |
+| Slew, capacitance, fanout | kit and macro limits | both levels pass | runs/15 |
+| Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles | bench workload, runs/15 |
+| Throughput | at least 6.0 seeds a cycle | 6.0 | bench workload, runs/15 |
+| Tile utilization (routed, as the plan defines it) | 54% | 54.22% (scripts/tile_utilization.tcl, band 53.5% to 54.5%) | runs/15 |
+| Tile outline | near-square | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993) | runs/15 |
+| Top outline | about 2:1 | 3911.52 x 1988.28 um (aspect 1.97) | runs/15 |
+| Plain channels between tiles | at most 30 um | 29.76 um | runs/15 |
+| Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 | runs/15 |
+| Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on TopMetal1 with Metal5 landings only | runs/15 |
+| Cells, tile | about 18,000 | 21,819 synthesized (1,408 of them ties), 26,947 routed | runs/01, runs/15 |
+| Cells, top's own logic | about 12,000 | 11,661 synthesized | runs/05 |
+| Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists | runs/15 |
+| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% | signoff coverage, runs/15 |
+| Mutants | 85% of 30, 70% of 20 in control | block 30 of 30; tile 30 of 30 | signoff mutants, runs/15 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.124%, top 0.135% | runs/15 |
+| DC current density | technology LEF limits | both levels within the limits, worst 31.8% on a tile's Metal5 strap at the top | scripts/current_density.py, runs/15 |
+| Flat timing across the hierarchy | met in every mode | setup +0.105 ns; hold -0.062 ns at fast from a tile's seed register into the collector | scripts/flat_timing.tcl, runs/15 |
+| Port register insertion spread | within the tile view's range | tile 0.289 ns against 0.404; top 0.785 ns against 0.404 | scripts/clock_insertion.tcl, runs/15 |
+| Power, bench workload | none set | tile 26.85 mW, top 268.6 mW with each tile at its own figure | runs/15 |
 
 ## RTL freeze
 
@@ -53,7 +59,7 @@ Commit 13604de is proposed as the RTL freeze. Its RTL is that of 4dd15a4 (the la
 change) with a simulation-only change to the collector's spacing assertion, which now waits for
 the first reset. The gate-level failures of run 10 were traced to that assertion and to the bench's
 score cut in two runs, not to the RTL: the tile's `seed_valid` is the same in RTL and netlist at
-every cycle from the first reset. The layout of runs 12 and 13 uses these outlines, derived in the
+every cycle from the first reset. The layout of runs 12 to 15 uses these outlines, derived in the
 specification ("Measured size"):
 
 - tile: die 867.36 x 873.18 um, core 857.76 x 858.06 um, 54.22% utilization on the routed tile;
@@ -68,22 +74,22 @@ two runs of the tile's own bench, all passing on RTL and on both levels' netlist
 mutants in CI, constraints by mode for both levels, both levels from RTL to a streamed GDS through
 `make signoff`, the tile's ECO stage, the scan shift and four-state simulations, the floorplan
 check, and the scripts for flat timing, clock insertion, routed utilization, current density and
-IR maps.
+IR maps. The tile is signed off: run 15's whole sign-off of `tau_tile` gave SIGNOFF PASS, and its
+own scripts pass.
 
-Open, and not signed off (each is a row of signoff/pending with its figure):
+Open: the top is not signed off. Each miss is a row of signoff/pending with its figure.
 
-- The tile of run 13 misses setup by 0.032 ns at one configuration clock gate, because
-  `make signoff` finished it from its route stage to leave time for the top. Its ECO stage meets
-  setup and hold on the same routed tile (run 12), and `make signoff` without
-  `TILE_FINAL_FROM=route` uses it.
-- One tile net (`net4856`) reads as open in sign-off's extraction while LVS passes. Its Metal2
-  route holds a 5 nm jog off the track that the detailed router left.
-- The top misses setup by 0.144 ns on two read-pointer paths, whose launching leaf clock buffer
-  sits behind a long wire and clocks 0.94 ns after the mean; the same tree gives port skew of
-  0.75 ns against 0.5 at an ingress register and 291 ps of clock slew against 150 at the typical
-  corner. Seven SRAM address pins see up to 1.19 ns of slew against their 0.6 ns limit.
-- The top keeps 6 Metal2 spacing markers where a net passes a tile's pin-edge corner, one Metal5
-  short over an SRAM, and 13 antenna nets.
+- Nine top nets break the antenna ratio, up to 279 against 200, mostly long Metal3 capture wires
+  from the SRAM channels to the row register. Three rounds of diode repair on the detailed routes
+  went from 37 nets to 13, 16 and 9, so these wires need a buffer at the channel's mouth.
+- The top's port skew is 0.556 ns against 0.5 at one row register and its clock slew 195 ps
+  against 150 at six pins, both on branches behind clock gates, which the tree stage's leaf drive
+  does not move. The project's clock insertion script sees the same spread across the hierarchy
+  (0.785 ns against the tile view's 0.404 ns).
+- Flat timing across both levels misses hold by 0.062 ns at the fast corner from a tile's seed
+  register into the collector, a path that the top's sign-off meets through the tile's abstract.
+- The top's ECO left four Metal5 router markers over an SRAM, which sign-off's routing and LVS
+  checks do not find. Metal5 over the SRAM banks carries most of the global-route overflow.
 - The top's grid has no Metal5 straps over the standard-cell areas, where the plan has them,
   because pdngen could not join the rails under them (PDN-0179). TopMetal1 joins the tiles' straps
   and the SRAMs through Metal5 landings.
@@ -96,13 +102,9 @@ Open, and not signed off (each is a row of signoff/pending with its figure):
 - The freeze and BIST runs of the bench now pass every seed score (no minimum-score cut), because
   some tree draws left too few candidates above their old cuts. The cut is still exercised by the
   reset and links runs, the vector runs and the tile's own bench.
-- The own scripts on run 13: flat timing across both levels gives setup -0.268 ns (func and bist,
-  the top's read pointers) and hold -0.052 ns at the fast corner (an ingress register clocked late
-  against the input's reference), and fails as well on the six copies of the tile net that
-  sign-off's extraction leaves open; clock insertion passes on the tile (port registers spread
-  0.291 ns slow against 0.409) and fails on the top (1.338 ns); routed utilization passes at
-  54.22%; current density passes on the tile and stops on the top at a Metal4 current segment
-  that it finds no shape for (scripts/current_density.py reads only the DEF's own shapes).
+- Run 15 is not one `make signoff`: the tile was finished from run 14's ECO database and the top
+  rebuilt from its floorplan, each with the commit's own stages. Run 14, the last uninterrupted
+  `make signoff`, ran at 95069dd, before the split-net repair and the top's new tree and ECO steps.
 
 ## Building and testing
 
@@ -131,6 +133,11 @@ compares with; commit the file after such a run. The tile's ECO stage routes the
 (about 55 minutes on 8 threads), because the router cannot start on a routed database here
 (DRT-1010). `ABSTRACT_STAGE=place` builds the
 top on views of the placed tile, written to build/tau_tile/abstract_place.
+
+Both levels' final stages add one straight segment over the wire runs of any net that the
+extractor leaves in pieces (flow/split_nets.tcl, from the previous stage's SPEF), which adds no
+shape, and fail after writing if a net still extracts in pieces. The extractor drops a segment
+that starts where a Via1 and a Via2 stack (runs/15).
 
 Each stage saves a database under build/ and reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
