@@ -74,3 +74,8 @@ min = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: 3911.52 x 1988.28 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 7777197

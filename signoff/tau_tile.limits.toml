@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 867.36 x 873.18 um, core at 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 757362
