@@ -524,13 +524,13 @@ back to the collector, together with the configuration bus and the enable.
     +---- spine: ingress, row register, configuration, collector ----+
     | S|ch|S  S|ch|S | tile 0 MX | tile 1 MX | tile 2 MX |            |
     +----------------------------------------------------------------+
-          south edge: BIST, enable, scan, clk, rst_n
+          south edge: BIST, rst_n, enable, scan, clk, scan
 
 The SRAMs sit in the west in a north and a south bank. Each bank is two pairs of macros turned 90
 degrees, with the pin edges of a pair facing each other across a logic channel of about 100 um. The
 channel contains the write, read, capture and BIST logic and opens onto the spine. The tiles stand
 in two rows of three east of the banks. The upper row is placed R0 and the lower row MX, which turns
-every tile's pin edge towards the spine. The plain channels between tiles are 30 um wide.
+every tile's pin edge towards the spine. The plain channels between tiles are about 30 um wide.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -686,10 +686,10 @@ Cells and area
    870 um to leave room at the edges.
 
 Block outline
-   A bank is two pairs, each of two turned macros 219.77 um wide around a 100 um channel, or
-   2 x (2 x 219.77 + 100) = 1,079 um in all. The channel holds the tie cells of about 200 tied
-   macro pins (byte masks, the unused data inputs and DLY) beside their pins, and an 80 um channel
-   overflowed the global router. A turned macro is 685.49 um tall. The three tile
+   A bank is two pairs 30 um apart, each of two turned macros 219.77 um wide around a 100 um
+   channel, or 2 x (2 x 219.77 + 100) + 30 = 1,109 um in all. The channel holds the tie cells of
+   about 200 tied macro pins (byte masks, the unused data inputs and DLY) beside their pins, and an
+   80 um channel overflowed the global router. A turned macro is 685.49 um tall. The three tile
    columns take 3 x 870 + 2 x 30 = 2,670 um. With the gaps and core margins this gives about
    3,900 um in width. Two tile rows and the spine give 2 x 870 + 160 = 1,900 um, or about 2,000 um
    in height.

@@ -1,0 +1,669 @@
+====================================
+Supercell tau classifier integration
+====================================
+
+The trigger ASIC carries four instances of ``tau_block``, one for each phi quadrant. Each is a hard
+block of 3,911.52 x 1,988.28 um in IHP SG13G2 with the eight SRAM buffers in the west, the six
+``tau_tile`` instances in two rows of three in the east and the spine between the rows. It runs on
+one clock, ``clk``, at 8.3167 ns and takes one supply (VDD and VSS) through TopMetal1 straps.
+TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to its straps and
+time your side of the ports against the budgets given here. The ports and their cycle behaviour
+are listed in the interface description, and the function is given in the specification.
+
+Figures measured on the layout come from run 15, whose record in runs/ (Tile signed off, and the
+top's tree driven across the banks) holds the sign-off reports. The top of run 15 is not signed
+off. The items that are still open are listed at the end.
+
+
+Placement
+=========
+
+Outline and orientation
+-----------------------
+
+The outline is a rectangle of 3,911.52 x 1,988.28 um (7.78 mm2). Coordinates in this document are
+in micrometres, with the origin at the south-west corner of the block in R0. The block's rows stand
+4.80 um inside the west and east edges and 7.56 um inside the south and north edges. The outline is
+a whole number of 0.48 um steps in x and 0.42 um steps in y, and the signal pins are centred on that
+grid, which therefore holds them in any allowed orientation. If your tracks use the same
+pitches, place the origin on a multiple of 0.48 um in x and 0.42 um in y to put the pins on them.
+
+Pins are placed on three edges. The links enter on the west edge and the candidates leave on the
+east edge. ``clk``, ``rst_n``, ``enable``, the BIST port and the scan ports are on the south edge,
+and the north edge has no pins. These edges suit two rows of two blocks about the centre of the
+chip. The east edges then face a column between the blocks, where the output sorter can stand, and
+the south edges face a row between them, which carries the clock and the control ports to all four.
+The links enter from the west and east sides of the chip.
+
+.. list-table:: Four placements about the centre of the chip
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - Position
+     - Orientation
+     - Links (west edge in R0)
+     - Candidates (east edge in R0)
+     - Control (south edge in R0)
+   * - north-west
+     - R0
+     - from the west side
+     - toward the centre column
+     - toward the centre row
+   * - north-east
+     - MY
+     - from the east side
+     - toward the centre column
+     - toward the centre row
+   * - south-west
+     - MX
+     - from the west side
+     - toward the centre column
+     - toward the centre row
+   * - south-east
+     - R180
+     - from the east side
+     - toward the centre column
+     - toward the centre row
+
+If your floorplan differs, each block may take R0, MX, MY or R180. The turned orientations (R90,
+R270, MXR90 and MYR90) are not allowed, because the TopMetal1 straps would then run east to west,
+parallel to your TopMetal2 grid, and the pins would no longer enter in their layers' preferred
+directions. Mirroring reverses the pin order along the mirrored axis. In MX and R180 the
+links 0 to 3 enter below the links 4 to 7, and in MY and R180 the south-edge groups follow each
+other from east to west.
+
+Layers, halo and blockages
+--------------------------
+
+Every layer from Metal1 to TopMetal1 is in use over the whole outline, and TopMetal2 is free. The
+GDS of run 15 contains no TopMetal2 or TopVia2 shape.
+
+.. list-table:: Layers over the block
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Layer
+     - Use in the block
+     - Use by you over the block
+   * - Metal1 to Metal4
+     - Cells, SRAMs, tiles, signal routing from Metal2
+     - None
+   * - Metal5
+     - Signal routing, the tiles' supply straps, supply landings
+     - None
+   * - TopMetal1
+     - Supply straps, which are the block's supply pins
+     - TopVia2 landings on the straps only
+   * - TopMetal2
+     - None
+     - Your grid and signals
+
+The block carries no halo and no blockage. The placement blockages that it uses while it is built
+are removed before fill. All of its shapes lie inside the outline, the pins touch it and some Metal5
+wires come within 0.32 um of it. Keep your shapes at the kit's spacing from the outline on all
+layers. Leave room beside the west, east and south edges for the buses to turn into their
+pins, which are 272 on the west edge at a pitch down to 1.26 um, 132 on the east edge at 2.94 um
+and 134 on the south edge at 1.92 um.
+
+
+Pins
+====
+
+Signal pins
+-----------
+
+Each signal pin is a 0.2 x 0.8 um rectangle on the outline. The pins are on Metal3 (horizontal) on
+the west and east edges and on Metal4 (vertical) on the south edge.
+The tables give the centres of the first and last pin of each group in run 15. Within each link,
+slot and BIST bus the bits ascend northward on the west and east edges and eastward on the south
+edge.
+
+.. list-table:: West edge, Metal3 (run 15)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Link
+     - First y
+     - Last y
+     - Placed
+   * - 0
+     - 1,763.58
+     - 1,815.66
+     - Just north of the north SRAM bank
+   * - 1
+     - 1,817.34
+     - 1,869.84
+     -
+   * - 2
+     - 1,871.52
+     - 1,923.60
+     -
+   * - 3
+     - 1,925.28
+     - 1,977.36
+     - Nearest the north edge
+   * - 4
+     - 170.10
+     - 222.18
+     - Just south of the south SRAM bank
+   * - 5
+     - 115.92
+     - 168.42
+     -
+   * - 6
+     - 62.16
+     - 114.66
+     -
+   * - 7
+     - 8.40
+     - 60.48
+     - Nearest the south edge
+
+Link l runs from ``link_data[32l]`` to ``link_data[32l+31]`` and ends with ``link_valid[l]`` and
+``link_frame_start[l]``. The links enter north and south of the banks, because a wire level with
+a bank would have to cross its macros, over which only Metal5 is free and no wire can turn.
+
+The candidates are centred on the spine (y 914.76 to 1,073.52). Slot k runs from
+``cand_data[32k]`` to ``cand_data[32k+31]`` and ends with ``cand_valid[k]``.
+
+.. list-table:: East edge, Metal3 (run 15)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Slot
+     - First y
+     - Last y
+     - Ports
+   * - 0
+     - 796.32
+     - 892.92
+     - ``cand_data[31:0]``, ``cand_valid[0]``
+   * - 1
+     - 895.86
+     - 992.46
+     - ``cand_data[63:32]``, ``cand_valid[1]``
+   * - 2
+     - 995.82
+     - 1,092.42
+     - ``cand_data[95:64]``, ``cand_valid[2]``
+   * - 3
+     - 1,095.36
+     - 1,191.96
+     - ``cand_data[127:96]``, ``cand_valid[3]``
+
+The BIST port is split between the two south SRAM channels, because no wire can cross a macro from
+south to north. The scan ports of the first tile column share the gap west of it with the top's
+chains, and those of the other two columns leave through the channel or margin east of each.
+
+.. list-table:: South edge, Metal4, west to east (run 15)
+   :header-rows: 1
+   :widths: 44 12 12 32
+
+   * - Ports, in order
+     - First x
+     - Last x
+     - Under
+   * - ``bist_enable``, ``bist_write_enable``, ``bist_write_select``, ``bist_write_address``,
+       ``bist_write_data[28:0]``
+     - 261.12
+     - 359.04
+     - The channel between ``u_sram4`` and ``u_sram5``
+   * - ``bist_write_data[31:29]``, ``bist_read_enable``, ``bist_read_select``,
+       ``bist_read_address``, ``bist_read_data``
+     - 830.40
+     - 928.32
+     - The channel between ``u_sram6`` and ``u_sram7``
+   * - ``rst_n``, ``enable``, ``scan_enable``, ``scan_mode``, then ``scan_in[n]`` and
+       ``scan_out[n]`` for n = 0 to 5, 10 and 11
+     - 1,150.56
+     - 1,207.68
+     - The gap between the banks and ``u_tile0``
+   * - ``clk``
+     - 2,091.36
+     -
+     - The channel between ``u_tile0`` and ``u_tile1``
+   * - ``scan_in[n]`` and ``scan_out[n]`` for n = 6, 7, 12 and 13
+     - 2,975.52
+     - 3,001.44
+     - The channel between ``u_tile1`` and ``u_tile2``
+   * - ``scan_in[n]`` and ``scan_out[n]`` for n = 8, 9, 14 and 15
+     - 3,873.12
+     - 3,904.32
+     - The margin east of ``u_tile2``
+
+The inputs were timed from an ``sg13g2_buf_4`` (``clk`` from an ``sg13g2_buf_8``) and the outputs
+into 20 fF. Drive each input with at least that cell, and keep the wire and the first gate on each
+output within 20 fF. Each port meets a buffer inside the block. Your checks cannot see the
+gates behind the block's input pins unless its LEF gives their antenna areas. In that case place an
+antenna diode (``sg13g2_antennanp``) beside each input pin on your side, as the block does beside
+the inputs of its tiles.
+
+Supply pins
+-----------
+
+The cells, tiles and SRAMs share one supply, and the SRAMs' ``VDDARRAY!`` joins VDD. The supply
+pins are vertical TopMetal1 straps over the whole outline, 105 shapes for each net. A VSS and a
+VDD strap stand 3.0 um apart at each pitch.
+
+.. list-table:: TopMetal1 supply straps (run 15)
+   :header-rows: 1
+   :widths: 10 18 18 10 10 34
+
+   * - Net
+     - First centre x
+     - Last centre x
+     - Pitch
+     - Width
+     - Extent in y
+   * - VSS
+     - 23.70
+     - 3,879.30
+     - 37.80
+     - 2.20
+     - 6.93 to 1,981.35, 103 straps
+   * - VDD
+     - 28.90
+     - 3,884.50
+     - 37.80
+     - 2.20
+     - 7.34 to 1,980.94, 103 straps
+   * - VDD
+     - 2,091.00
+     -
+     -
+     - 2.20
+     - 33.39 to 919.17 and 1,069.11 to 1,954.89
+   * - VSS
+     - 2,989.72
+     -
+     -
+     - 2.20
+     - 37.17 to 922.95 and 1,065.33 to 1,951.11
+
+The last two rows are the straps over the plain channels between the tile columns, each in two
+pieces that cover the tile rows and stop short of the spine. Below TopMetal1 the straps reach the
+Metal1 rails through via stacks, and the tiles' horizontal Metal5 straps and the SRAMs' Metal4 bars
+through Metal5 landings. The block has no Metal5 straps.
+
+
+Supply
+======
+
+Your TopMetal2 grid
+-------------------
+
+Run your TopMetal2 straps east to west across the block and place TopVia2 at each crossing with a
+strap of the same net. The block's drop was computed with all 105 shapes of each net held at the
+supply. Your grid must therefore reach each of them, the four channel pieces included. A TopMetal2
+strap between y 7.34 and 1,980.94 crosses all the full-height straps. The channel pieces need one
+strap of yours across each tile row (y 41.58 to 914.76 and 1,073.52 to 1,946.70).
+
+Static drop
+-----------
+
+The specification allows a static drop of 3% of the supply on each rail, and the drops of the tile,
+the top and your grid add up within it, because each level of the block is analysed from its
+supply pins held at the supply.
+
+.. list-table:: Static drop at 1.20 V on the workload (run 15)
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Part
+     - Counted from
+     - VDD
+     - VSS
+   * - Tile
+     - Its Metal5 strap pins
+     - 0.124%
+     - 0.109%
+   * - Top
+     - Its TopMetal1 strap pins
+     - 0.135%
+     - 0.135%
+   * - Left to the chip
+     - Your bumps to the block's TopMetal1 pins
+     - 2.741% (32.9 mV)
+     - 2.756% (33.1 mV)
+
+Your share covers your grid at the current of all four blocks, the TopVia2 landings and the drop
+along each TopMetal1 strap between your landings. The last is yours because the block's analysis
+holds each strap at the supply along its whole length. The specification divides its 3% between
+the tile (1.0%) and the top (2.0%) and keeps none for the chip. The share above therefore rests on
+the measured drops of run 15 and must be taken again from each release.
+
+Power
+-----
+
+On the bench workload at the typical corner (1.20 V, 25 C) one block of run 15 draws 268.6 mW, or
+224 mA from VDD, and the four blocks draw 1.07 W. The activity comes from a simulation without cell
+delays, and glitch power is therefore left out.
+
+.. list-table:: Power on the workload (run 15)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - mW
+   * - Six tiles, each at the 26.85 mW of the tile's own run
+     - 161.1
+   * - Eight SRAMs
+     - 71.3
+   * - The top's standard cells (clock 13.8, registers 14.1, logic 8.3)
+     - 36.2
+   * - Block
+     - 268.6
+
+
+Clock
+=====
+
+``clk`` is the only clock. It enters on the south edge and runs up the channel between ``u_tile0``
+and ``u_tile1`` to the spine, from where the block's tree reaches its registers, the SRAM channels
+and a buffer beside each tile's clock pin.
+
+.. list-table:: Insertion delay from the clk pin (ns, run 15)
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Port registers
+   * - slow, 1.08 V, 125 C
+     - 3.166
+     - 2.576
+     - 3.890
+     - 2.747 to 3.301
+   * - typical, 1.20 V, 25 C
+     - 2.002
+     - 1.656
+     - 2.440
+     - not measured
+   * - fast, 1.32 V, -40 C
+     - 1.355
+     - 1.135
+     - 1.657
+     - 1.195 to 1.406
+
+The mean and its range cover the top's 2,119 registers, and the last column the 503 registers
+that take the block's inputs or drive its outputs. The port budgets count from the mean arrival,
+which the constraints take at the register nearest it (``g_link[3].u_writer.link_data[22]`` at
+the slow corner). Your registers on the block's ports must be clocked at that arrival. Bring
+``clk`` to the block's pin 3.166 ns at slow and 1.355 ns at fast ahead of them, and balance at
+both corners.
+
+An offset that is left comes out of the budgets. If your launch comes later than the block's mean
+arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate
+output has 4.2 - d ns. An offset in the other direction comes out of the hold margin, because the
+earliest external delay of each port is 0. The spread of the block's port registers is
+already in its sign-off slack. If one register of yours drives ``enable``, ``bist_*`` or ``scan_*``
+of all four blocks, bring the four clock pins to the same arrival so that one launch meets the
+budget of each.
+
+
+Port budgets
+============
+
+The budgets are the latest external delays, counted from the mean clock arrival and the same at
+all corners. The earliest external delay is 0 at each port. All modes are timed with 250 ps of
+setup and 50 ps of hold uncertainty and 5% on-chip variation.
+
+.. list-table:: Latest external delay by mode (ns)
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Ports
+     - ``func`` and ``bist``
+     - ``shift``
+   * - ``link_data``, ``link_valid``, ``link_frame_start`` (in)
+     - 3.7
+     - 16.0
+   * - ``cand_data``, ``cand_valid`` (out)
+     - 4.2
+     - 16.0
+   * - ``enable`` (in)
+     - 4.5
+     - 16.0
+   * - ``bist_*`` inputs
+     - 3.3
+     - 16.0
+   * - ``bist_read_data`` (out)
+     - 3.3
+     - 16.0
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 3.327 (40% of the period)
+     - 16.0
+   * - ``scan_enable``, ``scan_mode``
+     - held low
+     - held high
+   * - ``rst_n``
+     - asynchronous
+     - 16.0
+
+``func`` and ``bist`` run at 8.3167 ns, with ``bist_enable`` also held high in ``bist``.
+``shift`` runs at 40 ns. In ``func`` and ``bist`` ``rst_n`` reaches only the reset synchronizer,
+and its wire is bounded to one period. In ``shift`` it acts directly, because ``scan_mode``
+bypasses the synchronizer. Because no mode times an edge of ``scan_enable`` or ``scan_mode``,
+change them only while ``clk`` is stopped.
+
+.. list-table:: Worst port slack in func (ns, run 15)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Setup at slow
+     - Hold at fast
+   * - ``link_*``
+     - 1.594
+     - 0.137
+   * - ``cand_*``
+     - 1.226
+     - 0.093
+   * - ``enable``
+     - 2.270
+     - 0.135
+   * - ``bist_*`` inputs
+     - 2.526
+     - 0.204
+   * - ``bist_read_data``
+     - 3.808
+     - 0.182
+   * - ``scan_in``
+     - 2.162
+     - 0.253
+   * - ``scan_out``
+     - 2.470
+     - 0.141
+
+The ``bist`` mode gives the same figures. In ``shift`` each port path has at least 16.96 ns of
+setup slack at slow (``rst_n`` into ``u_tile1``), and the removal of ``rst_n`` at the synchronizer
+has 0.130 ns at fast.
+
+
+Reset and enable
+================
+
+``rst_n`` is active low and resets the whole block at once, without a clock. Each block releases it
+through its two-flop synchronizer, just after the second rising edge of ``clk`` after
+``rst_n`` rises (edge R), and its port registers first take their inputs at edge R + 1. No port
+accepts a transfer while the block is in reset. ``cand_valid`` is then low, ``bist_read_data`` is
+0 and ``cand_data`` is not reset. The latency of a crossing counts from its link's frame start and
+not from reset. Four blocks that leave reset in different cycles therefore still deliver each
+crossing at the same latency.
+
+After reset the pipeline is frozen until ``enable`` is taken high at edge R + 1 or later.
+``enable`` is taken into ``enable_q`` at each edge. While it is low the pipeline, the read pointers
+and the SRAM reads hold from the next edge on, and the link writers and the configuration keep
+running. Hold ``enable`` low while you load the configuration over link 0. After each rise of
+``enable_q`` the read side aligns once all eight links have counted 41 frame boundaries. No
+candidate leaves for at least 41 crossings (123 cycles), and ``cand_valid`` is low in frozen
+cycles. The exact edges are given in the interface description (Enable, Reset) and the
+specification (Freeze and resume).
+
+
+Scan
+====
+
+Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block ports. A chain shifts
+one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
+chain inverts.
+
+.. list-table:: Scan chains of the final netlists (run 15)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chain n (``scan_in[n]``, ``scan_out[n]``)
+     - Flip-flops
+     - Contents
+   * - 0
+     - 530
+     - The top's registers
+   * - 1
+     - 531
+     - The top's registers
+   * - 2
+     - 530
+     - The top's registers
+   * - 3
+     - 528
+     - The top's registers
+   * - 4 + 2t + j, for t = 0 to 5 and j = 0 or 1
+     - 1,134 each
+     - Chain j of ``u_tile<t>``
+   * - All 16
+     - 15,727
+     -
+
+To shift the chains:
+
+#. Hold ``rst_n`` high and ``enable``, ``bist_enable`` and the link inputs low. With ``scan_mode``
+   high, ``rst_n`` bypasses the synchronizer and would reset the control registers on the chains
+   at once.
+#. With ``clk`` stopped, raise ``scan_mode`` and ``scan_enable``.
+#. Run ``clk`` at a period of 40 ns or longer. Change ``scan_in[n]`` after each rising edge, no
+   earlier than the block's mean clock arrival and no later than 16 ns after it, and take
+   ``scan_out[n]`` after the edge. A bit presented before edge k leaves a chain of L flip-flops on
+   ``scan_out`` after edge k + L - 1.
+#. A full load takes 1,134 edges (45.4 us at 40 ns), set by the tile chains. To load all 16 chains
+   in one pass, lead each of the top's chains with 1,134 - L padding bits (603 to 606).
+#. Stop ``clk`` before you lower ``scan_enable`` and ``scan_mode``.
+
+In run 15 the scan shift testbench drove a walking one and 1,134 pseudo-random bits through each
+chain of the final netlists of both levels, 2,276 edges in all, and all 16 passed. A capture
+cycle (``scan_mode`` high, ``scan_enable`` low) is not one of the timed modes, and the equivalence
+proofs hold scan off. Capture has therefore been neither timed nor checked on the block.
+
+
+BIST
+====
+
+The BIST port reaches each word of the eight SRAMs and the captured link write pointers, for a
+memory test and for the spy readout of the 128 crossings behind the alignment span. It is timed in
+the ``bist`` mode at the functional period. To use it:
+
+#. Raise ``bist_enable`` so that it is taken high at edge E. The block stops its functional
+   writes, unframes the links, clears alignment and captures each link's write pointer. The
+   requests taken at edges E and E + 1 fall in the guard and are ignored.
+#. From edge E + 2 on, present at most one write and one read at each edge. A write taken at edge n
+   is performed at edge n + 1 in each SRAM whose bit is set in ``bist_write_select``. A read
+   taken at edge n with ``bist_read_select`` 0 to 7 returns that SRAM's word on
+   ``bist_read_data`` after edge n + 3, and a read with 8 to 15 returns the captured pointer of
+   link (select - 8) in bits 8:0.
+#. Never read a word in the cycle in which you write it, because the SRAM then returns undefined
+   data.
+#. Lower ``bist_enable`` so that it is taken low at edge X. The last request performed is the one
+   taken at edge X - 1. A frame start taken at edge X + 2 or later frames its link again, and
+   candidates return once the read side has aligned, 41 crossings later at the earliest.
+
+To read link l's buffer in crossing order, read its pointer p_l and take f = p_l / 3 (integer
+division). Frame (f - j) mod 170, at word addresses 3 x frame to 3 x frame + 2, holds the link's
+j-th newest complete frame, and j = 42 to 169 is the spy window. The guard keeps the MEN pins of
+the SRAMs low across each change of BIST_EN, as the macro datasheet requires. The edge timing is
+given in full in the interface description (BIST port) and the specification (BIST and spy
+readout).
+
+
+Hand-off views
+==============
+
+The hand-off set is written by ``make views`` from the final databases of a run. The GDS, the
+netlists, the parasitics and the constraints are those that the sign-off of run 15 read. Run 15
+wrote no LEF or Liberty of the block. Their rows therefore give what the views are checked against
+and no result.
+
+.. list-table:: Hand-off set
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - Contents
+     - Checked by the sign-off groups
+   * - GDS
+     - The block with the tiles' and the kit's SRAM layouts
+     - In run 15 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
+       540 ports, 18,579 nets and 136,414 instances with the database. The tile's inside is checked
+       by the tile's sign-off, which passed in run 15.
+   * - LEF
+     - Outline, signal and supply pins, obstructions
+     - Written from the final database. At your level ``macros`` compares it with the Liberty and
+       the model, and ``lvs`` checks the pins at the block's edge.
+   * - Liberty at slow, typical and fast
+     - The block's port timing, one corner a view
+     - Compared, when the views are written, with the block's timing on its extracted
+       parasitics at the same corner. Sign-off does not judge a hardened block's Liberty against its
+       layout.
+   * - Netlists of ``tau_block`` and ``tau_tile``
+     - The final netlist of each level
+     - In run 15 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
+       synthesized netlist and to the RTL with scan off, ``gatesim`` passed all bench runs and
+       ``structure`` passed. The project's scan shift passed on all 16 chains.
+   * - SPEF of both levels at slow, typical and fast
+     - Extraction of the final layouts
+     - In run 15 ``parasitics`` found all 18,157 loaded nets of the top annotated at all three
+       corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
+       ``u_tile5``.
+   * - SDC for ``func``, ``shift`` and ``bist``
+     - The block's constraints by mode
+     - In run 15 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+       unconstrained and a reason for each of the 9 exceptions. ``slack`` was met in all modes and
+       corners, with setup +0.155 ns and hold +0.037 ns.
+
+Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. Its
+``levels`` check needs a PASS from the block's whole run on the same GDS and RTL, which run 15
+did not give.
+
+
+Open items in run 15
+====================
+
+The top of run 15 misses these limits in its sign-off or in the project's scripts. You inherit
+them until a release closes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Run 15
+     - Limit
+   * - Antennas on the top's nets
+     - 9 nets, ratio up to 279 (``captured[239]`` on Metal3)
+     - 200
+   * - Port register skew at slow
+     - 0.556 ns at ``row_data[170]``, 1 of 506 registers
+     - 0.5 ns
+   * - Clock pin slew at typical
+     - 195 ps at ``min_score[2]``, 6 of 2,119 pins
+     - 150 ps
+   * - Hold across tile and top, timed flat at fast
+     - -0.062 ns from ``u_tile2/seed_data[22]`` into the collector
+     - 0 ns
+   * - Spread of the top's and the tiles' port registers, flat, slow and fast
+     - 0.785 ns and 0.318 ns
+     - 0.404 ns and 0.200 ns
+
+The top also keeps four Metal5 router markers over an SRAM, which the ``routing`` and ``lvs`` checks
+do not find. The flat hold miss lies inside the block, and a Liberty view that is written from the
+block's timing will not show it to you.

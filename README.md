@@ -13,6 +13,7 @@ tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
+The notes for placing the block on the chip are in doc/integration.rst.
 
 ## Targets and results
 
