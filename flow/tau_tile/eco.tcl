@@ -5,7 +5,17 @@ source flow/tau_tile/setup.tcl
 load_stage route
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 
-extract_corners
+# Read the route stage's parasitics
+# The extractor rewrites every wire in place as long paths through vias, which the router then
+# misreads (DRT-1010 on port nets, and 233,871 markers once those nets were ripped up). The tile is
+# therefore not extracted in this session until it has been routed.
+foreach corner $::corners {
+    set spef $::build/route_$corner.spef
+    if {![file exists $spef]} {
+        flow_fail "eco: no parasitics $spef from the route stage"
+    }
+    read_spef -corner $corner $spef
+}
 
 # Measure the routed tile
 set setup_slack [sta::worst_slack -max]
@@ -54,18 +64,83 @@ proc mirror_cells {boxes} {
     return $mirrored
 }
 
-# Destroy every wire and route the tile again on its guides
-proc route_again {} {
-    set count 0
+# Return the pins of each signal net with their cells' masters, locations and orientations
+proc net_pins {} {
+    set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set entries [lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# Return the names of the nets whose pins differ between two snapshots
+proc changed_nets {before after} {
+    set names {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend names $name
         }
     }
-    puts "ECO: routing all $count nets again from their guides"
+    return $names
+}
+
+# Return each routed net's wire as its layers, points and vias
+proc net_wires {} {
+    set wires [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set shape {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $opcode {
+                0 - 1 - 2 - 3 { lappend shape [[$decoder getLayer] getName] }
+                4 { lappend shape [$decoder getPoint] }
+                5 { lappend shape [$decoder getPoint_ext] }
+                6 { lappend shape [[$decoder getVia] getName] }
+                7 { lappend shape [[$decoder getTechVia] getName] }
+            }
+        }
+        dict set wires [$net getName] $shape
+    }
+    return $wires
+}
+
+# Rip up the named nets and route them again on the routed tile
+# The router keeps every other wire, but it may also move a neighbour to clear a marker, so the
+# wires before and after are compared and the moved neighbours named.
+proc route_nets {names label} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: routing [llength $names] nets again ($label): [lrange $names 0 9]"
+    set before [net_wires]
     detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
+    set after [net_wires]
+    set moved {}
+    dict for {name shape} $after {
+        if {$name ni $names && (![dict exists $before $name] || [dict get $before $name] ne $shape)} {
+            lappend moved $name
+        }
+    }
+    puts "ECO: [llength $names] nets routed again, [llength $moved] other wires moved by the router:\
+        [lrange $moved 0 9]"
 }
 
 set block [ord::get_db_block]
@@ -75,6 +150,7 @@ puts "Routing left $markers markers on [llength $marker_nets] nets"
 if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     puts "ECO: nothing to mend"
 } else {
+    set pins_before [net_pins]
     global_route -start_incremental
 
     # Clear the markers
@@ -92,14 +168,16 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     set mirrored [mirror_cells $marker_boxes]
     puts "ECO: mirrored [lmap inst $mirrored {$inst getName}]"
 
-    # Repair timing on the extracted wires
-    # The tile is routed again afterwards, so setup keeps a margin. Only new and resized cells may
-    # move, so every other cell is locked around the legalization.
+    # Repair timing on the routed wires
+    # Setup is repaired with a margin of 0.15 ns. Untouched paths keep their routed wires, and the worst
+    # of them (row_data[223] into the row input register) read 0.106 ns on this extraction and 0.095 ns
+    # at sign-off. Only new and resized cells may move, so every other cell is locked around the
+    # legalization.
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
+    repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_pin_swap
     repair_timing -hold -hold_margin 0.03
     set changed {}
     foreach inst [$block getInsts] {
@@ -120,21 +198,26 @@ if {$markers == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     }
     puts "ECO: [llength $changed] cells added or resized"
 
-    # Route every net again from its guides
-    # A router started on a routed database stops with DRT-1010 (a non-orthogonal segment) on wires
-    # that end at port pins, and destroying only those wires did not help, so every wire is destroyed
-    # and the tile is routed again on the guides, which takes about as long as the route stage.
+    # Route the touched nets again
+    # A net is touched when a pin joined or left it, or its cell changed, moved or was mirrored. Nets
+    # with markers are ripped up too.
+    set touched [changed_nets $pins_before [net_pins]]
+    foreach name $marker_nets {
+        if {$name ni $touched} {
+            lappend touched $name
+        }
+    }
     global_route -end_incremental -congestion_report_file [report_file congestion]
-    route_again
+    route_nets $touched "pins changed or markers"
 
     # Repair antennas on the new wires
-    # The diodes' nets get guides from an incremental global route before the tile is routed again.
+    # The diodes' nets get guides from an incremental global route and are then routed again.
     for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+        set pins_before [net_pins]
         global_route -start_incremental
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         global_route -end_incremental -congestion_report_file [report_file congestion_antenna]
-        puts "Antenna round $round: diodes added, routing again"
-        route_again
+        route_nets [changed_nets $pins_before [net_pins]] "antenna round $round"
     }
     if {[check_antennas -report_file [report_file antenna]] > 0} {
         flow_fail "eco: antenna violations left, see [report_file antenna]"
