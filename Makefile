@@ -107,8 +107,11 @@ tile-images: build/tau_tile/final.odb
 export TILE_ABSTRACT_DIR := build/tau_tile/abstract$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
 TILE_ABSTRACT := $(TILE_ABSTRACT_DIR)/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),$(TILE_ABSTRACT_DIR)/tau_tile_$(corner).lib)
 
+VIEW_CALIBRATION := flow/views/calibrate.tcl flow/views/figures.tcl flow/views/lef.tcl signoff/tau_tile.toml \
+    constraints/tau_tile_shift.sdc
+
 $(TILE_ABSTRACT_DIR).hash: FORCE build/tau_tile/$(ABSTRACT_STAGE).hash
-	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl build/tau_tile/$(ABSTRACT_STAGE).hash)
+	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl $(VIEW_CALIBRATION) build/tau_tile/$(ABSTRACT_STAGE).hash)
 
 $(TILE_ABSTRACT) &: $(TILE_ABSTRACT_DIR).hash | build/tau_tile/$(ABSTRACT_STAGE).odb
 	@mkdir -p $(TILE_ABSTRACT_DIR)
@@ -158,6 +161,50 @@ block-final: build/tau_block/final.odb
 block-place-report: build/tau_block/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=tau_block STAGE=place_report THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    -log build/tau_block/place_report.log flow/place_report.tcl
+
+# Hand-off views of both levels
+# Everything is written from the final databases and the committed files, so the stages are not made
+# here and a top built on earlier tile views is taken as it stands. Each step has its own log and time.
+VIEWS_DIR := build/views
+VIEW_LEVELS := tau_tile tau_block
+
+define view_step
+	@mkdir -p $(VIEWS_DIR)/logs; start=$$(date +%s); echo "views: $(1)"; \
+	if ! $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1; then \
+	    tail -n 5 $(VIEWS_DIR)/logs/$(1).log; echo "views: $(1) failed, see $(VIEWS_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(VIEWS_DIR)/times.txt; \
+	echo "views: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# One level's steps: extraction, Liberty at each corner, LEF and netlists, reports with the SDCs, GDS
+# The reports of every mode at slow and fast run THREADS at a time, each with its own log.
+define level_views
+	$(call view_step,$(1)_extract,LEVEL=$(1) CORNERS=slow $(2) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/views/extract.tcl)
+	$(foreach corner,$(CORNER_VIEWS),$(call view_step,$(1)_liberty_$(corner),LEVEL=$(1) CORNERS=$(corner) $(2) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/views/liberty.tcl)
+	)
+	$(call view_step,$(1)_physical,LEVEL=$(1) CORNERS=slow $(2) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/views/physical.tcl)
+	$(call view_step,$(1)_reports,LEVEL=$(1) CORNERS=slow $(2) openroad -no_init -no_splash -exit -threads 1 \
+	    flow/views/reports.tcl)
+	$(call view_step,$(1)_gds,$(PYTHON_EXE) flow/views/gds.py --level $(1) --gds build/$(1)/final.gds --out $(VIEWS_DIR)/$(1))
+endef
+
+.PHONY: views
+views:
+	@for level in $(VIEW_LEVELS); do \
+	    for file in build/$$level/final.odb build/$$level/final.gds; do \
+	        test -f $$file || { echo "views: missing $$file"; exit 1; }; \
+	    done; \
+	done
+	rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call level_views,tau_tile,VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS))
+	$(call level_views,tau_block,VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) TILE_ABSTRACT_DIR=$(VIEWS_DIR)/tau_tile)
+	$(call view_step,lef_check,VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads 1 flow/views/read_lef.tcl)
+	@awk '{ total += $$2 } END { printf "views: every step done in %d s, times in $(VIEWS_DIR)/times.txt\n", total }' $(VIEWS_DIR)/times.txt
 
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place

@@ -7,10 +7,11 @@ TILE_SIGNOFF ?= build/signoff/tau_tile
 BLOCK_SIGNOFF ?= build/signoff/tau_block
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: own-checks signoff
+.PHONY: own-checks view-check signoff
 
 # Run the own checks on the built levels and on the parasitics and currents of their sign-off runs
-# Every script runs even when an earlier one fails, and the target fails at the end if any did.
+# Every script runs even when an earlier one fails, and the target fails at the end if any did. The view
+# check needs the block's hand-off views from make views.
 own-checks:
 	@mkdir -p $(OWN_CHECKS); \
 	failed=""; \
@@ -26,10 +27,27 @@ own-checks:
 	    --macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	    --macro-lef build/tau_tile/abstract/tau_tile.lef \
 	    build/signoff/tau_block/ir 2>&1 | tee $(OWN_CHECKS)/current_density_tau_block.log || failed="$$failed current_density:tau_block"; \
+	$(MAKE) --no-print-directory view-check || failed="$$failed view-check"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every script passed"
 
-# Rebuild every level, then run every sign-off step, and fail at the end if any of them failed
+# Compare the timing views with the layouts that they stand for
+# The tile's abstract is timed against the tile's sign-off parasitics, and what its one clock-to-output
+# table leaves on the other side is judged against the top's sign-off slack. The block's hand-off views
+# from make views have no level above.
+view-check:
+	@mkdir -p $(OWN_CHECKS); \
+	failed=""; \
+	LEVEL=tau_tile THREADS=$(THREADS) COVER_TIMING=$(BLOCK_SIGNOFF)/timing SPEF_DIR=$(TILE_SIGNOFF)/parasitics \
+	    sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(OWN_CHECKS)/view_check_tau_tile.log \
+	    || failed="$$failed tau_tile"; \
+	LEVEL=tau_block THREADS=$(THREADS) VIEWS=$(VIEWS_DIR)/tau_block SPEF_DIR=$(BLOCK_SIGNOFF)/parasitics \
+	    sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(OWN_CHECKS)/view_check_tau_block.log \
+	    || failed="$$failed tau_block"; \
+	if [ -n "$$failed" ]; then echo "view-check: failed:$$failed"; exit 1; fi; \
+	echo "view-check: both levels' views meet their layouts"
+
+# Rebuild every level, run every sign-off step, write the hand-off views, and fail at the end if any failed
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
 # Markers left by the block's router do not stop the build here, because sign-off's routing and DRC
@@ -43,6 +61,7 @@ signoff:
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$level 2>&1 | tee $(OWN_CHECKS)/signoff_$$level.log; \
 	    tail -n 1 $(OWN_CHECKS)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:$$level"; \
 	done; \
+	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(PYTHON) scripts/scan_shift.py tau_tile build/tau_tile/final.v --work $(OWN_CHECKS)/scan_tau_tile || failed="$$failed scan:tau_tile"; \
 	$(PYTHON) scripts/scan_shift.py tau_block build/tau_block/final.v --tile-netlist build/tau_tile/final.v \
