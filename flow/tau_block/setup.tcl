@@ -21,11 +21,13 @@ if {[info exists ::env(TILE_ABSTRACT_DIR)]} {
 }
 set ::macro_lefs [list $sram/lef/$sram_name.lef $tile/tau_tile.lef]
 
-set ::libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Time with the cell library that sign-off reads
+# Sign-off times with the platform's copy of the cell library (revision 0.1.3), not the kit's (0.1.4).
+set ::libs(slow) [list $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram/lib/${sram_name}_slow_1p08V_125C.lib $tile/tau_tile_slow.lib]
-set ::libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set ::libs(fast) [list $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram/lib/${sram_name}_fast_1p32V_m55C.lib $tile/tau_tile_fast.lib]
-set ::libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+set ::libs(typ) [list $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $sram/lib/${sram_name}_typ_1p20V_25C.lib $tile/tau_tile_typ.lib]
 
 set ::corners {slow fast}

@@ -11,9 +11,14 @@ set ::platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::tech_lef $kit/lef/sg13g2_tech.lef
 set ::cell_lef $kit/lef/sg13g2_stdcell.lef
 set ::macro_lefs {}
-set ::libs(slow) [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set ::libs(fast) [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set ::libs(typ) [list $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+
+# Time with the cell library that sign-off reads
+# Sign-off times with the platform's copy of the cell library (revision 0.1.3), and the kit's own
+# (0.1.4) gives its pins a range of capacitance, which moved the tile's output paths by 1.5 to 2%.
+# Repair is judged on the same tables as sign-off.
+set ::libs(slow) [list $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set ::libs(fast) [list $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set ::libs(typ) [list $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 set ::corners {slow fast}
 if {[info exists ::env(CORNERS)]} {
