@@ -3,6 +3,8 @@
 PYTHON ?= python3
 OWN_CHECKS := build/own_checks
 SIGNOFF_RECORD ?=
+TILE_SIGNOFF_THREADS ?= 6
+SIGNOFF_ROUTE_MARKERS ?= 1
 TILE_SIGNOFF ?= build/signoff/tau_tile
 BLOCK_SIGNOFF ?= build/signoff/tau_block
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -50,17 +52,23 @@ view-check:
 # Rebuild every level, run every sign-off step, write the hand-off views, and fail at the end if any failed
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
-# Markers left by the block's router do not stop the build here, because sign-off's routing and DRC
-# checks judge them.
+# The tile's sign-off runs beside the block's build, since the block only reads the tile's views and GDS.
+# A block that does not build stops the run there.
 signoff:
 	$(MAKE) tile-final tile-abstract
-	$(MAKE) ALLOW_ROUTE_MARKERS=1 block-final
 	@mkdir -p $(OWN_CHECKS); \
 	failed=""; \
-	for level in tau_tile tau_block; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$level 2>&1 | tee $(OWN_CHECKS)/signoff_$$level.log; \
-	    tail -n 1 $(OWN_CHECKS)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:$$level"; \
-	done; \
+	echo "signoff: tau_tile in the background on $(TILE_SIGNOFF_THREADS) threads while the block is built"; \
+	( signoff run signoff/tau_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/tau_tile \
+	    > $(OWN_CHECKS)/signoff_tau_tile.log 2>&1 ) & tile_job=$$!; \
+	$(MAKE) ALLOW_ROUTE_MARKERS=$(SIGNOFF_ROUTE_MARKERS) block-final || failed="$$failed block-final"; \
+	wait $$tile_job; \
+	cat $(OWN_CHECKS)/signoff_tau_tile.log; \
+	tail -n 1 $(OWN_CHECKS)/signoff_tau_tile.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_tile"; \
+	case "$$failed" in *block-final*) echo "signoff: failed:$$failed"; exit 1;; esac; \
+	signoff run signoff/tau_block.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/tau_block 2>&1 \
+	    | tee $(OWN_CHECKS)/signoff_tau_block.log; \
+	tail -n 1 $(OWN_CHECKS)/signoff_tau_block.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_block"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(PYTHON) scripts/scan_shift.py tau_tile build/tau_tile/final.v --work $(OWN_CHECKS)/scan_tau_tile || failed="$$failed scan:tau_tile"; \
