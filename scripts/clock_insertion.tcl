@@ -57,7 +57,7 @@ set ::session "$level $corner"
 
 # Check the inputs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib]
+set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib]
 set sdc constraints/${level}_func.sdc
 set levels [expr {$level eq "tau_tile" ? "tile" : "tile block"}]
 if {$level eq "tau_block"} {
@@ -101,6 +101,18 @@ foreach instance $instances {
         fail "expected one ${corner}_*.spef in [dict get $spef_dirs $name], found [llength $files]"
     }
     quietly "reading $files" [list read_spef {*}[expr {$instance eq "" ? "" : "-path $instance"}] [lindex $files 0]]
+    set spef($name) [lindex $files 0]
+}
+
+# Read the nets across the tiles' edges again, joined from both levels' files
+# OpenSTA keeps one file's half of such a net, which drops the tile's wire of the clock entry.
+if {$level eq "tau_block"} {
+    set stitched $out/stitched_$corner.spef
+    if {[catch {exec python3 [file join [file dirname [info script]] stitch_spef.py] $spef(block) $spef(tile) $stitched 2>@1} text]} {
+        fail "joining the nets across the tiles' edges: $text"
+    }
+    puts $text
+    quietly "reading $stitched" [list read_spef $stitched]
 }
 
 # Read the functional constraints on the built tree

@@ -36,6 +36,25 @@ if {![info exists ::env(MODE)]} {
     set ::session all
     set failed 0
     foreach corner {slow fast} {
+        # Join the halves of the nets across the tiles' edges
+        # OpenSTA keeps only one file's network for a net that two SPEF files describe. Every such net is
+        # therefore written whole to a file of its own, which the sessions read last.
+        foreach {level folder} $spef_dirs {
+            set files [glob -nocomplain -directory $folder ${corner}_*.spef]
+            if {[llength $files] != 1} {
+                fail "expected one ${corner}_*.spef in $folder, found [llength $files]"
+            }
+            set spef($level) [lindex $files 0]
+        }
+        puts "flat_timing: joining the nets across the tiles' edges at $corner"
+        set stitch [list python3 [file join [file dirname [info script]] stitch_spef.py] $spef(block) $spef(tile) \
+            $out/stitched_$corner.spef]
+        if {[catch {exec {*}$stitch 2>@1} text]} {
+            puts $text
+            fail "joining the nets at $corner"
+        }
+        puts $text
+
         set pipes {}
         foreach mode {func shift bist} {
             puts "flat_timing: starting $mode at $corner"
@@ -61,12 +80,15 @@ set ::session "$mode $corner"
 set side [dict get {slow max fast min} $corner]
 
 # Check the inputs
+# Read the standard cells from the flow's platform copy and the SRAM from the kit, as sign-off does. The kit's
+# own cell library is a later revision that times the same paths tens of picoseconds apart.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib]
 set sdc constraints/tau_block_$mode.sdc
-foreach file [list {*}$libs $tile_netlist $block_netlist $sdc {*}[dict values $spef_dirs]] {
+set spef(stitched) $out/stitched_$corner.spef
+foreach file [list {*}$libs $tile_netlist $block_netlist $sdc {*}[dict values $spef_dirs] $spef(stitched)] {
     if {![file exists $file]} {
         fail "missing $file"
     }
@@ -97,12 +119,13 @@ if {[llength $registers(tile)] == 0} {
 }
 puts "flat_timing $::session: [llength $registers(top)] registers at the top, [llength $registers(tile)] in the tiles"
 
-# Read the parasitics, each tile's under its instance
-puts "flat_timing $::session: reading $spef(tile) six times and $spef(block)"
+# Read the parasitics, each tile's under its instance and the joined nets last
+puts "flat_timing $::session: reading $spef(tile) six times, $spef(block) and $spef(stitched)"
 for {set tile 0} {$tile < 6} {incr tile} {
     quietly "reading $spef(tile)" [list read_spef -path u_tile$tile $spef(tile)]
 }
 quietly "reading $spef(block)" [list read_spef $spef(block)]
+quietly "reading $spef(stitched)" [list read_spef $spef(stitched)]
 
 # Read the mode's constraints on the built trees
 set ::clock_tree_built 1
@@ -110,41 +133,50 @@ quietly "reading $sdc" [list read_sdc $sdc]
 
 # Read the top's parasitics again, since a port load set after a SPEF is timed wrongly until it is read again
 quietly "reading $spef(block)" [list read_spef $spef(block)]
+quietly "reading $spef(stitched)" [list read_spef $spef(stitched)]
 
-# Check the annotation
-# A net that crosses a tile's edge is split over two SPEF files, of which OpenSTA keeps the one read last, so
-# it reads as partly annotated. The top's file is read last for the longer half. Any other loaded net
-# must be annotated whole, and one that is not fails the check once the paths are reported.
+# Check that every loaded net is annotated whole
+# The report lists a driver alone when its net has no parasitics, and with the loads that its network
+# misses when the net is partly annotated. Either kind fails the check once the paths are reported.
+set annotation $out/${mode}_$corner.annotation
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
-set faults {}
-set boundary 0
-foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+set text [sta::redirect_string_end]
+set channel [open $annotation w]
+puts -nonewline $channel $text
+close $channel
+set partial {}
+set unannotated {}
+set missing 0
+foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> kind]} {
         continue
     } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
-        set levels [list [level $driver]]
+        if {$kind ne ""} {
+            lappend partial $driver
+            continue
+        }
         set edges [[lindex [[sta::find_pin $driver] vertices] 0] out_edge_iterator]
+        set loaded 0
         while {[$edges has_next]} {
-            set edge [$edges next]
-            if {[$edge role] eq "wire"} {
-                lappend levels [level [get_full_name [$edge to_pin]]]
-            }
+            incr loaded [expr {[[$edges next] role] eq "wire"}]
         }
         $edges finish
-        if {$partial eq "" && [llength $levels] > 1} {
-            lappend faults "$driver unannotated"
+        if {$loaded} {
+            lappend unannotated $driver
         }
-    } elseif {[regexp {^  (\S.*)$} $line -> load]} {
-        if {[llength [lsort -unique $levels]] > 1} {
-            incr boundary
-        } else {
-            lappend faults "$driver to $load unannotated"
-        }
+    } elseif {[regexp {^  (\S.*)$} $line]} {
+        incr missing
     }
 }
-if {$faults ne ""} {
-    puts "flat_timing $::session: [llength $faults] unannotated, first [lrange $faults 0 4]; timing them anyway"
+if {$partial ne ""} {
+    puts "flat_timing $::session: [llength $partial] nets partly annotated, $missing loads missing, drivers [lrange $partial 0 4]"
+}
+if {$unannotated ne ""} {
+    puts "flat_timing $::session: [llength $unannotated] loaded nets unannotated, drivers [lrange $unannotated 0 4]"
+}
+if {$partial ne "" || $unannotated ne ""} {
+    puts "flat_timing $::session: timing them anyway, every driver in $annotation"
 }
 
 # Report the worst paths, and those that cross a tile's edge either way
@@ -165,8 +197,8 @@ foreach {label from to} {"top to tile" top tile "tile to top" tile top} {
 if {$worst > 1e30} {
     fail "no constrained path"
 }
-set verdict [expr {$worst < 0 || $faults ne "" ? "FAIL" : "PASS"}]
-puts [format "flat_timing %s %s: WNS %.3f ns, TNS %.3f ns, %s ns, %d loads across tile edges partly annotated, %d other nets unannotated: %s" \
+set verdict [expr {$worst < 0 || $partial ne "" || $unannotated ne "" ? "FAIL" : "PASS"}]
+puts [format "flat_timing %s %s: WNS %.3f ns, TNS %.3f ns, %s ns, %d nets partly annotated, %d loaded nets unannotated: %s" \
     $::session [dict get {max setup min hold} $side] $worst [total_negative_slack -$side] [join $crossing " ns, "] \
-    $boundary [llength $faults] $verdict]
+    [llength $partial] [llength $unannotated] $verdict]
 exit [expr {$verdict eq "FAIL"}]
