@@ -550,13 +550,53 @@ every tile's pin edge towards the spine. The plain channels between tiles are ab
 ``clk`` enters on the south edge under the channel between tiles 0 and 1 and runs up that channel
 to the spine, from where the clock tree reaches the tiles and the SRAM channels.
 
-The top's tree is built for its registers and clock gates, with at most eight sinks a buffer. Each
-tile's clock pin gets a buffer beside it, driven from the tree net whose arrival comes nearest the
-top's mean arrival less the tile's own insertion delay, which the flow reads from the tile's timing
-view. The SRAMs' free clock pins hang beside the read gate that drives ``B_CLK``. Wire estimates at
+The top's tree is built for its registers and clock gates, with at most eight sinks a buffer. Before
+the tree is built, each clock gate is placed at the centroid of its registers. Where a gate's
+registers lie in groups more than 200 um apart, as the score, select and one pointer gate's do, each
+further group gets a copy of the gate on the same enable. The tree builder places no repeater in a
+small gated branch, so one gate at the centroid would clock the far group through a long gated wire.
+Once the tree is built, every gate, the SRAM read gates included, is driven through a buffer beside it
+from the free tree net whose arrival comes nearest the free registers' mean less the gate's branch
+delay, which is measured from the gate's clock pin to the mean of its registers. The gated branches
+are then balanced with the free ones, and the builder's own tree for the gates is removed. The SRAMs'
+free clock pins hang beside the read gate that drives ``B_CLK``. Each tile's clock pin gets a buffer
+beside it in the same way, due the tile's own insertion delay (read from its timing view) before the
+free registers' mean. A tile's source is often a trunk net a millimetre away, so the few best sources
+are tried in turn and the one that brings the pin nearest its due time is kept. Wire estimates at
 placement do not see the macros, so a leaf buffer whose wire would cross an SRAM or a tile, or whose
-registers come more than 0.25 ns after or 0.3 ns before the mean, is driven from another tree net.
-This is done once when the tree is built and again on the global routes.
+registers come more than 0.25 ns after or 0.3 ns before the mean, is driven from another tree net. A
+register whose clock edge is slower than 120 ps at the slow corner gets a buffer of its own. On the
+global routes the leaves are judged again by the same rule, and gates and tiles more than 0.1 ns from
+their due time are driven again, in up to two rounds.
+
+Seen flat, with both levels' netlists and parasitics, every register at either end of a path through
+a top port or a tile port must be clocked within the port window of the mean of the top's own
+registers, at every corner. Both levels count their port budgets from a mean arrival. The top's
+budgets count from its own registers, and the tile's 5.5 ns outside the tile count from the tile's
+registers, whose mean the tree puts on the top's. A register clocked away from that mean moves the
+setup and the hold side of its port by the difference, while the budget on the other side was set
+for a register clocked at the mean. A tile clocked 0.5 ns early, for example, leaves the top 5.0 ns
+for the row broadcast and takes 0.5 ns from the hold margin of every seed path into the collector.
+Sign-off accepts such an offset at the top's own port registers up to the window, so the same window
+about the same mean applies across the hierarchy. What the tile's own port registers take of it
+bounds the offset of the tile's mean. The tile view's insertion range (0.404 ns at slow), which
+served as the bar before, only bounds how far apart the tile's own registers are clocked behind its
+pin. Its port registers take 0.29 ns of it, and it is no budget of either level.
+
+.. list-table:: Port window across the hierarchy
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Quantity
+     - Value
+   * - 3% of the 8.3167 ns period
+     - 0.25 ns
+   * - Port window for a design with macros, the larger of 3% and 500 ps
+     - 0.5 ns
+   * - Tile port registers about the tile's mean (tile sign-off)
+     - 0.18 ns
+   * - Offset left for the tile's mean
+     - 0.32 ns
 
 The tile is near-square at 54% utilization, about 870 um on a side at TREES = 4 and about 920 um at
 TREES = 6. Utilization is judged on the routed tile: every placed standard cell (ties, clock tree

@@ -38,14 +38,14 @@ if {![info exists ::env(LEVEL)]} {
             lappend pipes [open "|$command 2>@1"] ${level}_$corner
         }
     }
-    puts [format "%-9s %-6s %-12s %9s %8s %8s %8s %8s %s" level corner registers count mean min max spread "limit (ns)"]
+    puts [format "%-9s %-6s %-12s %9s %8s %8s %8s %8s %8s %s" level corner registers count mean min max spread offset "limit (ns)"]
     foreach {pipe name} $pipes {
         set text [read $pipe]
         set log [open $out/$name.log w]
         puts -nonewline $log $text
         close $log
         incr failed [catch {close $pipe}]
-        puts [join [lsearch -all -inline -regexp [split $text "\n"] {^(tau_|clock_insertion .*FAIL)}] "\n"]
+        puts [join [lsearch -all -inline -regexp [split $text "\n"] {^(tau_|clock_insertion .*(FAIL|mean of))}] "\n"]
     }
     puts "clock_insertion: [expr {$failed ? "FAIL in $failed of 4 sessions" : "PASS"}], logs in $out"
     exit [expr {$failed > 0}]
@@ -70,10 +70,10 @@ foreach file [list {*}$libs $sdc $view {*}[dict values $netlists] {*}[dict value
     }
 }
 
-# Take the limit from the tile's timing view of the same corner
-# The view gives the tile's clock pin a range of insertion delay (min_clock_tree_path to max_clock_tree_path),
-# which is all that the top's tree and timing know of the tile's clock. Port registers that spread wider
-# than that range, seen flat, are outside what the top was built against. SPREAD_LIMIT (ns) overrides it.
+# Take the tile's limit from its timing view of the same corner
+# The view gives the tile's clock pin a range of insertion delay (min_clock_tree_path to
+# max_clock_tree_path), which is all that the top's tree and timing know of the tile's clock, so the
+# tile's port registers must spread no wider than that range.
 set channel [open $view]
 set text [read $channel]
 close $channel
@@ -83,7 +83,15 @@ foreach bound {min max} {
         fail "no ${bound}_clock_tree_path on clk in $view"
     }
 }
-set limit [setting SPREAD_LIMIT [expr {$latency(max) - $latency(min)}]]
+set spread_limit [setting SPREAD_LIMIT [expr {$latency(max) - $latency(min)}]]
+
+# Hold the top's registers across the hierarchy to the port window about the top's mean
+# Both levels count their port budgets from a mean arrival, the top from its own registers' and the
+# tile from its registers', which the top's tree puts on the top's. A register at either end of a
+# path through a top port or a tile port is therefore held to the window that sign-off gives the
+# top's port registers, 0.5 ns (3% of the period is less), about the mean of the top's own
+# registers. OFFSET_LIMIT (ns) overrides it.
+set offset_limit [setting OFFSET_LIMIT 0.5]
 
 # Read the netlists and parasitics, the tile's under each instance at the top
 foreach file $libs {
@@ -164,28 +172,43 @@ if {$level eq "tau_block"} {
 lappend groups all [dict keys $clock_pins]
 
 # Tabulate each register's latency, midway between its early and late arrival
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $late <= 0} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Take the mean over the level's own registers, the tiles' left out at the top
+set own {}
+dict for {name pin} $clock_pins {
+    if {[string first / $name] < 0 && ![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        lappend own [latency $pin]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+puts [format "clock_insertion %s: mean of the level's %d own registers %.3f ns" $::session [llength $own] $mean]
+
 set failed 0
 dict for {group names} $groups {
-    set latencies {}
-    foreach name $names {
-        set pin [dict get $clock_pins $name]
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late] || $late <= 0} {
-            fail "no clock arrival at [get_full_name $pin]"
-        }
-        lappend latencies [expr {($early + $late) / 2.0}]
-    }
+    set latencies [lmap name $names {latency [dict get $clock_pins $name]}]
     if {$latencies eq ""} {
         fail "no registers in the group $group"
     }
     set minimum [tcl::mathfunc::min {*}$latencies]
     set maximum [tcl::mathfunc::max {*}$latencies]
     set spread [expr {$maximum - $minimum}]
-    set judged [expr {$group eq ($level eq "tau_tile" ? "ports" : "all ports")}]
-    set verdict [expr {!$judged ? "" : $spread > $limit ? [format "%.3f FAIL" $limit] : [format "%.3f PASS" $limit]}]
+    set offset [expr {max($maximum - $mean, $mean - $minimum)}]
+    set verdict ""
+    if {$level eq "tau_tile" && $group eq "ports"} {
+        set verdict [format "spread %.3f %s" $spread_limit [expr {$spread > $spread_limit ? "FAIL" : "PASS"}]]
+    } elseif {$level eq "tau_block" && $group eq "all ports"} {
+        set verdict [format "offset %.3f %s" $offset_limit [expr {$offset > $offset_limit ? "FAIL" : "PASS"}]]
+    }
     incr failed [string match *FAIL $verdict]
-    puts [format "%-9s %-6s %-12s %9d %8.3f %8.3f %8.3f %8.3f %s" $level $corner $group [llength $latencies] \
-        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $minimum $maximum $spread $verdict]
+    puts [format "%-9s %-6s %-12s %9d %8.3f %8.3f %8.3f %8.3f %8.3f %s" $level $corner $group [llength $latencies] \
+        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $minimum $maximum $spread $offset $verdict]
 }
 exit [expr {$failed > 0}]

@@ -32,6 +32,16 @@ foreach inst [$block getInsts] {
 }
 puts "Took [llength $held] macro clock pins off clk"
 
+# Place the clock gates among their registers
+# Left to the placer, gates stood up to 1.8 mm from their registers, beside their enable logic. The
+# score gate's twelve registers lie in two groups 1 mm apart along the spine, and run 15 clocked the far
+# group through a 650 um gated wire at 195 ps. Groups more than 200 um apart each get their own copy
+# of the gate, because a wire that long needs a repeater that the tree builder does not place for a
+# small branch.
+place_clock_gates 200
+detailed_placement
+estimate_parasitics -placement
+
 # Build the tree
 # The kit's fanout limit of 8 binds clock nets too, so sinks are clustered by eight. The clock nets get
 # no non-default rule. The global router dropped it on the congested ones anyway, and in the tile a
@@ -40,9 +50,36 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
 
+# Time the tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Drive leaves and registers again that sit off the mean or across a macro
+# The free registers are judged against their own mean here, because the gated branches are not yet
+# balanced and would pull the mean of all registers.
+set corner [lindex $::corners 0]
+collect_clock_sources $corner
+redrive_leaves $corner [group_mean "free registers" $corner]
+estimate_parasitics -placement
+
+# Hang the clock gates on the free tree
+# Every gated branch is due at the free registers' mean. The first pass assumes 0.15 ns through the new
+# buffer, and the second measures it.
+set target [group_mean "free registers" $corner]
+puts [format "Free registers' mean arrival (%s): %.3f ns" $corner $target]
+collect_clock_sources $corner
+hang_clock_gates $corner $target
+detailed_placement
+estimate_parasitics -placement
+set target [group_mean "free registers" $corner]
+choose_gate_sources $corner $target
+estimate_parasitics -placement
+
 # Hang each SRAM's free clock pins beside its read gate
-# The read gate is a sink of the balanced tree and drives B_CLK. A buffer on the gate's own clock net
-# gives A_CLK, A_BIST_CLK and B_BIST_CLK about the same arrival as B_CLK.
+# The read gate drives B_CLK. A buffer on the gate's own clock net gives A_CLK, A_BIST_CLK and
+# B_BIST_CLK about the same arrival as B_CLK.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
         continue
@@ -56,25 +93,17 @@ foreach inst [$block getInsts] {
         [$inst findITerm $pin] connect $output
     }
 }
-
-# Time the tree
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
+detailed_placement
 estimate_parasitics -placement
 
 # Hang each tile's clock pin on the tree net that reaches it in time
 # The tile's registers must see the clock with the top's registers, so its pin is due the tile's
-# latency before the top's mean arrival. Each tile gets a buffer beside its pin, driven from the
-# clock buffer output whose arrival plus the new buffer's delay comes nearest that time, with a
-# penalty for distance. Nets behind clock gates are left out, because the tile's configuration
-# registers keep running while enable_q is low.
-sta::worst_slack_cmd max
-set corner [lindex $::corners 0]
-set due [expr {[mean_clock_arrival clk $corner] - $tile_latency($corner)}]
+# latency before the target. Each tile gets a buffer beside its pin, driven from the clock buffer
+# output whose arrival plus the new buffer's delay comes nearest that time, with a penalty for
+# distance. Nets behind clock gates are left out, because the tile's configuration registers keep
+# running while enable_q is low.
+set due [expr {$target - $tile_latency($corner)}]
 collect_clock_sources $corner
-
-set tiles {}
 foreach iterm $held {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne "tau_tile"} {
@@ -85,30 +114,13 @@ foreach iterm $held {
     set offset [expr {$pin_y > [ord::dbu_to_microns [[$inst getBBox] yMin]] + 1 ? 4.0 : -8.0}]
     add_clock_buffer [$inst getName]_clock_buffer sg13g2_buf_16 $net $pin_x [expr {$pin_y + $offset}]
     $iterm connect [$block findNet [$inst getName]_clock_buffer_clock]
-    lappend tiles $inst $net $arrival
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Choose each tile's source again with the measured delay of its buffer and wire
-sta::worst_slack_cmd max
-foreach {inst net arrival} $tiles {
-    set pin [get_pins [$inst getName]/clk]
-    set delay [expr {[clock_arrival $pin $corner] - $arrival}]
-    lassign [pin_center [$inst findITerm clk]] pin_x pin_y
-    incr ::clock_loads($net) -1
-    lassign [pick_source $pin_x $pin_y $due $delay] source source_arrival
-    set input [[$block findInst [$inst getName]_clock_buffer] findITerm A]
-    $input disconnect
-    $input connect $source
-    puts [format "Tile %s: clock from %s (%.3f ns at %s) through %.3f ns, due %.3f ns" [$inst getName] \
-        [$source getName] $source_arrival $corner $delay $due]
-}
-
-# Drive leaves and registers again that sit off the mean or across a macro
+# Choose each tile's source again on the measured delay of its buffer and wire
+try_tile_sources $corner $target
 estimate_parasitics -placement
-collect_clock_sources $corner
-redrive_leaves $corner
 
 # Check that no tile or SRAM free clock pin lies behind a clock gate
 foreach iterm $held {
@@ -125,6 +137,23 @@ foreach iterm $held {
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+
+# Buffer the register clock pins with a slow edge
+# The limit at the slow corner leaves room for the routed wires under the 150 ps that the typical
+# corner allows.
+buffer_slow_clock_pins 0.12
+detailed_placement
+estimate_parasitics -placement
+
+# Trim the gates and tiles on the finished tree
+# The tiles' buffers and the SRAMs' free pins load the nets that some gates hang on, which put the
+# gated registers 0.14 ns after the free ones in a trial, so every gate and tile is measured once more.
+set target [group_mean "free registers" $corner]
+collect_clock_sources $corner
+choose_gate_sources $corner $target 0.05
+estimate_parasitics -placement
+try_tile_sources $corner $target 0.05
 estimate_parasitics -placement
 
 # Report the arrivals of each group of sinks
@@ -154,6 +183,7 @@ save_stage cts
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 estimate_parasitics -placement
 report_sink_groups
+report_clock_gates [lindex $::corners 0] [group_mean "free registers" [lindex $::corners 0]]
 foreach corner $::corners {
     puts [format "Mean clock arrival at the registers (%s): %.3f ns" $corner [mean_clock_arrival clk $corner]]
 }

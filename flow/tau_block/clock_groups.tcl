@@ -72,6 +72,7 @@ proc behind_gate {net} {
 # Report the arrivals of each group of sinks
 # Tile registers are the tile's pin plus the tile's own latency.
 proc sink_groups {} {
+    array unset ::behind_gate
     set groups [dict create]
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
@@ -185,6 +186,7 @@ proc crosses_macro {x0 y0 x1 y1} {
 # Collect the free clock buffer outputs with their arrival, place and number of loads
 proc collect_clock_sources {corner} {
     sta::worst_slack_cmd max
+    array unset ::behind_gate
     set ::clock_sources {}
     array unset ::clock_loads
     foreach inst [[ord::get_db_block] getInsts] {
@@ -205,11 +207,11 @@ proc collect_clock_sources {corner} {
     }
 }
 
-# Return the source net and its arrival whose arrival plus a delay comes nearest a due time
+# Return the source nets and arrivals whose arrival plus a delay comes nearest a due time, best first
 # Distance costs 0.5 ns a millimetre. Full nets and excluded nets are left out, and so are sources
 # whose wire would cross a macro while any other source is free.
-proc pick_source {pin_x pin_y due delay {exclude {}}} {
-    set best ""
+proc rank_sources {pin_x pin_y due delay {exclude {}} {count 1}} {
+    set ranked {}
     foreach allow_crossing {0 1} {
         foreach candidate $::clock_sources {
             lassign $candidate net arrival place
@@ -221,20 +223,23 @@ proc pick_source {pin_x pin_y due delay {exclude {}}} {
                 continue
             }
             set cost [expr {abs($arrival + $delay - $due) + 0.0005 * (abs($x - $pin_x) + abs($y - $pin_y))}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net $arrival]
-            }
+            lappend ranked [list $cost $net $arrival]
         }
-        if {$best ne ""} {
+        if {[llength $ranked]} {
             break
         }
         puts [format "No free clock source reaches (%.1f, %.1f) without crossing a macro" $pin_x $pin_y]
     }
+    return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lrange $entry 1 2}]
+}
+
+proc pick_source {pin_x pin_y due delay {exclude {}}} {
+    set best [lindex [rank_sources $pin_x $pin_y $due $delay $exclude] 0]
     if {$best eq ""} {
         flow_fail [format "clock: no clock source left for the pin at (%.1f, %.1f)" $pin_x $pin_y]
     }
-    incr ::clock_loads([lindex $best 1])
-    return [lrange $best 1 2]
+    incr ::clock_loads([lindex $best 0])
+    return $best
 }
 
 # Return the clock nets that a buffer drives, directly or through further buffers
@@ -271,6 +276,10 @@ proc redrive {iterm source} {
     set net [$iterm getNet]
     $iterm disconnect
     $iterm connect $source
+    remove_unloaded $net
+}
+
+proc remove_unloaded {net} {
     while {$net ne "NULL"} {
         if {[info exists ::clock_loads($net)]} {
             incr ::clock_loads($net) -1
@@ -298,12 +307,18 @@ proc redrive {iterm source} {
 # 0.9 ns after the mean, and in run 11 one leaf with the port register u_collector.output_valid came
 # 0.53 ns before it. Each such leaf buffer, and each register clocked across a macro, is driven from
 # the free clock net whose arrival suits it best. Early leaves that clock gates or buffers hang on are
-# left alone, since gates' clocks run ahead on purpose.
-proc redrive_leaves {corner} {
+# left alone, since gates' clocks run ahead on purpose. The arrivals are judged against the mean of
+# every register unless another target is given.
+proc redrive_leaves {corner {mean ""}} {
     sta::worst_slack_cmd max
-    set mean [mean_clock_arrival clk $corner]
+    if {$mean eq ""} {
+        set mean [mean_clock_arrival clk $corner]
+    }
+    array unset ::behind_gate
     set moved 0
-    set ::removed_buffers {}
+    if {![info exists ::removed_buffers]} {
+        set ::removed_buffers {}
+    }
     foreach cell [get_cells *] {
         set name [get_full_name $cell]
         if {$name in $::removed_buffers} {
@@ -370,4 +385,352 @@ proc redrive_leaves {corner} {
     }
     puts "Drove $moved leaf buffers and registers again"
     return $moved
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Return the register, gate and macro clock pins that a net reaches through buffers
+# The tree builder's dummy loads (clkload*, inverters) and antenna diodes are not sinks.
+proc branch_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf* [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Split pins into groups whose members lie within a link distance of another member
+proc pin_clusters {iterms link} {
+    set count [llength $iterms]
+    set places [lmap iterm $iterms {pin_center $iterm}]
+    for {set i 0} {$i < $count} {incr i} {
+        set root($i) $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $places $i] x0 y0
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $places $j] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $link} {
+                continue
+            }
+            set a $i
+            while {$root($a) != $a} {
+                set a $root($a)
+            }
+            set b $j
+            while {$root($b) != $b} {
+                set b $root($b)
+            }
+            set root($a) $b
+        }
+    }
+    set groups [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        set a $i
+        while {$root($a) != $a} {
+            set a $root($a)
+        }
+        dict lappend groups $a [lindex $iterms $i]
+    }
+    return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]]
+}
+
+proc pin_centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Put a cell with its centre on a point, in microns, for the legalizer to finish
+proc move_center {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+        [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Place each clock gate among its registers, with a copy for each further group of them
+# Registers that lie within the link distance of one another form a group. The gate moves to the
+# centroid of its largest group, and every other group gets a copy of the gate on the same clock,
+# enable and test enable, at that group's centroid, so that no gated wire has to run between the
+# groups. The SRAM read gates stay beside their B_CLK pins, where placement put them.
+proc place_clock_gates {link} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach gate [clock_gates] {
+        set name [$gate getName]
+        if {[string match u_sram*.u_read_gate.u_cell $name]} {
+            continue
+        }
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks [branch_sinks $output]
+        foreach iterm $sinks {
+            if {[$iterm getNet] ne $output} {
+                flow_fail "clock: $name reaches [[$iterm getInst] getName] through a buffer before the tree"
+            }
+        }
+        set groups [pin_clusters $sinks $link]
+        lassign [pin_center [$gate findITerm CLK]] old_x old_y
+        set index 0
+        foreach group $groups {
+            lassign [pin_centroid $group] x y
+            if {$index == 0} {
+                move_center $gate $x $y
+                puts [format "Clock gate %s: %d of %d registers, moved %.0f um to (%.1f, %.1f)" $name \
+                    [llength $group] [llength $sinks] [expr {abs($x - $old_x) + abs($y - $old_y)}] $x $y]
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] ${name}_clone$index]
+                foreach pin {CLK GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block [$output getName]_clone$index]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                move_center $copy $x $y
+                incr copies
+                puts [format "Clock gate %s: copy %s for %d registers at (%.1f, %.1f)" $name [$copy getName] \
+                    [llength $group] $x $y]
+            }
+            incr index
+        }
+    }
+    puts "Placed the clock gates among their registers, with $copies copies"
+}
+
+# Return a gate's clock arrival and the mean arrival of the sinks behind it
+proc gate_arrivals {gate corner} {
+    set values {}
+    foreach iterm [branch_sinks [[$gate findITerm GCLK] getNet]] {
+        set arrival [clock_arrival [sta_pin $iterm] $corner]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {![llength $values]} {
+        flow_fail "clock: no arrival behind [$gate getName] at $corner"
+    }
+    return [list [clock_arrival [sta_pin [$gate findITerm CLK]] $corner] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Hang each clock gate, through a buffer beside it, on the free tree net that clocks its branch at a target
+# The tree builder clocks the gates from a tree of their own, whose arrivals spread over 1 ns and take
+# no account of the depth of each gate's branch. Each gate's clock is due its branch delay, from its
+# clock pin to the mean of its sinks, before the target. The gates' own tree is removed as it empties.
+proc hang_clock_gates {corner target} {
+    sta::worst_slack_cmd max
+    set dues {}
+    foreach gate [clock_gates] {
+        lassign [gate_arrivals $gate $corner] clock branch
+        lappend dues $gate [expr {$target - ($branch - $clock)}]
+    }
+    foreach {gate due} $dues {
+        lassign [pin_center [$gate findITerm CLK]] x y
+        lassign [pick_source $x $y $due 0.15] source arrival
+        set output [add_clock_buffer [$gate getName]_clock_buffer sg13g2_buf_8 $source $x $y]
+        redrive [$gate findITerm CLK] $output
+    }
+    puts "Hung [expr {[llength $dues] / 2}] clock gates on the free tree"
+}
+
+# Drive a clock buffer again from the free net that brings its load nearest a due time
+# The delay through the buffer and its input wire is measured on the present source. A source whose
+# result lies within the tolerance of the due time is kept.
+proc choose_source {buffer load due corner {tolerance 0.0}} {
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set arrival [clock_arrival [sta_pin $load] $corner]
+    if {abs($arrival - $due) <= $tolerance} {
+        return 0
+    }
+    set delay [expr {$arrival - [clock_arrival [sta_pin [net_driver $source]] $corner]}]
+    incr ::clock_loads($source) -1
+    lassign [pick_source {*}[pin_center $input] $due $delay] chosen chosen_arrival
+    if {$chosen eq $source} {
+        return 0
+    }
+    incr ::clock_loads($source)
+    redrive $input $chosen
+    puts [format "%s: %.3f ns against %.3f ns due, now driven from %s (%.3f ns) through %.3f ns" \
+        [$buffer getName] $arrival $due [$chosen getName] $chosen_arrival $delay]
+    return 1
+}
+
+proc choose_gate_sources {corner target {tolerance 0.0}} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set moved 0
+    foreach gate [clock_gates] {
+        set buffer [$block findInst [$gate getName]_clock_buffer]
+        if {$buffer eq "NULL"} {
+            flow_fail "clock: [$gate getName] has no clock buffer"
+        }
+        lassign [gate_arrivals $gate $corner] clock branch
+        incr moved [choose_source $buffer [$gate findITerm CLK] [expr {$target - $branch + $clock}] $corner $tolerance]
+    }
+    puts "Drove $moved clock gates again"
+    return $moved
+}
+
+# Try the best few sources for each tile's buffer and keep the one that brings its pin nearest the due time
+# A tile's source is often a trunk net 0.5 to 1.5 mm away, and the delay of such a wire into the
+# buffer changed from 0.03 to 0.46 ns between candidates in a trial, which no fixed rate predicts. Each
+# candidate is therefore connected in turn and timed on placement estimates, and the change it makes
+# is added to the arrival measured on the present parasitics. No two tiles share a source, because a
+# second tile's buffer and wire slowed the first by up to 0.17 ns.
+proc try_tile_sources {corner target {tolerance 0.0} {count 6}} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set tiles {}
+    foreach tile [$block getInsts] {
+        if {[[$tile getMaster] getName] eq "tau_tile"} {
+            lappend tiles $tile [clock_arrival [sta_pin [$tile findITerm clk]] $corner]
+        }
+    }
+    set due [expr {$target - $::tile_latency($corner)}]
+    estimate_parasitics -placement
+    set moved 0
+    set taken {}
+    foreach {tile present} $tiles {
+        lappend taken [[[$block findInst [$tile getName]_clock_buffer] findITerm A] getNet]
+    }
+    foreach {tile present} $tiles {
+        if {abs($present - $due) <= $tolerance} {
+            continue
+        }
+        set load [sta_pin [$tile findITerm clk]]
+        set input [[$block findInst [$tile getName]_clock_buffer] findITerm A]
+        set source [$input getNet]
+        sta::worst_slack_cmd max
+        set base [clock_arrival $load $corner]
+        set delay [expr {$base - [clock_arrival [sta_pin [net_driver $source]] $corner]}]
+        incr ::clock_loads($source) -1
+        set best [list $source [expr {abs($present - $due)}] $present]
+        set others [lsearch -all -inline -not -exact $taken $source]
+        foreach candidate [rank_sources {*}[pin_center $input] $due $delay $others $count] {
+            set net [lindex $candidate 0]
+            if {$net eq $source} {
+                continue
+            }
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set predicted [expr {$present + [clock_arrival $load $corner] - $base}]
+            if {abs($predicted - $due) < [lindex $best 1]} {
+                set best [list $net [expr {abs($predicted - $due)}] $predicted]
+            }
+        }
+        lassign $best chosen error predicted
+        $input disconnect
+        $input connect $chosen
+        incr ::clock_loads($chosen)
+        if {$chosen ne $source} {
+            incr ::clock_loads($source)
+            remove_unloaded $source
+            set index [lsearch -exact $taken $source]
+            set taken [lreplace $taken $index $index $chosen]
+            incr moved
+            puts [format "%s: %.3f ns against %.3f ns due, now driven from %s, %.3f ns expected" [$tile getName] \
+                $present $due [$chosen getName] $predicted]
+        }
+        estimate_parasitics -placement
+    }
+    puts "Drove $moved tiles again"
+    return $moved
+}
+
+# Return the mean arrival of a group of sinks at a corner
+proc group_mean {group corner} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin [dict get [sink_groups] $group] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Report each clock gate's branch against a target
+proc report_clock_gates {corner target} {
+    sta::worst_slack_cmd max
+    puts [format "%-56s %5s %8s %8s %8s %8s" gate sinks clock branch off slew]
+    foreach gate [clock_gates] {
+        lassign [gate_arrivals $gate $corner] clock branch
+        set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+        set slew 0.0
+        foreach iterm $sinks {
+            set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        puts [format "%-56s %5d %8.3f %8.3f %8.3f %8.3f" [$gate getName] [llength $sinks] $clock $branch \
+            [expr {$branch - $target}] $slew]
+    }
+}
+
+# Give each register clock pin whose edge is slower than a limit a buffer of its own
+# The tree builder hangs a few lone registers straight on trunk nets, where the last few hundred um of
+# the trunk wire reach them with over 200 ps of slew at the typical corner. A buffer beside the
+# register takes the wire and adds about 0.1 ns to its arrival.
+proc buffer_slow_clock_pins {limit} {
+    sta::worst_slack_cmd max
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$master in {tau_tile RM_IHPSG13_2P_512x32_c2_bm_bist} || [get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver ne "" && [llength [$net getITerms]] == 2} {
+            continue
+        }
+        lassign [pin_center $iterm] x y
+        set slew [get_property $pin slew_max]
+        set output [add_clock_buffer [[$iterm getInst] getName]_clock_buffer sg13g2_buf_4 $net $x $y]
+        redrive $iterm $output
+        puts [format "%s: clock slew %.3f ns on %s, now behind a buffer of its own" [get_full_name $pin] $slew [$net getName]]
+        incr count
+    }
+    puts "Buffered $count slow register clock pins"
+    return $count
 }

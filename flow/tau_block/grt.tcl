@@ -148,12 +148,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Drive leaves again that the routed lengths show off the mean
+# Drive leaves, clock gates and tiles again that the routed lengths show off the target
 # The global routes see the detours round the SRAM banks and tiles that placement estimates miss, so
-# each leaf is measured again here and the block is routed again before the repair.
+# each leaf, gated branch and tile is measured again here against the free registers' mean, and the
+# block is routed again before the repair. A gate or tile within 0.1 ns of its due time keeps its
+# source, so that a near miss does not cost a new wire. A second round follows, because the new route
+# moved the free registers' mean by 0.27 ns in a trial and left the collector's gates 0.4 ns early.
+set corner [lindex $::corners 0]
 report_sink_groups
-collect_clock_sources [lindex $::corners 0]
-if {[redrive_leaves [lindex $::corners 0]]} {
+foreach round {1 2} {
+    set target [group_mean "free registers" $corner]
+    puts [format "Round %d, free registers' mean arrival (%s): %.3f ns" $round $corner $target]
+    report_clock_gates $corner $target
+    collect_clock_sources $corner
+    set moved [choose_gate_sources $corner $target 0.1]
+    incr moved [redrive_leaves $corner $target]
+    incr moved [try_tile_sources $corner $target 0.1]
+    if {!$moved} {
+        estimate_parasitics -global_routing
+        break
+    }
     estimate_parasitics -placement
     global_route -allow_congestion -congestion_iterations $::route_iterations -verbose \
         -congestion_report_file [report_file congestion_clock]
