@@ -50,8 +50,8 @@ floorplan with the tree and ECO stages of that commit. The tile of run 15 is sig
 | Mutants | 85% of 30, 70% of 20 in control | block 30 of 30; tile 30 of 30 | signoff mutants, runs/15 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.124%, top 0.135% | runs/15 |
 | DC current density | technology LEF limits | both levels within the limits, worst 31.8% on a tile's Metal5 strap at the top | scripts/current_density.py, runs/15 |
-| Flat timing across the hierarchy | met in every mode | setup +0.105 ns; hold -0.062 ns at fast from a tile's seed register into the collector | scripts/flat_timing.tcl, runs/15 |
-| Port register insertion spread | within the tile view's range | tile 0.289 ns against 0.404; top 0.785 ns against 0.404 | scripts/clock_insertion.tcl, runs/15 |
+| Flat timing across the hierarchy | met in every mode | setup +0.155 ns, hold +0.037 ns, every net annotated whole (the script of runs/16 on run 15's layout; its earlier script read -0.062 ns) | scripts/flat_timing.tcl, runs/15 and 16 |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.571 ns at slow, 0.222 ns at fast on run 15's layout | scripts/clock_insertion.tcl, runs/15 and 16 |
 | Power, bench workload | none set | tile 26.85 mW, top 268.6 mW with each tile at its own figure | runs/15 |
 
 ## RTL freeze
@@ -85,10 +85,10 @@ Open: the top is not signed off. Each miss is a row of signoff/pending with its 
   went from 37 nets to 13, 16 and 9, so these wires need a buffer at the channel's mouth.
 - The top's port skew is 0.556 ns against 0.5 at one row register and its clock slew 195 ps
   against 150 at six pins, both on branches behind clock gates, which the tree stage's leaf drive
-  does not move. The project's clock insertion script sees the same spread across the hierarchy
-  (0.785 ns against the tile view's 0.404 ns).
-- Flat timing across both levels misses hold by 0.062 ns at the fast corner from a tile's seed
-  register into the collector, a path that the top's sign-off meets through the tile's abstract.
+  does not move. The project's clock insertion script sees the same offset across the hierarchy
+  (port registers up to 0.571 ns from the top's mean against 0.5 ns at slow). The tree stage now places
+  each gate among its registers and hangs it on the free tree (runs/16), which has not yet been
+  judged by sign-off on a finished top.
 - The top's ECO left four Metal5 router markers over an SRAM, which sign-off's routing and LVS
   checks do not find. Metal5 over the SRAM banks carries most of the global-route overflow.
 - The top's grid has no Metal5 straps over the standard-cell areas, where the plan has them,
@@ -123,17 +123,21 @@ the block's floorplan to the floorplan and scan targets. It takes about 20 minut
 | `make tile-place`, `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-eco`, `make tile-final` | the tile's stages, one database each, and its GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at slow, fast and typical, one corner a session |
 | `make block-place`, `make block-cts`, `make block-grt`, `make block-route`, `make block-eco`, `make block-final` | the top's stages on the tile's views, and its GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the own scripts |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the hand-off views and the own scripts |
+| `make views` | the hand-off views of both levels from their final databases, under build/views |
+| `make view-check` | scripts/compare_views.tcl on the tile's abstract and the block's views |
 | `make ci` | the checks above |
 
 `TILE_FINAL_FROM=route` finishes the tile from its route stage, without the ECO, and
 `ALLOW_ROUTE_MARKERS=1` keeps a block route that has markers. `make signoff` sets the second,
 because sign-off's own routing and DRC checks judge the markers. `SIGNOFF_RECORD=--record` makes
 both sign-off runs write their figures to runs/signoff.csv, which the record check of later runs
-compares with; commit the file after such a run. The tile's ECO stage routes the whole tile again
-(about 55 minutes on 8 threads), because the router cannot start on a routed database here
-(DRT-1010). `ABSTRACT_STAGE=place` builds the
-top on views of the placed tile, written to build/tau_tile/abstract_place.
+compares with; commit the file after such a run. The tile's ECO stage reroutes only the nets
+whose pins changed, on the route stage's parasitics: extracting in the same session rewrites
+every wire in a form that the installed router misreads (DRT-1010, runs/16). The top's ECO still
+routes the whole top again after each repair. `ABSTRACT_STAGE=place` builds the top on views of
+the placed tile, written to build/tau_tile/abstract_place. `make signoff` runs the tile's sign-off
+beside the top's build (`TILE_SIGNOFF_THREADS`, 6 by default).
 
 Both levels' final stages add one straight segment over the wire runs of any net that the
 extractor leaves in pieces (flow/split_nets.tcl, from the previous stage's SPEF), which adds no
@@ -146,11 +150,13 @@ Each stage saves a database under build/ and reruns only when the content of its
 Own scripts that stand beside the sign-off: scripts/scan_shift.py (a shift through every chain of
 a level's netlist), scripts/xcheck.sh (a four-state Icarus run in which no control output may be
 unknown after reset), scripts/check_floorplan.tcl, scripts/flat_timing.tcl (both levels' final
-netlists in sta with each tile's parasitics by path, every mode, slow and fast),
-scripts/clock_insertion.tcl (insertion delay and spread at port registers),
+netlists in sta with each tile's parasitics by path and the nets across the tiles' edges joined by
+scripts/stitch_spef.py, every mode, slow and fast), scripts/clock_insertion.tcl (insertion delay
+at port registers across the hierarchy), scripts/compare_views.tcl (each level's Liberty views
+timed against its own layout, per mode, at slow and fast),
 scripts/tile_utilization.tcl (the routed tile against 54%) and scripts/current_density.py (the ir
 check's current files against the technology LEF's DCCURRENTDENSITY). `make own-checks` runs the
-last four, each to its end, and fails if any failed. scripts/ir_map.py draws the ir check's voltage
+last five, each to its end, and fails if any failed. scripts/ir_map.py draws the ir check's voltage
 file as a picture.
 
 ## Tools
