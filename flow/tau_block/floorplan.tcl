@@ -101,4 +101,22 @@ if {$swapped != $flop_count} {
 
 source flow/tau_block/pdn.tcl
 
+# Keep signal wires off the SRAMs
+# Over a macro only Metal5 is free, and the global router counts almost none of it, because it takes
+# the macro's Metal4 obstruction as closing Metal5 too and the grid's landings close the rest. Wires
+# across the banks overflowed there and left the ECO's router markers, so Metal5 is blocked over each
+# SRAM up to one gcell from its pin edge.
+set pin_strip 7.2
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst $srams {
+    lassign [box_um $inst] x1 y1 x2 y2
+    if {[macro_number $inst] % 2 == 0} {
+        set x2 [expr {$x2 - $pin_strip}]
+    } else {
+        set x1 [expr {$x1 + $pin_strip}]
+    }
+    odb::dbObstruction_create $block $metal5 {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+}
+puts "Blocked Metal5 over [llength $srams] SRAMs"
+
 save_stage floorplan

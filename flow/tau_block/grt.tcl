@@ -133,8 +133,6 @@ foreach tile [$block getInsts] {
 puts "Closed $blocked open strips of the tiles' outlines to routing"
 
 # Route globally with the detailed router's layer adjustments
-# Only a few congestion iterations run. With 30, the router took 20 minutes and moved the nets that
-# cross the SRAMs on Metal5 around the banks, which left 1,044 overflows and cost 8.5 ns of setup.
 # Metal3 keeps 70% of its tracks here instead of half. The spine carries the row broadcast, the seeds
 # and the configuration bus past the tiles, and with half of Metal3 it overflowed by 1,292, so the
 # router ran some of those nets along the tiles' pin rows, where no wire fits.

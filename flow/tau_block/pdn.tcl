@@ -12,13 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard cell grid
 # Metal1 and Metal5 both run east to west, so the rails reach the vertical TopMetal1 straps through
-# via stacks. Metal5 carries no straps here, because pdngen could not join the rails beneath such
-# straps (PDN-0179) and the spine needs Metal5 for the broadcast. The TopMetal1 straps run over the
+# via stacks. Metal5 carries no straps, since pdngen takes Metal5 as the layer above the rails and,
+# with no layer between them in the grid, stops with PDN-0179. The TopMetal1 straps run over the
 # macros as well and are the block's supply pins.
-# A pitch of 37.8 um puts a VDD strap over the 47 um band of every SRAM where its short VDD! bars lie.
+# A pair every 75.6 um halves the stacks in the channels and the spine, each of which closes tracks
+# on Metal2 to Metal5. The offset puts a VDD strap over the 47 um band of every SRAM where its short
+# VDD! bars lie, which at this pitch holds for offsets of 53.0 to 58.0 um.
 define_pdn_grid -name block_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid block_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid block_grid -layer TopMetal1 -width 2.2 -spacing 3.0 -pitch 37.8 -offset 18.9
+add_pdn_stripe -grid block_grid -layer TopMetal1 -width 2.2 -spacing 3.0 -pitch 75.6 -offset 55.5
 add_pdn_connect -grid block_grid -layers {Metal1 TopMetal1}
 
 # Join the SRAMs

@@ -78,25 +78,34 @@ for {set slot 0} {$slot < 4} {incr slot} {
 }
 spread_pins $names east Metal3 [expr {$spine_bottom - 120}] [expr {$spine_top + 120}]
 
-# Place the BIST port under the south logic channels
-# Half of the port enters under each channel and runs up it to the spine, because no wire can cross a
-# macro from south to north.
+# Place the BIST write side under the west channel of the south bank
+# No wire can cross a macro from south to north, so the port enters below the bank and runs up a
+# channel or a gap to the spine.
 set names {}
-foreach pattern {bist_enable bist_write_enable bist_write_select* bist_write_address* bist_write_data*
-                 bist_read_enable bist_read_select* bist_read_address* bist_read_data*} {
+foreach pattern {bist_enable bist_write_enable bist_write_select* bist_write_address* bist_write_data*} {
     lappend names {*}[port_names $pattern]
 }
-set half [expr {[llength $names] / 2}]
-foreach {west east} {4 5 6 7} part [list [lrange $names 0 [expr {$half - 1}]] [lrange $names $half end]] {
-    lassign [box_um $sram_at($west)] - - channel_west
-    lassign [box_um $sram_at($east)] channel_east
-    spread_pins $part south Metal4 $channel_west $channel_east
-}
-lassign [box_um $sram_at(7)] - - bank_east
+lassign [box_um $sram_at(4)] - - channel_west
+lassign [box_um $sram_at(5)] channel_east
+spread_pins $names south Metal4 $channel_west $channel_east
 
-# Place reset, enable and the top's scan chains
-# They share the gap between the SRAM banks and the first tile column with the scan ports of u_tile0
-# and u_tile3, whose chains run up beside that column.
+# Place the BIST read side under the gaps that hold no cells
+# Run 15 routed the read data from the multiplexer at the spine head down the east channel of the
+# south bank, beside the capture wires of u_sram6 and u_sram7, and the global router then sent that
+# channel's overflow across the macros. The address and select now enter under the gap between the
+# two pairs and the read data under the gap before the tiles, so their wires run up beside the macros.
+set names {}
+foreach pattern {bist_read_enable bist_read_select* bist_read_address*} {
+    lappend names {*}[port_names $pattern]
+}
+lassign [box_um $sram_at(5)] - - pair_west
+lassign [box_um $sram_at(6)] pair_east
+spread_pins $names south Metal4 $pair_west $pair_east
+
+# Place the read data, reset, enable and the top's scan chains
+# They share the gap between the SRAM banks and the first tile column, each port group in a share of
+# the gap as large as its pin count. The reset group sits at the east end with the scan ports of
+# u_tile0 and u_tile3, whose chains run up beside that column.
 set names [list rst_n enable scan_enable scan_mode]
 foreach chain {0 1 2 3} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -107,8 +116,12 @@ foreach tile {0 3} {
         lappend names "scan_in\[$port\]" "scan_out\[$port\]"
     }
 }
+set read_data [port_names bist_read_data*]
+lassign [box_um $sram_at(7)] - - bank_east
 lassign [box_um $tile_at(0)] tile0_west
-spread_pins $names south Metal4 $bank_east $tile0_west
+set split [expr {$bank_east + ($tile0_west - $bank_east) * [llength $read_data] / ([llength $read_data] + [llength $names])}]
+spread_pins $read_data south Metal4 $bank_east $split
+spread_pins $names south Metal4 $split $tile0_west
 
 # Place the other tiles' scan ports
 # Each column's chains leave through the channel or margin east of that column.

@@ -40,8 +40,13 @@ set ::site CoreSite
 set ::signal_layers Metal2-Metal5
 
 # Global routing capacity held back for the detailed router, and congestion iterations
-set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set ::route_iterations 5
+# Metal2 keeps 60% of its tracks and Metal5 all of them. With the SRAMs closed to signals, the wires
+# between a bank's two channels run through the channels on Metal2 and Metal4, and with half of Metal2
+# a trial left the east channel of the south bank one track short at two heights. Metal5 holds no
+# cell pin, and the spine needs all of it for the broadcast past the collector. With these, five
+# congestion iterations left one overflowing gcell and ten left none.
+set ::route_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.0}
+set ::route_iterations 10
 
 set ::threads 4
 if {[info exists ::env(THREADS)]} {
