@@ -617,8 +617,9 @@ Layers and power grid
      - Metal1 to Metal4
      - Metal1 rails, vertical Metal4 straps, horizontal Metal5 straps (the supply pins)
    * - top
-     - Metal1 to Metal5
-     - Metal5 and TopMetal1, with a macro grid over the SRAMs
+     - Metal1 to Metal5 (Metal5 closed over the SRAMs)
+     - Metal1 rails and vertical TopMetal1 straps (the supply pins), with Metal5 landings over the
+       SRAMs and tiles
 
 TopMetal2 belongs to the chip. There is one supply, VDD and VSS, and the macros' ``VDDARRAY!``
 joins VDD.
@@ -628,6 +629,19 @@ the rails to the Metal5 straps. A VDD and VSS pair of Metal4 straps about every 
 of Metal4, which counts against the Metal2 to Metal4 congestion. At the top, vertical TopMetal1
 joins the tiles' Metal5 straps. Turned 90 degrees, the macros' Metal4 supply bars run east to west,
 so the macro grid crosses them with vertical TopMetal1 and joins them through Metal5.
+
+The top's grid is built on TopMetal1 alone, which departs from the plan's Metal5 and TopMetal1.
+The TopMetal1 straps are 2.2 um wide, VDD and VSS 3.0 um apart, with a pair every 75.6 um, and via
+stacks join them to the Metal1 rails, to the SRAMs' bars and to the tiles' straps. Metal5 carries no
+straps, because it runs east to west like the rails. A Metal5 strap would meet the rails only where
+a stack to TopMetal1 already stands, and pdngen rejects such a grid (PDN-0179), since no layer of
+the grid lies between the rails and Metal5 to join them. Metal5 is kept for the broadcast in the
+spine and for the channels, and is closed to signals over the SRAMs, where the global router counts
+almost none of it free and the detailed router left shorts. The offset of 55.5 um puts a VDD strap
+over the short VDD! band of every SRAM. With a pair every 37.8 um the top's static drop was 0.135%
+against its 2.0% and the current density at most 31.8% of the limit (run 15). The wider pitch halves
+the stacks that close signal tracks in the channels and the spine, and its drop and current
+density are measured in the next whole sign-off run.
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The
 tile is allowed 1.0% and the top 2.0%.

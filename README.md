@@ -89,11 +89,13 @@ Open: the top is not signed off. Each miss is a row of signoff/pending with its 
   (port registers up to 0.571 ns from the top's mean against 0.5 ns at slow). The tree stage now places
   each gate among its registers and hangs it on the free tree (runs/16), which has not yet been
   judged by sign-off on a finished top.
-- The top's ECO left four Metal5 router markers over an SRAM, which sign-off's routing and LVS
-  checks do not find. Metal5 over the SRAM banks carries most of the global-route overflow.
-- The top's grid has no Metal5 straps over the standard-cell areas, where the plan has them,
-  because pdngen could not join the rails under them (PDN-0179). TopMetal1 joins the tiles' straps
-  and the SRAMs through Metal5 landings.
+- The top's ECO of run 15 left four Metal5 router markers over an SRAM, and its global routes
+  overflowed by 687, mostly Metal5 over the banks. Metal5 is now closed over the SRAMs and the
+  TopMetal1 pitch is 75.6 um; a trial on run 15's views routed with no overflow and no marker
+  (runs/16), but `make signoff` still passes `ALLOW_ROUTE_MARKERS=1` until a whole run confirms it.
+- The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as planned; the specification states
+  the grid as built and why (PDN-0179). Its drop and current density at the new 75.6 um pitch have
+  not been measured yet, so this stays open until the next whole sign-off.
 - The tile is above the estimate of 18,000 cells (21,819 synthesized, 1,408 of them ties); the
   function was neither padded nor cut.
 - Two tile mutants (row input valid never reset, node valid stuck at 1) are seen only by the
