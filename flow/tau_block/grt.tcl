@@ -191,8 +191,96 @@ global_route -allow_congestion -congestion_iterations $::route_iterations -verbo
     -congestion_report_file [report_file congestion]
 
 # Protect gates from long wires
+# A diode is placed beside every gate whose net, as globally routed, is longer than 1000 um per um2 of
+# gate area. That is the minimum-width wire a gate carries alone at the ratio of 200 on any layers
+# (181 um for a buf_1, 109 um for a hold buffer). Repair on the global routes alone left 23 nets over
+# the ratio after detailed routing in run 15, because the router picks its own layers near the gates.
+# Nets that a tile drives have their diodes already.
+
+# Return the largest gate area of each cell pin in LEF files
+proc gate_areas {files} {
+    set areas [dict create]
+    foreach file $files {
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            regexp {^\s*MACRO\s+(\S+)} $line -> macro
+            regexp {^\s*PIN\s+(\S+)} $line -> pin
+            if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+                if {![dict exists $areas $macro/$pin] || [dict get $areas $macro/$pin] < $area} {
+                    dict set areas $macro/$pin $area
+                }
+            }
+        }
+        close $channel
+    }
+    return $areas
+}
+set areas [gate_areas [concat $::cell_lef $::macro_lefs]]
+
+# Leave out nets with little setup slack
+# Gates on nets with less than 0.5 ns of setup slack are left to the repair below and to the ECO. The
+# router reaches each diode as a pin of its own. In a trial without this limit, the read address net
+# net4752 grew 28% longer with its eight diodes, and its path lost 0.9 ns on the extracted wires.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+proc net_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [sta::find_pin [$iterm getName]] slack_max]
+        }
+    }
+    return INF
+}
+
+# Place the diodes
+report_wire_length -net * -global_route -file [report_file wire_length]
+set channel [open [report_file wire_length]]
+set gate_diodes 0
+set critical 0
+while {[gets $channel line] >= 0} {
+    if {![regexp {^grt: (\S+) ([0-9.]+)} $line -> name length]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set exposed {}
+    set tile_driven 0
+    foreach iterm [$net getITerms] {
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "tau_tile"} {
+            set tile_driven 1
+        }
+        if {[$iterm isInputSignal] && [dict exists $areas $key] && $length > 1000 * [dict get $areas $key]} {
+            lappend exposed $iterm
+        }
+    }
+    if {$tile_driven || $exposed eq ""} {
+        continue
+    }
+    set slack [net_slack $net]
+    if {$slack ne "INF" && $slack < 0.5} {
+        incr critical [llength $exposed]
+        continue
+    }
+    foreach iterm $exposed {
+        set box [$iterm getBBox]
+        add_diode gate_diode_[incr gate_diodes] $net [$box xMin] [$box yMin]
+    }
+}
+close $channel
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
+global_connect
+detailed_placement
+puts "Placed $gate_diodes diodes beside gates on long wires, left $critical gates on nets under 0.5 ns to the repair"
+
+# Route again with the diodes, then repair what is left
 # The repair reroutes its nets with congestion allowed. Without that, its reroute of 585 nets ran on
 # one thread for more than ten minutes against the overflow left over the macros and in the spine.
+global_route -allow_congestion -congestion_iterations $::route_iterations -verbose \
+    -congestion_report_file [report_file congestion_diodes]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_antennas -report_file [report_file antenna]
 
