@@ -589,9 +589,16 @@ Hand-off views
 ==============
 
 The hand-off set is written by ``make views`` from the final databases of a run. The GDS, the
-netlists, the parasitics and the constraints are those that the sign-off of run 15 read. Run 15
-wrote no LEF or Liberty of the block. Their rows therefore give what the views are checked against
-and no result.
+netlists, the parasitics and the constraints are those that the sign-off of run 15 read. The views
+of run 15's block were written afterwards from its final database and passed the comparison below.
+
+Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
+the worst figure that the block's own extracted timing gives in any mode, under the sign-off
+libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
+paths and the fast view the earliest. ``cand_valid[3:0]`` have earliest and latest paths 2.3 ns
+apart, so their slow view is optimistic for hold by up to 1.732 ns and their fast view for setup
+by up to 0.803 ns. Time those four outputs from the netlist and SPEF if your path from them is
+short.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -611,9 +618,9 @@ and no result.
        the model, and ``lvs`` checks the pins at the block's edge.
    * - Liberty at slow, typical and fast
      - The block's port timing, one corner a view
-     - Compared, when the views are written, with the block's timing on its extracted
-       parasitics at the same corner. Sign-off does not judge a hardened block's Liberty against its
-       layout.
+     - Compared with the block's timing on its extracted parasitics at the same corner by the
+       project's view check, which fails on any optimism beyond 0.5 ps outside ``cand_valid``.
+       Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
      - In run 15 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
@@ -657,13 +664,10 @@ them until a release closes them.
    * - Clock pin slew at typical
      - 195 ps at ``min_score[2]``, 6 of 2,119 pins
      - 150 ps
-   * - Hold across tile and top, timed flat at fast
-     - -0.062 ns from ``u_tile2/seed_data[22]`` into the collector
-     - 0 ns
-   * - Spread of the top's and the tiles' port registers, flat, slow and fast
-     - 0.785 ns and 0.318 ns
-     - 0.404 ns and 0.200 ns
+   * - Port registers of both levels, flat, distance from the top's mean at slow
+     - 0.571 ns
+     - 0.5 ns
 
 The top also keeps four Metal5 router markers over an SRAM, which the ``routing`` and ``lvs`` checks
-do not find. The flat hold miss lies inside the block, and a Liberty view that is written from the
-block's timing will not show it to you.
+do not find. Timed flat with the nets across the tiles' edges annotated whole, setup (+0.155 ns)
+and hold (+0.037 ns) are met in every mode.
