@@ -7,26 +7,42 @@ set_routing_layers -signal $::signal_layers -clock $::signal_layers
 set block [ord::get_db_block]
 source flow/tau_block/clock_groups.tcl
 
-# Extract the wires and read them at each corner
+# Read a nominal SPEF at each corner
 # The extraction rules are nominal, so capacitance is scaled by 1.12 at the slow corner and 0.88 at the
 # fast one, as sign-off does for its maximum and minimum RC.
-proc extract_corners {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    set spef $::build/eco_nominal.spef
-    write_spef $spef
-    set channel [open $spef]
+proc read_corners {nominal prefix} {
+    if {![file exists $nominal]} {
+        flow_fail "eco: no parasitics $nominal"
+    }
+    set channel [open $nominal]
     set text [read $channel]
     close $channel
     if {[string first "*C_UNIT 1 PF" $text] < 0} {
-        flow_fail "eco: no capacitance unit of 1 PF in $spef"
+        flow_fail "eco: no capacitance unit of 1 PF in $nominal"
     }
     foreach corner $::corners {
         set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
-        set channel [open $::build/eco_$corner.spef w]
+        set channel [open $::build/${prefix}_$corner.spef w]
         puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
         close $channel
-        read_spef -corner $corner $::build/eco_$corner.spef
+        read_spef -corner $corner $::build/${prefix}_$corner.spef
     }
+}
+
+# Extract a saved database in a child session and read its parasitics here
+# The extractor rewrites every wire in place as long paths through vias, and the router misreads
+# such wires (DRT-1010 on port nets). The block is therefore never extracted in this session.
+proc extract_database {database prefix} {
+    set nominal $::build/${prefix}_nominal.spef
+    set log $::build/${prefix}_extract.log
+    file delete $nominal
+    set script [join [list "read_db $database" "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules" "write_spef $nominal"] "\n"]
+    puts "ECO: extracting $database into $nominal"
+    if {[catch {exec -ignorestderr openroad -no_init -no_splash -exit -threads $::threads -log $log << $script} message]} {
+        flow_fail "eco: extraction of $database failed, see $log: $message"
+    }
+    read_corners $nominal $prefix
 }
 
 # Report setup in the functional mode and hold with the scan ports free
@@ -42,8 +58,12 @@ proc report_slack {label} {
     return [concat $setup $hold]
 }
 
-define_process_corner -ext_model_index 0 X
-extract_corners
+# Read the route stage's parasitics
+# Placement estimates are made first, so that the repairs below estimate each net they change from
+# its Steiner tree until it is routed, instead of giving it no wire at all (EST-0027). The SPEF is
+# read over the estimates, so every other net keeps its routed values.
+estimate_parasitics -placement
+read_corners $::build/route.spef eco_route
 lassign [report_slack "Routed block"] setup_slack
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > [report_file setup_before]
@@ -52,23 +72,140 @@ foreach corner $::corners {
         > [report_file hold_${corner}_before]
 }
 
-# Route every net again from its guides
-# The router cannot read back its own wires here. On a routed database it stopped with DRT-1010 (a
-# non-orthogonal segment) on 62, then 50 and 44 further nets whose wires end at macro and port pins,
-# and with only those 3,970 wires destroyed it started from 208,314 markers. So every wire is
-# destroyed and the whole block is routed again on the guides, which takes about as long as the
-# route stage.
-proc route_again {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
+# Return the signal nets of a router violation report
+proc read_marker_nets {report} {
+    if {![file exists $report]} {
+        flow_fail "eco: no router violation report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
         }
     }
-    puts "ECO: routing all $count nets again from their guides"
+    return $nets
+}
+
+# Return the pins of each signal net with their cells' masters, locations and orientations
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set entries [lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# Return the route guides of each signal net
+proc net_guides {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set guides [$net getName] [lsort $boxes]
+    }
+    return $guides
+}
+
+# Return each routed net's wire as its layers, points and vias
+proc net_wires {} {
+    set wires [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set shape {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $opcode {
+                0 - 1 - 2 - 3 { lappend shape [[$decoder getLayer] getName] }
+                4 { lappend shape [$decoder getPoint] }
+                5 { lappend shape [$decoder getPoint_ext] }
+                6 { lappend shape [[$decoder getVia] getName] }
+                7 { lappend shape [[$decoder getTechVia] getName] }
+            }
+        }
+        dict set wires [$net getName] $shape
+    }
+    return $wires
+}
+
+# Return the names of the nets that differ between two snapshots
+proc changed_nets {before after} {
+    set names {}
+    dict for {name value} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $value} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Start an incremental global route and note every net's pins and guides
+# The router takes the name of its congestion report from this call, keeps only a pointer to it, and
+# writes the report at -end_incremental. With a name that was gone by then, runs 14 and 15 left
+# reports with garbage names in the working folder, so the name is held in a global variable until
+# the route ends.
+proc start_reroute {report} {
+    set ::pins_before [net_pins]
+    set ::guides_before [net_guides]
+    set ::congestion_report [report_file $report]
+    global_route -start_incremental -congestion_report_file $::congestion_report
+}
+
+# End the incremental global route and route the touched nets again in detail
+# A net is touched when a pin joined or left it, its cell changed or moved, or its guides changed.
+# Every other wire is kept, but the router may also move a neighbour to clear a marker, so the wires
+# before and after are compared and the moved neighbours named.
+proc route_touched {label {extra {}}} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_report
+    set block [ord::get_db_block]
+    set names [changed_nets $::pins_before [net_pins]]
+    foreach name [concat [changed_nets $::guides_before [net_guides]] $extra] {
+        if {$name ni $names && [$block findNet $name] ne "NULL"} {
+            lappend names $name
+        }
+    }
+    if {[llength $names] == 0} {
+        puts "ECO: no net to route again ($label)"
+        return
+    }
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: routing [llength $names] nets again ($label): [lrange $names 0 9]"
+    set before [net_wires]
     detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
+    set moved {}
+    foreach name [changed_nets $before [net_wires]] {
+        if {$name ni $names} {
+            lappend moved $name
+        }
+    }
+    puts "ECO: [llength $names] nets routed again, [llength $moved] other wires moved by the router:\
+        [lrange $moved 0 9]"
 }
 
 # Return each cell's master by name
@@ -108,14 +245,16 @@ foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_global_routing_layer_adjustment Metal3 0.3
-global_route -start_incremental
+set marker_nets [read_marker_nets $::build/reports/route_drc.rpt]
+puts "Routing left markers on [llength $marker_nets] nets: $marker_nets"
+start_reroute congestion
 
-# Repair timing on the extracted wires
+# Repair timing on the routed wires
 # Setup is repaired with the scan ports held and hold with them free, as in the earlier stages. The
-# whole block is routed again afterwards, so both repairs keep margins. In run 11 a hold-only repair
-# turned +0.024 ns of setup into -0.176 ns once the block was routed again, on a path where a nor2_1
-# drove 0.1 pF. Only new and resized cells
-# may move, so every other cell is locked around the legalization.
+# nets that the repairs change are timed on estimates until they are routed, so both repairs keep
+# margins. In run 11 a hold-only repair turned +0.024 ns of setup into -0.176 ns once the block was
+# routed again, on a path where a nor2_1 drove 0.1 pF. Only new and resized cells may move, so every
+# other cell is locked around the legalization.
 set before [cell_masters]
 repair_design -slew_margin 60 -cap_margin 40
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
@@ -128,41 +267,44 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before
+report_slack "Repaired block, changed nets estimated"
 
-# Route the touched nets globally, then the block in detail
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion]
-route_again
+# Route the touched nets and the nets of the route stage's markers
+# ALLOW_ROUTE_MARKERS can leave markers in route.odb, so their nets are ripped up too.
+route_touched "repairs and markers" $marker_nets
 
-# Repair slew and capacitance on the detailed routes
-# The repair above sizes new buffers on estimated wires. In run 13 one of them, a buf_1 in the strip
-# south of an SRAM, drove the macro's address pin 566 um away up the channel at 1.19 ns against the
-# pin's 0.595 ns. The routed wires are extracted and repaired once more, mostly by resizing drivers.
-extract_corners
+# Repair slew, capacitance and hold on the detailed routes
+# The repair above works on estimated wires. In run 13 a new buf_1 south of an SRAM drove the macro's
+# address pin 566 um away at 1.19 ns against the pin's 0.595 ns. The estimates also give long wires
+# too much delay. On run 15's route, upsizing _13415_ took the fast hold slack at
+# u_sram7.u_macro/A_DIN[28] from +0.004 ns to -0.054 ns once routed, while the repair had seen
+# +0.050 ns. A copy of the routed block is therefore extracted and repaired once more.
+write_db $::build/eco_scratch.odb
+extract_database $::build/eco_scratch.odb eco_routed
+file delete $::build/eco_scratch.odb
+set hold_slack [tcl::mathfunc::min {*}[lrange [report_slack "Touched nets routed"] 1 end]]
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $violations slew and capacitance violations on the detailed routes"
-if {$violations > 0} {
+if {$violations > 0 || $hold_slack < 0} {
     set before [cell_masters]
-    global_route -start_incremental
+    start_reroute congestion_electrical
     repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -hold -hold_margin $hold_margin
     legalize_changes $before
-    global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_electrical]
-    route_again
+    route_touched "slew, capacitance and hold"
 }
 
 # Repair antennas on the detailed routes
 # The diodes' nets get guides from an incremental global route before the block is routed again.
-# Without a congestion report file, that route wrote its report to a file with a garbage name in
-# the working folder.
 # check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
 # covers with its own diodes.
 # In run 13 one round took the count from 44 nets to 13, so up to three rounds run.
 set antenna_nets [check_antennas]
 puts "Antenna violations after routing on $antenna_nets nets"
 for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
-    global_route -start_incremental
+    start_reroute congestion_antenna
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    global_route -end_incremental -allow_congestion -congestion_report_file [report_file congestion_antenna]
-    route_again
+    route_touched "antenna round $round"
     set antenna_nets [check_antennas]
     puts "Antenna violations after round $round on $antenna_nets nets"
 }
@@ -189,7 +331,7 @@ check_supplies
 save_stage eco
 
 # Report timing and clock arrivals on the extracted wires
-extract_corners
+extract_database $::build/eco.odb eco
 report_slack "After the ECO"
 read_tile_latency
 report_sink_groups
