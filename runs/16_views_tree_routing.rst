@@ -203,8 +203,108 @@ iterations:
 The setup loss at global route is on BIST paths that now go round the south bank. The wider pitch
 has not been through sign-off's ir check or scripts/current_density.py.
 
+Antennas at the top
+-------------------
+
+Run 15's ECO repaired antennas on the detailed routes in three rounds (37, 13, 16 and 9 nets left),
+each routing the whole top again, and sign-off found 9 nets up to a ratio of 279, most of them
+capture wires from the SRAM channels into the row register. Two remedies were tried.
+
+Diodes before the detailed route. At a ratio of 200 and the 0.20 um minimum width, a gate of A um2
+carries 1,000 A um of wire on any layer (181 um for a buf_1, 109 um for a hold buffer). A trial of
+the global-route stage put a diode beside every gate whose net's global route was longer than
+that, except on nets with less than 0.5 ns of setup slack. On run 15's placement the detailed
+routes then broke the ratio on 3 nets instead of 23, and in the combined build below on none. But
+that build placed 6,374 diodes, and the ECO's repair then counted them as loads: it found 434
+fanout and 288 slew violations, inserted 853 buffers, and legalization failed on one hold buffer
+(DPL-0036). Sign-off's fanout check leaves antenna diodes aside, so those violations were the
+repair's own. The step was taken out of the flow again.
+
+Repair on the detailed routes, one round. With the ECO incremental (next section), its first
+antenna round repairs 43 nets on run 15's route and leaves none, and sign-off's antenna group
+passes on that layout. This is the remedy that the flow keeps. Splitting the capture wires by
+buffers at the channel mouth was not tried.
+
+The top's ECO
+-------------
+
+The top's ECO had the same DRT-1010 cause as the tile's and routed the whole top again after each
+repair. It now reads the route stage's nominal SPEF scaled by 1.12 and 0.88, estimates the new
+nets, extracts the saved database in a child session for the repair on the detailed routes, and
+reroutes only nets whose pins or guides changed, plus the route stage's marker nets. The
+incremental global route wrote its congestion report to the name of the previous call (a freed
+pointer), which left the files with garbage names; the name is now passed when the incremental
+route starts. On run 15's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15's ECO
+     - Incremental ECO
+   * - time
+     - about 91 min on 6 threads
+     - 24 min on 4 threads
+   * - nets routed again (repair, electrical, antenna)
+     - 17,383, 18,089, three times about 18,000
+     - 733, 37, 43
+   * - antenna nets per round
+     - 37, 13, 16, 9
+     - 43, 0
+   * - sign-off setup / hold
+     - +0.155 / +0.037 ns
+     - +0.154 / +0.059 ns (timing, routing and antenna groups)
+   * - sign-off routing
+     - pass
+     - 1 Metal5 short over u_sram6 (net5896 to net9413)
+
+The short lies on a hold buffer's net run 520 um across two SRAMs on Metal5, which the routing
+change above closes.
+
+Both levels together
+--------------------
+
+The changes above were then combined in one build (work tree at 8209fe2, which still placed the
+diodes, with the top's incremental ECO applied): the tile from synthesis with the flow on sign-off's library, its incremental ECO and
+calibrated views, and the top from its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Notes
+   * - tile route
+     - +0.06
+     - +0.03
+     - 0 markers; the ECO found nothing to mend
+   * - top cts
+     - +0.54
+     - -0.50
+     -
+   * - top grt
+     - -0.06
+     - -0.08
+     - overflow 0 in all three global routes; 6,374 diodes beside gates on long wires (the step
+       since taken out); 22 antenna violations on the global routes, repaired to 0
+   * - top route
+     - -0.16
+     - -0.22
+     - nominal extraction; 0 markers, 0 antenna nets
+   * - top ECO, before
+     - -0.815 (TNS -12.6)
+     - -0.175 / -0.061
+     - route stage's SPEF scaled for slow / fast
+   * - top ECO, after setup repair
+     - +0.076
+     - -
+     - 65 endpoints still under the repair's margin; the electrical repair inserted 853 buffers
+       for fanout counted with the diodes, and legalization then failed (DPL-0036)
+
 What was not run
 ----------------
 
-No trial ran the whole sign-off, and the changes were not combined in one build before they were
-committed. The top's ECO was not judged with the new tree or the new routing.
+No trial ran the whole sign-off. The combined build was not finished through its final stage, so
+sign-off's clocks, ir and drc groups, the current density script and the flat and clock insertion
+scripts have not judged the new tree, the new grid pitch or the diodes together.
