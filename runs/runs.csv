@@ -64,3 +64,13 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 15,2026-12-21,f8fe18d,tau_block,route,0.13,0.00,-0.49,,2,,,nominal extraction
 15,2026-12-21,f8fe18d,tau_block,eco,0.105,0.000,-0.009,,4,,,321 cells; electrical round of 15 cells; three antenna rounds leave 9 nets
 15,2026-12-21,f8fe18d,tau_block,signoff,0.155,,0.037,,0,,,23 groups pass; open antenna (9 nets) and clocks (port skew 0.556 ns; slew 195 ps)
+16,2026-12-21,d70849e,tau_tile,eco,0.18,0.00,0.04,,0,,,incremental ECO on run 15's route; 8 nets rerouted in 11 min on 4 threads; sign-off setup +0.171 hold +0.070 (timing routing antenna groups)
+16,2026-12-21,0eeb313,tau_block,grt,-0.03,,-0.03,704,,,,gates placed among their registers and hung on the free tree; trial on run 15's placement
+16,2026-12-21,0eeb313,tau_block,route,-0.38,,-0.37,,1,,,same trial; scaled extraction; clock slew 79 ps at typical; port skew 0.432 ns
+16,2026-12-21,a821cc9,tau_block,grt,-0.40,-3.63,-0.28,0,,,,Metal5 closed over the SRAMs; TopMetal1 pitch 75.6 um; trial on run 15's views
+16,2026-12-21,a821cc9,tau_block,route,-0.09,,-0.25,,0,,,same trial; nominal extraction; 30 antenna nets
+16,2026-12-21,44e465a,tau_block,eco,0.104,0.000,-0.023,,6,,,incremental ECO on run 15's route; 24 min on 4 threads; antenna 43 to 0 in one round; sign-off setup +0.154 hold +0.059 and 1 Metal5 short
+16,2026-12-21,8209fe2,tau_tile,route,0.06,,0.03,,0,,,combined build from synthesis; sign-off's library; the ECO found nothing to mend
+16,2026-12-21,8209fe2,tau_block,grt,-0.06,,-0.08,0,,,,combined build; 6374 diodes before the last global route
+16,2026-12-21,8209fe2,tau_block,route,-0.16,,-0.22,,0,,,combined build; nominal extraction; 0 antenna nets
+16,2026-12-21,8209fe2,tau_block,eco,,,,,,,,combined build; 853 buffers for fanout counted with the diodes; legalization failed (DPL-0036)

@@ -80,9 +80,10 @@ own scripts pass.
 
 Open: the top is not signed off. Each miss is a row of signoff/pending with its figure.
 
-- Nine top nets break the antenna ratio, up to 279 against 200, mostly long Metal3 capture wires
-  from the SRAM channels to the row register. Three rounds of diode repair on the detailed routes
-  went from 37 nets to 13, 16 and 9, so these wires need a buffer at the channel's mouth.
+- Nine top nets of run 15 break the antenna ratio, up to 279 against 200, mostly long Metal3
+  capture wires from the SRAM channels to the row register. The top's ECO now reroutes only the
+  nets that it touches, and on run 15's route its one antenna round left no net over the ratio
+  (runs/16); a finished top with it has not been through the whole sign-off.
 - The top's port skew is 0.556 ns against 0.5 at one row register and its clock slew 195 ps
   against 150 at six pins, both on branches behind clock gates, which the tree stage's leaf drive
   does not move. The project's clock insertion script sees the same offset across the hierarchy
