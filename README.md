@@ -137,8 +137,9 @@ because sign-off's own routing and DRC checks judge the markers. `SIGNOFF_RECORD
 both sign-off runs write their figures to runs/signoff.csv, which the record check of later runs
 compares with; commit the file after such a run. The tile's ECO stage reroutes only the nets
 whose pins changed, on the route stage's parasitics: extracting in the same session rewrites
-every wire in a form that the installed router misreads (DRT-1010, runs/16). The top's ECO still
-routes the whole top again after each repair. `ABSTRACT_STAGE=place` builds the top on views of
+every wire in a form that the installed router misreads (DRT-1010, runs/16). The top's ECO does
+the same, and extracts its repaired database in a child session for the repair on the detailed
+routes. `ABSTRACT_STAGE=place` builds the top on views of
 the placed tile, written to build/tau_tile/abstract_place. `make signoff` runs the tile's sign-off
 beside the top's build (`TILE_SIGNOFF_THREADS`, 6 by default).
 
