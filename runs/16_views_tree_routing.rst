@@ -302,6 +302,11 @@ calibrated views, and the top from its floorplan.
      - 65 endpoints still under the repair's margin; the electrical repair inserted 853 buffers
        for fanout counted with the diodes, and legalization then failed (DPL-0036)
 
+A second combined build without the diodes (546762a) gave, at global route, no overflow in all three
+routes, setup -0.40 ns and hold -0.26 ns (worst path from the reset synchronizer into a writer's
+address register, a recovery check), and 9 antenna violations on the global routes repaired to
+none. Its detailed route and ECO were still running when this record was written.
+
 What was not run
 ----------------
 

@@ -74,3 +74,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 16,2026-12-21,8209fe2,tau_block,grt,-0.06,,-0.08,0,,,,combined build; 6374 diodes before the last global route
 16,2026-12-21,8209fe2,tau_block,route,-0.16,,-0.22,,0,,,combined build; nominal extraction; 0 antenna nets
 16,2026-12-21,8209fe2,tau_block,eco,,,,,,,,combined build; 853 buffers for fanout counted with the diodes; legalization failed (DPL-0036)
+16,2026-12-21,546762a,tau_block,grt,-0.40,,-0.26,0,,,,combined build without the diodes; worst path reset synchronizer to a writer's address register (recovery)
