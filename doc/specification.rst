@@ -630,7 +630,8 @@ of Metal4, which counts against the Metal2 to Metal4 congestion. At the top, ver
 joins the tiles' Metal5 straps. Turned 90 degrees, the macros' Metal4 supply bars run east to west,
 so the macro grid crosses them with vertical TopMetal1 and joins them through Metal5.
 
-The top's grid is built on TopMetal1 alone, which departs from the plan's Metal5 and TopMetal1.
+The top's grid is built on TopMetal1 alone, so it misses the target of a grid on Metal5 and
+TopMetal1.
 The TopMetal1 straps are 2.2 um wide, VDD and VSS 3.0 um apart, with a pair every 75.6 um, and via
 stacks join them to the Metal1 rails, to the SRAMs' bars and to the tiles' straps. Metal5 carries no
 straps, because it runs east to west like the rails. A Metal5 strap would meet the rails only where

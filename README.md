@@ -94,7 +94,7 @@ Open: the top is not signed off. Each miss is a row of signoff/pending with its 
   overflowed by 687, mostly Metal5 over the banks. Metal5 is now closed over the SRAMs and the
   TopMetal1 pitch is 75.6 um; a trial on run 15's views routed with no overflow and no marker
   (runs/16), but `make signoff` still passes `ALLOW_ROUTE_MARKERS=1` until a whole run confirms it.
-- The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as planned; the specification states
+- The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks; the specification states
   the grid as built and why (PDN-0179). Its drop and current density at the new 75.6 um pitch have
   not been measured yet, so this stays open until the next whole sign-off.
 - The tile is above the estimate of 18,000 cells (21,819 synthesized, 1,408 of them ties); the
