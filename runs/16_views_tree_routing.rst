@@ -222,8 +222,42 @@ repair's own. The step was taken out of the flow again.
 
 Repair on the detailed routes, one round. With the ECO incremental (next section), its first
 antenna round repairs 43 nets on run 15's route and leaves none, and sign-off's antenna group
-passes on that layout. This is the remedy that the flow keeps. Splitting the capture wires by
-buffers at the channel mouth was not tried.
+passes on that layout. This is the remedy that the flow keeps.
+
+Buffers at the channel mouth. A trial split the capture wires with a buffer where each leaves its
+channel. The detailed routes then broke the ratio on 29 nets instead of 23: ``captured[242]`` runs
+up the channel on Metal4 and then 282 um of Metal3 into ``row_data[242]/D``, and that Metal3 joins
+its driver only through Metal4 and Metal5, so it counts against the gate alone. A buffer moves the
+turn but not the rule (``row_data[71]/D`` at 325 on Metal3 in the trial). A length rule did no
+better on run 15's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair_design -max_wire_length
+     - Buffers
+     - Setup at global route
+     - Antenna nets at global route
+   * - none
+     - 0
+     - +0.33 ns
+     - 418
+   * - 500 um
+     - 2,526
+     - -0.25 ns
+     - 310
+   * - 300 um
+     - 5,517
+     - -1.59 ns
+     - 200
+   * - 181 um
+     - 10,757
+     - -2.90 ns
+     - 176
+
+A later form of the diode step left a net's diodes within the kit's fanout limit of 8 (4,940 diodes,
+1,789 gates left to the repair) and gave 5 antenna nets on run 15's detailed routes with setup
++0.05 ns at route; it was not run through an ECO and is not in the flow.
 
 The top's ECO
 -------------
