@@ -339,7 +339,13 @@ calibrated views, and the top from its floorplan.
 A second combined build without the diodes (546762a) gave, at global route, no overflow in all three
 routes, setup -0.40 ns and hold -0.26 ns (worst path from the reset synchronizer into a writer's
 address register, a recovery check), and 9 antenna violations on the global routes repaired to
-none. Its detailed route and ECO were still running when this record was written.
+none. Its detailed route left no marker and 30 antenna nets, with setup -0.00 ns and hold -0.24 ns
+on the nominal extraction. Its ECO started at setup -0.311 ns (TNS -1.633) and hold -0.196 / -0.120
+ns, repaired 192 slew violations with 90 buffers and hold with 32 buffers, and then stopped in
+legalization, which could not place one hold buffer (``hold8763``, DPL-0036) with every unchanged
+cell locked. The same ECO legalized run 15's repairs, so the cause lies in this build's placement
+and was not found before the record was written. The top of the combined build therefore has no
+finished layout, and the clean ``make signoff`` will stop at the same point until it is fixed.
 
 What was not run
 ----------------

@@ -75,3 +75,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 16,2026-12-21,8209fe2,tau_block,route,-0.16,,-0.22,,0,,,combined build; nominal extraction; 0 antenna nets
 16,2026-12-21,8209fe2,tau_block,eco,,,,,,,,combined build; 853 buffers for fanout counted with the diodes; legalization failed (DPL-0036)
 16,2026-12-21,546762a,tau_block,grt,-0.40,,-0.26,0,,,,combined build without the diodes; worst path reset synchronizer to a writer's address register (recovery)
+16,2026-12-21,546762a,tau_block,route,-0.00,,-0.24,,0,,,combined build without the diodes; nominal extraction; 30 antenna nets
+16,2026-12-21,546762a,tau_block,eco,-0.311,-1.633,-0.196,,,,,combined build; 90 electrical and 32 hold buffers; legalization failed on hold8763 (DPL-0036)
