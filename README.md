@@ -80,6 +80,10 @@ own scripts pass.
 
 Open: the top is not signed off. Each miss is a row of signoff/pending with its figure.
 
+- The flow at this commit has not built a finished top. In the combined build of runs/16 the top
+  routed with no overflow and no marker, but its ECO stopped in legalization on one hold buffer
+  (DPL-0036), so `make signoff` stops at the top's ECO until that is fixed. Run 15's layout is the
+  latest finished top, and every figure in the table above is from it.
 - Nine top nets of run 15 break the antenna ratio, up to 279 against 200, mostly long Metal3
   capture wires from the SRAM channels to the row register. The top's ECO now reroutes only the
   nets that it touches, and on run 15's route its one antenna round left no net over the ratio
