@@ -230,7 +230,12 @@ proc legalize_changes {before} {
             incr changed
         }
     }
-    detailed_placement
+
+    # Legalize with a reach of half a tile channel
+    # The tile channels are blocked for placement, and a hold buffer on a tile's scan output was put
+    # beside the tile's pin, 420 um from either end of its channel. The default reach of 100 rows
+    # (378 um) left it unplaced (DPL-0036), so the reach is 450 um up and down and 240 um across.
+    detailed_placement -max_displacement {240 450}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
