@@ -103,7 +103,7 @@ are removed before fill. All of its shapes lie inside the outline, the pins touc
 wires come within 0.32 um of it. Keep your shapes at the kit's spacing from the outline on all
 layers. Leave room beside the west, east and south edges for the buses to turn into their
 pins, which are 272 on the west edge at a pitch down to 1.26 um, 132 on the east edge at 2.94 um
-and 134 on the south edge at 1.92 um.
+and 134 on the south edge at 0.96 um.
 
 
 Pins
@@ -191,8 +191,10 @@ The candidates are centred on the spine (y 914.76 to 1,073.52). Slot k runs from
      - 1,191.96
      - ``cand_data[127:96]``, ``cand_valid[3]``
 
-The BIST port is split between the two south SRAM channels, because no wire can cross a macro from
-south to north. The scan ports of the first tile column share the gap west of it with the top's
+The BIST port enters under three gaps of the south bank, because no wire can cross a macro from
+south to north. The write side uses the channel of the west pair, the read address and select the
+gap between the two pairs, and the read data the gap between the bank and the first tile column,
+so that no BIST wire runs up the channel of the east pair beside its capture wires. The scan ports of the first tile column share the gap west of it with the top's
 chains, and those of the other two columns leave through the channel or margin east of each.
 
 .. list-table:: South edge, Metal4, west to east (run 15)
@@ -204,19 +206,18 @@ chains, and those of the other two columns leave through the channel or margin e
      - Last x
      - Under
    * - ``bist_enable``, ``bist_write_enable``, ``bist_write_select``, ``bist_write_address``,
-       ``bist_write_data[28:0]``
+       ``bist_write_data``
      - 261.12
      - 359.04
      - The channel between ``u_sram4`` and ``u_sram5``
-   * - ``bist_write_data[31:29]``, ``bist_read_enable``, ``bist_read_select``,
-       ``bist_read_address``, ``bist_read_data``
-     - 830.40
-     - 928.32
-     - The channel between ``u_sram6`` and ``u_sram7``
-   * - ``rst_n``, ``enable``, ``scan_enable``, ``scan_mode``, then ``scan_in[n]`` and
-       ``scan_out[n]`` for n = 0 to 5, 10 and 11
-     - 1,150.56
-     - 1,207.68
+   * - ``bist_read_enable``, ``bist_read_select``, ``bist_read_address``
+     - 580.80
+     - 608.64
+     - The channel between ``u_sram5`` and ``u_sram6``
+   * - ``bist_read_data``, ``rst_n``, ``enable``, ``scan_enable``, ``scan_mode``, then
+       ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to 5, 10 and 11
+     - 1,149.60
+     - 1,208.64
      - The gap between the banks and ``u_tile0``
    * - ``clk``
      - 2,091.36
@@ -242,10 +243,10 @@ Supply pins
 -----------
 
 The cells, tiles and SRAMs share one supply, and the SRAMs' ``VDDARRAY!`` joins VDD. The supply
-pins are vertical TopMetal1 straps over the whole outline, 105 shapes for each net. A VSS and a
-VDD strap stand 3.0 um apart at each pitch.
+pins are vertical TopMetal1 straps, 57 shapes of VSS and 59 of VDD. A VSS and a VDD strap stand
+3.0 um apart at each pitch of 75.6 um.
 
-.. list-table:: TopMetal1 supply straps (run 15)
+.. list-table:: TopMetal1 supply straps (run 17)
    :header-rows: 1
    :widths: 10 18 18 10 10 34
 
@@ -256,34 +257,53 @@ VDD strap stand 3.0 um apart at each pitch.
      - Width
      - Extent in y
    * - VSS
-     - 23.70
-     - 3,879.30
-     - 37.80
+     - 60.30
+     - 3,840.30
+     - 75.60
      - 2.20
-     - 6.93 to 1,981.35, 103 straps
+     - 6.93 to 1,981.35, 51 straps
    * - VDD
-     - 28.90
-     - 3,884.50
-     - 37.80
+     - 65.50
+     - 3,845.50
+     - 75.60
      - 2.20
-     - 7.34 to 1,980.94, 103 straps
+     - 7.34 to 1,980.94, 51 straps
+   * - VSS
+     - 18.04
+     -
+     -
+     - 2.20
+     - 218.61 to 922.95 and 1,065.33 to 1,769.67
    * - VDD
-     - 2,091.00
+     - 24.60
+     -
+     -
+     - 2.20
+     - 219.02 to 922.54 and 1,065.74 to 1,769.26
+   * - VDD
+     - 2,087.72
      -
      -
      - 2.20
      - 33.39 to 919.17 and 1,069.11 to 1,954.89
    * - VSS
-     - 2,989.72
+     - 2,986.44 and 3,888.44
      -
      -
      - 2.20
-     - 37.17 to 922.95 and 1,065.33 to 1,951.11
+     - 33.80 to 922.95 and 1,065.33 to 1,954.48
+   * - VDD
+     - 2,993.00 and 3,895.00
+     -
+     -
+     - 2.20
+     - 33.39 to 922.54 and 1,065.74 to 1,954.89
 
-The last two rows are the straps over the plain channels between the tile columns, each in two
-pieces that cover the tile rows and stop short of the spine. Below TopMetal1 the straps reach the
-Metal1 rails through via stacks, and the tiles' horizontal Metal5 straps and the SRAMs' Metal4 bars
-through Metal5 landings. The block has no Metal5 straps.
+The last five rows are pieces in two parts each, over the west margin beside the SRAM banks, over
+the plain channels between the tile columns and over the east margin. Each part covers one bank or
+one tile row and stops short of the spine. Below TopMetal1 the straps reach the Metal1 rails
+through via stacks, and the tiles' horizontal Metal5 straps and the SRAMs' Metal4 bars through
+Metal5 landings. The block has no Metal5 straps.
 
 
 Supply
@@ -293,10 +313,11 @@ Your TopMetal2 grid
 -------------------
 
 Run your TopMetal2 straps east to west across the block and place TopVia2 at each crossing with a
-strap of the same net. The block's drop was computed with all 105 shapes of each net held at the
-supply. Your grid must therefore reach each of them, the four channel pieces included. A TopMetal2
-strap between y 7.34 and 1,980.94 crosses all the full-height straps. The channel pieces need one
-strap of yours across each tile row (y 41.58 to 914.76 and 1,073.52 to 1,946.70).
+strap of the same net. The block's drop was computed with every shape of each net held at the
+supply. Your grid must therefore reach each of them, the pieces included. A TopMetal2 strap
+between y 7.34 and 1,980.94 crosses all the full-height straps. The pieces need one strap of yours
+across each SRAM bank (y 226.80 to 912.29 and 1,073.52 to 1,759.01) and across each tile row
+(y 41.58 to 914.76 and 1,073.52 to 1,946.70).
 
 Static drop
 -----------
