@@ -705,6 +705,50 @@ proc report_clock_gates {corner target} {
     }
 }
 
+# Halve the long clock wires to lone registers
+# A register that its driver reaches over more than the limit gets a buffer halfway along the wire,
+# unless that point lies in a macro.
+proc split_long_clock_wires {limit} {
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in {tau_tile RM_IHPSG13_2P_512x32_c2_bm_bist}} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [pin_center $iterm] x y
+        lassign [pin_center $driver] driver_x driver_y
+        set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$length <= $limit} {
+            continue
+        }
+        set middle_x [expr {($x + $driver_x) / 2.0}]
+        set middle_y [expr {($y + $driver_y) / 2.0}]
+        set blocked 0
+        foreach box [macro_boxes] {
+            lassign $box left bottom right top
+            if {$middle_x > $left && $middle_x < $right && $middle_y > $bottom && $middle_y < $top} {
+                set blocked 1
+            }
+        }
+        if {$blocked} {
+            puts [format "%s: %.0f um from its driver, halfway point in a macro, left alone" [get_full_name $pin] $length]
+            continue
+        }
+        set output [add_clock_buffer [[$iterm getInst] getName]_clock_repeater sg13g2_buf_8 $net $middle_x $middle_y]
+        redrive $iterm $output
+        puts [format "%s: %.0f um from its driver, now behind a buffer halfway" [get_full_name $pin] $length]
+        incr count
+    }
+    puts "Split $count long register clock wires"
+    return $count
+}
+
 # Give each register clock pin whose edge is slower than a limit a buffer of its own
 # The tree builder hangs a few lone registers straight on trunk nets, where the last few hundred um of
 # the trunk wire reach them with over 200 ps of slew at the typical corner. A buffer beside the
