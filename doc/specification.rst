@@ -639,10 +639,10 @@ a stack to TopMetal1 already stands, and pdngen rejects such a grid (PDN-0179), 
 the grid lies between the rails and Metal5 to join them. Metal5 is kept for the broadcast in the
 spine and for the channels, and is closed to signals over the SRAMs, where the global router counts
 almost none of it free and the detailed router left shorts. The offset of 55.5 um puts a VDD strap
-over the short VDD! band of every SRAM. With a pair every 37.8 um the top's static drop was 0.135%
-against its 2.0% and the current density at most 31.8% of the limit (run 15). The wider pitch halves
-the stacks that close signal tracks in the channels and the spine, and its drop and current
-density are measured in the next whole sign-off run.
+over the short VDD! band of every SRAM. The pitch of 75.6 um, twice that of run 15, halves the
+stacks that close signal tracks in the channels and the spine. With it the top's static drop is
+0.230% against its 2.0% and the current density at most 35.8% of the limit (run 17), against
+0.135% and 31.8% at 37.8 um (run 15).
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The
 tile is allowed 1.0% and the top 2.0%.

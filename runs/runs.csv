@@ -35,7 +35,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 10,2026-12-21,b22fff9,tau_tile,route,,,,,4,396691,26839,20 iterations in 85 min and three antenna rounds (2 diodes; two rounds needless); same 4 Metal2 markers at one gated clock root; route report unannotated
 10,2026-12-21,b262ae8,tau_tile,eco,-0.080,,-0.022,,4,396691,26839,extracted and scaled 1.12 slow and 0.88 fast before repair; stopped on DRT-1010 when routing the repaired tile in a new session
 10,2026-12-21,aacbc62,tau_tile,final,,,,,4,396691,26839,TILE_FINAL_FROM=route; 398700 sites filled; GDS streamed; views written one corner a session
-10,2026-12-21,4c9b2b8,tau_tile,signoff,-0.017,-0.017,0.007,,0,396690,26839,whole sign-off run on the tile of run 10 without its ECO; FAIL on gatesim, parasitics, slack, electrical, record; IR 0.12%; 22 min
+10,2026-12-21,4c9b2b8,tau_tile,signoff,-0.017,-0.017,0.007,,0,396690,26839,"whole sign-off run on the tile of run 10 without its ECO; FAIL on gatesim, parasitics, slack, electrical, record; IR 0.12%; 22 min"
 11,2026-12-21,c7bcb61,tau_block,cts,0.09,0.00,0.03,,,,,run 10's routed tile views; tile latency 1.710 slow and 0.752 fast; 908 hold buffers
 11,2026-12-21,c7bcb61,tau_block,grt,0.12,0.00,-0.11,650,,,,164 hold buffers; 1966 diodes at the tiles' pins and 167 more
 11,2026-12-21,c7bcb61,tau_block,route,0.47,0.00,-0.40,,6,,,8 iterations; nominal extraction; 8 threads
@@ -77,3 +77,12 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 16,2026-12-21,546762a,tau_block,grt,-0.40,,-0.26,0,,,,combined build without the diodes; worst path reset synchronizer to a writer's address register (recovery)
 16,2026-12-21,546762a,tau_block,route,-0.00,,-0.24,,0,,,combined build without the diodes; nominal extraction; 30 antenna nets
 16,2026-12-21,546762a,tau_block,eco,-0.311,-1.633,-0.196,,,,,combined build; 90 electrical and 32 hold buffers; legalization failed on hold8763 (DPL-0036)
+17,2026-12-21,ec531f1,tau_tile,grt,-0.08,-0.48,0.05,0,,,,make signoff from an empty build folder
+17,2026-12-21,ec531f1,tau_tile,route,0.06,0.00,0.03,,0,,,
+17,2026-12-21,ec531f1,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; release bars PASS
+17,2026-12-21,ec531f1,tau_block,grt,0.07,0.00,-0.06,0,,,,long register clock wires split at the tree stage
+17,2026-12-21,ec531f1,tau_block,route,-0.06,-1.33,-0.29,,0,,,nominal extraction; 21 antenna nets
+17,2026-12-21,ec531f1,tau_block,eco,-0.157,-4.632,0.002,,0,,,347 cells; antenna 76 to 0 nets in two rounds; legalized
+17,2026-12-21,ec531f1,tau_block,signoff,-0.135,-3.304,-0.180,,0,7777197,19216,SIGNOFF FAIL on slack (capture from u_sram6; input hold; rst_n removal) and clocks (port skew 0.578 ns)
+16,2026-12-21,13986b7,tau_block,eco,0.123,0.000,0.015,,0,,,combined build's ECO again with the 450 um legalization reach; antenna 53 to 0 nets in three rounds
+16,2026-12-21,13986b7,tau_block,signoff,0.126,0.000,0.015,,,7777197,19195,combined build; layout and timing groups only; one clock pin at 179 ps; port skew 0.465 ns

@@ -2,31 +2,31 @@ name,figure,value
 tau_block,bench_cycles,2739
 tau_block,bench_latency_cycles,19
 tau_block,bench_seeds_per_cycle,6
-tau_block,cell_area_um2,322698
+tau_block,cell_area_um2,314065
 tau_block,core_area_um2,7.69911e+06
 tau_block,die_area_um2,7.7772e+06
 tau_block,excepted_endpoints,16
 tau_block,exceptions,9
-tau_block,hold_slack_ns,0.037034
+tau_block,hold_slack_ns,-0.179961
 tau_block,max_delays_ns,8.3167
 tau_block,period_ns,8.3167
-tau_block,power_mw,268.568
-tau_block,setup_slack_ns,0.155114
+tau_block,power_mw,263.708
+tau_block,setup_slack_ns,-0.135391
 tau_block,synth_cells,11647
-tau_block,timed_endpoints,22344
-tau_block,wire_length_um,2.89493e+06
+tau_block,timed_endpoints,22350
+tau_block,wire_length_um,2.83428e+06
 tau_tile,bench_cycles,2739
 tau_tile,bench_latency_cycles,19
 tau_tile,bench_seeds_per_cycle,6
-tau_tile,cell_area_um2,399065
+tau_tile,cell_area_um2,395802
 tau_tile,core_area_um2,736010
 tau_tile,die_area_um2,757361
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,4
-tau_tile,hold_slack_ns,0.067962
+tau_tile,hold_slack_ns,0.03707
 tau_tile,period_ns,8.3167
-tau_tile,power_mw,26.8522
-tau_tile,setup_slack_ns,0.124174
+tau_tile,power_mw,26.131
+tau_tile,setup_slack_ns,0.066231
 tau_tile,synth_cells,22733
 tau_tile,timed_endpoints,11062
-tau_tile,wire_length_um,1.11819e+06
+tau_tile,wire_length_um,1.11395e+06

@@ -7,9 +7,7 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 15: SRAM banks in the west, six tiles around the spine](runs/images/block_15_final.png)
-
-![Routed and filled tile of run 15, signed off, grid straps on Metal4 and Metal5](runs/images/tile_15_final.png)
+![Routed top level of run 17: SRAM banks in the west, six tiles around the spine](runs/images/block_17_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
@@ -17,42 +15,39 @@ The notes for placing the block on the chip are in doc/integration.rst.
 
 ## Targets and results
 
-Figures name the run that made them and the commit it ran on. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock gates
-in, unless the row says otherwise. Sign-off figures come from the installed `signoff` command.
-Run 14 is `make signoff THREADS=8 SIGNOFF_RECORD=--record` from an empty build folder at commit
-95069dd, uninterrupted, with the tile's ECO. Run 15 finished run 14's tile with the final stage of
-commit f8fe18d, which repairs wires that the extractor splits, and rebuilt the top on it from its
-floorplan with the tree and ECO stages of that commit. The tile of run 15 is signed off
-(SIGNOFF PASS); the top is not.
+Every figure below comes from run 17, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit ec531f1 on an empty build folder, uninterrupted (runs/17), unless the row names
+another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold
+uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off figures come
+from the installed `signoff` command. The tile is signed off (SIGNOFF PASS, and PASS under the
+release bars); the top is not (SIGNOFF FAIL on slack and clocks).
 
-| target | specification | result | run, commit |
-|---|---|---|---|
-| Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.124 ns, hold +0.068 ns; SIGNOFF PASS | runs/15, f8fe18d |
-| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.155 ns, hold +0.037 ns | runs/15, f8fe18d |
-| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.556 ns (1 of 506 port registers), clock slew 195 ps (6 of 2,119 pins), both on gated branches | runs/15 |
-| Tile DRC, LVS, antennas, routing | no violation | all pass | runs/15 |
-| Top DRC, LVS, routing | no violation | all pass | runs/15 |
-| Top antennas | no violation | 9 nets over the ratio, up to 279 against 200 | runs/15 |
-| Slew, capacitance, fanout | kit and macro limits | both levels pass | runs/15 |
-| Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles | bench workload, runs/15 |
-| Throughput | at least 6.0 seeds a cycle | 6.0 | bench workload, runs/15 |
-| Tile utilization (routed, as the plan defines it) | 54% | 54.22% (scripts/tile_utilization.tcl, band 53.5% to 54.5%) | runs/15 |
-| Tile outline | near-square | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993) | runs/15 |
-| Top outline | about 2:1 | 3911.52 x 1988.28 um (aspect 1.97) | runs/15 |
-| Plain channels between tiles | at most 30 um | 29.76 um | runs/15 |
-| Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 | runs/15 |
-| Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on TopMetal1 with Metal5 landings only | runs/15 |
-| Cells, tile | about 18,000 | 21,819 synthesized (1,408 of them ties), 26,947 routed | runs/01, runs/15 |
-| Cells, top's own logic | about 12,000 | 11,661 synthesized | runs/05 |
-| Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists | runs/15 |
-| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% | signoff coverage, runs/15 |
-| Mutants | 85% of 30, 70% of 20 in control | block 30 of 30; tile 30 of 30 | signoff mutants, runs/15 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.124%, top 0.135% | runs/15 |
-| DC current density | technology LEF limits | both levels within the limits, worst 31.8% on a tile's Metal5 strap at the top | scripts/current_density.py, runs/15 |
-| Flat timing across the hierarchy | met in every mode | setup +0.155 ns, hold +0.037 ns, every net annotated whole (the script of runs/16 on run 15's layout; its earlier script read -0.062 ns) | scripts/flat_timing.tcl, runs/15 and 16 |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.571 ns at slow, 0.222 ns at fast on run 15's layout | scripts/clock_insertion.tcl, runs/15 and 16 |
-| Power, bench workload | none set | tile 26.85 mW, top 268.6 mW with each tile at its own figure | runs/15 |
+| target | specification | result |
+|---|---|---|
+| Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; SIGNOFF PASS |
+| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup -0.135 ns (59 endpoints, SRAM read into the capture registers); hold -0.126 ns at slow (3 link inputs), removal -0.180 ns at slow and -0.018 ns at fast in shift (`rst_n`); func hold at fast +0.003 ns |
+| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.578 ns (1 of 506 port registers, `output_valid`); clock slew 134.9 ps |
+| Tile DRC, LVS, antennas, routing | no violation | all pass |
+| Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers before sign-off |
+| Slew, capacitance, fanout | kit and macro limits | both levels pass |
+| Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles (bench workload) |
+| Throughput | at least 6.0 seeds a cycle | 6.0 (bench workload) |
+| Tile utilization (routed, as the plan defines it) | 54% | 53.78% (scripts/tile_utilization.tcl, band 53.5% to 54.5%) |
+| Tile outline | near-square | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993) |
+| Top outline | about 2:1 | 3,911.52 x 1,988.28 um (aspect 1.97) |
+| Plain channels between tiles | at most 30 um | 29.76 um |
+| Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
+| Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid on TopMetal1 with Metal5 landings only (missed, see below) |
+| Cells, tile | about 18,000 | 21,819 synthesized (1,408 of them ties, runs/01), 26,681 placed |
+| Cells, top's own logic | about 12,000 | 11,647 synthesized |
+| Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists |
+| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | block and tile 100% |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.230% |
+| DC current density | technology LEF limits | both levels within the limits, worst 35.8% on a tile's Metal5 strap at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | setup -0.135 ns (the top's capture path), hold -0.020 ns at fast in shift (`rst_n`); every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.578 ns at slow, 0.276 ns at fast (scripts/clock_insertion.tcl) |
+| Power, bench workload | none set | tile 26.13 mW, top 263.7 mW with each tile at its own figure |
 
 ## RTL freeze
 
@@ -60,7 +55,7 @@ Commit 13604de is proposed as the RTL freeze. Its RTL is that of 4dd15a4 (the la
 change) with a simulation-only change to the collector's spacing assertion, which now waits for
 the first reset. The gate-level failures of run 10 were traced to that assertion and to the bench's
 score cut in two runs, not to the RTL: the tile's `seed_valid` is the same in RTL and netlist at
-every cycle from the first reset. The layout of runs 12 to 15 uses these outlines, derived in the
+every cycle from the first reset. The layouts of runs 12 to 17 use these outlines, derived in the
 specification ("Measured size"):
 
 - tile: die 867.36 x 873.18 um, core 857.76 x 858.06 um, 54.22% utilization on the routed tile;
@@ -73,34 +68,31 @@ Closed: the specification with its latency table, the bit-exact model with its g
 the whole RTL at full size with TREES = 4, the self-checking testbench (ten runs at the block and
 two runs of the tile's own bench, all passing on RTL and on both levels' netlists), coverage and
 mutants in CI, constraints by mode for both levels, both levels from RTL to a streamed GDS through
-`make signoff`, the tile's ECO stage, the scan shift and four-state simulations, the floorplan
-check, and the scripts for flat timing, clock insertion, routed utilization, current density and
-IR maps. The tile is signed off: run 15's whole sign-off of `tau_tile` gave SIGNOFF PASS, and its
-own scripts pass.
+one uninterrupted `make signoff` with both ECO stages, the hand-off views of both levels
+(`make views`) with their comparison against the layouts, the scan shift and four-state
+simulations, the floorplan check, and the scripts for flat timing, clock insertion, routed
+utilization, current density and IR maps. The tile is signed off: run 17's sign-off of `tau_tile`
+gave SIGNOFF PASS, under the release bars too, and its own scripts pass. The top's antennas, its
+routing (no overflow, no marker) and its clock slew were closed in run 17, so `make signoff` no
+longer keeps router markers (`SIGNOFF_ROUTE_MARKERS=0`; run 17 had none to keep).
 
-Open: the top is not signed off. Each miss is a row of signoff/pending with its figure.
+Open: the top is not signed off, and release 1.0 is not cut until it is. Each miss is a row of
+signoff/pending with its figure.
 
-- The flow at this commit has not built a finished top. In the combined build of runs/16 the top
-  routed with no overflow and no marker, but its ECO stopped in legalization on one hold buffer
-  (DPL-0036), so `make signoff` stops at the top's ECO until that is fixed. Run 15's layout is the
-  latest finished top, and every figure in the table above is from it.
-- Nine top nets of run 15 break the antenna ratio, up to 279 against 200, mostly long Metal3
-  capture wires from the SRAM channels to the row register. The top's ECO now reroutes only the
-  nets that it touches, and on run 15's route its one antenna round left no net over the ratio
-  (runs/16); a finished top with it has not been through the whole sign-off.
-- The top's port skew is 0.556 ns against 0.5 at one row register and its clock slew 195 ps
-  against 150 at six pins, both on branches behind clock gates, which the tree stage's leaf drive
-  does not move. The project's clock insertion script sees the same offset across the hierarchy
-  (port registers up to 0.571 ns from the top's mean against 0.5 ns at slow). The tree stage now places
-  each gate among its registers and hangs it on the free tree (runs/16), which has not yet been
-  judged by sign-off on a finished top.
-- The top's ECO of run 15 left four Metal5 router markers over an SRAM, and its global routes
-  overflowed by 687, mostly Metal5 over the banks. Metal5 is now closed over the SRAMs and the
-  TopMetal1 pitch is 75.6 um; a trial on run 15's views routed with no overflow and no marker
-  (runs/16), but `make signoff` still passes `ALLOW_ROUTE_MARKERS=1` until a whole run confirms it.
-- The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks; the specification states
-  the grid as built and why (PDN-0179). Its drop and current density at the new 75.6 um pitch have
-  not been measured yet, so this stays open until the next whole sign-off.
+- Setup into the SRAM capture registers misses by 0.135 ns at slow (59 endpoints, all behind
+  `u_sram6`). The read access takes 6.94 ns of the period, and the read gate's branch and the
+  capture registers' branch part at the clock root, so the derates act on both whole clock paths.
+  The tree stage balances both to the same target; the read gates need to run early instead.
+- Hold at three link inputs misses by 0.126 ns at slow, and removal at `rst_n` by 0.180 ns in shift.
+  Their registers clock 0.27 ns after the register that the port budgets are referred to. The ECO's
+  hold repair saw them as met, probably because it reads its constraints before the routed
+  parasitics and so refers the budgets to another register.
+- Port skew at `u_collector.output_valid` is 0.578 ns against 0.5. The tree builder hung it on a
+  branch buffer 2.4 mm away; the buffer that now halves that wire mended its edge (134.9 ps) but
+  made it later. The same figure fails scripts/clock_insertion.tcl (0.578 ns).
+- The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks. The
+  specification states the grid as built and why (PDN-0179). At the 75.6 um pitch the top's drop
+  is 0.230% against its 2.0% and current density at most 35.8% of the limit (run 17).
 - The tile is above the estimate of 18,000 cells (21,819 synthesized, 1,408 of them ties); the
   function was neither padded nor cut.
 - Two tile mutants (row input valid never reset, node valid stuck at 1) are seen only by the
@@ -110,9 +102,8 @@ Open: the top is not signed off. Each miss is a row of signoff/pending with its 
 - The freeze and BIST runs of the bench now pass every seed score (no minimum-score cut), because
   some tree draws left too few candidates above their old cuts. The cut is still exercised by the
   reset and links runs, the vector runs and the tile's own bench.
-- Run 15 is not one `make signoff`: the tile was finished from run 14's ECO database and the top
-  rebuilt from its floorplan, each with the commit's own stages. Run 14, the last uninterrupted
-  `make signoff`, ran at 95069dd, before the split-net repair and the top's new tree and ECO steps.
+- doc/integration.rst still quotes run 15 for insertion delays, port slacks, power, drop and its
+  open items; its pins and straps are those of run 17's floorplan.
 
 ## Building and testing
 
@@ -136,16 +127,16 @@ the block's floorplan to the floorplan and scan targets. It takes about 20 minut
 | `make ci` | the checks above |
 
 `TILE_FINAL_FROM=route` finishes the tile from its route stage, without the ECO, and
-`ALLOW_ROUTE_MARKERS=1` keeps a block route that has markers. `make signoff` sets the second,
-because sign-off's own routing and DRC checks judge the markers. `SIGNOFF_RECORD=--record` makes
-both sign-off runs write their figures to runs/signoff.csv, which the record check of later runs
-compares with; commit the file after such a run. The tile's ECO stage reroutes only the nets
-whose pins changed, on the route stage's parasitics: extracting in the same session rewrites
-every wire in a form that the installed router misreads (DRT-1010, runs/16). The top's ECO does
-the same, and extracts its repaired database in a child session for the repair on the detailed
-routes. `ABSTRACT_STAGE=place` builds the top on views of
-the placed tile, written to build/tau_tile/abstract_place. `make signoff` runs the tile's sign-off
-beside the top's build (`TILE_SIGNOFF_THREADS`, 6 by default).
+`ALLOW_ROUTE_MARKERS=1` keeps a block route that has markers, for a first look. `make signoff`
+leaves it off (`SIGNOFF_ROUTE_MARKERS=0`), so a route or ECO with markers stops the run.
+`SIGNOFF_RECORD=--record` makes both sign-off runs write their figures to runs/signoff.csv, which
+the record check of later runs compares with; commit the file after such a run. The tile's ECO
+stage reroutes only the nets whose pins changed, on the route stage's parasitics: extracting in the
+same session rewrites every wire in a form that the installed router misreads (DRT-1010, runs/16).
+The top's ECO does the same, and extracts its repaired database in a child session for the repair
+on the detailed routes. `ABSTRACT_STAGE=place` builds the top on views of the placed tile, written
+to build/tau_tile/abstract_place. `make signoff` runs the tile's sign-off beside the top's build
+(`TILE_SIGNOFF_THREADS`, 6 by default).
 
 Both levels' final stages add one straight segment over the wire runs of any net that the
 extractor leaves in pieces (flow/split_nets.tcl, from the previous stage's SPEF), which adds no
