@@ -139,11 +139,8 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# Halve the long wires to lone registers
-# The builder hung u_collector.output_valid on a branch buffer 2.4 mm away, and the wire repair left
-# 1.15 mm between its last buffer and the pin, which the routed wire met at 179 ps of slew at the
-# typical corner. The placement estimate had put that edge under the limit below.
-split_long_clock_wires 600
+# Clock the lone far registers from copies of their nearest leaves
+copy_nearest_leaves 600
 detailed_placement
 estimate_parasitics -placement
 

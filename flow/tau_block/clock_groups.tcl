@@ -553,12 +553,25 @@ proc gate_arrivals {gate corner} {
 # The tree builder clocks the gates from a tree of their own, whose arrivals spread over 1 ns and take
 # no account of the depth of each gate's branch. Each gate's clock is due its branch delay, from its
 # clock pin to the mean of its sinks, before the target. The gates' own tree is removed as it empties.
+# Return how far ahead of the target a gate's branch is due
+# The SRAM's read access takes 6.94 ns of the 8.32 ns period at the slow corner, and the read gate's
+# branch and the capture registers' gated branch part at the clock root, so the derates count on both
+# whole clock paths. Balanced to the same target within 0.1 ns each, u_sram6 missed setup by 0.135 ns
+# into its capture registers, so the read gates run 0.3 ns early. That early edge also clocks the
+# write port, whose data come from registers beside the bank.
+proc gate_lead {gate} {
+    if {[string match *.u_read_gate.u_cell* [$gate getName]]} {
+        return 0.3
+    }
+    return 0.0
+}
+
 proc hang_clock_gates {corner target} {
     sta::worst_slack_cmd max
     set dues {}
     foreach gate [clock_gates] {
         lassign [gate_arrivals $gate $corner] clock branch
-        lappend dues $gate [expr {$target - ($branch - $clock)}]
+        lappend dues $gate [expr {$target - [gate_lead $gate] - ($branch - $clock)}]
     }
     foreach {gate due} $dues {
         lassign [pin_center [$gate findITerm CLK]] x y
@@ -602,7 +615,8 @@ proc choose_gate_sources {corner target {tolerance 0.0}} {
             flow_fail "clock: [$gate getName] has no clock buffer"
         }
         lassign [gate_arrivals $gate $corner] clock branch
-        incr moved [choose_source $buffer [$gate findITerm CLK] [expr {$target - $branch + $clock}] $corner $tolerance]
+        set due [expr {$target - [gate_lead $gate] - $branch + $clock}]
+        incr moved [choose_source $buffer [$gate findITerm CLK] $due $corner $tolerance]
     }
     puts "Drove $moved clock gates again"
     return $moved
@@ -705,10 +719,13 @@ proc report_clock_gates {corner target} {
     }
 }
 
-# Halve the long clock wires to lone registers
-# A register that its driver reaches over more than the limit gets a buffer halfway along the wire,
-# unless that point lies in a macro.
-proc split_long_clock_wires {limit} {
+# Clock the lone far registers from a copy of their nearest leaf
+# The tree builder hung u_collector.output_valid on a branch buffer 2.4 mm away. A buffer halfway
+# along that wire mended its edge but left it 0.578 ns after the mean in run 17, and driving that
+# buffer from the net whose arrival suited it swung between sources on estimated delays. A copy of
+# the nearest free leaf buffer, on the same net as that leaf and beside the register, gives the
+# register its neighbours' arrival.
+proc copy_nearest_leaves {limit} {
     set count 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -716,9 +733,8 @@ proc split_long_clock_wires {limit} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        set driver [net_driver $net]
-        if {$driver eq ""} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || [behind_gate [get_nets -of_objects $pin]]} {
             continue
         }
         lassign [pin_center $iterm] x y
@@ -727,25 +743,34 @@ proc split_long_clock_wires {limit} {
         if {$length <= $limit} {
             continue
         }
-        set middle_x [expr {($x + $driver_x) / 2.0}]
-        set middle_y [expr {($y + $driver_y) / 2.0}]
-        set blocked 0
-        foreach box [macro_boxes] {
-            lassign $box left bottom right top
-            if {$middle_x > $left && $middle_x < $right && $middle_y > $bottom && $middle_y < $top} {
-                set blocked 1
+        set nearest ""
+        set best 1e9
+        foreach leaf [[ord::get_db_block] getInsts] {
+            if {![string match clkbuf_leaf_* [$leaf getName]]} {
+                continue
+            }
+            set source [[$leaf findITerm A] getNet]
+            if {[llength [$source getITerms]] > 8 || [behind_gate [get_nets -of_objects [get_pins [$leaf getName]/X]]]} {
+                continue
+            }
+            lassign [pin_center [$leaf findITerm A]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
             }
         }
-        if {$blocked} {
-            puts [format "%s: %.0f um from its driver, halfway point in a macro, left alone" [get_full_name $pin] $length]
+        if {$nearest eq ""} {
+            puts [format "%s: %.0f um from its driver, no free leaf to copy" [get_full_name $pin] $length]
             continue
         }
-        set output [add_clock_buffer [[$iterm getInst] getName]_clock_repeater sg13g2_buf_8 $net $middle_x $middle_y]
+        set source [[$nearest findITerm A] getNet]
+        set output [add_clock_buffer [[$iterm getInst] getName]_clock_leaf [[$nearest getMaster] getName] $source $x $y]
         redrive $iterm $output
-        puts [format "%s: %.0f um from its driver, now behind a buffer halfway" [get_full_name $pin] $length]
+        puts [format "%s: %.0f um from its driver, now on a copy of %s" [get_full_name $pin] $length [$nearest getName]]
         incr count
     }
-    puts "Split $count long register clock wires"
+    puts "Copied $count leaves for lone far registers"
     return $count
 }
 

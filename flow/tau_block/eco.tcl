@@ -27,6 +27,13 @@ proc read_corners {nominal prefix} {
         close $channel
         read_spef -corner $corner $::build/${prefix}_$corner.spef
     }
+
+    # Refer the port budgets to the register at the mean again
+    # The budgets name the register nearest the mean arrival when the constraints are read. Read with
+    # the database, before any parasitics, they named bist_read_data[0], 0.15 ns after the register
+    # that sign-off names on the routed block, and in run 17 the hold repair left three link inputs
+    # 0.126 ns short at slow.
+    read_constraints
 }
 
 # Extract a saved database in a child session and read its parasitics here
