@@ -72,6 +72,44 @@ sources (2.809 ns against 3.604 due in the first round, 3.530 against 3.292 in t
 took a source 0.66 ns early), because the measured delay belongs to the old wire, not the new one.
 That trial was stopped after its global route. The fix kept instead puts a copy of the nearest free
 leaf buffer beside the register, on the same net as that leaf, so the register gets its neighbours'
-arrival. The third trial combines it with the two fixes above, from run 17's placement.
+arrival. The third trial combines it with the two fixes above, from run 17's placement, through
+the tree, global route, route, ECO and final stages.
 
-Not checked: the three fixes have not run together through a whole ``make signoff``.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off timing group)
+     - Run 17
+     - Third trial
+   * - setup, slow
+     - -0.135 ns
+     - +0.420 ns
+   * - hold, func, slow
+     - -0.126 ns (3 endpoints)
+     - -0.034 ns (``link_data[74]``, 1 endpoint)
+   * - hold, func, fast
+     - +0.003 ns
+     - +0.016 ns
+   * - removal of ``rst_n``, shift, slow
+     - -0.180 ns
+     - -0.162 ns
+   * - port skew, slow
+     - 0.578 ns late (``output_valid``)
+     - 0.607 ns early (``output_valid`` at 2.677 ns, mean 3.284 ns)
+   * - clock slew, typical
+     - 134.9 ps
+     - 80.2 ps
+
+Setup is met with room. The ECO's last hold check came before its antenna rounds, which routed 70
+nets again, most of them link inputs, and ``link_data[74]`` ended 0.034 ns short. The copied leaf
+left ``output_valid`` early, because the leaf that it copied was driven again on the global routes
+while the copy, which the leaf drive did not count as a leaf, kept the old net. Counting the copies
+as leaves was tried through the tree and global route on the same placement: the leaf drive then
+found the copy 0.982 ns early on the global routes and moved it twice (to ``delaynet_17_clk``, then
+to a leaf output at 2.783 ns), so that change was not kept. The nearest leaf, ``clkbuf_leaf_88``,
+had itself been driven again 1.088 ns off the mean at the tree stage, so the copy should be made
+from a leaf whose own registers sit at the mean, and follow that leaf through the global-route
+rounds. That is not done yet.
+
+Not checked: the fixes have not run together through a whole ``make signoff``, and no trial ran
+drc, lvs, routing or antenna checks.

@@ -82,19 +82,22 @@ signoff/pending with its figure.
 - Setup into the SRAM capture registers misses by 0.135 ns at slow (59 endpoints, all behind
   `u_sram6`). The read access takes 6.94 ns of the period, and the read gate's branch and the
   capture registers' branch part at the clock root, so the derates act on both whole clock paths.
-  The tree stage now hangs the read gates 0.3 ns ahead of the mean; on run 17's placement that gave
-  +0.078 ns of setup in sign-off's timing group (runs/18).
+  The tree stage now hangs the read gates 0.3 ns ahead of the mean. Trials on run 17's placement
+  gave +0.078 ns and, with the fixes below, +0.420 ns of setup in sign-off's timing group (runs/18).
 - Hold at three link inputs misses by 0.126 ns at slow. The ECO read the port budgets before the
   routed parasitics, which referred them to a register 0.15 ns later than sign-off's. The ECO now
-  reads them again with each set of parasitics; on run 17's route that gave +0.010 ns (runs/18).
+  reads them again with each set of parasitics; on run 17's route that gave +0.010 ns. In the
+  combined trial one input ended 0.034 ns short, because the antenna rounds route link inputs again
+  after the last hold check (runs/18).
 - Removal of `rst_n` at the reset synchronizer misses by 0.180 ns in shift mode at slow (0.018 ns
   at fast; also in scripts/flat_timing.tcl). With `scan_mode` high `rst_n` is an ordinary input, but
   the ECO repairs hold only in the functional mode, where `rst_n` has no hold check. Not fixed yet.
 - Port skew at `u_collector.output_valid` is 0.578 ns against 0.5 (also in
-  scripts/clock_insertion.tcl). The tree builder hung it on a branch buffer 2.4 mm away; the buffer
-  that halved that wire mended its edge (134.9 ps) but made it later. The tree stage now clocks such
-  registers from a copy of their nearest leaf buffer (runs/18).
-- These three fixes have not yet run together through a whole `make signoff`.
+  scripts/clock_insertion.tcl). The tree builder hung it on a branch buffer 2.4 mm away. A buffer
+  halfway along that wire (run 17) mended its edge but left it late; a copy of its nearest leaf
+  (the current flow) left it 0.607 ns early in the combined trial, because that leaf was itself
+  off the mean. Not fixed yet.
+- The fixes above have not yet run together through a whole `make signoff`.
 - The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks. The
   specification states the grid as built and why (PDN-0179). At the 75.6 um pitch the top's drop
   is 0.230% against its 2.0% and current density at most 35.8% of the limit (run 17).
