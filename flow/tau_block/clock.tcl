@@ -119,7 +119,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Choose each tile's source again on the measured delay of its buffer and wire
-try_tile_sources $corner $target
+try_buffer_sources $corner $target
 estimate_parasitics -placement
 
 # Check that no tile or SRAM free clock pin lies behind a clock gate
@@ -139,9 +139,13 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# Clock the lone far registers from copies of their nearest leaves
-copy_nearest_leaves 600
+# Clock the lone far registers with their neighbours
+set target [group_mean "free registers" $corner]
+collect_clock_sources $corner
+clock_lone_registers $corner $target 600 150
 detailed_placement
+estimate_parasitics -placement
+try_buffer_sources $corner $target
 estimate_parasitics -placement
 
 # Buffer the register clock pins with a slow edge
@@ -158,7 +162,7 @@ set target [group_mean "free registers" $corner]
 collect_clock_sources $corner
 choose_gate_sources $corner $target 0.05
 estimate_parasitics -placement
-try_tile_sources $corner $target 0.05
+try_buffer_sources $corner $target 0.05
 estimate_parasitics -placement
 
 # Report the arrivals of each group of sinks

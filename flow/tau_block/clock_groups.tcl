@@ -622,34 +622,53 @@ proc choose_gate_sources {corner target {tolerance 0.0}} {
     return $moved
 }
 
-# Try the best few sources for each tile's buffer and keep the one that brings its pin nearest the due time
+# Return each tile's and lone register's clock buffer with its load pin and due time
+# A tile's pin is due the tile's latency before the target, and a lone register at the target.
+proc tuned_buffers {corner target} {
+    set block [ord::get_db_block]
+    set entries {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq "tau_tile"} {
+            set buffer [$block findInst ${name}_clock_buffer]
+            if {$buffer eq "NULL"} {
+                flow_fail "clock: $name has no clock buffer"
+            }
+            lappend entries $buffer [sta_pin [$inst findITerm clk]] [expr {$target - $::tile_latency($corner)}]
+        } elseif {[string match *_local_clock_buffer $name]} {
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend entries $inst [sta_pin $iterm] $target
+                }
+            }
+        }
+    }
+    return $entries
+}
+
+# Try the best few sources for each tile's and lone register's buffer and keep the one that brings its
+# load nearest the due time
 # A tile's source is often a trunk net 0.5 to 1.5 mm away, and the delay of such a wire into the
 # buffer changed from 0.03 to 0.46 ns between candidates in a trial, which no fixed rate predicts. Each
 # candidate is therefore connected in turn and timed on placement estimates, and the change it makes
-# is added to the arrival measured on the present parasitics. No two tiles share a source, because a
+# is added to the arrival measured on the present parasitics. No two buffers share a source, because a
 # second tile's buffer and wire slowed the first by up to 0.17 ns.
-proc try_tile_sources {corner target {tolerance 0.0} {count 6}} {
+proc try_buffer_sources {corner target {tolerance 0.0} {count 6}} {
     sta::worst_slack_cmd max
-    set block [ord::get_db_block]
-    set tiles {}
-    foreach tile [$block getInsts] {
-        if {[[$tile getMaster] getName] eq "tau_tile"} {
-            lappend tiles $tile [clock_arrival [sta_pin [$tile findITerm clk]] $corner]
-        }
+    set entries [tuned_buffers $corner $target]
+    set presents {}
+    set taken {}
+    foreach {buffer load due} $entries {
+        lappend presents [clock_arrival $load $corner]
+        lappend taken [[$buffer findITerm A] getNet]
     }
-    set due [expr {$target - $::tile_latency($corner)}]
     estimate_parasitics -placement
     set moved 0
-    set taken {}
-    foreach {tile present} $tiles {
-        lappend taken [[[$block findInst [$tile getName]_clock_buffer] findITerm A] getNet]
-    }
-    foreach {tile present} $tiles {
+    foreach {buffer load due} $entries present $presents {
         if {abs($present - $due) <= $tolerance} {
             continue
         }
-        set load [sta_pin [$tile findITerm clk]]
-        set input [[$block findInst [$tile getName]_clock_buffer] findITerm A]
+        set input [$buffer findITerm A]
         set source [$input getNet]
         sta::worst_slack_cmd max
         set base [clock_arrival $load $corner]
@@ -681,12 +700,12 @@ proc try_tile_sources {corner target {tolerance 0.0} {count 6}} {
             set index [lsearch -exact $taken $source]
             set taken [lreplace $taken $index $index $chosen]
             incr moved
-            puts [format "%s: %.3f ns against %.3f ns due, now driven from %s, %.3f ns expected" [$tile getName] \
-                $present $due [$chosen getName] $predicted]
+            puts [format "%s: %.3f ns against %.3f ns due, now driven from %s, %.3f ns expected" \
+                [$buffer getName] $present $due [$chosen getName] $predicted]
         }
         estimate_parasitics -placement
     }
-    puts "Drove $moved tiles again"
+    puts "Drove $moved tile and lone register buffers again"
     return $moved
 }
 
@@ -719,14 +738,45 @@ proc report_clock_gates {corner target} {
     }
 }
 
-# Clock the lone far registers from a copy of their nearest leaf
-# The tree builder hung u_collector.output_valid on a branch buffer 2.4 mm away. A buffer halfway
-# along that wire mended its edge but left it 0.578 ns after the mean in run 17, and driving that
-# buffer from the net whose arrival suited it swung between sources on estimated delays. A copy of
-# the nearest free leaf buffer, on the same net as that leaf and beside the register, gives the
-# register its neighbours' arrival.
-proc copy_nearest_leaves {limit} {
-    set count 0
+# Clock each lone far register with its neighbours, or else from a buffer of its own
+# The tree builder hung u_collector.output_valid on a branch buffer 2.4 mm away, while the collector's
+# other free registers 30 to 200 um from it share two leaves. A buffer halfway along that wire left it
+# 0.578 ns after the mean in run 17. A copy of the nearest leaf left it 0.607 ns before the mean in a
+# trial, because the global-route stage drove that leaf again while the copy kept the old net, and a
+# buffer of its own, tuned on estimated delays, was 0.7 ns off in the second global-route round of
+# another. Such a register therefore joins the leaf net of its nearest free neighbour within the
+# reach that has room, and follows that leaf through every later change. A register with no such
+# neighbour gets a buffer beside it, hung on the free net due 0.15 ns before the target, and tuned
+# with the tiles' buffers.
+proc nearest_leaf_net {iterm reach} {
+    lassign [pin_center $iterm] x y
+    set best ""
+    set best_distance $reach
+    foreach pin [all_registers -clock_pins] {
+        set other [sta::sta_to_db_pin $pin]
+        set net [$other getNet]
+        if {$other eq $iterm || $net eq "NULL" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]
+            || [behind_gate [get_nets -of_objects $pin]]} {
+            continue
+        }
+        lassign [pin_center $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
+proc clock_lone_registers {corner target limit reach} {
+    sta::worst_slack_cmd max
+    set joined 0
+    set buffered 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] in {tau_tile RM_IHPSG13_2P_512x32_c2_bm_bist}} {
@@ -743,35 +793,22 @@ proc copy_nearest_leaves {limit} {
         if {$length <= $limit} {
             continue
         }
-        set nearest ""
-        set best 1e9
-        foreach leaf [[ord::get_db_block] getInsts] {
-            if {![string match clkbuf_leaf_* [$leaf getName]]} {
-                continue
-            }
-            set source [[$leaf findITerm A] getNet]
-            if {[llength [$source getITerms]] > 8 || [behind_gate [get_nets -of_objects [get_pins [$leaf getName]/X]]]} {
-                continue
-            }
-            lassign [pin_center [$leaf findITerm A]] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $leaf
-            }
-        }
-        if {$nearest eq ""} {
-            puts [format "%s: %.0f um from its driver, no free leaf to copy" [get_full_name $pin] $length]
+        set leaf [nearest_leaf_net $iterm $reach]
+        if {$leaf ne ""} {
+            redrive $iterm $leaf
+            puts [format "%s: %.0f um from its driver, now on its neighbours' leaf net %s" \
+                [get_full_name $pin] $length [$leaf getName]]
+            incr joined
             continue
         }
-        set source [[$nearest findITerm A] getNet]
-        set output [add_clock_buffer [[$iterm getInst] getName]_clock_leaf [[$nearest getMaster] getName] $source $x $y]
+        lassign [pick_source $x $y $target 0.15] source arrival
+        set output [add_clock_buffer [[$iterm getInst] getName]_local_clock_buffer sg13g2_buf_4 $source $x $y]
         redrive $iterm $output
-        puts [format "%s: %.0f um from its driver, now on a copy of %s" [get_full_name $pin] $length [$nearest getName]]
-        incr count
+        puts [format "%s: %.0f um from its driver, now behind a buffer of its own on %s (%.3f ns)" \
+            [get_full_name $pin] $length [$source getName] $arrival]
+        incr buffered
     }
-    puts "Copied $count leaves for lone far registers"
-    return $count
+    puts "Lone far registers: $joined joined a neighbour's leaf, $buffered buffered"
 }
 
 # Give each register clock pin whose edge is slower than a limit a buffer of its own

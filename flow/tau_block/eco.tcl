@@ -34,6 +34,19 @@ proc read_corners {nominal prefix} {
     # that sign-off names on the routed block, and in run 17 the hold repair left three link inputs
     # 0.126 ns short at slow.
     read_constraints
+    time_reset_removal
+}
+
+# Time the removal of rst_n as the shift mode does
+# With scan_mode high the synchronizer is bypassed and rst_n is an ordinary input, at the mean arrival
+# at minimum, while the synchronizer's own two registers clock about 0.3 ns after the mean. The
+# functional constraints drop the hold check of rst_n, which reaches only the synchronizer there, so
+# no hold repair saw it and run 17 missed removal in shift mode by 0.180 ns. The shift mode's minimum
+# delay and hold check are added here for the repairs. The delay is given for both checks, because
+# with a minimum alone the set_max_delay from rst_n found no path.
+proc time_reset_removal {} {
+    unset_path_exceptions -hold -from [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
 }
 
 # Extract a saved database in a child session and read its parasitics here
@@ -285,40 +298,55 @@ report_slack "Repaired block, changed nets estimated"
 # ALLOW_ROUTE_MARKERS can leave markers in route.odb, so their nets are ripped up too.
 route_touched "repairs and markers" $marker_nets
 
+# Repair antennas on the detailed routes
+# The diodes' nets get guides from an incremental global route before the block is routed again.
+# check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
+# covers with its own diodes.
+# In run 13 one round took the count from 44 nets to 13, so up to three rounds run.
+proc repair_antenna_rounds {rounds} {
+    set antenna_nets [check_antennas]
+    puts "Antenna violations on $antenna_nets nets"
+    for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
+        start_reroute congestion_antenna
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        route_touched "antenna round $round"
+        set antenna_nets [check_antennas]
+        puts "Antenna violations after round $round on $antenna_nets nets"
+    }
+}
+repair_antenna_rounds 3
+
 # Repair slew, capacitance and hold on the detailed routes
 # The repair above works on estimated wires. In run 13 a new buf_1 south of an SRAM drove the macro's
 # address pin 566 um away at 1.19 ns against the pin's 0.595 ns. The estimates also give long wires
 # too much delay. On run 15's route, upsizing _13415_ took the fast hold slack at
 # u_sram7.u_macro/A_DIN[28] from +0.004 ns to -0.054 ns once routed, while the repair had seen
 # +0.050 ns. A copy of the routed block is therefore extracted and repaired once more.
-write_db $::build/eco_scratch.odb
-extract_database $::build/eco_scratch.odb eco_routed
-file delete $::build/eco_scratch.odb
-set hold_slack [tcl::mathfunc::min {*}[lrange [report_slack "Touched nets routed"] 1 end]]
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "ECO: $violations slew and capacitance violations on the detailed routes"
-if {$violations > 0 || $hold_slack < 0} {
+# The antenna rounds come first, because their diodes and new wires change hold. In a trial on run
+# 17's route they routed 70 nets again after the last hold check, most of them link inputs, and
+# link_data[74] ended 0.034 ns short. Every pass therefore ends with an extraction, and the ECO goes
+# on only from one that is clean or after the third pass.
+for {set pass 1} {1} {incr pass} {
+    write_db $::build/eco_scratch.odb
+    extract_database $::build/eco_scratch.odb eco_routed
+    file delete $::build/eco_scratch.odb
+    set hold_slack [tcl::mathfunc::min {*}[lrange [report_slack "Routed pass $pass"] 1 end]]
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ECO: $violations slew and capacitance violations on the detailed routes"
+    if {$violations == 0 && $hold_slack >= 0} {
+        break
+    }
+    if {$pass > 3} {
+        puts "ECO: hold or electrical violations left after three passes"
+        break
+    }
     set before [cell_masters]
     start_reroute congestion_electrical
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin $hold_margin
     legalize_changes $before
-    route_touched "slew, capacitance and hold"
-}
-
-# Repair antennas on the detailed routes
-# The diodes' nets get guides from an incremental global route before the block is routed again.
-# check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
-# covers with its own diodes.
-# In run 13 one round took the count from 44 nets to 13, so up to three rounds run.
-set antenna_nets [check_antennas]
-puts "Antenna violations after routing on $antenna_nets nets"
-for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
-    start_reroute congestion_antenna
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    route_touched "antenna round $round"
-    set antenna_nets [check_antennas]
-    puts "Antenna violations after round $round on $antenna_nets nets"
+    route_touched "slew, capacitance and hold, pass $pass"
+    repair_antenna_rounds 2
 }
 set antenna_nets [check_antennas -report_file [report_file antenna]]
 puts "Antenna violations left on $antenna_nets nets"

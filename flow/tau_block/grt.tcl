@@ -146,7 +146,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Drive leaves, clock gates and tiles again that the routed lengths show off the target
+# Drive leaves, clock gates, tiles and lone registers again that the routed lengths show off the target
 # The global routes see the detours round the SRAM banks and tiles that placement estimates miss, so
 # each leaf, gated branch and tile is measured again here against the free registers' mean, and the
 # block is routed again before the repair. A gate or tile within 0.1 ns of its due time keeps its
@@ -161,7 +161,7 @@ foreach round {1 2} {
     collect_clock_sources $corner
     set moved [choose_gate_sources $corner $target 0.1]
     incr moved [redrive_leaves $corner $target]
-    incr moved [try_tile_sources $corner $target 0.1]
+    incr moved [try_buffer_sources $corner $target 0.1]
     if {!$moved} {
         estimate_parasitics -global_routing
         break
