@@ -316,7 +316,7 @@ proc repair_antenna_rounds {rounds} {
 }
 repair_antenna_rounds 3
 
-# Repair slew, capacitance and hold on the detailed routes
+# Repair slew, capacitance, setup and hold on the detailed routes
 # The repair above works on estimated wires. In run 13 a new buf_1 south of an SRAM drove the macro's
 # address pin 566 um away at 1.19 ns against the pin's 0.595 ns. The estimates also give long wires
 # too much delay. On run 15's route, upsizing _13415_ took the fast hold slack at
@@ -330,22 +330,34 @@ for {set pass 1} {1} {incr pass} {
     write_db $::build/eco_scratch.odb
     extract_database $::build/eco_scratch.odb eco_routed
     file delete $::build/eco_scratch.odb
-    set hold_slack [tcl::mathfunc::min {*}[lrange [report_slack "Routed pass $pass"] 1 end]]
+    set slacks [report_slack "Routed pass $pass"]
+    set setup_slack [lindex $slacks 0]
+    set hold_slack [tcl::mathfunc::min {*}[lrange $slacks 1 end]]
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "ECO: $violations slew and capacitance violations on the detailed routes"
-    if {$violations == 0 && $hold_slack >= 0} {
+    if {$violations == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
         break
     }
     if {$pass > 3} {
-        puts "ECO: hold or electrical violations left after three passes"
+        puts "ECO: setup, hold or electrical violations left after three passes"
         break
     }
     set before [cell_masters]
     start_reroute congestion_electrical
     repair_design -slew_margin 20 -cap_margin 20
+
+    # Repair setup again where the routes lost it
+    # In a trial the repair met setup by 0.233 ns on estimates, and one endpoint came out 0.356 ns
+    # short once routed, so the passes repair setup on the extracted wires too.
+    if {$setup_slack < 0} {
+        set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+        repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
+        unset_case_analysis [get_ports scan_enable]
+        unset_case_analysis [get_ports scan_mode]
+    }
     repair_timing -hold -hold_margin $hold_margin
     legalize_changes $before
-    route_touched "slew, capacitance and hold, pass $pass"
+    route_touched "slew, capacitance, setup and hold, pass $pass"
     repair_antenna_rounds 2
 }
 set antenna_nets [check_antennas -report_file [report_file antenna]]
