@@ -641,7 +641,7 @@ spine and for the channels, and is closed to signals over the SRAMs, where the g
 almost none of it free and the detailed router left shorts. The offset of 55.5 um puts a VDD strap
 over the short VDD! band of every SRAM. The pitch of 75.6 um, twice that of run 15, halves the
 stacks that close signal tracks in the channels and the spine. With it the top's static drop is
-0.230% against its 2.0% and the current density at most 35.8% of the limit (run 17), against
+0.262% against its 2.0% and the current density at most 39.7% of the limit (run 20), against
 0.135% and 31.8% at 37.8 um (run 15).
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The

@@ -86,3 +86,19 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 17,2026-12-21,ec531f1,tau_block,signoff,-0.135,-3.304,-0.180,,0,7777197,19216,SIGNOFF FAIL on slack (capture from u_sram6; input hold; rst_n removal) and clocks (port skew 0.578 ns)
 16,2026-12-21,13986b7,tau_block,eco,0.123,0.000,0.015,,0,,,combined build's ECO again with the 450 um legalization reach; antenna 53 to 0 nets in three rounds
 16,2026-12-21,13986b7,tau_block,signoff,0.126,0.000,0.015,,,7777197,19195,combined build; layout and timing groups only; one clock pin at 179 ps; port skew 0.465 ns
+19,2026-12-22,10e7e47,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,new machine; same figures as run 17; SIGNOFF PASS
+19,2026-12-22,10e7e47,tau_block,route,0.04,0.00,-0.20,,0,,,nominal extraction; 23 antenna nets; run stopped here
+19,2026-12-22,10e7e47,tau_block,eco,0.421,0.000,0.051,,0,,,trial of the ECO passes on run 19's route; three passes; antenna 55 to 0 nets
+19,2026-12-22,10e7e47,tau_block,signoff,0.421,0.000,0.052,,,,,trial; timing group only; slack pass; port skew 0.607 ns at output_valid
+19,2026-12-22,10e7e47,tau_block,route,-0.44,-0.44,-0.47,0,0,,,trial of lone registers on a neighbour's leaf; output_valid 0.178 ns before the mean
+19,2026-12-22,10e7e47,tau_block,eco,0.033,0.000,0.053,,0,,,same trial with setup in the ECO's passes; two passes
+19,2026-12-22,10e7e47,tau_block,signoff,0.033,0.000,0.053,,,,,same trial; timing group only; slack and clocks pass; port skew 0.497 ns
+20,2026-12-22,7bf9261,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; --release PASS
+20,2026-12-22,7bf9261,tau_block,place,0.54,0.00,-0.50,,,,,ideal clocks
+20,2026-12-22,7bf9261,tau_block,cts,0.07,0.00,0.03,,,,,2 lone registers on a neighbour's leaf; 1 buffered
+20,2026-12-22,7bf9261,tau_block,grt,0.29,0.00,-0.16,0,,,,two clock rounds
+20,2026-12-22,7bf9261,tau_block,route,-0.44,-0.44,-0.47,,0,,,nominal extraction; 19 antenna nets
+20,2026-12-22,7bf9261,tau_block,eco,0.033,0.000,0.053,,0,,,312 cells then 12; two passes; antenna 68 to 0 nets
+20,2026-12-22,7bf9261,tau_block,signoff,0.033,0.000,0.053,,0,7777197,18942,SIGNOFF PASS (30 checks); --release PASS; clock_insertion 0.636 ns fails
+20,2026-12-22,7bf9261,tau_block,eco,0.233,0.000,0.051,,0,,,trial of clock trims in the ECO on run 20's route; 18 tile buffers and 3 register buffers; three passes
+20,2026-12-22,7bf9261,tau_block,signoff,0.233,0.000,0.051,,,,,same trial; timing group only; port skew 0.355 ns; clock_insertion 0.355 ns passes

@@ -316,6 +316,75 @@ proc repair_antenna_rounds {rounds} {
 }
 repair_antenna_rounds 3
 
+# Trim the tiles' clock pins and the earliest registers toward the top's mean
+# Each tile's pin is due the tile's latency before the mean of the top's registers, so that the
+# tile's registers straddle that mean. The tiles' buffers hang on trunk nets chosen on the global
+# routes, and after the detailed routes of run 20 the six pins came 0.15 to 0.49 ns before that
+# time at slow, so the earliest port register of u_tile1 clocked 0.636 ns before the top's mean
+# against the 0.5 ns of the specification. An early tile gets buffers in series between its clock
+# buffer and its pin, about 0.09 ns each at slow. Their wires are a few um long, so the estimates
+# time them well, and the trunk wire keeps its route.
+# The tree builder also hung a few registers on branch nets beside the leaf buffers, and in run 20
+# macro_write_data[5] clocked 0.497 ns before the mean, 4 ps inside the port skew limit. A register
+# more than 0.4 ns early gets a buffer beside it, which adds about 0.1 ns.
+proc trim_clocks {corner tolerance apply} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set mean [mean_clock_arrival clk $corner]
+    set due [expr {$mean - $::tile_latency($corner)}]
+    set added 0
+    foreach tile [$block getInsts] {
+        if {[[$tile getMaster] getName] ne "tau_tile"} {
+            continue
+        }
+        set pin [$tile findITerm clk]
+        set arrival [clock_arrival [sta_pin $pin] $corner]
+        set early [expr {$due - $arrival}]
+        if {$early <= $tolerance} {
+            continue
+        }
+        set count [expr {max(1, int(round($early / 0.09)))}]
+        incr added $count
+        if {!$apply} {
+            continue
+        }
+        lassign [[$block findInst [$tile getName]_clock_buffer] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name [$tile getName]_clock_delay[incr ::clock_delays]
+            set output [add_clock_buffer $name sg13g2_buf_8 [$pin getNet] [ord::dbu_to_microns $x] \
+                [ord::dbu_to_microns $y]]
+            $pin disconnect
+            $pin connect $output
+        }
+        puts [format "%s: clock pin at %.3f ns against %.3f ns due at %s, %d buffers added" [$tile getName] \
+            $arrival $due $corner $count]
+    }
+    foreach pin [all_registers -clock_pins] {
+        if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival eq "" || $mean - $arrival <= 0.4} {
+            continue
+        }
+        incr added
+        if {!$apply} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [pin_center $iterm] x y
+        set name [[$iterm getInst] getName]_clock_delay[incr ::clock_delays]
+        set output [add_clock_buffer $name sg13g2_buf_4 [$iterm getNet] $x $y]
+        $iterm disconnect
+        $iterm connect $output
+        puts [format "%s: %.3f ns against a mean of %.3f ns at %s, a buffer added" [get_full_name $pin] \
+            $arrival $mean $corner]
+    }
+    return $added
+}
+set ::clock_delays 0
+read_tile_latency
+
 # Repair slew, capacitance, setup and hold on the detailed routes
 # The repair above works on estimated wires. In run 13 a new buf_1 south of an SRAM drove the macro's
 # address pin 566 um away at 1.19 ns against the pin's 0.595 ns. The estimates also give long wires
@@ -335,15 +404,17 @@ for {set pass 1} {1} {incr pass} {
     set hold_slack [tcl::mathfunc::min {*}[lrange $slacks 1 end]]
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "ECO: $violations slew and capacitance violations on the detailed routes"
-    if {$violations == 0 && $hold_slack >= 0 && $setup_slack >= 0} {
+    set delays [trim_clocks [lindex $::corners 0] 0.15 0]
+    if {$violations == 0 && $hold_slack >= 0 && $setup_slack >= 0 && $delays == 0} {
         break
     }
     if {$pass > 3} {
-        puts "ECO: setup, hold or electrical violations left after three passes"
+        puts "ECO: setup, hold, electrical or clock arrival misses left after three passes"
         break
     }
     set before [cell_masters]
     start_reroute congestion_electrical
+    trim_clocks [lindex $::corners 0] 0.15 1
     repair_design -slew_margin 20 -cap_margin 20
 
     # Repair setup again where the routes lost it
@@ -385,7 +456,6 @@ save_stage eco
 # Report timing and clock arrivals on the extracted wires
 extract_database $::build/eco.odb eco
 report_slack "After the ECO"
-read_tile_latency
 report_sink_groups
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \

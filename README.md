@@ -7,7 +7,7 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 17: SRAM banks in the west, six tiles around the spine](runs/images/block_17_final.png)
+![Routed top level of run 20: SRAM banks in the west, six tiles around the spine](runs/images/block_20_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
@@ -15,20 +15,21 @@ The notes for placing the block on the chip are in doc/integration.rst.
 
 ## Targets and results
 
-Every figure below comes from run 17, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit ec531f1 on an empty build folder, uninterrupted (runs/17), unless the row names
+Every figure below comes from run 20, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit 7bf9261 on an empty build folder, uninterrupted (runs/20), unless the row names
 another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold
 uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off figures come
-from the installed `signoff` command. The tile is signed off (SIGNOFF PASS, and PASS under the
-release bars); the top is not (SIGNOFF FAIL on slack and clocks).
+from the installed `signoff` command. Both levels pass their whole sign-off (SIGNOFF PASS), and
+also under the release bars (`--release`) on the same databases. One own script,
+scripts/clock_insertion.tcl, misses its bar, so the design is not yet signed off as a whole.
 
 | target | specification | result |
 |---|---|---|
 | Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; SIGNOFF PASS |
-| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup -0.135 ns (59 endpoints, SRAM read into the capture registers); hold -0.126 ns at slow (3 link inputs), removal -0.180 ns at slow and -0.018 ns at fast in shift (`rst_n`); func hold at fast +0.003 ns |
-| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.578 ns (1 of 506 port registers, `output_valid`); clock slew 134.9 ps |
+| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.033 ns, hold +0.053 ns at fast, removal of `rst_n` +0.301 ns at fast in shift; SIGNOFF PASS |
+| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.497 ns (`macro_write_data[5]`, 4 ps inside); clock slew 72.5 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
-| Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers before sign-off |
+| Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles (bench workload) |
 | Throughput | at least 6.0 seeds a cycle | 6.0 (bench workload) |
@@ -43,11 +44,12 @@ release bars); the top is not (SIGNOFF FAIL on slack and clocks).
 | Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
 | Mutants | 85% of 30, 70% of 20 in control | block and tile 100% |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.230% |
-| DC current density | technology LEF limits | both levels within the limits, worst 35.8% on a tile's Metal5 strap at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | setup -0.135 ns (the top's capture path), hold -0.020 ns at fast in shift (`rst_n`); every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.578 ns at slow, 0.276 ns at fast (scripts/clock_insertion.tcl) |
-| Power, bench workload | none set | tile 26.13 mW, top 263.7 mW with each tile at its own figure |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.262% |
+| DC current density | technology LEF limits | both levels within the limits, worst 39.7% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | setup +0.033 ns, hold +0.044 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.636 ns at slow (`u_tile1`'s port registers early), 0.190 ns at fast (scripts/clock_insertion.tcl); missed |
+| Timing views against the layouts | never optimistic | both levels pass (scripts/compare_views.tcl), `cand_valid[3:0]` excepted as the integration notes say |
+| Power, bench workload | none set | tile 26.13 mW, top 263.3 mW with each tile at its own figure |
 
 ## RTL freeze
 
@@ -71,36 +73,25 @@ mutants in CI, constraints by mode for both levels, both levels from RTL to a st
 one uninterrupted `make signoff` with both ECO stages, the hand-off views of both levels
 (`make views`) with their comparison against the layouts, the scan shift and four-state
 simulations, the floorplan check, and the scripts for flat timing, clock insertion, routed
-utilization, current density and IR maps. The tile is signed off: run 17's sign-off of `tau_tile`
-gave SIGNOFF PASS, under the release bars too, and its own scripts pass. The top's antennas, its
-routing (no overflow, no marker) and its clock slew were closed in run 17, so `make signoff` no
-longer keeps router markers (`SIGNOFF_ROUTE_MARKERS=0`; run 17 had none to keep).
+utilization, current density and IR maps. Run 20 gave SIGNOFF PASS on both levels, and PASS again
+under the release bars on the same databases. The top's setup into the SRAM capture registers, its
+input hold, the removal of `rst_n` in shift mode and the port skew at `output_valid`, which failed
+in run 17, were closed by the fixes of runs/19.
 
-Open: the top is not signed off, and release 1.0 is not cut until it is. Each miss is a row of
-signoff/pending with its figure.
+Open:
 
-- Setup into the SRAM capture registers misses by 0.135 ns at slow (59 endpoints, all behind
-  `u_sram6`). The read access takes 6.94 ns of the period, and the read gate's branch and the
-  capture registers' branch part at the clock root, so the derates act on both whole clock paths.
-  The tree stage now hangs the read gates 0.3 ns ahead of the mean. Trials on run 17's placement
-  gave +0.078 ns and, with the fixes below, +0.420 ns of setup in sign-off's timing group (runs/18).
-- Hold at three link inputs misses by 0.126 ns at slow. The ECO read the port budgets before the
-  routed parasitics, which referred them to a register 0.15 ns later than sign-off's. The ECO now
-  reads them again with each set of parasitics; on run 17's route that gave +0.010 ns. In the
-  combined trial one input ended 0.034 ns short, because the antenna rounds route link inputs again
-  after the last hold check (runs/18).
-- Removal of `rst_n` at the reset synchronizer misses by 0.180 ns in shift mode at slow (0.018 ns
-  at fast; also in scripts/flat_timing.tcl). With `scan_mode` high `rst_n` is an ordinary input, but
-  the ECO repairs hold only in the functional mode, where `rst_n` has no hold check. Not fixed yet.
-- Port skew at `u_collector.output_valid` is 0.578 ns against 0.5 (also in
-  scripts/clock_insertion.tcl). The tree builder hung it on a branch buffer 2.4 mm away. A buffer
-  halfway along that wire (run 17) mended its edge but left it late; a copy of its nearest leaf
-  (the current flow) left it 0.607 ns early in the combined trial, because that leaf was itself
-  off the mean. Not fixed yet.
-- The fixes above have not yet run together through a whole `make signoff`.
+- The tiles' port registers clock up to 0.636 ns before the top's mean at slow, against the
+  specification's 0.5 ns (scripts/clock_insertion.tcl, the only own script that fails in run 20,
+  listed in signoff/pending). The tiles' clock buffers hang on trunk nets chosen on the global
+  routes, and after the detailed routes their pins came 0.15 to 0.49 ns before their due time. The
+  flow now trims early tile clock pins in the ECO with buffers beside the pin; that change has run
+  only as a trial (runs/20), not through a whole `make signoff`.
+- Port skew at the top passes with 4 ps to spare (`macro_write_data[5]`, hung by the tree builder on
+  a branch net beside the leaf buffers). The ECO now gives a register more than 0.4 ns early a
+  buffer of its own, also only as a trial.
 - The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks. The
   specification states the grid as built and why (PDN-0179). At the 75.6 um pitch the top's drop
-  is 0.230% against its 2.0% and current density at most 35.8% of the limit (run 17).
+  is 0.262% against its 2.0% and current density at most 39.7% of the limit (run 20).
 - The tile is above the estimate of 18,000 cells (21,819 synthesized, 1,408 of them ties); the
   function was neither padded nor cut.
 - Two tile mutants (row input valid never reset, node valid stuck at 1) are seen only by the
@@ -110,8 +101,10 @@ signoff/pending with its figure.
 - The freeze and BIST runs of the bench now pass every seed score (no minimum-score cut), because
   some tree draws left too few candidates above their old cuts. The cut is still exercised by the
   reset and links runs, the vector runs and the tile's own bench.
-- doc/integration.rst still quotes run 15 for insertion delays, port slacks, power, drop and its
-  open items; its pins and straps are those of run 17's floorplan.
+- The block's Liberty views cannot hold `cand_valid[3:0]` in one table (earliest and latest paths
+  2.0 ns apart); the integration notes tell you to time them from the netlist and SPEF.
+- The detailed router crashed once (a segmentation fault in pin access, `drt::FlexPA`) in the ECO
+  of a trial build (runs/19); no run of `make signoff` has met it.
 
 ## Building and testing
 
