@@ -149,7 +149,8 @@ Block ports
      - 40% of period
      - Scan chain outputs
 
-The budgets are the external delays at the slow corner in ``func`` and ``bist``. In ``shift`` every
+The budgets are the latest external delays in ``func`` and ``bist``, counted from the mean clock
+arrival of the block's registers and the same at every corner. In ``shift`` every
 port has 40% of the 40 ns period. The inputs are driven by ``sg13g2_buf_4`` (``clk`` by
 ``sg13g2_buf_8``) and every output drives 20 fF.
 

@@ -567,7 +567,10 @@ placement do not see the macros, so a leaf buffer whose wire would cross an SRAM
 registers come more than 0.25 ns after or 0.3 ns before the mean, is driven from another tree net. A
 register whose clock edge is slower than 120 ps at the slow corner gets a buffer of its own. On the
 global routes the leaves are judged again by the same rule, and gates and tiles more than 0.1 ns from
-their due time are driven again, in up to two rounds.
+their due time are driven again, in up to two rounds. A register that the tree builder left far from
+its driver joins the leaf net of its nearest free neighbour. On the extracted wires of each ECO pass,
+a tile pin more than 0.15 ns before its due time gets buffers in series between its clock buffer
+and the pin, and a register more than 0.4 ns before the mean gets a buffer beside it.
 
 Seen flat, with both levels' netlists and parasitics, every register at either end of a path through
 a top port or a tile port must be clocked within the port window of the mean of the top's own
@@ -579,9 +582,9 @@ for a register clocked at the mean. A tile clocked 0.5 ns early, for example, le
 for the row broadcast and takes 0.5 ns from the hold margin of every seed path into the collector.
 Sign-off accepts such an offset at the top's own port registers up to the window, so the same window
 about the same mean applies across the hierarchy. What the tile's own port registers take of it
-bounds the offset of the tile's mean. The tile view's insertion range (0.404 ns at slow), which
-served as the bar before, only bounds how far apart the tile's own registers are clocked behind its
-pin. Its port registers take 0.29 ns of it, and it is no budget of either level.
+bounds the offset of the tile's mean. The tile view's insertion range (0.351 ns at slow in run 20),
+which served as the bar before, only bounds how far apart the tile's own registers are clocked
+behind its pin. Its port registers take 0.350 ns of it, and it is no budget of either level.
 
 .. list-table:: Port window across the hierarchy
    :header-rows: 1
@@ -593,10 +596,10 @@ pin. Its port registers take 0.29 ns of it, and it is no budget of either level.
      - 0.25 ns
    * - Port window for a design with macros, the larger of 3% and 500 ps
      - 0.5 ns
-   * - Tile port registers about the tile's mean (tile sign-off)
-     - 0.18 ns
+   * - Tile port registers about the tile's mean (run 20, slow)
+     - 0.22 ns
    * - Offset left for the tile's mean
-     - 0.32 ns
+     - 0.28 ns
 
 The tile is near-square at 54% utilization, about 870 um on a side at TREES = 4 and about 920 um at
 TREES = 6. Utilization is judged on the routed tile: every placed standard cell (ties, clock tree
