@@ -10,9 +10,9 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-Figures measured on the layout come from run 20, whose record in runs/ (Clean make signoff with the
-top's last timing fixes) holds the sign-off reports. Both the tile and the top of run 20 are signed
-off. The items that are still open or have little margin are listed at the end.
+Figures measured on the layout come from run 21, whose record in runs/ (Release run) holds the
+sign-off reports. Both the tile and the top of run 21 are signed off. The items that are still open
+or have little margin are listed at the end.
 
 
 Placement
@@ -76,7 +76,7 @@ Layers, halo and blockages
 --------------------------
 
 Every layer from Metal1 to TopMetal1 is in use over the whole outline, and TopMetal2 is free. The
-GDS of run 20 contains no TopMetal2 or TopVia2 shape.
+GDS of run 21 contains no TopMetal2 or TopVia2 shape.
 
 .. list-table:: Layers over the block
    :header-rows: 1
@@ -114,11 +114,11 @@ Signal pins
 
 Each signal pin is a 0.2 x 0.8 um rectangle on the outline. The pins are on Metal3 (horizontal) on
 the west and east edges and on Metal4 (vertical) on the south edge.
-The tables give the centres of the first and last pin of each group in run 20. Within each link,
+The tables give the centres of the first and last pin of each group in run 21. Within each link,
 slot and BIST bus the bits ascend northward on the west and east edges and eastward on the south
 edge.
 
-.. list-table:: West edge, Metal3 (run 20)
+.. list-table:: West edge, Metal3 (run 21)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -166,7 +166,7 @@ a bank would have to cross its macros, over which only Metal5 is free and no wir
 The candidates are centred on the spine (y 914.76 to 1,073.52). Slot k runs from
 ``cand_data[32k]`` to ``cand_data[32k+31]`` and ends with ``cand_valid[k]``.
 
-.. list-table:: East edge, Metal3 (run 20)
+.. list-table:: East edge, Metal3 (run 21)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -197,7 +197,7 @@ gap between the two pairs, and the read data the gap between the bank and the fi
 so that no BIST wire runs up the channel of the east pair beside its capture wires. The scan ports of the first tile column share the gap west of it with the top's
 chains, and those of the other two columns leave through the channel or margin east of each.
 
-.. list-table:: South edge, Metal4, west to east (run 20)
+.. list-table:: South edge, Metal4, west to east (run 21)
    :header-rows: 1
    :widths: 44 12 12 32
 
@@ -246,7 +246,7 @@ The cells, tiles and SRAMs share one supply, and the SRAMs' ``VDDARRAY!`` joins 
 pins are vertical TopMetal1 straps, 57 shapes of VSS and 59 of VDD. A VSS and a VDD strap stand
 3.0 um apart at each pitch of 75.6 um.
 
-.. list-table:: TopMetal1 supply straps (run 20)
+.. list-table:: TopMetal1 supply straps (run 21)
    :header-rows: 1
    :widths: 10 18 18 10 10 34
 
@@ -326,7 +326,7 @@ The specification allows a static drop of 3% of the supply on each rail, and the
 the top and your grid add up within it, because each level of the block is analysed from its
 supply pins held at the supply.
 
-.. list-table:: Static drop at 1.20 V on the workload (run 20)
+.. list-table:: Static drop at 1.20 V on the workload (run 21)
    :header-rows: 1
    :widths: 22 38 20 20
 
@@ -351,16 +351,16 @@ Your share covers your grid at the current of all four blocks, the TopVia2 landi
 along each TopMetal1 strap between your landings. The last is yours because the block's analysis
 holds each strap at the supply along its whole length. The specification divides its 3% between
 the tile (1.0%) and the top (2.0%) and keeps none for the chip. The share above therefore rests on
-the measured drops of run 20 and must be taken again from each release.
+the measured drops of run 21 and must be taken again from each release.
 
 Power
 -----
 
-On the bench workload at the typical corner (1.20 V, 25 C) one block of run 20 draws 263.3 mW, or
-219 mA from VDD, and the four blocks draw 1.05 W. The activity comes from a simulation without cell
+On the bench workload at the typical corner (1.20 V, 25 C) one block of run 21 draws 263.6 mW, or
+220 mA from VDD, and the four blocks draw 1.05 W. The activity comes from a simulation without cell
 delays, and glitch power is therefore left out.
 
-.. list-table:: Power on the workload (run 20)
+.. list-table:: Power on the workload (run 21)
    :header-rows: 1
    :widths: 70 30
 
@@ -370,10 +370,10 @@ delays, and glitch power is therefore left out.
      - 156.8
    * - Eight SRAMs
      - 71.3
-   * - The top's standard cells (clock 13.5, registers 14.2, logic 7.5)
-     - 35.2
+   * - The top's standard cells (clock 13.8, registers 14.2, logic 7.5)
+     - 35.5
    * - Block
-     - 263.3
+     - 263.6
 
 
 Clock
@@ -381,9 +381,10 @@ Clock
 
 ``clk`` is the only clock. It enters on the south edge and runs up the channel between ``u_tile0``
 and ``u_tile1`` to the spine, from where the block's tree reaches its registers, the SRAM channels
-and a buffer beside each tile's clock pin.
+and a buffer beside each tile's clock pin. Each of these buffers drives its pin through two to five
+buffers in series, which set the tile's arrival.
 
-.. list-table:: Insertion delay from the clk pin (ns, run 20)
+.. list-table:: Insertion delay from the clk pin (ns, run 21)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -393,27 +394,26 @@ and a buffer beside each tile's clock pin.
      - Latest
      - Port registers
    * - slow, 1.08 V, 125 C
-     - 3.401
-     - 2.904
-     - 3.686
-     - 2.904 to 3.686
+     - 3.405
+     - 3.050
+     - 3.684
+     - 3.050 to 3.684
    * - typical, 1.20 V, 25 C
-     - 2.110
-     - 1.825
+     - 2.114
+     - 1.914
      - 2.267
-     - not measured
+     - 1.914 to 2.267
    * - fast, 1.32 V, -40 C
-     - 1.399
-     - 1.226
-     - 1.516
-     - 1.226 to 1.508
+     - 1.404
+     - 1.263
+     - 1.517
+     - 1.278 to 1.508
 
 The mean and its range cover the top's 2,119 registers, and the last column the 503 registers
 that take the block's inputs or drive its outputs. The port budgets count from the mean arrival,
-which the constraints take at the register nearest it (``g_link[7].u_writer.frame[2]`` at the
-slow corner). Your registers on the block's ports must be clocked at that arrival. Bring ``clk``
-to the block's pin 3.401 ns at slow and 1.399 ns at fast ahead of them, and balance at both
-corners.
+which the constraints take at the register nearest it (``captured[100]`` at the slow corner).
+Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
+pin 3.405 ns at slow and 1.404 ns at fast ahead of them, and balance at both corners.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
 arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate
@@ -469,7 +469,7 @@ and its wire is bounded to one period. In ``shift`` it acts directly, because ``
 bypasses the synchronizer. Because no mode times an edge of ``scan_enable`` or ``scan_mode``,
 change them only while ``clk`` is stopped.
 
-.. list-table:: Worst port slack in func (ns, run 20)
+.. list-table:: Worst port slack in func (ns, run 21)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -477,31 +477,31 @@ change them only while ``clk`` is stopped.
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 1.793
-     - 0.068
+     - 1.808
+     - 0.054
    * - ``cand_*``
-     - 1.103
-     - 0.230
+     - 1.077
+     - 0.223
    * - ``enable``
      - 1.887
-     - 0.308
+     - 0.313
    * - ``bist_*`` inputs
-     - 2.110
-     - 0.082
+     - 2.120
+     - 0.069
    * - ``bist_read_data``
      - 3.607
-     - 0.128
+     - 0.123
    * - ``scan_in``
-     - 2.037
-     - 0.071
+     - 2.537
+     - 0.066
    * - ``scan_out``
-     - 2.782
-     - 0.153
+     - 2.404
+     - 0.148
 
 The ``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.887 ns of setup
 slack at slow, because ``bist_enable`` is held high there. In ``shift`` each port path has at least
-17.06 ns of setup slack at slow (``rst_n`` into ``u_tile1``), and the removal of ``rst_n`` at the
-synchronizer has 0.301 ns at fast.
+16.06 ns of setup slack at slow (``rst_n`` into ``u_tile5``), and the removal of ``rst_n`` at the
+synchronizer has 0.278 ns at fast.
 
 
 Reset and enable
@@ -532,7 +532,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (run 20)
+.. list-table:: Scan chains of the final netlists (run 21)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -572,7 +572,7 @@ To shift the chains:
    in one pass, lead each of the top's chains with 1,134 - L padding bits (603 to 606).
 #. Stop ``clk`` before you lower ``scan_enable`` and ``scan_mode``.
 
-In run 20 the scan shift testbench drove a walking one and then as many pseudo-random bits as the
+In run 21 the scan shift testbench drove a walking one and then as many pseudo-random bits as the
 chain holds through each chain of the final netlists of both levels, 2,276 edges in all, and all 16
 passed. A capture cycle (``scan_mode`` high, ``scan_enable`` low) is not one of the timed modes,
 and the equivalence proofs hold scan off. Capture has therefore been neither timed nor checked on the block.
@@ -610,16 +610,17 @@ readout).
 Hand-off views
 ==============
 
-The hand-off set is written by ``make views`` from the final databases of a run. The GDS, the
-netlists, the parasitics and the constraints are those that the sign-off of run 20 read. The views
-of run 20's block were written afterwards from its final database and passed the comparison below.
+The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
+parasitics are those that the sign-off of run 21 read, and the netlists and the SDC of each mode
+are written from the same final database and constraint files. The views of run 21's block were
+written afterwards from its final database and passed the comparison below.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
 paths and the fast view the earliest. ``cand_valid[3:0]`` have earliest and latest paths 2.0 ns
-apart, so their slow view is optimistic for hold by up to 1.420 ns and their fast view for setup
-by up to 0.673 ns. Time those four outputs from the netlist and SPEF if your path from them is
+apart, so their slow view is optimistic for hold by up to 1.448 ns and their fast view for setup
+by up to 0.689 ns. Time those four outputs from the netlist and SPEF if your path from them is
 short.
 
 .. list-table:: Hand-off set
@@ -631,9 +632,9 @@ short.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 20 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
-       540 ports, 17,733 nets and 136,240 instances with the database. The tile's inside is checked
-       by the tile's sign-off, which passed in run 20.
+     - In run 21 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
+       540 ports, 17,791 nets and 136,273 instances with the database. The tile's inside is checked
+       by the tile's sign-off, which passed in run 21.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -645,61 +646,53 @@ short.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 20 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
+     - In run 21 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
        synthesized netlist and to the RTL with scan off, ``gatesim`` passed all bench runs and
        ``structure`` passed. The project's scan shift passed on all 16 chains.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 20 ``parasitics`` found all 17,305 loaded nets of the top annotated at all three
+     - In run 21 ``parasitics`` found all 17,363 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift`` and ``bist``
      - The block's constraints by mode
-     - In run 20 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+     - In run 21 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
        unconstrained and a reason for each of the 9 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.033 ns and hold +0.053 ns.
+       corners, with setup +0.233 ns and hold +0.051 ns.
 
-Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. Its
-``levels`` check needs a PASS from the block's whole run on the same GDS and RTL, which run 20
-gave (SIGNOFF PASS with 30 checks passed).
+Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
+project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
+of both levels and the nets across the tiles' edges annotated whole, and in run 21 setup
+(+0.081 ns) and hold (+0.012 ns) are met in every mode. The ``levels`` check of your sign-off
+needs a PASS from the block's whole run on the same GDS and RTL, which run 21 gave (SIGNOFF PASS
+with 30 checks passed).
 
 
-Open items in run 20
+Open items in run 21
 ====================
 
-Both levels of run 20 pass their sign-off. The top still misses one limit of the project's scripts
-and one target of the specification, and it meets the port skew limit with little margin. Its
-Liberty views are optimistic at ``cand_valid``. You inherit these until a release closes them.
+Both levels of run 21 pass their sign-off, and all of the project's scripts pass. The top still
+misses one target of the specification, and its Liberty views are optimistic at ``cand_valid``.
+You inherit these until a release closes them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Item
-     - Run 20
+     - Run 21
      - Limit
-   * - Port register skew at slow
-     - 0.497 ns at ``macro_write_data[5]``, 0 of 506 registers over
-     - 0.5 ns
-   * - Port registers of both levels, flat, distance from the top's mean at slow
-     - 0.636 ns
-     - 0.5 ns
    * - Layers of the top's supply grid
      - TopMetal1, with Metal5 landings only
      - Metal5 and TopMetal1
    * - Liberty views at ``cand_valid[3:0]``
-     - Optimistic by up to 1.420 ns for hold at slow and 0.673 ns for setup at fast
+     - Optimistic by up to 1.448 ns for hold at slow and 0.689 ns for setup at fast
      - 0.5 ps at every other port
-
-``macro_write_data[5]``, a BIST write data register, clocks 0.497 ns before the mean of 3.401 ns,
-3.5 ps inside the limit. The tree builder hung it on a branch net beside the leaf buffers, so it
-clocks one leaf delay early. The margin depends on where the leaves fall in each build.
-
-The distance across the hierarchy is measured by the project's clock insertion check
-(scripts/clock_insertion.tcl) on the netlists and parasitics of both levels. At slow the earliest
-tile port register clocks at 2.765 ns, and the check fails. At fast the distance is 0.190 ns.
-Timed flat with the nets across the tiles' edges annotated whole, setup (+0.033 ns) and hold
-(+0.044 ns) are met in every mode.
 
 The grid and the reason for it are given in the specification (Layers and power grid). The views
 of ``cand_valid`` are described under Hand-off views.
+
+Two margins are thin. Timed flat, the recovery of ``u_tile2``'s configuration registers from the
+reset synchronizer has +0.081 ns, where the top's sign-off, which times the tiles through their
+views, reads its worst recovery at +0.403 ns, and flat hold has +0.012 ns at ``bist_read_data[17]``.
+Both pass.

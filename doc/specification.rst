@@ -582,7 +582,7 @@ for a register clocked at the mean. A tile clocked 0.5 ns early, for example, le
 for the row broadcast and takes 0.5 ns from the hold margin of every seed path into the collector.
 Sign-off accepts such an offset at the top's own port registers up to the window, so the same window
 about the same mean applies across the hierarchy. What the tile's own port registers take of it
-bounds the offset of the tile's mean. The tile view's insertion range (0.351 ns at slow in run 20),
+bounds the offset of the tile's mean. The tile view's insertion range (0.351 ns at slow in run 21),
 which served as the bar before, only bounds how far apart the tile's own registers are clocked
 behind its pin. Its port registers take 0.350 ns of it, and it is no budget of either level.
 
@@ -596,7 +596,7 @@ behind its pin. Its port registers take 0.350 ns of it, and it is no budget of e
      - 0.25 ns
    * - Port window for a design with macros, the larger of 3% and 500 ps
      - 0.5 ns
-   * - Tile port registers about the tile's mean (run 20, slow)
+   * - Tile port registers about the tile's mean (run 21, slow)
      - 0.22 ns
    * - Offset left for the tile's mean
      - 0.28 ns
@@ -644,7 +644,7 @@ spine and for the channels, and is closed to signals over the SRAMs, where the g
 almost none of it free and the detailed router left shorts. The offset of 55.5 um puts a VDD strap
 over the short VDD! band of every SRAM. The pitch of 75.6 um, twice that of run 15, halves the
 stacks that close signal tracks in the channels and the spine. With it the top's static drop is
-0.262% against its 2.0% and the current density at most 39.7% of the limit (run 20), against
+0.262% against its 2.0% and the current density at most 36.5% of the limit (run 21), against
 0.135% and 31.8% at 37.8 um (run 15).
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The

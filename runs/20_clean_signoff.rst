@@ -153,7 +153,8 @@ script:
 The ECO took three passes: the first repaired setup at ``read_address[53]`` and added the
 buffers, the second left one endpoint 0.027 ns short of setup, and the third was clean. The trial
 ran no drc, lvs, routing, antenna or function check. A first form without the register buffers
-moved the tiles but left port skew at 0.501 ns, because the top's mean moved by 5 ps.
+moved the tiles but left port skew at 0.501 ns, because the top's mean moved by 5 ps. Run 21
+repeated this ECO inside a whole ``make signoff`` (runs/21).
 
 Not checked: nothing of run 20 itself was left out. The release bars (``--release``) were run on
 the same databases afterwards and passed on both levels (tile 29 checks, top 31).

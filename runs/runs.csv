@@ -102,3 +102,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 20,2026-12-22,7bf9261,tau_block,signoff,0.033,0.000,0.053,,0,7777197,18942,SIGNOFF PASS (30 checks); --release PASS; clock_insertion 0.636 ns fails
 20,2026-12-22,7bf9261,tau_block,eco,0.233,0.000,0.051,,0,,,trial of clock trims in the ECO on run 20's route; 18 tile buffers and 3 register buffers; three passes
 20,2026-12-22,7bf9261,tau_block,signoff,0.233,0.000,0.051,,,,,same trial; timing group only; port skew 0.355 ns; clock_insertion 0.355 ns passes
+21,2026-12-22,a1b42ac,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; --release PASS; release 1.0
+21,2026-12-22,a1b42ac,tau_block,eco,0.233,0.000,0.051,,0,,,three passes; 18 tile clock buffers and 3 register buffers; antenna 68 to 0 nets
+21,2026-12-22,a1b42ac,tau_block,signoff,0.233,0.000,0.051,,0,7777197,19009,SIGNOFF PASS (30 checks); --release PASS (31); every own script passes; release 1.0

@@ -7,27 +7,35 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 20: SRAM banks in the west, six tiles around the spine](runs/images/block_20_final.png)
+![Routed top level of release 1.0 (run 21): SRAM banks in the west, six tiles around the spine](runs/images/block_21_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
 The notes for placing the block on the chip are in doc/integration.rst.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design and flow files are those of commit a1b42ac, from which
+run 21 built both levels (runs/21); the release commit adds only records and documents. Run 21
+signs the design off: SIGNOFF PASS on both levels, PASS under the release bars on the same
+databases, and every own script passes. `make signoff` rebuilds it from a clean checkout and
+`make views` writes its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlists with
+and without supply pins, SPEF at slow and fast, the SDC of each mode and the timing reports) under
+build/views. The block's GDS holds the tile's and the SRAMs' layouts, not references to them.
+
 ## Targets and results
 
-Every figure below comes from run 20, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit 7bf9261 on an empty build folder, uninterrupted (runs/20), unless the row names
+Every figure below comes from run 21, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit a1b42ac on an empty build folder, uninterrupted (runs/21), unless the row names
 another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold
 uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off figures come
-from the installed `signoff` command. Both levels pass their whole sign-off (SIGNOFF PASS), and
-also under the release bars (`--release`) on the same databases. One own script,
-scripts/clock_insertion.tcl, misses its bar, so the design is not yet signed off as a whole.
+from the installed `signoff` command.
 
 | target | specification | result |
 |---|---|---|
 | Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; SIGNOFF PASS |
-| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.033 ns, hold +0.053 ns at fast, removal of `rst_n` +0.301 ns at fast in shift; SIGNOFF PASS |
-| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.497 ns (`macro_write_data[5]`, 4 ps inside); clock slew 72.5 ps |
+| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.233 ns, hold +0.051 ns at fast, removal of `rst_n` +0.278 ns at fast in shift; SIGNOFF PASS |
+| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.355 ns (`macro_write_data[2]`); clock slew 67.6 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
 | Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
@@ -45,11 +53,11 @@ scripts/clock_insertion.tcl, misses its bar, so the design is not yet signed off
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
 | Mutants | 85% of 30, 70% of 20 in control | block and tile 100% |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.262% |
-| DC current density | technology LEF limits | both levels within the limits, worst 39.7% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | setup +0.033 ns, hold +0.044 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.636 ns at slow (`u_tile1`'s port registers early), 0.190 ns at fast (scripts/clock_insertion.tcl); missed |
+| DC current density | technology LEF limits | both levels within the limits, worst 36.5% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | setup +0.081 ns, hold +0.012 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.355 ns at slow, 0.267 ns at fast (scripts/clock_insertion.tcl) |
 | Timing views against the layouts | never optimistic | both levels pass (scripts/compare_views.tcl), `cand_valid[3:0]` excepted as the integration notes say |
-| Power, bench workload | none set | tile 26.13 mW, top 263.3 mW with each tile at its own figure |
+| Power, bench workload | none set | tile 26.13 mW, top 263.6 mW with each tile at its own figure |
 
 ## RTL freeze
 
@@ -57,7 +65,7 @@ Commit 13604de is proposed as the RTL freeze. Its RTL is that of 4dd15a4 (the la
 change) with a simulation-only change to the collector's spacing assertion, which now waits for
 the first reset. The gate-level failures of run 10 were traced to that assertion and to the bench's
 score cut in two runs, not to the RTL: the tile's `seed_valid` is the same in RTL and netlist at
-every cycle from the first reset. The layouts of runs 12 to 17 use these outlines, derived in the
+every cycle from the first reset. The layouts of runs 12 to 21 use these outlines, derived in the
 specification ("Measured size"):
 
 - tile: die 867.36 x 873.18 um, core 857.76 x 858.06 um, 54.22% utilization on the routed tile;
@@ -73,27 +81,24 @@ mutants in CI, constraints by mode for both levels, both levels from RTL to a st
 one uninterrupted `make signoff` with both ECO stages, the hand-off views of both levels
 (`make views`) with their comparison against the layouts, the scan shift and four-state
 simulations, the floorplan check, and the scripts for flat timing, clock insertion, routed
-utilization, current density and IR maps. Run 20 gave SIGNOFF PASS on both levels, and PASS again
-under the release bars on the same databases. The top's setup into the SRAM capture registers, its
-input hold, the removal of `rst_n` in shift mode and the port skew at `output_valid`, which failed
-in run 17, were closed by the fixes of runs/19.
+utilization, current density and IR maps. Both levels are signed off in run 21 within the outlines
+fixed at RTL freeze, and every own script passes. The top's setup into the SRAM capture
+registers, its input hold, the removal of `rst_n` in shift mode and its port skew, which failed in
+run 17, were closed by the fixes of runs/19 and 20, and the tiles' clock insertion by the clock
+trims of runs/20.
 
-Open:
+Open and known weak:
 
-- The tiles' port registers clock up to 0.636 ns before the top's mean at slow, against the
-  specification's 0.5 ns (scripts/clock_insertion.tcl, the only own script that fails in run 20,
-  listed in signoff/pending). The tiles' clock buffers hang on trunk nets chosen on the global
-  routes, and after the detailed routes their pins came 0.15 to 0.49 ns before their due time. The
-  flow now trims early tile clock pins in the ECO with buffers beside the pin; that change has run
-  only as a trial (runs/20), not through a whole `make signoff`.
-- Port skew at the top passes with 4 ps to spare (`macro_write_data[5]`, hung by the tree builder on
-  a branch net beside the leaf buffers). The ECO now gives a register more than 0.4 ns early a
-  buffer of its own, also only as a trial.
 - The top's grid is TopMetal1 alone, not Metal5 and TopMetal1 as the layer target asks. The
   specification states the grid as built and why (PDN-0179). At the 75.6 um pitch the top's drop
-  is 0.262% against its 2.0% and current density at most 39.7% of the limit (run 20).
+  is 0.262% against its 2.0% and current density is within the limits.
 - The tile is above the estimate of 18,000 cells (21,819 synthesized, 1,408 of them ties); the
   function was neither padded nor cut.
+- Flat timing reads the reset recovery into `u_tile2` at +0.081 ns, where the top's sign-off
+  through the tile's views reads at least +0.403 ns. The top drives the tiles' `rst_n` through
+  `buf_1` stages, and the views were characterized with a sharp edge (runs/21).
+- The block's Liberty views cannot hold `cand_valid[3:0]` in one table; the integration notes tell
+  you to time them from the netlist and SPEF.
 - Two tile mutants (row input valid never reset, node valid stuck at 1) are seen only by the
   tile's own bench, because the collector's row tags hide them at the block's ports. A channel read
   pointer mutant of the block is equivalent at the ports. The threshold tests expose about half of
@@ -101,10 +106,9 @@ Open:
 - The freeze and BIST runs of the bench now pass every seed score (no minimum-score cut), because
   some tree draws left too few candidates above their old cuts. The cut is still exercised by the
   reset and links runs, the vector runs and the tile's own bench.
-- The block's Liberty views cannot hold `cand_valid[3:0]` in one table (earliest and latest paths
-  2.0 ns apart); the integration notes tell you to time them from the netlist and SPEF.
 - The detailed router crashed once (a segmentation fault in pin access, `drt::FlexPA`) in the ECO
   of a trial build (runs/19); no run of `make signoff` has met it.
+- The capture cycle of scan (`scan_mode` high, `scan_enable` low) is in no timed mode.
 
 ## Building and testing
 
