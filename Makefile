@@ -127,7 +127,7 @@ tile-abstract: $(TILE_ABSTRACT)
 BLOCK_SETUP := flow/tau_block/setup.tcl $(FLOW_LIB) constraints/tau_block_func.sdc constraints/tau_block_clock.sdc \
     constraints/tau_block_ports.sdc
 BLOCK_FLOORPLAN := $(wildcard flow/tau_block/floorplan.tcl flow/tau_block/macros.tcl flow/tau_block/pins.tcl \
-    flow/tau_block/pdn.tcl)
+    flow/tau_block/pdn.tcl flow/tau_block/pdn_straps.tcl)
 
 # Detailed routing stops on markers unless ALLOW_ROUTE_MARKERS=1, which keeps a first pass with
 # markers as route.odb. The final stage streams the tile from TILE_GDS.
@@ -137,7 +137,7 @@ export TILE_GDS ?= build/tau_tile/final.gds
 $(eval $(call stage,tau_block,floorplan,flow/tau_block/floorplan.tcl,\
     $(BLOCK_SETUP) $(BLOCK_FLOORPLAN) build/synth/tau_block.v $(TILE_ABSTRACT),build/synth/tau_block.v $(TILE_ABSTRACT),$(THREADS)))
 $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/place.tcl flow/tau_block/place_setup.tcl build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/place.tcl flow/tau_block/place_setup.tcl flow/tau_block/reset_tree.tcl build/tau_block/floorplan.hash,build/tau_block/floorplan.odb,$(THREADS)))
 
 $(eval $(call stage,tau_block,cts,flow/tau_block/clock.tcl,\
     $(BLOCK_SETUP) flow/tau_block/clock.tcl flow/tau_block/clock_groups.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
@@ -241,6 +241,7 @@ ci-early: tile-place tile-abstract synth-block
 
 ci-floorplan-check: tile-place block-floorplan
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	openroad -no_init -no_splash -exit -threads 1 tests/pdn/strap_over_rail.tcl
 
 clean-tile:
 	rm -rf build/tau_tile build/synth/tau_tile.*

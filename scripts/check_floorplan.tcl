@@ -759,6 +759,40 @@ if {[info exists block] && [$block getName] eq "tau_block"} {
             "none above Metal5, grid up to TopMetal1" [expr {$above == 0 && [lindex $levels end] == 6}]
     }
 
+    # Check the grid's straps
+    # The grid is horizontal Metal5 straps and vertical TopMetal1 straps on both nets. Via landings and
+    # rails are shorter or narrower than any strap, so they do not count.
+    run_check block_supply_straps {
+        set counts {}
+        foreach net_name {VDD VSS} {
+            dict set counts $net_name {Metal5 0 TopMetal1 0}
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        continue
+                    }
+                    set layer [[$box getTechLayer] getName]
+                    set long [expr {$layer eq "Metal5" ? [$box getDX] : [$box getDY]}]
+                    set wide [expr {$layer eq "Metal5" ? [$box getDY] : [$box getDX]}]
+                    if {$layer in {Metal5 TopMetal1} && $long >= 10 * $dbu && $wide >= 1.0 * $dbu} {
+                        dict set counts $net_name $layer [expr {[dict get $counts $net_name $layer] + 1}]
+                    }
+                }
+            }
+        }
+        set missing {}
+        dict for {net_name layers} $counts {
+            dict for {layer count} $layers {
+                if {$count == 0} {
+                    lappend missing "$net_name $layer"
+                }
+            }
+        }
+        report block_supply_straps \
+            "VDD [dict get $counts VDD Metal5] on Metal5 and [dict get $counts VDD TopMetal1] on TopMetal1, VSS [dict get $counts VSS Metal5] and [dict get $counts VSS TopMetal1]" \
+            "horizontal Metal5 and vertical TopMetal1 straps on VDD and VSS" [expr {$missing eq ""}]
+    }
+
     # Check that nothing uses TopMetal2, the macros' own shapes included
     run_check block_top_metal2 {
         set level [routing_level TopMetal2]

@@ -232,6 +232,22 @@ foreach corner $corners {
             set verdict FAIL
         }
 
+        # Require the reset's recovery and removal
+        # The tile's registers are released from rst_n through recovery and removal checks, which the view
+        # carries as the setup and hold of the pin's rising edge. Both must be in the view and the layout.
+        if {$::level eq "tau_tile"} {
+            foreach {kind check} {setup recovery hold removal} {
+                set key [list rst_n rise $kind]
+                if {![dict exists $layout $key] || ![dict exists $timed $key]} {
+                    puts "compare_views $::level: FAIL: $mode $corner: no $check figure of rst_n in the layout or the view"
+                    set verdict FAIL
+                    continue
+                }
+                puts [format "%-6s %-7s rst_n %-8s layout %.4f ns, view %.4f ns, optimism %.4f ns" $mode $corner $check \
+                    [dict get $layout $key] [dict get $timed $key] [dict get $optimism $key]]
+            }
+        }
+
         # Judge each kind of figure
         foreach kind {clock_to_output_max clock_to_output_min setup hold} {
             set ports {}

@@ -55,6 +55,14 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 
+# Plan the reset tree
+# Its buffers are placed from the tile pins and from their loads, and are kept from repair, so that every
+# tile's rst_n is driven as its timing views assume.
+source flow/tau_block/reset_tree.tcl
+set spine_bottom [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMax]]
+set spine_top [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]]
+plan_reset_tree $spine_bottom $spine_top
+
 # Repair slew, capacitance and fanout
 # The scan ports are freed for this step. Held at a constant, scan_enable was left unbuffered with
 # 2,169 loads and a slew of 118 ns, and its single net crowded the spine in global routing.
