@@ -142,11 +142,11 @@ $(eval $(call stage,tau_block,place,flow/tau_block/place.tcl,\
 $(eval $(call stage,tau_block,cts,flow/tau_block/clock.tcl,\
     $(BLOCK_SETUP) flow/tau_block/clock.tcl flow/tau_block/clock_groups.tcl build/tau_block/place.hash,build/tau_block/place.odb,$(THREADS)))
 $(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/grt.tcl flow/tau_block/clock_groups.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/grt.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/cts.hash,build/tau_block/cts.odb,$(THREADS)))
 $(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
     $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
 $(eval $(call stage,tau_block,eco,flow/tau_block/eco.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/clock_groups.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
 $(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
     $(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
 

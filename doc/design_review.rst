@@ -118,3 +118,53 @@ fix below is part of the specification. Testbench runs are named by their plusar
      - high
      - The seed Et must be above zero, and absent neighbours are left out of the local maximum.
      - ``+test=review``, ``+test=extremes``
+
+The plan's changes after release 1.0 (the top's grid and reset in release 1.1, the registered
+candidate port in release 1.2) were reviewed in the same way (findings 15 to 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A VDD strap across the channel between ``u_sram4`` and ``u_sram5`` joins only the TopMetal1
+       straps that it crosses. The rails run parallel to it and reach TopMetal1 through their own
+       stacks, and the drop analysis holds TopMetal1 at the supply, so no current flows in the strap
+       and its pitch changes no figure.
+     - medium
+     - Each strap is centred on a rail of its own net and stacked onto it, so the straps feed the
+       rails. The pitch is set from the drop and current density maps.
+     - Drop and current density with and without the straps (runs/22 and the release 1.1 run),
+       and the floorplan check, which fails on a top grid without Metal5 straps
+   * - 16
+     - Rails alternate between VDD and VSS every 3.78 um. A VSS strap over a VDD rail in a 100 um
+       channel makes pdngen drop the only VDD stack of that rail segment or short the nets.
+     - medium
+     - Straps are centred on rails of their own net, narrow enough to clear the neighbouring rails,
+       at a pitch that is a multiple of 7.56 um. The grid stage fails when a rail loses a stack or a
+       strap covers a rail of the other net.
+     - The grid, LVS and check_power_grid of the release 1.1 sign-off, and
+       tests/pdn/strap_over_rail.tcl, which lays a strap over the other net's rail and sees the
+       check fail
+   * - 17
+     - Four new valid registers at the end of a top chain need two 3.7 mm nets to and from the
+       south edge, lengthen that chain by four bits (a chip pattern written for release 1.0 then
+       shifts wrongly) and leave ``cand_filled[3:0]`` without a load.
+     - medium
+     - The ``cand_filled`` registers become the valid registers in place and keep their names and
+       chain positions.
+     - Scan shift on the ECO netlist with the chain lengths of the integration notes, and
+       equivalence against the patched RTL (release 1.2)
+   * - 18
+     - A frozen table that keeps placement, the clock tree or the logic fails on the ECO's first
+       run, because the ECO changes registers' inputs and clock, removes gates and adds repeaters on
+       the enable.
+     - low
+     - The table keeps the ports, pins, pin order, outline and TopMetal1 layers, and lists every
+       changed, added or removed cell and moved neighbour under its exceptions with a reason.
+     - The ECO's own sign-off with its frozen group passing (release 1.2)

@@ -428,6 +428,51 @@ the first access accepted after reset. Old SRAM words are never read as data, be
 waits for 41 crossings of new frames on every link.
 
 
+Reset tree
+----------
+
+``reset_n_sync`` reaches 6 tile pins and 433 reset pins of the top's own logic. It is distributed by
+a buffer tree that the placement stage builds from the floorplan and the placed loads, and that the
+repair steps leave alone. The tile's timing views are characterized with its inputs driven by a
+``sg13g2_buf_4`` (the tile's constraints), and the view's recovery and removal of ``rst_n`` are
+single values that do not follow the slew at the pin. A slower edge at the pin delays the release
+inside the tile beyond what the view says, which is why release 1.0, whose tile pins were driven
+through ``buf_1`` stages, read 0.32 ns less recovery slack flat than through the views. Every tile
+pin is therefore driven by a ``buf_4`` beside it, which gives the pin the edge that the views
+assume (0.09 ns at slow).
+
+.. list-table:: Reset tree
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Stage
+     - Cell
+     - Place
+   * - Root
+     - ``sg13g2_buf_16``
+     - Beside the synchronizer's bypass gate at the spine head (x about 1,150 um)
+   * - Trunk, one per tile column
+     - ``sg13g2_buf_8``
+     - Middle of the spine, under the column's ``rst_n`` pins (x 1,604.6, 2,501.8 and 3,398.9 um),
+       each driving the next
+   * - Tile pin drivers
+     - ``sg13g2_buf_4``
+     - First row of the spine beside each tile's ``rst_n`` pin, one per tile
+   * - Branch root
+     - ``sg13g2_buf_8``
+     - Beside the root, for the top's own reset pins
+   * - Branches
+     - ``buf_8`` over buffers, ``buf_4`` over pins
+     - At the centroid of the pins that each drives, at most eight, found by halving the loads
+       along their longer side three times a level
+
+The trunk's segments are about 900 um long and each trunk buffer drives two tile drivers and the
+next segment. At placement the tile pins see the release 1.44 to 2.21 ns after the synchronizer's
+clock edge at slow, against the 3.5 ns that the tile's budget leaves outside the tile. The tree's
+closing check is flat recovery and removal at the slow and fast corners (scripts/flat_timing.tcl),
+with the tile pins' recovery and removal compared between the views and the tile's layout by
+scripts/compare_views.tcl.
+
 Pipeline and latency
 ====================
 
@@ -621,8 +666,7 @@ Layers and power grid
      - Metal1 rails, vertical Metal4 straps, horizontal Metal5 straps (the supply pins)
    * - top
      - Metal1 to Metal5 (Metal5 closed over the SRAMs)
-     - Metal1 rails and vertical TopMetal1 straps (the supply pins), with Metal5 landings over the
-       SRAMs and tiles
+     - Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps (the supply pins)
 
 TopMetal2 belongs to the chip. There is one supply, VDD and VSS, and the macros' ``VDDARRAY!``
 joins VDD.
@@ -633,19 +677,44 @@ of Metal4, which counts against the Metal2 to Metal4 congestion. At the top, ver
 joins the tiles' Metal5 straps. Turned 90 degrees, the macros' Metal4 supply bars run east to west,
 so the macro grid crosses them with vertical TopMetal1 and joins them through Metal5.
 
-The top's grid is built on TopMetal1 alone, so it misses the target of a grid on Metal5 and
-TopMetal1.
-The TopMetal1 straps are 2.2 um wide, VDD and VSS 3.0 um apart, with a pair every 75.6 um, and via
-stacks join them to the Metal1 rails, to the SRAMs' bars and to the tiles' straps. Metal5 carries no
-straps, because it runs east to west like the rails. A Metal5 strap would meet the rails only where
-a stack to TopMetal1 already stands, and pdngen rejects such a grid (PDN-0179), since no layer of
-the grid lies between the rails and Metal5 to join them. Metal5 is kept for the broadcast in the
-spine and for the channels, and is closed to signals over the SRAMs, where the global router counts
-almost none of it free and the detailed router left shorts. The offset of 55.5 um puts a VDD strap
-over the short VDD! band of every SRAM. The pitch of 75.6 um, twice that of run 15, halves the
-stacks that close signal tracks in the channels and the spine. With it the top's static drop is
-0.262% against its 2.0% and the current density at most 36.5% of the limit (run 21), against
-0.135% and 31.8% at 37.8 um (run 15).
+The top's TopMetal1 straps are 2.2 um wide, VDD and VSS 3.0 um apart, with a pair every 75.6 um.
+Via stacks join them to the Metal1 rails, to the SRAMs' bars and to the tiles' straps. The offset of
+55.5 um puts a VDD strap over the short VDD! band of every SRAM, and the pitch halves the stacks
+that close signal tracks in the channels and the spine compared with 37.8 um.
+
+The top's Metal5 straps run east to west, parallel to the rails. A Metal5 strap carries current
+only where it is joined to rails of its own net, so each strap is centred on a rail of its own net
+and stacked onto it. The rails of the two nets alternate every 3.78 um, so a strap of 1.2 um clears
+the neighbouring rails of the other net by 2.96 um and covers none of their stacks. The stacks are
+two cuts wide, one every 20.16 um along the rail, and each closes two Metal2 and two Metal4 tracks
+at the rail. Every strap joins each TopMetal1 strap of its net that it crosses, through the rail's
+own stack where one stands and through a via of its own elsewhere. Over the SRAMs, where there are
+no rails, the straps join the landings on the macros' bars and are cut where a landing of the other
+net stands.
+
+.. list-table:: Metal5 straps of the top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Straps
+   * - SRAM banks, logic channels, margins, plain channels
+     - One on every rail (a VDD and VSS pair every 7.56 um)
+   * - Spine
+     - One pair along each edge, on the first two rails inside it, VSS outermost at the north edge.
+       The broadcast tracks between them carry no strap.
+   * - Tiles
+     - None. The tiles' own Metal5 straps are the grid there.
+
+The pitch is set from the drop maps. The drop sits on the rails that carry no strap, so a strap on
+every second to eighth rail pair left the worst drop of a placed top unchanged (1.63% in that
+trial, with a uniform activity of 0.1), and a strap on every rail pair halved it (0.64%), with the
+worst point moved into the spine (runs/22). Straps of 1.2 and 2.0 um and stacks every 10.08 or
+20.16 um gave the same drop. The straps take 23% of the top's Metal5 tracks in global routing,
+none of them in the middle of the spine. The grid stage fails when a rail loses a stack of the grid
+or a strap covers a rail of the other net (tests/pdn/strap_over_rail.tcl shows the check failing).
+With the straps the top's static drop is DROP_WITH against its 2.0%, against 0.262% without them
+(run 21), and the current density is at most DENSITY_WITH of the limit (run 23).
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The
 tile is allowed 1.0% and the top 2.0%.

@@ -6,6 +6,7 @@ load_stage route
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 set block [ord::get_db_block]
 source flow/tau_block/clock_groups.tcl
+source flow/tau_block/reset_tree.tcl
 
 # Read a nominal SPEF at each corner
 # The extraction rules are nominal, so capacitance is scaled by 1.12 at the slow corner and 0.88 at the
@@ -35,6 +36,7 @@ proc read_corners {nominal prefix} {
     # 0.126 ns short at slow.
     read_constraints
     time_reset_removal
+    hold_outputs_for_flat
 }
 
 # Time the removal of rst_n as the shift mode does
@@ -47,6 +49,15 @@ proc read_corners {nominal prefix} {
 proc time_reset_removal {} {
     unset_path_exceptions -hold -from [get_ports rst_n]
     set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
+}
+
+# Repair output hold for the flat reading
+# Flat timing refers the top's outputs to the register nearest the mean of the whole hierarchy, a tile
+# register whose clock came 0.05 ns after the top's own reference at fast in run 21, where
+# bist_read_data[17] read +0.012 ns flat against +0.051 ns at the top. The repairs therefore see every
+# output 0.05 ns stricter for hold. Sign-off's constraints keep their zero minimum.
+proc hold_outputs_for_flat {} {
+    set_output_delay {*}[at_mean_arrival clk] -min -0.05 [all_outputs]
 }
 
 # Extract a saved database in a child session and read its parasitics here
@@ -308,7 +319,9 @@ proc repair_antenna_rounds {rounds} {
     puts "Antenna violations on $antenna_nets nets"
     for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
         start_reroute congestion_antenna
+        hold_reset_tree 0
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        hold_reset_tree 1
         route_touched "antenna round $round"
         set antenna_nets [check_antennas]
         puts "Antenna violations after round $round on $antenna_nets nets"
@@ -404,6 +417,9 @@ for {set pass 1} {1} {incr pass} {
     set hold_slack [tcl::mathfunc::min {*}[lrange $slacks 1 end]]
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "ECO: $violations slew and capacitance violations on the detailed routes"
+    if {$violations > 0} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
     set delays [trim_clocks [lindex $::corners 0] 0.15 0]
     if {$violations == 0 && $hold_slack >= 0 && $setup_slack >= 0 && $delays == 0} {
         break

@@ -6,13 +6,18 @@ load_stage cts
 set_routing_layers -signal $::signal_layers -clock $::signal_layers
 set block [ord::get_db_block]
 source flow/tau_block/clock_groups.tcl
+source flow/tau_block/reset_tree.tcl
 read_tile_latency
 
 # Add a diode on a net at a point
+# The reset tree's nets are kept from repair, so the hold is lifted while the diode is joined.
 proc add_diode {name net x y} {
     set block [ord::get_db_block]
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }
@@ -193,7 +198,9 @@ global_route -allow_congestion -congestion_iterations $::route_iterations -verbo
 # Protect gates from long wires
 # The repair reroutes its nets with congestion allowed. Without that, its reroute of 585 nets ran on
 # one thread for more than ten minutes against the overflow left over the macros and in the spine.
+hold_reset_tree 0
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+hold_reset_tree 1
 check_antennas -report_file [report_file antenna]
 
 # Check legality, constraints and supplies

@@ -174,3 +174,18 @@ proc plan_reset_tree {spine_bottom spine_top} {
     }
     puts "Reset tree: [llength $::reset_tree_buffers] buffers"
 }
+
+# Lift or restore the hold on the reset tree
+# Diodes from the antenna repair must reach the tree's nets, which are otherwise kept from repair.
+proc hold_reset_tree {kept} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match reset_*_buffer [$inst getName]] || [string match reset_trunk_* [$inst getName]] \
+                || [string match reset_branch* [$inst getName]]} {
+            $inst setDoNotTouch $kept
+            [[$inst findITerm X] getNet] setDoNotTouch $kept
+            incr count
+        }
+    }
+    return $count
+}
