@@ -87,6 +87,7 @@ proc strap_top_via {} {
     $params setXTopEnclosure 420
     $params setYTopEnclosure 420
     $via setViaParams $params
+    $via setViaGenerateRule [$tech findViaGenerateRule viaTop1Array]
     return $via
 }
 
@@ -211,6 +212,7 @@ proc stack_via {level} {
     $params setXTopEnclosure $top_x
     $params setYTopEnclosure $top_y
     $via setViaParams $params
+    $via setViaGenerateRule [$tech findViaGenerateRule via${level}Array]
     return $via
 }
 
