@@ -41,20 +41,28 @@ proc metal5_index {net_name} {
     set index {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
+            set shapes {}
             if {[$box isVia]} {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                if {"Metal5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
-                    continue
+                lassign [$box getViaXY] x y
+                foreach part [$via getBoxes] {
+                    set layer [$part getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] eq "Metal5"} {
+                        lappend shapes [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+                    }
                 }
-            } elseif {[[$box getTechLayer] getName] ne "Metal5"} {
-                continue
+            } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
-            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            for {set row [expr {[$box yMin] / $step}]} {$row <= [$box yMax] / $step} {incr row} {
-                dict lappend index $row $shape
+            foreach shape $shapes {
+                lassign $shape x1 y1 x2 y2
+                for {set row [expr {$y1 / $step}]} {$row <= $y2 / $step} {incr row} {
+                    dict lappend index $row $shape
+                }
             }
         }
     }
@@ -144,6 +152,7 @@ proc draw_strap {net_name y x1 x2 closed} {
     # Draw each piece that meets a TopMetal1 strap of its net
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
     set own [dict get $::metal5_shapes $net_name]
+    set metal5 [[ord::get_db_tech] findLayer Metal5]
     set drawn 0
     foreach piece $pieces {
         lassign $piece px1 px2
@@ -157,8 +166,28 @@ proc draw_strap {net_name y x1 x2 closed} {
         if {![llength $crossings]} {
             continue
         }
-        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer Metal5] $px1 [expr {$y - $half}] $px2 [expr {$y + $half}] STRIPE
+        odb::dbSBox_create $swire $metal5 $px1 [expr {$y - $half}] $px2 [expr {$y + $half}] STRIPE
         incr drawn
+
+        # Close the gaps to shapes of the same net
+        # A landing that ends less than the Metal5 spacing short of the strap leaves a notch (M5.b), so
+        # the gap is filled over the landing's width.
+        for {set row [expr {($y - $half - $spacing) / $step}]} {$row <= ($y + $half + $spacing) / $step} {incr row} {
+            if {![dict exists $own $row]} {
+                continue
+            }
+            foreach shape [dict get $own $row] {
+                lassign $shape bx1 by1 bx2 by2
+                if {$bx2 <= $px1 || $bx1 >= $px2} {
+                    continue
+                }
+                if {$by2 < $y - $half && $by2 > $y - $half - $spacing} {
+                    odb::dbSBox_create $swire $metal5 [expr {max($bx1, $px1)}] $by2 [expr {min($bx2, $px2)}] [expr {$y - $half}] STRIPE
+                } elseif {$by1 > $y + $half && $by1 < $y + $half + $spacing} {
+                    odb::dbSBox_create $swire $metal5 [expr {max($bx1, $px1)}] [expr {$y + $half}] [expr {min($bx2, $px2)}] $by1 STRIPE
+                }
+            }
+        }
         foreach strap $crossings {
             lassign $strap tx1 ty1 tx2 ty2
             set x [expr {($tx1 + $tx2) / 2}]
