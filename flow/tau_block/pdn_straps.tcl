@@ -69,6 +69,36 @@ proc metal5_index {net_name} {
     return $index
 }
 
+# Index one net's vias that hold TopVia1 cuts, by the rows that they reach
+proc top_via_index {net_name} {
+    set step [expr {round($::row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set index {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            set cuts 0
+            foreach part [$via getBoxes] {
+                set layer [$part getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "TopVia1"} {
+                    set cuts 1
+                }
+            }
+            if {$cuts} {
+                for {set row [expr {[$box yMin] / $step}]} {$row <= [$box yMax] / $step} {incr row} {
+                    dict lappend index $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $index
+}
+
 # Make a via from Metal5 to TopMetal1 for a strap crossing
 # Two cuts across the 2.2 um TopMetal1 strap, and two rows where the strap is wide enough for them with
 # the kit's enclosures.
@@ -188,17 +218,24 @@ proc draw_strap {net_name y x1 x2 closed} {
                 }
             }
         }
+        # Join each crossing that has no TopVia1 cuts of the net yet
+        # A via of the grid within the cut spacing of the crossing already joins the strap, directly or
+        # through the gap filled above, and a second array beside it would break TV1.a and TV1.b.
+        set cut_spacing [expr {round(0.42 * $dbu)}]
+        set top_vias [dict get $::top_vias $net_name]
         foreach strap $crossings {
             lassign $strap tx1 ty1 tx2 ty2
             set x [expr {($tx1 + $tx2) / 2}]
             set landed 0
-            set row [expr {$y / $step}]
-            if {[dict exists $own $row]} {
-                foreach shape [dict get $own $row] {
+            for {set row [expr {($y - $half - $cut_spacing) / $step}]} {$row <= ($y + $half + $cut_spacing) / $step} {incr row} {
+                if {![dict exists $top_vias $row]} {
+                    continue
+                }
+                foreach shape [dict get $top_vias $row] {
                     lassign $shape bx1 by1 bx2 by2
-                    if {$bx1 <= $x && $bx2 >= $x && $by1 <= $y && $by2 >= $y} {
+                    if {$bx1 < $tx2 + $cut_spacing && $bx2 > $tx1 - $cut_spacing && \
+                            $by1 < $y + $half + $cut_spacing && $by2 > $y - $half - $cut_spacing} {
                         set landed 1
-                        break
                     }
                 }
             }
@@ -357,6 +394,7 @@ proc lay_block_straps {pitch spine_bottom spine_top tiles} {
     set ::dbu [$block getDbUnitsPerMicron]
     set ::metal5_shapes [dict create VDD [metal5_index VDD] VSS [metal5_index VSS]]
     set ::top_straps [dict create VDD [supply_boxes VDD TopMetal1] VSS [supply_boxes VSS TopMetal1]]
+    set ::top_vias [dict create VDD [top_via_index VDD] VSS [top_via_index VSS]]
     set core [$block getCoreArea]
     set closed {}
     foreach inst $tiles {
