@@ -4,6 +4,9 @@ yosys -import
 
 set level $::env(LEVEL)
 set output build/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+    set output $::env(SYNTH_OUT)
+}
 file mkdir $output
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,11 +27,15 @@ if {$level eq "tau_block"} {
 }
 
 # Read the RTL
-set tile_files [concat [lsort [glob rtl/tau_tile*.sv]] rtl/tau_clock_gate.sv]
+set rtl rtl
+if {[info exists ::env(RTL_DIR)]} {
+    set rtl $::env(RTL_DIR)
+}
+set tile_files [concat [lsort [glob $rtl/tau_tile*.sv]] $rtl/tau_clock_gate.sv]
 if {$level eq "tau_tile"} {
     read_slang --top tau_tile {*}$tile_files
 } else {
-    read_slang --top tau_block --blackboxed-module tau_tile {*}[lsort [glob rtl/tau_*.sv]]
+    read_slang --top tau_block --blackboxed-module tau_tile {*}[lsort [glob $rtl/tau_*.sv]]
 }
 hierarchy -check -top $level
 
