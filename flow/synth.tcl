@@ -55,6 +55,22 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# Give port registers of an ECO their RTL names back
+# A flop that drives an output port directly is named after the port above. An ECO that moves a
+# register up to a port lists it in the file REGISTER_NAMES, one flop's synthesized and RTL name a line,
+# so that the register keeps its name and its place in the layout.
+if {[info exists ::env(REGISTER_NAMES)]} {
+    set names [open $::env(REGISTER_NAMES)]
+    yosys cd $level
+    foreach line [split [read $names] "\n"] {
+        if {[llength $line] == 2} {
+            yosys rename {*}$line
+        }
+    }
+    yosys cd ..
+    close $names
+}
+
 # Map flops and logic
 # The area script of the installed flow maps for delay and closes timing here better than its speed script.
 dfflibmap -liberty $cell_lib {*}$dont_use
