@@ -206,6 +206,40 @@ views:
 	$(call view_step,lef_check,VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads 1 flow/views/read_lef.tcl)
 	@awk '{ total += $$2 } END { printf "views: every step done in %d s, times in $(VIEWS_DIR)/times.txt\n", total }' $(VIEWS_DIR)/times.txt
 
+# ECO copy of the RTL
+# The ECO's changes stay a patch against the released rtl/, applied to a copy under build/eco. A hunk
+# that applies only at an offset or with fuzz fails the copy, since the patch was then written against
+# other sources.
+ECO_RTL_PATCH := eco/registered_candidates.patch
+ECO_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(BLOCK_RTL))
+
+define eco_copy
+	rm -rf build/eco/$(1)
+	cp -r $(1) build/eco/$(1)
+	@if ! patch -d build/eco -p1 -F0 --forward --batch --no-backup-if-mismatch < $(2) > build/eco/$(1).patch.txt \
+	    || grep -q "^Hunk" build/eco/$(1).patch.txt; then \
+	    cat build/eco/$(1).patch.txt; rm -rf build/eco/$(1); echo "$(2) does not apply cleanly to $(1)/"; exit 1; \
+	fi; \
+	cat build/eco/$(1).patch.txt
+endef
+
+build/eco/rtl.hash: FORCE
+	$(call content_hash,$(ECO_RTL_PATCH) $(sort $(wildcard rtl/*)))
+
+build/eco/rtl/tau_block.sv: build/eco/rtl.hash
+	$(call eco_copy,rtl,$(ECO_RTL_PATCH))
+
+build/eco/tau_block.hash: FORCE build/eco/rtl/tau_block.sv
+	$(call content_hash,flow/synth.tcl eco/register_names.txt $(ECO_RTL))
+
+build/eco/tau_block.v: build/eco/tau_block.hash
+	RTL_DIR=build/eco/rtl SYNTH_OUT=build/eco REGISTER_NAMES=eco/register_names.txt LEVEL=tau_block \
+	    yosys -c flow/synth.tcl -q -l build/eco/tau_block.log
+
+.PHONY: eco-rtl eco-synth
+eco-rtl: build/eco/rtl/tau_block.sv
+eco-synth: build/eco/tau_block.v
+
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place
 
