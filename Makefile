@@ -206,11 +206,12 @@ views:
 	$(call view_step,lef_check,VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads 1 flow/views/read_lef.tcl)
 	@awk '{ total += $$2 } END { printf "views: every step done in %d s, times in $(VIEWS_DIR)/times.txt\n", total }' $(VIEWS_DIR)/times.txt
 
-# ECO copy of the RTL
-# The ECO's changes stay a patch against the released rtl/, applied to a copy under build/eco. A hunk
-# that applies only at an offset or with fuzz fails the copy, since the patch was then written against
-# other sources.
+# ECO copies of the RTL and the bench
+# The ECO's changes stay patches against the released rtl/ and tb/, applied to copies under build/eco.
+# A hunk that applies only at an offset or with fuzz fails the copy, since the patch was then written
+# against other sources.
 ECO_RTL_PATCH := eco/registered_candidates.patch
+ECO_TB_PATCH := eco/registered_candidates_tb.patch
 ECO_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(BLOCK_RTL))
 
 define eco_copy
@@ -229,6 +230,12 @@ build/eco/rtl.hash: FORCE
 build/eco/rtl/tau_block.sv: build/eco/rtl.hash
 	$(call eco_copy,rtl,$(ECO_RTL_PATCH))
 
+build/eco/tb.hash: FORCE
+	$(call content_hash,$(ECO_TB_PATCH) $(sort $(wildcard tb/*)))
+
+build/eco/tb/tau_block_tb.sv: build/eco/tb.hash
+	$(call eco_copy,tb,$(ECO_TB_PATCH))
+
 build/eco/tau_block.hash: FORCE build/eco/rtl/tau_block.sv
 	$(call content_hash,flow/synth.tcl eco/register_names.txt $(ECO_RTL))
 
@@ -237,7 +244,7 @@ build/eco/tau_block.v: build/eco/tau_block.hash
 	    yosys -c flow/synth.tcl -q -l build/eco/tau_block.log
 
 .PHONY: eco-rtl eco-synth
-eco-rtl: build/eco/rtl/tau_block.sv
+eco-rtl: build/eco/rtl/tau_block.sv build/eco/tb/tau_block_tb.sv
 eco-synth: build/eco/tau_block.v
 
 # Continuous integration: the tile through placement, whose checks fail the run
