@@ -1,0 +1,46 @@
+include = "signoff/tau_block.limits.toml"
+design = "designs/tau_block_eco.json"
+
+# The tile's views: the finished tile's by default, a placed tile's with -D tile_views=...
+[vars]
+tile_views = "build/tau_tile/abstract"
+
+# Registered candidate port, from make eco-rtl and make eco-synth
+[files]
+synth = "build/eco/tau_block.v"
+odb = "build/tau_block_eco/final.odb"
+gds = "build/tau_block_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tau_block_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tau_block_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tau_block_bist.sdc"]
+
+# Hardened tile, placed six times
+[[macro]]
+name = "tau_tile"
+lef = "$tile_views/tau_tile.lef"
+gds = "build/tau_tile/final.gds"
+lib = { slow = "$tile_views/tau_tile_slow.lib", typical = "$tile_views/tau_tile_typ.lib", fast = "$tile_views/tau_tile_fast.lib" }
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer tau_reset_sync; scan_mode bypasses it in the shift mode"
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and chained by location after placement, and the tiles' chains are wired to the block's scan ports only in the layout"
