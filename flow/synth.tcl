@@ -4,6 +4,9 @@ yosys -import
 
 set level $::env(LEVEL)
 set output build/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+    set output $::env(SYNTH_OUT)
+}
 file mkdir $output
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,11 +27,15 @@ if {$level eq "tau_block"} {
 }
 
 # Read the RTL
-set tile_files [concat [lsort [glob rtl/tau_tile*.sv]] rtl/tau_clock_gate.sv]
+set rtl rtl
+if {[info exists ::env(RTL_DIR)]} {
+    set rtl $::env(RTL_DIR)
+}
+set tile_files [concat [lsort [glob $rtl/tau_tile*.sv]] $rtl/tau_clock_gate.sv]
 if {$level eq "tau_tile"} {
     read_slang --top tau_tile {*}$tile_files
 } else {
-    read_slang --top tau_block --blackboxed-module tau_tile {*}[lsort [glob rtl/tau_*.sv]]
+    read_slang --top tau_block --blackboxed-module tau_tile {*}[lsort [glob $rtl/tau_*.sv]]
 }
 hierarchy -check -top $level
 
@@ -47,6 +54,22 @@ opt -purge
 # Each flop then carries its RTL register name, which the equivalence check matches on.
 splitnets
 yosys rename -wire t:*DFF*
+
+# Give port registers of an ECO their RTL names back
+# A flop that drives an output port directly is named after the port above. An ECO that moves a
+# register up to a port lists it in the file REGISTER_NAMES, one flop's synthesized and RTL name a line,
+# so that the register keeps its name and its place in the layout.
+if {[info exists ::env(REGISTER_NAMES)]} {
+    set names [open $::env(REGISTER_NAMES)]
+    yosys cd $level
+    foreach line [split [read $names] "\n"] {
+        if {[llength $line] == 2} {
+            yosys rename {*}$line
+        }
+    }
+    yosys cd ..
+    close $names
+}
 
 # Map flops and logic
 # The area script of the installed flow maps for delay and closes timing here better than its speed script.
