@@ -139,8 +139,8 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
      - medium
      - Each strap is centred on a rail of its own net and stacked onto it, so the straps feed the
        rails. The pitch is set from the drop and current density maps.
-     - Drop and current density with and without the straps (runs/22 and the release 1.1 run),
-       and the floorplan check, which fails on a top grid without Metal5 straps
+     - Drop and current density with and without the straps (runs/22 and 24), and the floorplan
+       check, which fails on a top grid without Metal5 straps (release 1.0's floorplan, runs/22)
    * - 16
      - Rails alternate between VDD and VSS every 3.78 um. A VSS strap over a VDD rail in a 100 um
        channel makes pdngen drop the only VDD stack of that rail segment or short the nets.
@@ -148,9 +148,9 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
      - Straps are centred on rails of their own net, narrow enough to clear the neighbouring rails,
        at a pitch that is a multiple of 7.56 um. The grid stage fails when a rail loses a stack or a
        strap covers a rail of the other net.
-     - The grid, LVS and check_power_grid of the release 1.1 sign-off, and
-       tests/pdn/strap_over_rail.tcl, which lays a strap over the other net's rail and sees the
-       check fail
+     - The grid and lvs checks of the release 1.1 sign-off (runs/24), check_power_grid in the grid
+       stage, and tests/pdn/strap_over_rail.tcl, which lays a strap over the other net's rail and
+       sees the check fail
    * - 17
      - Four new valid registers at the end of a top chain need two 3.7 mm nets to and from the
        south edge, lengthen that chain by four bits (a chip pattern written for release 1.0 then

@@ -10,9 +10,11 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-Figures measured on the layout come from run 21, whose record in runs/ (Release run) holds the
-sign-off reports. Both the tile and the top of run 21 are signed off. The items that are still open
-or have little margin are listed at the end.
+These notes describe release 1.1. Figures measured on the layout come from run 24, whose record in
+runs/ (Release 1.1 run) holds the sign-off reports, unless a table names run 21 (release 1.0). The
+outline, the pins and the TopMetal1 straps of release 1.1 are those of release 1.0, so their tables
+from run 21 hold for both. Both the tile and the top of run 24 are signed off. The items that are
+still open or have little margin are listed at the end.
 
 
 Placement
@@ -76,7 +78,7 @@ Layers, halo and blockages
 --------------------------
 
 Every layer from Metal1 to TopMetal1 is in use over the whole outline, and TopMetal2 is free. The
-GDS of run 21 contains no TopMetal2 or TopVia2 shape.
+GDS of run 24 contains no TopMetal2 or TopVia2 shape.
 
 .. list-table:: Layers over the block
    :header-rows: 1
@@ -89,7 +91,7 @@ GDS of run 21 contains no TopMetal2 or TopVia2 shape.
      - Cells, SRAMs, tiles, signal routing from Metal2
      - None
    * - Metal5
-     - Signal routing, the tiles' supply straps, supply landings
+     - Signal routing, the top's horizontal supply straps, the tiles' supply straps, supply landings
      - None
    * - TopMetal1
      - Supply straps, which are the block's supply pins
@@ -303,7 +305,10 @@ The last five rows are pieces in two parts each, over the west margin beside the
 the plain channels between the tile columns and over the east margin. Each part covers one bank or
 one tile row and stops short of the spine. Below TopMetal1 the straps reach the Metal1 rails
 through via stacks, and the tiles' horizontal Metal5 straps and the SRAMs' Metal4 bars through
-Metal5 landings. The block has no Metal5 straps.
+Metal5 landings. The top's own horizontal Metal5 straps, 1.2 um wide, lie on every rail over the
+SRAM banks, in the logic channels and in the margins, and in one pair along each edge of the spine.
+They join the TopMetal1 straps of their net at every crossing and are not pins. None lies over a
+tile.
 
 
 Supply
@@ -326,7 +331,7 @@ The specification allows a static drop of 3% of the supply on each rail, and the
 the top and your grid add up within it, because each level of the block is analysed from its
 supply pins held at the supply.
 
-.. list-table:: Static drop at 1.20 V on the workload (run 21)
+.. list-table:: Static drop at 1.20 V on the workload (run 24)
    :header-rows: 1
    :widths: 22 38 20 20
 
@@ -340,27 +345,28 @@ supply pins held at the supply.
      - 0.101%
    * - Top
      - Its TopMetal1 strap pins
-     - 0.213%
-     - 0.262%
+     - 0.209%
+     - 0.202%
    * - Left to the chip
      - Your bumps to the block's TopMetal1 pins
-     - 2.682% (32.2 mV)
-     - 2.637% (31.6 mV)
+     - 2.686% (32.2 mV)
+     - 2.697% (32.4 mV)
 
 Your share covers your grid at the current of all four blocks, the TopVia2 landings and the drop
 along each TopMetal1 strap between your landings. The last is yours because the block's analysis
 holds each strap at the supply along its whole length. The specification divides its 3% between
 the tile (1.0%) and the top (2.0%) and keeps none for the chip. The share above therefore rests on
-the measured drops of run 21 and must be taken again from each release.
+the measured drops of run 24 and must be taken again from each release. Release 1.1's Metal5 straps
+lowered the top's drop from the 0.213% and 0.262% of run 21.
 
 Power
 -----
 
-On the bench workload at the typical corner (1.20 V, 25 C) one block of run 21 draws 263.6 mW, or
+On the bench workload at the typical corner (1.20 V, 25 C) one block of run 24 draws 263.6 mW, or
 220 mA from VDD, and the four blocks draw 1.05 W. The activity comes from a simulation without cell
 delays, and glitch power is therefore left out.
 
-.. list-table:: Power on the workload (run 21)
+.. list-table:: Power on the workload (run 24)
    :header-rows: 1
    :widths: 70 30
 
@@ -370,7 +376,7 @@ delays, and glitch power is therefore left out.
      - 156.8
    * - Eight SRAMs
      - 71.3
-   * - The top's standard cells (clock 13.8, registers 14.2, logic 7.5)
+   * - The top's standard cells (clock 13.7, registers 14.2, logic 7.7)
      - 35.5
    * - Block
      - 263.6
@@ -384,36 +390,28 @@ and ``u_tile1`` to the spine, from where the block's tree reaches its registers,
 and a buffer beside each tile's clock pin. Each of these buffers drives its pin through two to five
 buffers in series, which set the tile's arrival.
 
-.. list-table:: Insertion delay from the clk pin (ns, run 21)
+.. list-table:: Insertion delay from the clk pin (ns, run 24)
    :header-rows: 1
-   :widths: 28 14 14 14 30
+   :widths: 34 33 33
 
    * - Corner
-     - Mean
-     - Earliest
-     - Latest
+     - Mean of the top's registers
      - Port registers
    * - slow, 1.08 V, 125 C
-     - 3.405
-     - 3.050
-     - 3.684
-     - 3.050 to 3.684
-   * - typical, 1.20 V, 25 C
-     - 2.114
-     - 1.914
-     - 2.267
-     - 1.914 to 2.267
+     - 3.312
+     - 3.033 to 3.626
    * - fast, 1.32 V, -40 C
-     - 1.404
-     - 1.263
-     - 1.517
-     - 1.278 to 1.508
+     - 1.356
+     - 1.259 to 1.475
 
-The mean and its range cover the top's 2,119 registers, and the last column the 503 registers
-that take the block's inputs or drive its outputs. The port budgets count from the mean arrival,
-which the constraints take at the register nearest it (``captured[100]`` at the slow corner).
+The typical corner was not read in run 24 (run 21 gave a mean of 2.114 ns there).
+
+The mean covers the top's 2,119 registers, and the last column the 503 registers that take the
+block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
+which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
+slow corner in run 24).
 Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
-pin 3.405 ns at slow and 1.404 ns at fast ahead of them, and balance at both corners.
+pin 3.312 ns at slow and 1.356 ns at fast ahead of them, and balance at both corners.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
 arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate
@@ -501,7 +499,10 @@ change them only while ``clk`` is stopped.
 The ``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.887 ns of setup
 slack at slow, because ``bist_enable`` is held high there. In ``shift`` each port path has at least
 16.06 ns of setup slack at slow (``rst_n`` into ``u_tile5``), and the removal of ``rst_n`` at the
-synchronizer has 0.278 ns at fast.
+synchronizer has 0.278 ns at fast. Run 24 was not broken down by port group. Its worst figures in
+``func`` are input hold +0.031 ns at fast (``link_data[135]``), output setup +1.040 ns at slow
+(``cand_valid[3]``) and output hold +0.136 ns at fast (``bist_read_data[18]``), and the removal of
+``rst_n`` at the synchronizer in ``shift`` has +0.065 ns at fast.
 
 
 Reset and enable
@@ -532,7 +533,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (run 21)
+.. list-table:: Scan chains of the final netlists (runs 21 and 24)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -572,7 +573,7 @@ To shift the chains:
    in one pass, lead each of the top's chains with 1,134 - L padding bits (603 to 606).
 #. Stop ``clk`` before you lower ``scan_enable`` and ``scan_mode``.
 
-In run 21 the scan shift testbench drove a walking one and then as many pseudo-random bits as the
+In runs 21 and 24 the scan shift testbench drove a walking one and then as many pseudo-random bits as the
 chain holds through each chain of the final netlists of both levels, 2,276 edges in all, and all 16
 passed. A capture cycle (``scan_mode`` high, ``scan_enable`` low) is not one of the timed modes,
 and the equivalence proofs hold scan off. Capture has therefore been neither timed nor checked on the block.
@@ -611,8 +612,8 @@ Hand-off views
 ==============
 
 The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 21 read, and the netlists and the SDC of each mode
-are written from the same final database and constraint files. The views of run 21's block were
+parasitics are those that the sign-off of run 24 read, and the netlists and the SDC of each mode
+are written from the same final database and constraint files. The views of run 24's block were
 written afterwards from its final database and passed the comparison below.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
@@ -632,9 +633,9 @@ short.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 21 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
-       540 ports, 17,791 nets and 136,273 instances with the database. The tile's inside is checked
-       by the tile's sign-off, which passed in run 21.
+     - In run 24 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
+       540 ports, 17,805 nets and 136,215 instances with the database. The tile's inside is checked
+       by the tile's sign-off, which passed in run 24.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -646,53 +647,49 @@ short.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 21 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
+     - In run 24 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
        synthesized netlist and to the RTL with scan off, ``gatesim`` passed all bench runs and
        ``structure`` passed. The project's scan shift passed on all 16 chains.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 21 ``parasitics`` found all 17,363 loaded nets of the top annotated at all three
+     - In run 24 ``parasitics`` found all 17,377 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift`` and ``bist``
      - The block's constraints by mode
-     - In run 21 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+     - In run 24 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
        unconstrained and a reason for each of the 9 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.233 ns and hold +0.051 ns.
+       corners, with setup +0.200 ns and hold +0.031 ns.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 21 setup
-(+0.081 ns) and hold (+0.012 ns) are met in every mode. The ``levels`` check of your sign-off
-needs a PASS from the block's whole run on the same GDS and RTL, which run 21 gave (SIGNOFF PASS
-with 30 checks passed).
+of both levels and the nets across the tiles' edges annotated whole, and in run 24 setup
+(+0.200 ns), hold (+0.043 ns), the recovery of the tiles' registers from ``rst_n`` (+2.606 ns at
+slow) and their removal (+0.355 ns at fast) are met in every mode. The ``levels`` check of your sign-off
+needs a PASS from the block's whole run on the same GDS and RTL, which run 24 gave (SIGNOFF PASS
+with 30 checks passed, and 31 under the release bars).
 
 
-Open items in run 21
+Open items in run 24
 ====================
 
-Both levels of run 21 pass their sign-off, and all of the project's scripts pass. The top still
-misses one target of the specification, and its Liberty views are optimistic at ``cand_valid``.
-You inherit these until a release closes them.
+Both levels of run 24 pass their sign-off, and all of the project's scripts pass. The top's grid
+now meets its layer target. The block's Liberty views are still optimistic at ``cand_valid``, and
+you inherit this until a release closes it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40 20
 
    * - Item
-     - Run 21
+     - Run 24
      - Limit
-   * - Layers of the top's supply grid
-     - TopMetal1, with Metal5 landings only
-     - Metal5 and TopMetal1
    * - Liberty views at ``cand_valid[3:0]``
-     - Optimistic by up to 1.448 ns for hold at slow and 0.689 ns for setup at fast
+     - Optimistic by up to 1.448 ns for hold at slow and 0.689 ns for setup at fast (run 21)
      - 0.5 ps at every other port
 
-The grid and the reason for it are given in the specification (Layers and power grid). The views
-of ``cand_valid`` are described under Hand-off views.
+The views of ``cand_valid`` are described under Hand-off views.
 
-Two margins are thin. Timed flat, the recovery of ``u_tile2``'s configuration registers from the
-reset synchronizer has +0.081 ns, where the top's sign-off, which times the tiles through their
-views, reads its worst recovery at +0.403 ns, and flat hold has +0.012 ns at ``bist_read_data[17]``.
-Both pass.
+Two margins are thinner than in release 1.0. The top's hold is +0.031 ns from the input
+``link_data[135]`` (+0.051 ns in run 21), and the removal of ``rst_n`` at the synchronizer in
+``shift`` is +0.065 ns at fast (+0.278 ns). Both pass.

@@ -713,8 +713,11 @@ worst point moved into the spine (runs/22). Straps of 1.2 and 2.0 um and stacks 
 20.16 um gave the same drop. The straps take 23% of the top's Metal5 tracks in global routing,
 none of them in the middle of the spine. The grid stage fails when a rail loses a stack of the grid
 or a strap covers a rail of the other net (tests/pdn/strap_over_rail.tcl shows the check failing).
-With the straps the top's static drop is DROP_WITH against its 2.0%, against 0.262% without them
-(run 21), and the current density is at most DENSITY_WITH of the limit (run 23).
+With the straps the top's static drop on the workload is 0.209% on VDD and 0.202% on VSS against
+its 2.0% (run 24), where release 1.0 had 0.213% and 0.262% (run 21). The worst drop in the logic channels
+fell from 2.56 to 0.97 mV on VDD and from 3.14 to 1.37 mV on VSS, and the worst point now lies in
+the spine. The current density is at most 35.8%
+of the limit, in a tile's Metal5 strap pin.
 
 The specification's 3% static IR drop is shared between the levels, because their drops add. The
 tile is allowed 1.0% and the top 2.0%.

@@ -157,3 +157,70 @@ tile's ``rst_n``. On release 1.0's tile the layout and the view agree (recovery 
 recovery 0.2 ns shorter in a copy of the view, and the comparison fails there::
 
     compare_views tau_tile: FAIL: func slow: setup optimistic by 0.2000 ns at rst_n rise, 0.2000 ns beyond what is allowed
+
+Trial build of the top
+----------------------
+
+The top was built once with the straps and the tree, on this session's tile (which equals run 21's),
+stage by stage from the floorplan in the project folder, and signed off. Its first ECO aborted in
+the third pass: after a clock trim had put a buffer beside ``macro_read_address[4]``,
+``repair_design`` stopped with RSZ-0074 ("Failed to build tree from global routes for pin
+'_10319_/Y' and net '_01731_' ... found route to 1 pins, expected 3") and the tool ended on an
+uncaught exception. The ECO was run again after its repairs began to treat every output 0.05 ns
+stricter for hold (flow/tau_block/eco.tcl, "Repair output hold for the flat reading"), and its three
+passes then ended clean. The abort was not traced further and was not met again.
+
+The sign-off of that build failed only its drc check::
+
+    FAIL  drc          3 of 4 items passed, 1180 s
+            fail rule/M5.b: 24 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (65.50, 562.59)
+            in tau_block, (141.10, 562.59) in tau_block, (65.50, 1409.30) in tau_block and 21 more
+
+Every place is a crossing of a VDD TopMetal1 strap with a VDD Metal5 strap over an SRAM, where
+pdngen's Metal5 patch of the macro grid's stack ends at y 562.55 um and the strap starts at 562.62
+um. The two are the same net and touch through the via's own Metal5, so the 0.07 um between them is
+a notch. The flow now fills such a gap over the width of the landing, and reads the landings by
+their real Metal5 shapes instead of the via's outline. A diagnostic read of the Metal5 shapes with
+KLayout (a merged region's space and notch at 0.21 um) found the same 24 places on that build's DEF
+and none on the floorplan with the fill. Every other check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Trial build
+   * - setup, slow / hold, fast (sign-off)
+     - +0.233 / +0.051 ns
+     - +0.201 / +0.031 ns (hold from the input ``link_data[135]``)
+   * - static drop, VDD / VSS (sign-off)
+     - 0.213% / 0.262%
+     - 0.21% / 0.20%
+   * - flat timing, setup / hold
+     - +0.081 / +0.012 ns
+     - +0.201 / +0.043 ns
+   * - flat recovery into a tile, slow
+     - +0.081 ns (``u_tile2``)
+     - +2.606 ns (``u_tile2``)
+   * - flat removal into a tile, fast
+     - not read
+     - +0.355 ns (``u_tile0``)
+   * - clock insertion across the hierarchy, slow / fast
+     - 0.355 / 0.267 ns
+     - 0.314 / 0.241 ns
+   * - view comparison, both levels
+     - PASS
+     - PASS
+
+The flat recovery into ``u_tile2`` rose by 2.5 ns. The same path on release 1.0 rebuilt here and
+on the trial, in ns from the clock's edge at the port, at slow::
+
+                                         release 1.0     trial
+    u_reset_sync.stage[1] Q                  3.933       3.907
+    last top buffer before the tile pin      7.916       5.753   (fanout8605 buf_1 / reset_u_tile2_buffer buf_4)
+    u_tile2/input286 (tile's input buffer)   8.554       5.953
+    u_tile2/constant_k[54] RESET_B          10.951       8.320
+
+Release 1.0 reached the pin through two ``buf_4`` and two ``buf_1`` stages of 1.100 and 1.417 ns,
+and the slow edge at the pin cost the tile's own input buffer 0.638 ns, where the views assume the
+edge of a ``buf_4`` (0.200 ns in the trial).

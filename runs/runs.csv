@@ -105,3 +105,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 21,2026-12-22,a1b42ac,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; --release PASS; release 1.0
 21,2026-12-22,a1b42ac,tau_block,eco,0.233,0.000,0.051,,0,,,three passes; 18 tile clock buffers and 3 register buffers; antenna 68 to 0 nets
 21,2026-12-22,a1b42ac,tau_block,signoff,0.233,0.000,0.051,,0,7777197,19009,SIGNOFF PASS (30 checks); --release PASS (31); every own script passes; release 1.0
+22,2026-12-22,9e6ee78,tau_block,signoff,0.233,0.000,0.051,,0,7777197,19009,release 1.0 rebuilt on this machine; SIGNOFF PASS both levels; every figure equals run 21
+22,2026-12-22,82a986f,tau_block,signoff,0.201,0.000,0.031,,0,,,trial with Metal5 straps and reset tree; drc FAIL (24 M5.b notches); every other check and own script passes
+23,2026-12-22,111eabe,tau_block,signoff,0.200,0.000,0.031,,0,,,drc FAIL (48 TV1.a and TV1.b); tile SIGNOFF PASS; every own script passes
+24,2026-12-22,f174ef4,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; --release PASS; release 1.1
+24,2026-12-22,f174ef4,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks); --release PASS (31); every own script passes; release 1.1

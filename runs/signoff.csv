@@ -2,19 +2,19 @@ name,figure,value
 tau_block,bench_cycles,2739
 tau_block,bench_latency_cycles,19
 tau_block,bench_seeds_per_cycle,6
-tau_block,cell_area_um2,310794
+tau_block,cell_area_um2,312155
 tau_block,core_area_um2,7.69911e+06
 tau_block,die_area_um2,7.7772e+06
 tau_block,excepted_endpoints,16
 tau_block,exceptions,9
-tau_block,hold_slack_ns,0.050674
+tau_block,hold_slack_ns,0.031322
 tau_block,max_delays_ns,8.3167
 tau_block,period_ns,8.3167
-tau_block,power_mw,263.552
-tau_block,setup_slack_ns,0.23323
+tau_block,power_mw,263.631
+tau_block,setup_slack_ns,0.200486
 tau_block,synth_cells,11647
 tau_block,timed_endpoints,22350
-tau_block,wire_length_um,2.83695e+06
+tau_block,wire_length_um,2.8691e+06
 tau_tile,bench_cycles,2739
 tau_tile,bench_latency_cycles,19
 tau_tile,bench_seeds_per_cycle,6

@@ -29,8 +29,9 @@ the exception for them in doc/integration.rst (Hand-off views) no longer applies
 | `cand_data[127:0]` | loads `best_data` on the output clock gate | unchanged |
 
 The `cand_filled` flops keep their names and their places in the scan chains. Their instance
-suffix changes from `$_DFF_P_` to `$_DFF_PN0_` because of the added reset. Note that the layout ECO
-must close the gap that `output_valid` leaves in its chain.
+suffix changes from `$_DFF_P_` to `$_DFF_PN0_` because of the added reset. Removing `output_valid`
+takes one flop out of a top chain, while the design review (finding 17) requires every chain to keep
+its length. How the layout ECO keeps that chain's length is still open.
 
 ## Building the copies
 
