@@ -146,7 +146,7 @@ $(eval $(call stage,tau_block,grt,flow/tau_block/grt.tcl,\
 $(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
     $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
 $(eval $(call stage,tau_block,eco,flow/tau_block/eco.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/eco_procs.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
 $(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
     $(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
 
@@ -178,6 +178,7 @@ define view_step
 endef
 
 # One level's steps: extraction, Liberty at each corner, LEF and netlists, reports with the SDCs, GDS
+# The arguments are the level, the settings of each step and the level's build folder if not build/LEVEL.
 # The reports of every mode at slow and fast run THREADS at a time, each with its own log.
 define level_views
 	$(call view_step,$(1)_extract,LEVEL=$(1) CORNERS=slow $(2) openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -189,8 +190,22 @@ define level_views
 	    flow/views/physical.tcl)
 	$(call view_step,$(1)_reports,LEVEL=$(1) CORNERS=slow $(2) openroad -no_init -no_splash -exit -threads 1 \
 	    flow/views/reports.tcl)
-	$(call view_step,$(1)_gds,$(PYTHON_EXE) flow/views/gds.py --level $(1) --gds build/$(1)/final.gds --out $(VIEWS_DIR)/$(1))
+	$(call view_step,$(1)_gds,$(PYTHON_EXE) flow/views/gds.py --level $(1) --gds $(or $(3),build/$(1))/final.gds \
+	    --out $(VIEWS_DIR)/$(1))
 endef
+
+# Hand-off views of the candidate ECO's top, with the tile's views of make views
+.PHONY: candidate-views
+candidate-views: VIEWS_DIR := build/views_eco
+candidate-views:
+	@for file in $(ECO_BLOCK)/final.odb $(ECO_BLOCK)/final.gds build/views/tau_tile/tau_tile.lef; do \
+	    test -f $$file || { echo "candidate-views: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call level_views,tau_block,VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) BLOCK_BUILD=$(ECO_BLOCK) \
+	    TILE_ABSTRACT_DIR=build/views/tau_tile,$(ECO_BLOCK))
+	@awk '{ total += $$2 } END { printf "candidate-views: every step done in %d s\n", total }' $(VIEWS_DIR)/times.txt
 
 .PHONY: views
 views:
@@ -247,6 +262,41 @@ build/eco/tau_block.v: build/eco/tau_block.hash
 eco-rtl: build/eco/rtl/tau_block.sv build/eco/tb/tau_block_tb.sv
 eco-synth: build/eco/tau_block.v
 
+# Registered candidate port, as an ECO on the released top
+# The ECO stage starts from the released top's final database and the resynthesized patched netlist,
+# and writes its own eco and final stages under build/tau_block_eco. The final stage is the top's.
+ECO_BLOCK := build/tau_block_eco
+ECO_STAGE_SCRIPTS := flow/tau_block/eco_procs.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl
+
+$(ECO_BLOCK)/patch.hash: FORCE build/tau_block/final.hash build/eco/tau_block.v
+	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/candidate_patch.tcl $(ECO_STAGE_SCRIPTS) build/tau_block/final.hash \
+	    build/eco/tau_block.v)
+
+$(ECO_BLOCK)/patch.odb: $(ECO_BLOCK)/patch.hash | build/tau_block/final.odb
+	@mkdir -p $(ECO_BLOCK)
+	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=patch THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) -log $(ECO_BLOCK)/patch.log flow/tau_block/candidate_patch.tcl
+
+$(ECO_BLOCK)/eco.hash: FORCE $(ECO_BLOCK)/patch.hash
+	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/candidate_eco.tcl $(ECO_STAGE_SCRIPTS) $(ECO_BLOCK)/patch.hash)
+
+$(ECO_BLOCK)/eco.odb: $(ECO_BLOCK)/eco.hash | $(ECO_BLOCK)/patch.odb
+	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=eco THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) -log $(ECO_BLOCK)/eco.log flow/tau_block/candidate_eco.tcl
+
+$(ECO_BLOCK)/final.hash: FORCE $(ECO_BLOCK)/eco.hash
+	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) \
+	    $(ECO_BLOCK)/eco.hash)
+
+$(ECO_BLOCK)/final.odb: $(ECO_BLOCK)/final.hash | $(ECO_BLOCK)/eco.odb
+	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=final THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) -log $(ECO_BLOCK)/final.log flow/tau_block/final.tcl
+
+.PHONY: candidate-patch candidate-eco candidate-final
+candidate-patch: $(ECO_BLOCK)/patch.odb
+candidate-eco: $(ECO_BLOCK)/eco.odb
+candidate-final: $(ECO_BLOCK)/final.odb
+
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place
 
@@ -255,11 +305,11 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-coverage ci-mutants ci-early ci-floorplan-check
+.PHONY: ci ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-early ci-floorplan-check
 
 # CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
 ci:
-	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
+	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
 	@echo "ci: every step passed"
 
 ci-model:
@@ -268,6 +318,10 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) signoff/tau_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) signoff/tau_block.toml --only lock,design,bench --out $(CI_OUT)/block_bench
+
+# The bench on the registered candidate port's patched RTL and bench
+ci-eco-bench: eco-rtl
+	$(SIGNOFF) signoff/tau_block_eco.toml --only lock,design,bench --out $(CI_OUT)/block_eco_bench
 
 ci-coverage:
 	$(SIGNOFF) signoff/tau_block.toml --only coverage --out $(CI_OUT)/block_coverage

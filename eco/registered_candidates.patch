@@ -18,31 +18,20 @@
    input  logic         scan_enable,
    input  logic         discard,
    input  logic         row_valid,
-@@ -23,7 +24,6 @@
+@@ -23,7 +24,11 @@
    logic                    select_valid;
    logic                    crossing_open;
    logic                    final_valid;
 -  logic                    output_valid;
++  // output_valid no longer gates the port. It is kept as the register of
++  // release 1.0, which marks the cycle in which candidates leave, so that the
++  // scan chains keep their lengths and the checker below can compare the
++  // registered valids with it.
++  (* keep *) logic         output_valid;
    logic [1:0]              input_index;
    logic [1:0]              compare_index;
    logic [1:0]              select_index;
-@@ -56,7 +56,6 @@
-       select_valid <= 1'b0;
-       crossing_open <= 1'b0;
-       final_valid <= 1'b0;
--      output_valid <= 1'b0;
-     end
-     else begin
-       tag_valid <= {tag_valid[TILE_LATENCY-2:0], row_valid} & {TILE_LATENCY{keep}};
-@@ -65,7 +64,6 @@
-       select_valid <= compare_valid && keep;
-       crossing_open <= (crossing_open || select_valid && select_index == 2'd0) && keep;
-       final_valid <= select_valid && select_index == 2'd2 && crossing_open && keep;
--      output_valid <= final_valid && keep;
-     end
- 
-   // Stage clock gates
-@@ -145,14 +143,20 @@
+@@ -145,14 +150,20 @@
      .best_valid (best_valid));
  
    // Load the candidates after row 2
@@ -69,3 +58,12 @@
  
  `ifndef SYNTHESIS
    // Check the output spacing
+@@ -170,6 +181,8 @@
+     else if (|cand_valid) begin
+       assert (!reset_seen || enabled_cycles >= 2)
+         else $error("cand_valid repeated within three enabled cycles");
++      assert (!reset_seen || output_valid && enable)
++        else $error("cand_valid high outside an output cycle of release 1.0");
+       enabled_cycles <= 0;
+     end
+     else if (enable)

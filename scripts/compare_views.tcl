@@ -41,6 +41,11 @@ set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 # arc that matters is off by tens of picoseconds, so 0.5 ps separates the two.
 set tolerance [setting VIEW_TOLERANCE 0.0005]
 
+# Ports that one clock-to-output table must hold
+# Each port named here (glob patterns) must be within the tolerance on the other side too, that is, its
+# earliest and latest paths must fit one table. Empty by default.
+set one_table [setting ONE_TABLE_PORTS ""]
+
 # Read the modes from the level's sign-off configuration
 set modes {}
 foreach {match name sdc} [regexp -all -inline {\[\[mode\]\]\s*\nname = "(\w+)"\s*\nsdc = \["([^"]+)"\]} [read_file signoff/$::level.toml]] {
@@ -210,6 +215,7 @@ puts [format "%-6s %-7s %-20s %6s %10s %10s %10s %10s  %s" mode corner figure po
 foreach corner $corners {
     set residual($corner) ""
     set spread($corner) {}
+    set optimism_seen($corner) {}
     foreach {mode sdc} $modes {
         set layout [dict get [figures $out/layout_${mode}_$corner.tsv] figures]
         set timed [figures $out/view_${mode}_$corner.tsv]
@@ -274,6 +280,10 @@ foreach corner $corners {
                     if {$excess > $tolerance} {
                         dict set spread($corner) "$port $edge" 1
                     }
+                    if {![dict exists $optimism_seen($corner) "$port $edge"] \
+                            || $excess > [lindex [dict get $optimism_seen($corner) "$port $edge"] 0]} {
+                        dict set optimism_seen($corner) "$port $edge" [list $excess "$mode $kind"]
+                    }
                     if {$residual($corner) eq "" || $excess > [lindex $residual($corner) 0]} {
                         set residual($corner) [list $excess $kind "$mode $port $edge"]
                     }
@@ -298,6 +308,33 @@ foreach corner $corners {
 # The residual bounds how much later or earlier than the layout the view puts every path through the
 # level, so a top whose worst slack on that side exceeds it still meets the layout.
 foreach corner $corners {
+    if {[llength $one_table]} {
+        set held 0
+        dict for {key value} $optimism_seen($corner) {
+            lassign $key port edge
+            set matched 0
+            foreach pattern $one_table {
+                if {[string match $pattern $port]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} {
+                continue
+            }
+            incr held
+            if {[dict exists $spread($corner) "$port $edge"]} {
+                puts [format "compare_views %s: FAIL: %s %s: %s %s does not fit one table, optimistic by %.4f ns on the other side" \
+                    $::level $corner [lindex $value 1] $port $edge [lindex $value 0]]
+                set verdict FAIL
+            }
+        }
+        if {$held == 0} {
+            puts "compare_views $::level: FAIL: $corner: no figure of the ports $one_table"
+            set verdict FAIL
+        } else {
+            puts "compare_views $::level: $corner: $held other-side figures of $one_table checked against one table"
+        }
+    }
     if {$residual($corner) eq ""} {
         continue
     }

@@ -320,6 +320,8 @@ def main():
     parser.add_argument("--tile-netlist", default="build/tau_tile/place.v")
     parser.add_argument("--work", default=None)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--lengths", default=None,
+                        help="expected flops of each chain in port order, comma-separated, N*K for K chains of N")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
@@ -368,6 +370,26 @@ def main():
         else:
             polarity = ", inverting" if chain["inverted"] else ""
             print(f"scan_shift: chain {port:2d}: {chain['length']} flops traced{polarity}", flush=True)
+
+    # Compare the chain lengths with the expected ones
+    # A change after release must keep every chain's length, so that patterns written for the released
+    # netlist still shift correctly.
+    if arguments.lengths is not None:
+        expected = []
+        try:
+            for item in arguments.lengths.split(","):
+                value, _, count = item.partition("*")
+                expected.extend([int(value)] * (int(count) if count else 1))
+        except ValueError:
+            fail(f"cannot read --lengths {arguments.lengths}")
+        if len(expected) != len(chains):
+            fail(f"--lengths gives {len(expected)} chains, the netlist has {len(chains)}")
+        wrong = [f"chain {port}: {chains[port]['length']} flops, expected {expected[port]}"
+                 for port in sorted(chains)
+                 if not isinstance(chains[port], NetlistError) and chains[port]["length"] != expected[port]]
+        if wrong:
+            fail("chain lengths differ: " + "; ".join(wrong))
+        print(f"scan_shift: every chain has its expected length ({arguments.lengths})", flush=True)
 
     # Check that every scan flop and every chain of a hardened block sits on a chain
     for name, module_chains in cache.items():

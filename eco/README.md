@@ -25,13 +25,13 @@ the exception for them in doc/integration.rst (Hand-off views) no longer applies
 | register | released RTL | ECO |
 |---|---|---|
 | `u_collector.cand_filled[3:0]` | loads `best_valid` on the output clock gate, no reset | loads the expression above on the free clock, reset to 0 by `reset_n_sync` like `enable_q`, drives `cand_valid` |
-| `u_collector.output_valid` | gates `cand_valid` | removed, since nothing reads it any longer |
+| `u_collector.output_valid` | gates `cand_valid` | kept in place with `(* keep *)`: it no longer gates the port, but marks the cycle in which candidates leave, holds its place in the scan chain and is read by the collector's simulation check that `cand_valid` is high only where release 1.0 drove it |
 | `cand_data[127:0]` | loads `best_data` on the output clock gate | unchanged |
 
 The `cand_filled` flops keep their names and their places in the scan chains. Their instance
-suffix changes from `$_DFF_P_` to `$_DFF_PN0_` because of the added reset. Removing `output_valid`
-takes one flop out of a top chain, while the design review (finding 17) requires every chain to keep
-its length. How the layout ECO keeps that chain's length is still open.
+suffix changes from `$_DFF_P_` to `$_DFF_PN0_` because of the added reset. Since `output_valid`
+stays, the patched netlist has the same 2,119 registers as the released one, and no chain changes
+length (design review, finding 17).
 
 ## Building the copies
 
@@ -44,8 +44,38 @@ Run `make eco-synth` to synthesize the patched copy with flow/synth.tcl into
 build/eco/tau_block.v. A flop that drives an output port directly is named after the port by
 synthesis, so register_names.txt names the four valid flops back to `u_collector.cand_filled[k]`.
 
-The sign-off configuration is signoff/tau_block_eco.toml, with designs/tau_block_eco.json. It has
-no `[frozen]` table yet, because that comes with the layout ECO.
+The sign-off configuration is signoff/tau_block_eco.toml, with designs/tau_block_eco.json. Its
+`[frozen]` table starts from the released top's final database.
+
+## The layout ECO
+
+Run `make candidate-final` to build the ECO's top under build/tau_block_eco from the released top's
+final database (build/tau_block/final.odb) with flow/tau_block/candidate_eco.tcl, and finish it with
+the top's final stage (fill, GDS). The script
+
+1. checks that the resynthesized netlist and the layout have the same registers, but for the four
+   renamed `cand_filled` flops, and renames those;
+2. removes the four and3 gates after the registers and moves the port buffers onto the registers'
+   outputs, so that each register drives its port through the two buffers it had;
+3. removes the tie cells on the registers' reset pins and hangs the pins on a new buffer of the reset
+   tree;
+4. moves the registers' clock pins from the output clock gate's leaves to a new buffer on the free
+   clock;
+5. adds the branch of the `enable` port, six buf_4 repeaters about 500 um apart up the channel west
+   of `u_tile0` and east along the spine, and an and2 beside `u_collector.output_valid` that takes
+   that register's D input (`final_valid && keep`) and the branch;
+6. puts an and2 in front of each register for its `best_valid` bit;
+7. legalizes the new cells with every other cell locked, routes the touched nets, and runs the
+   antenna rounds and the extraction and repair passes of the top's ECO stage.
+
+The patch is written on nets that the layout already has, and is not a copy of the synthesized cone,
+which rebuilds about 80 gates of the discard term in front of the registers. Sign-off's equivalence
+check compares the patched layout with the resynthesized netlist register by register.
+
+`make signoff` ends with the ECO: `make candidate-final`, sign-off of signoff/tau_block_eco.toml,
+`make candidate-views` (the top's hand-off views from the ECO's layout, in build/views_eco) and
+`make candidate-checks` (flat timing, clock insertion, current density, the view check with every
+candidate output held by one table, and the scan shift with the released chain lengths).
 
 ## Bench runs
 
