@@ -435,5 +435,6 @@ puts "Candidate patch: [llength $::removed_fill] fill cells removed under the ne
 # Save the patched block
 # The repairs run in a session of their own. In this one, after the edits above, the first repair_design
 # stopped with EST-0104 (inconsistent parasitics state).
+check_markers
 check_legal
 save_stage patch

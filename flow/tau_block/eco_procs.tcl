@@ -209,6 +209,7 @@ proc route_touched {label {extra {}}} {
     puts "ECO: routing [llength $names] nets again ($label): [lrange $names 0 9]"
     set before [net_wires]
     detailed_route -output_drc [report_file drc] -droute_end_iter 20 -verbose 1
+    set ::routed_here 1
     set moved {}
     foreach name [changed_nets $before [net_wires]] {
         if {$name ni $names} {
@@ -394,21 +395,31 @@ proc repair_routed {hold_margin} {
     }
 }
 
+# Stop on markers
+# ALLOW_ROUTE_MARKERS=1 keeps them, as in the route stage. The router counts only what it routed in this
+# session, so a stage that routed nothing leaves the count to the stage that did, which checked it.
+proc check_markers {} {
+    if {![info exists ::routed_here]} {
+        puts "No detailed route in this stage: the markers were checked where the block was last routed"
+        return
+    }
+    set markers [detailed_route_num_drvs]
+    if {$markers > 0} {
+        puts "ROUTING MARKERS: $markers left, see [report_file drc]"
+        if {!([info exists ::env(ALLOW_ROUTE_MARKERS)] && $::env(ALLOW_ROUTE_MARKERS) eq "1")} {
+            write_db $::build/$::env(STAGE)_markers.odb
+            flow_fail "eco: $markers routing markers left, saved as $::env(STAGE)_markers.odb (set ALLOW_ROUTE_MARKERS=1 to keep them)"
+        }
+    }
+    puts "Routing markers: none"
+}
+
 # Check the repaired block, save it as the eco stage and report its timing on extracted wires
 proc finish_eco {} {
     set antenna_nets [check_antennas -report_file [report_file antenna]]
     puts "Antenna violations left on $antenna_nets nets"
 
-    # Stop on markers
-    # ALLOW_ROUTE_MARKERS=1 keeps them, as in the route stage.
-    set markers [detailed_route_num_drvs]
-    if {$markers > 0} {
-        puts "ROUTING MARKERS: $markers left, see [report_file drc]"
-        if {!([info exists ::env(ALLOW_ROUTE_MARKERS)] && $::env(ALLOW_ROUTE_MARKERS) eq "1")} {
-            write_db $::build/eco_markers.odb
-            flow_fail "eco: $markers routing markers left, saved as eco_markers.odb (set ALLOW_ROUTE_MARKERS=1 to keep them)"
-        }
-    }
+    check_markers
 
     # Check placement, constraints and supplies
     check_legal
