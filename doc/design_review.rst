@@ -157,14 +157,20 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
        shifts wrongly) and leave ``cand_filled[3:0]`` without a load.
      - medium
      - The ``cand_filled`` registers become the valid registers in place and keep their names and
-       chain positions.
-     - Scan shift on the ECO netlist with the chain lengths of the integration notes, and
-       equivalence against the patched RTL (release 1.2)
+       chain positions. ``output_valid``, which no longer gates the port, stays as a register, so
+       that the patched netlist keeps all 2,119 registers of the top.
+     - Scan shift on the ECO netlist with the chain lengths of the integration notes
+       (scripts/scan_shift.py ``--lengths``, which fails on a length one off), and equivalence
+       against the patched RTL's netlist (release 1.2, runs/25)
    * - 18
      - A frozen table that keeps placement, the clock tree or the logic fails on the ECO's first
        run, because the ECO changes registers' inputs and clock, removes gates and adds repeaters on
        the enable.
      - low
-     - The table keeps the ports, pins, pin order, outline and TopMetal1 layers, and lists every
-       changed, added or removed cell and moved neighbour under its exceptions with a reason.
-     - The ECO's own sign-off with its frozen group passing (release 1.2)
+     - The table keeps the ports, pins, pin order, outline and TopMetal1 and TopVia1 layers, and
+       keeps placement and the clock tree with the renamed registers, their clock buffers and the
+       removed gates excepted; the sign-off command refuses an exception that matches no change,
+       so the added gates and repeaters, which no kept group sees, are listed with their reasons
+       in the configuration's comments. The logic is held by the equivalence check instead. No
+       neighbour moves: the ECO legalizes with every other cell locked.
+     - The ECO's own sign-off with its frozen group passing (release 1.2, runs/25)

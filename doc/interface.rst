@@ -5,8 +5,10 @@ Supercell tau classifier interface
 ``tau_block`` is a single-clock block. Every port except ``rst_n`` is synchronous to the rising
 edge of ``clk``. Every input except ``rst_n``, ``scan_enable`` and ``scan_mode`` is taken by a port
 register, and a value that you present in the cycle before edge n is taken at edge n. Every output
-comes from a register, and ``cand_valid`` is also masked by ``enable_q``. The data formats and the
-processing are given in the specification.
+comes from a register through buffers only. ``cand_valid`` is low in every cycle in which
+``enable_q`` is low: its register samples the ``enable`` port at the same edge as ``enable_q``
+(specification, Candidate output registers; release 1.2). The data formats and the processing are
+given in the specification.
 
 
 Block ports
