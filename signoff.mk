@@ -53,7 +53,9 @@ view-check:
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
 # The tile's sign-off runs beside the block's build, since the block only reads the tile's views and GDS.
-# A block that does not build stops the run there.
+# A block that does not build stops the run there. The registered candidate port's ECO is then built on
+# the released top, with the patched RTL and bench copies that its sign-off reads, and signed off, and
+# its views and own checks follow.
 signoff:
 	$(MAKE) tile-final tile-abstract
 	@mkdir -p $(OWN_CHECKS); \
@@ -75,7 +77,7 @@ signoff:
 	$(PYTHON) scripts/scan_shift.py tau_block build/tau_block/final.v --tile-netlist build/tau_tile/final.v \
 	    --work $(OWN_CHECKS)/scan_tau_block || failed="$$failed scan:tau_block"; \
 	scripts/xcheck.sh rtl $(OWN_CHECKS)/xcheck || failed="$$failed xcheck"; \
-	if $(MAKE) candidate-final; then \
+	if $(MAKE) eco-rtl candidate-final; then \
 	    signoff run signoff/tau_block_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF) 2>&1 \
 	        | tee $(OWN_CHECKS)/signoff_tau_block_eco.log; \
 	    tail -n 1 $(OWN_CHECKS)/signoff_tau_block_eco.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_block_eco"; \
