@@ -10,11 +10,15 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.1. Figures measured on the layout come from run 24, whose record in
-runs/ (Release 1.1 run) holds the sign-off reports, unless a table names run 21 (release 1.0). The
-outline, the pins and the TopMetal1 straps of release 1.1 are those of release 1.0, so their tables
-from run 21 hold for both. Both the tile and the top of run 24 are signed off. The items that are
-still open or have little margin are listed at the end.
+These notes describe release 1.2. Figures measured on the layout come from run 25, whose record in
+runs/ (Release 1.2 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
+run 21 (release 1.0). Release 1.2 is release 1.1's top with the registered candidate port made as
+an ECO (specification, Candidate output registers): ``cand_valid[3:0]`` leave their registers
+through buffers only, and the block's views now hold them in one table. The outline, the pins, the
+grid and every other cell are those of release 1.1, and the outline, pins and TopMetal1 straps
+those of release 1.0, so the tables of runs 21 and 24 hold for release 1.2 where they name those
+runs. The tile and the ECO's top of run 25 are signed off. The items that are still open or have
+little margin are listed at the end.
 
 
 Placement
@@ -533,7 +537,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (runs 21 and 24)
+.. list-table:: Scan chains of the final netlists (runs 21, 24 and 26)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -611,18 +615,25 @@ readout).
 Hand-off views
 ==============
 
-The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 24 read, and the netlists and the SDC of each mode
-are written from the same final database and constraint files. The views of run 24's block were
-written afterwards from its final database and passed the comparison below.
+The hand-off set is written by ``make views`` (the tile, and release 1.1's top) and
+``make candidate-views`` (release 1.2's top) from the final databases of a run. The GDS and the
+parasitics are those that the sign-off of run 26 read, and the netlists and the SDC of each mode
+are written from the same final database and constraint files. The views of run 26's release 1.2
+top were written from its final database and passed the comparison below.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
-paths and the fast view the earliest. ``cand_valid[3:0]`` have earliest and latest paths 2.0 ns
-apart, so their slow view is optimistic for hold by up to 1.448 ns and their fast view for setup
-by up to 0.689 ns. Time those four outputs from the netlist and SPEF if your path from them is
-short.
+paths and the fast view the earliest. From release 1.2 every output leaves its register through
+buffers only, so one table holds each: the view check requires it of ``cand_data`` and
+``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 25. In releases
+1.0 and 1.1 ``cand_valid[3:0]`` passed an AND gate after their registers, and their slow view was
+optimistic for hold by up to 1.70 ns and their fast view for setup by up to 0.81 ns.
+
+The ECO added a ``sg13g2_buf_8`` on the ``enable`` port's net, the root of the branch that takes
+the port to the candidate registers, so the pin's capacitance in the views rose from 3.8 fF to
+12.7 fF at slow. The port's 4.5 ns input budget is unchanged; the branch meets it by +0.69 ns
+inside the block.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -633,9 +644,9 @@ short.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 24 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
-       540 ports, 17,805 nets and 136,215 instances with the database. The tile's inside is checked
-       by the tile's sign-off, which passed in run 24.
+     - In run 26 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
+       540 ports, 17,812 nets and 136,225 instances with the database. The tile's inside is checked
+       by the tile's sign-off, which passed in run 26.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -643,53 +654,46 @@ short.
    * - Liberty at slow, typical and fast
      - The block's port timing, one corner a view
      - Compared with the block's timing on its extracted parasitics at the same corner by the
-       project's view check, which fails on any optimism beyond 0.5 ps outside ``cand_valid``.
+       project's view check, which fails on any optimism beyond 0.5 ps, and on any candidate output
+       that one table cannot hold.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 24 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
-       synthesized netlist and to the RTL with scan off, ``gatesim`` passed all bench runs and
-       ``structure`` passed. The project's scan shift passed on all 16 chains.
+     - In run 26 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
+       patched RTL's netlist and to the patched RTL with scan off, ``gatesim`` passed all bench
+       runs and ``structure`` passed. The project's scan shift passed on all 16 chains, each of
+       release 1.1's length.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 24 ``parasitics`` found all 17,377 loaded nets of the top annotated at all three
+     - In run 26 ``parasitics`` found all 17,384 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift`` and ``bist``
      - The block's constraints by mode
-     - In run 24 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+     - In run 26 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
        unconstrained and a reason for each of the 9 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.200 ns and hold +0.031 ns.
+       corners, with setup +0.200 ns and hold +0.032 ns.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 24 setup
-(+0.200 ns), hold (+0.043 ns), the recovery of the tiles' registers from ``rst_n`` (+2.606 ns at
-slow) and their removal (+0.355 ns at fast) are met in every mode. The ``levels`` check of your sign-off
-needs a PASS from the block's whole run on the same GDS and RTL, which run 24 gave (SIGNOFF PASS
-with 30 checks passed, and 31 under the release bars).
+of both levels and the nets across the tiles' edges annotated whole, and in run 26 setup
+(+0.200 ns), hold (+0.036 ns), the recovery of the tiles' registers from ``rst_n`` (+2.504 ns at
+slow) and their removal (+0.355 ns at fast) are met in every mode on release 1.2's top. The
+``levels`` check of your sign-off needs a PASS from the block's whole run on the same GDS and RTL,
+which run 26 gave for release 1.2's top (configuration tau_block_eco: RELEASE_COUNTS).
 
 
-Open items in run 24
+Open items in run 26
 ====================
 
-Both levels of run 24 pass their sign-off, and all of the project's scripts pass. The top's grid
-now meets its layer target. The block's Liberty views are still optimistic at ``cand_valid``, and
-you inherit this until a release closes it.
+Both levels of run 26 pass their sign-off, release 1.2's top included, and all of the project's
+scripts pass. The block's views now hold every output in one table, so no item of the views is
+left to you. Release 1.2 changes three figures at the ports: the ``enable`` pin's capacitance
+(3.8 fF to 12.7 fF at slow, Hand-off views), the insertion of the ``cand_valid`` registers, which
+clock 0.33 ns before the top's mean at slow (port skew 0.322 ns, within 0.5 ns), and the flat
+recovery into the tiles (+2.606 ns to +2.504 ns), since the valid registers' reset buffer hangs on
+a trunk net of the reset tree.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - Item
-     - Run 24
-     - Limit
-   * - Liberty views at ``cand_valid[3:0]``
-     - Optimistic by up to 1.448 ns for hold at slow and 0.689 ns for setup at fast (run 21)
-     - 0.5 ps at every other port
-
-The views of ``cand_valid`` are described under Hand-off views.
-
-Two margins are thinner than in release 1.0. The top's hold is +0.031 ns from the input
-``link_data[135]`` (+0.051 ns in run 21), and the removal of ``rst_n`` at the synchronizer in
+Two margins are thinner than in release 1.0. The top's hold is +0.032 ns from the input
+``link_data[135]`` (+0.051 ns in run 21, +0.031 ns in run 24), and the removal of ``rst_n`` at the synchronizer in
 ``shift`` is +0.065 ns at fast (+0.278 ns). Both pass.

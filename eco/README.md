@@ -50,8 +50,8 @@ The sign-off configuration is signoff/tau_block_eco.toml, with designs/tau_block
 ## The layout ECO
 
 Run `make candidate-final` to build the ECO's top under build/tau_block_eco from the released top's
-final database (build/tau_block/final.odb) with flow/tau_block/candidate_eco.tcl, and finish it with
-the top's final stage (fill, GDS). The script
+final database (build/tau_block/final.odb) in two stages, patch and eco, and finish it with the
+top's final stage (fill, GDS). The stages
 
 1. checks that the resynthesized netlist and the layout have the same registers, but for the four
    renamed `cand_filled` flops, and renames those;
@@ -59,20 +59,24 @@ the top's final stage (fill, GDS). The script
    outputs, so that each register drives its port through the two buffers it had;
 3. removes the tie cells on the registers' reset pins and hangs the pins on a new buffer of the reset
    tree;
-4. moves the registers' clock pins from the output clock gate's leaves to a new buffer on the free
-   clock;
-5. adds the branch of the `enable` port, six buf_4 repeaters about 500 um apart up the channel west
-   of `u_tile0` and east along the spine, and an and2 beside `u_collector.output_valid` that takes
-   that register's D input (`final_valid && keep`) and the branch;
+4. moves the registers' clock pins from the output clock gate's leaves to two new buffers in series
+   on the free clock, since the free nets with room near them arrive 0.5 ns or more before the
+   mean;
+5. adds the branch of the `enable` port, six buf_8 repeaters about 515 um apart up the channel
+   west of `u_tile0` and east along the middle of the spine, and an and2_2 beside
+   `u_collector.output_valid` that takes that register's D input (`final_valid && keep`) and the
+   branch, with a buf_4 halfway along its 630 um to the registers;
 6. puts an and2 in front of each register for its `best_valid` bit;
-7. legalizes the new cells with every other cell locked, routes the touched nets, and runs the
-   antenna rounds and the extraction and repair passes of the top's ECO stage.
+7. legalizes the new cells with every other cell locked, routes the touched nets and runs the
+   antenna rounds (flow/tau_block/candidate_patch.tcl, the patch stage), and then, in a session of
+   its own, the extraction and repair passes of the top's ECO stage
+   (flow/tau_block/candidate_eco.tcl, the eco stage).
 
 The patch is written on nets that the layout already has, and is not a copy of the synthesized cone,
 which rebuilds about 80 gates of the discard term in front of the registers. Sign-off's equivalence
 check compares the patched layout with the resynthesized netlist register by register.
 
-`make signoff` ends with the ECO: `make candidate-final`, sign-off of signoff/tau_block_eco.toml,
+`make signoff` ends with the ECO: `make eco-rtl candidate-final`, sign-off of signoff/tau_block_eco.toml,
 `make candidate-views` (the top's hand-off views from the ECO's layout, in build/views_eco) and
 `make candidate-checks` (flat timing, clock insertion, current density, the view check with every
 candidate output held by one table, and the scan shift with the released chain lengths).
