@@ -161,7 +161,7 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
        that the patched netlist keeps all 2,119 registers of the top.
      - Scan shift on the ECO netlist with the chain lengths of the integration notes
        (scripts/scan_shift.py ``--lengths``, which fails on a length one off), and equivalence
-       against the patched RTL's netlist (release 1.2, runs/25)
+       against the patched RTL's netlist (release 1.2, runs/26)
    * - 18
      - A frozen table that keeps placement, the clock tree or the logic fails on the ECO's first
        run, because the ECO changes registers' inputs and clock, removes gates and adds repeaters on
@@ -173,4 +173,4 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
        so the added gates and repeaters, which no kept group sees, are listed with their reasons
        in the configuration's comments. The logic is held by the equivalence check instead. No
        neighbour moves: the ECO legalizes with every other cell locked.
-     - The ECO's own sign-off with its frozen group passing (release 1.2, runs/25)
+     - The ECO's own sign-off with its frozen group passing (release 1.2, runs/26)

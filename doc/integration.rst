@@ -10,14 +10,14 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.2. Figures measured on the layout come from run 25, whose record in
+These notes describe release 1.2. Figures measured on the layout come from run 26, whose record in
 runs/ (Release 1.2 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
 run 21 (release 1.0). Release 1.2 is release 1.1's top with the registered candidate port made as
 an ECO (specification, Candidate output registers): ``cand_valid[3:0]`` leave their registers
 through buffers only, and the block's views now hold them in one table. The outline, the pins, the
 grid and every other cell are those of release 1.1, and the outline, pins and TopMetal1 straps
 those of release 1.0, so the tables of runs 21 and 24 hold for release 1.2 where they name those
-runs. The tile and the ECO's top of run 25 are signed off. The items that are still open or have
+runs. The tile and the ECO's top of run 26 are signed off. The items that are still open or have
 little margin are listed at the end.
 
 
@@ -626,7 +626,7 @@ the worst figure that the block's own extracted timing gives in any mode, under 
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
 paths and the fast view the earliest. From release 1.2 every output leaves its register through
 buffers only, so one table holds each: the view check requires it of ``cand_data`` and
-``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 25. In releases
+``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 26. In releases
 1.0 and 1.1 ``cand_valid[3:0]`` passed an AND gate after their registers, and their slow view was
 optimistic for hold by up to 1.70 ns and their fast view for setup by up to 0.81 ns.
 
@@ -680,7 +680,8 @@ of both levels and the nets across the tiles' edges annotated whole, and in run 
 (+0.200 ns), hold (+0.036 ns), the recovery of the tiles' registers from ``rst_n`` (+2.504 ns at
 slow) and their removal (+0.355 ns at fast) are met in every mode on release 1.2's top. The
 ``levels`` check of your sign-off needs a PASS from the block's whole run on the same GDS and RTL,
-which run 26 gave for release 1.2's top (configuration tau_block_eco: RELEASE_COUNTS).
+which run 26 gave for release 1.2's top (configuration tau_block_eco: SIGNOFF PASS with 31 checks passed, and 32 under the release
+bars).
 
 
 Open items in run 26

@@ -7,7 +7,15 @@ under the project folder, on an empty build folder, left to run to its end. It r
 their own scripts, and then built the registered candidate port as an ECO on that top
 (``make candidate-final``), ran the whole ``signoff run signoff/tau_block_eco.toml``, wrote the
 ECO top's hand-off views (``make candidate-views``) and ran its own scripts
-(``make candidate-checks``). RUN26_SUMMARY
+(``make candidate-checks``). It took 103 minutes (6,198 s) and ended with::
+
+    signoff: every level passed sign-off and every own check passed
+
+``tau_tile`` (28 checks), ``tau_block`` (30) and ``tau_block_eco`` (31) give SIGNOFF PASS, and every
+own script passes on both tops. The tile and release 1.1's top repeat run 24: every figure that
+runs/signoff.csv records for them is unchanged, and the top's ECO netlist is byte for byte run 24's.
+The release bars (``--release``) were run afterwards on the ECO's databases
+(runs/reports/release_26.txt). Release 1.2 is built from this run.
 
 Run 25
 ------
@@ -116,4 +124,72 @@ Checks of the project seen failing
 - scripts/scan_shift.py with ``--lengths 530,531,530,529,1134*12`` on release 1.1's netlist fails:
   ``chain 3: 528 flops, expected 529``.
 
-RUN25_RESULTS
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24 (release 1.1)
+     - Run 26 (release 1.2, ``tau_block_eco``)
+   * - setup, slow (sign-off)
+     - +0.200 ns
+     - +0.200 ns (the enable branch +0.69 ns in the trial's report)
+   * - hold, fast (sign-off)
+     - +0.031 ns
+     - +0.032 ns (input ``link_data[135]``)
+   * - removal of ``rst_n``, shift, fast (sign-off)
+     - +0.065 ns
+     - +0.065 ns
+   * - port skew, slow (sign-off)
+     - 0.363 ns
+     - 0.322 ns
+   * - clock slew, typical
+     - 69.2 ps
+     - 69.2 ps
+   * - static drop (sign-off)
+     - 0.209%
+     - 0.209%
+   * - current density, top, worst share of the limit
+     - 35.8%
+     - 35.8%
+   * - power on the workload, top
+     - 263.6 mW
+     - 263.7 mW
+   * - cells placed at the top
+     - 19,062
+     - 19,069
+   * - frozen: cells added / removed / moved, nets rerouted
+     - 
+     - 19 / 12 / 0, 45 (goals 25 / 12 / 0, 60)
+   * - equivalence with the patched RTL's netlist
+     - 
+     - 164 outputs, 2,127 next states, 2,119 clocks and resets, 4,272 macro inputs proved
+   * - flat timing, setup / hold
+     - +0.200 / +0.043 ns
+     - +0.200 / +0.036 ns
+   * - flat recovery into a tile, slow / removal, fast
+     - +2.606 / +0.355 ns
+     - +2.504 / +0.355 ns
+   * - clock insertion across the hierarchy, slow / fast
+     - 0.314 / 0.241 ns
+     - 0.313 / 0.241 ns
+   * - view comparison, top, other side at the candidate outputs
+     - up to 1.70 ns at slow, 0.81 ns at fast (fails the one-table check)
+     - at most 0.1 ps (``cand_valid[2]``, fast); one figure of the whole top beyond 0.5 ps
+       (``bist_read_data[14]``, 0.6 ps at slow, as in run 24)
+   * - scan chains, top
+     - 530, 531, 530, 528 and 12 x 1,134
+     - the same (``--lengths``), shift passes
+   * - mutants, coverage (patched RTL)
+     - 
+     - 100% and 100% in control; 99.8% of lines, 99.3% of branches
+
+Flat recovery into the tiles fell by 0.10 ns because the valid registers' reset buffer hangs on a
+trunk net of the reset tree (``reset_trunk_1_net``). Flat hold fell from +0.043 ns to +0.036 ns at
+fast; the path was not traced. The layout picture of the ECO's top is runs/images/block_26_final.png;
+at this scale it shows no difference from release 1.1's.
+
+Reports: runs/reports/tile_26_signoff.txt, block_26_signoff.txt (release 1.1's top),
+block_eco_26_signoff.txt, own_checks_26.txt, release_26.txt and views_one_table_24.txt.

@@ -110,3 +110,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 23,2026-12-22,111eabe,tau_block,signoff,0.200,0.000,0.031,,0,,,drc FAIL (48 TV1.a and TV1.b); tile SIGNOFF PASS; every own script passes
 24,2026-12-22,f174ef4,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; --release PASS; release 1.1
 24,2026-12-22,f174ef4,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks); --release PASS (31); every own script passes; release 1.1
+25,2026-12-22,34eb293,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS; release 1.1 rebuilt with run 24's figures; tile SIGNOFF PASS
+25,2026-12-22,34eb293,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,FAIL: design; bench; coverage; mutants; gatesim; power; ir; goals for want of the patched bench copy; frozen and equiv pass
+26,2026-12-22,3e683ae,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; as run 24
+26,2026-12-22,3e683ae,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks); release 1.1's top as run 24
+26,2026-12-22,3e683ae,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks); --release PASS (32); ECO 19 added 12 removed 0 moved 45 nets rerouted; every own script passes; release 1.2

@@ -7,7 +7,7 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of release 1.2 (run 25): SRAM banks in the west, six tiles around the spine](runs/images/block_25_final.png)
+![Routed top level of release 1.2 (run 26): SRAM banks in the west, six tiles around the spine](runs/images/block_26_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
 and the design review is doc/design_review.rst. Run records are in runs/.
@@ -15,7 +15,7 @@ The notes for placing the block on the chip are in doc/integration.rst.
 
 ## Release 1.2
 
-Release 1.2 is the design of commit 34eb293, from which run 25 built it (runs/25). It is release
+Release 1.2 is the design of commit 3e683ae, from which run 26 built it (runs/26). It is release
 1.1's routed top with one change made as an ECO, the registered candidate port (specification,
 "Candidate output registers"; eco/README.md):
 
@@ -29,11 +29,22 @@ Release 1.2 is the design of commit 34eb293, from which run 25 built it (runs/25
   in eco/registered_candidates_tb.patch (`make eco-rtl`, `make eco-synth`). rtl/ stays release
   1.1's.
 - The layout change is flow/tau_block/candidate_patch.tcl and candidate_eco.tcl on release 1.1's
-  final top (`make candidate-final`, in build/tau_block_eco). ECO_FIGURES
+  final top (`make candidate-final`, in build/tau_block_eco). It added 15 cells (six buf_8
+  repeaters on the enable branch, five and2 gates, two clock buffers, a reset buffer and a buf_4
+  on the enable term), removed 8 (the four and3 gates after the registers and the four tie cells
+  on their reset pins), renamed the four registers for their new reset and moved no other cell.
+  It routed 32 nets (15 new, 17 whose pins changed), the router moved the wires of 5 more to
+  clear its markers, and 8 nets went with the removed cells: 45 nets in all, the sign-off's
+  nets_rerouted. The frozen group counts cells_added 19 and cells_removed 12, the renamed
+  registers on both sides, and cells_moved 0. The repair passes found nothing to repair.
 - The tile, the top's outline, pins, pin order, grid and every other cell are those of release 1.1,
   which the sign-off's frozen table checks against the released database.
 
-RELEASE12_VERDICT
+Run 26 signs release 1.2 off: SIGNOFF PASS on `tau_tile` (28 checks), on release 1.1's top
+`tau_block` (30) and on the ECO's top `tau_block_eco` (31), PASS under the release bars on
+`tau_block_eco` (32 checks, runs/reports/release_26.txt), and every own script of both tops passes, the ECO's views with
+every candidate output in one table and its scan chains at release 1.1's lengths. The tag `v1.2`
+is on the records commit (local only; there is no remote to push it to).
 
 Release 1.1 is tagged `v1.1` (commit 1d99197, design of f174ef4, run 24), and release 1.0 `v1.0`
 (commit 9e6ee78, design of a1b42ac, run 21). To build either, check out its tag in a fresh clone
@@ -60,7 +71,7 @@ order, macro places, budgets and margins.
 
 Run 24 signed release 1.1 off: SIGNOFF PASS on both levels, PASS under the release bars on the
 same databases, and every own script passed. Run 22 rebuilt release 1.0 from its tag on the current
-machine with every figure of run 21 repeated, and run 25 rebuilt release 1.1's top with every
+machine with every figure of run 21 repeated, and runs 25 and 26 rebuilt release 1.1's top with every
 figure of run 24 repeated before the ECO.
 
 The hand-off views are GDS, LEF, Liberty at slow, fast and typical, netlists with and without
