@@ -108,7 +108,7 @@ export TILE_ABSTRACT_DIR := build/tau_tile/abstract$(if $(filter final,$(ABSTRAC
 TILE_ABSTRACT := $(TILE_ABSTRACT_DIR)/tau_tile.lef $(foreach corner,$(CORNER_VIEWS),$(TILE_ABSTRACT_DIR)/tau_tile_$(corner).lib)
 
 VIEW_CALIBRATION := flow/views/calibrate.tcl flow/views/figures.tcl flow/views/lef.tcl signoff/tau_tile.toml \
-    constraints/tau_tile_shift.sdc
+    constraints/tau_tile_shift.sdc constraints/tau_tile_capture.sdc
 
 $(TILE_ABSTRACT_DIR).hash: FORCE build/tau_tile/$(ABSTRACT_STAGE).hash
 	$(call content_hash,$(TILE_SETUP) flow/tau_tile/abstract.tcl $(VIEW_CALIBRATION) build/tau_tile/$(ABSTRACT_STAGE).hash)

@@ -75,7 +75,8 @@
     "sdc": [
       "constraints/tau_block_func.sdc",
       "constraints/tau_block_shift.sdc",
-      "constraints/tau_block_bist.sdc"
+      "constraints/tau_block_bist.sdc",
+      "constraints/tau_block_capture.sdc"
     ]
   },
   "goal": {

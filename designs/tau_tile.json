@@ -72,7 +72,8 @@
     "config": "flow/tau_tile/setup.tcl",
     "sdc": [
       "constraints/tau_tile_func.sdc",
-      "constraints/tau_tile_shift.sdc"
+      "constraints/tau_tile_shift.sdc",
+      "constraints/tau_tile_capture.sdc"
     ]
   },
   "goal": {

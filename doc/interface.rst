@@ -334,6 +334,28 @@ Scan
 In ``shift`` mode (``scan_mode`` and ``scan_enable`` high) every chain shifts one bit per rising
 edge of ``clk``. ``scan_in`` is taken at the edge and ``scan_out`` changes after it.
 
+In ``capture`` mode (``scan_mode`` high, ``scan_enable`` and ``bist_enable`` low) one rising edge of
+``clk`` loads every scan flop from its functional input, with the clock gates following their
+enables, and ``rst_n`` acting directly on the reset pins. The capture edge comes one scan period
+(40 ns) after the last shift edge. ``scan_enable`` must be low at every scan flop and clock gate
+before the capture edge and stay low until the edge has passed.
+
+.. list-table:: ``scan_enable`` around the capture edge C
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Time, from the block's mean clock arrival
+   * - ``scan_enable`` falls
+     - At or after edge C - 1 and at most 16 ns after it (40% of the period, as for every port)
+   * - ``scan_enable`` rises
+     - At or after edge C
+   * - Other inputs
+     - Held, or changed within 16 ns after edge C - 1, as timed in ``capture``
+
+The shift edge after the capture edge unloads the captured state. ``scan_mode`` stays high from the
+first shift edge to the last.
+
 
 Reset
 =====

@@ -771,6 +771,19 @@ ends on the first stage of the reset synchronizer.
    * - ``bist``
      - ``bist_enable`` high
      - 8.3167 ns
+   * - ``capture``
+     - ``scan_mode`` high, ``scan_enable`` and ``bist_enable`` low
+     - 40 ns
+
+A test pattern is loaded in ``shift``, takes one capture edge in ``capture`` and is unloaded in
+``shift`` again, all at the 40 ns scan clock. In ``capture`` every scan flop takes its functional
+input and every clock gate follows its own enable, so the capture edge times the functional paths at
+the scan period. Setup is loose there. The mode exists for hold at the fast corner on the capture
+edge, and for the recovery and removal of ``rst_n``, which ``scan_mode`` brings straight to the
+reset pins. Every port has 40% of the period outside the block in both scan modes, and
+``scan_enable`` is held to the same budget around the capture edge: it must be low from 16 ns after
+the edge before the capture edge until the capture edge itself (see the interface description,
+Scan).
 
 Clock gates are the kit cell ``sg13g2_slgcp_1`` behind the wrapper ``tau_clock_gate`` (GATE is the
 enable term, SCE is ``scan_enable``). Every pipeline stage has a gate enabled by ``enable_q``, and

@@ -32,7 +32,7 @@ if {![info exists ::env(LEVEL)]} {
     set failed 0
     set pipes {}
     foreach level {tau_tile tau_block} {
-        foreach corner {slow fast} {
+        foreach corner {slow typ fast} {
             puts "clock_insertion: starting $level at $corner"
             set command [list env LEVEL=$level CORNER=$corner sta -no_init -no_splash -threads 1 -exit [info script]]
             lappend pipes [open "|$command 2>@1"] ${level}_$corner
@@ -47,7 +47,7 @@ if {![info exists ::env(LEVEL)]} {
         incr failed [catch {close $pipe}]
         puts [join [lsearch -all -inline -regexp [split $text "\n"] {^(tau_|clock_insertion .*(FAIL|mean of))}] "\n"]
     }
-    puts "clock_insertion: [expr {$failed ? "FAIL in $failed of 4 sessions" : "PASS"}], logs in $out"
+    puts "clock_insertion: [expr {$failed ? "FAIL in $failed of 6 sessions" : "PASS"}], logs in $out"
     exit [expr {$failed > 0}]
 }
 
@@ -57,11 +57,13 @@ set ::session "$level $corner"
 
 # Check the inputs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib]
+set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib]
+# The clock network has the same case analysis in func and capture, and its gates pass the clock in
+# shift, so the functional constraints give every mode's insertion.
 set sdc constraints/${level}_func.sdc
 set levels [expr {$level eq "tau_tile" ? "tile" : "tile block"}]
 if {$level eq "tau_block"} {
-    lappend libs $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
+    lappend libs $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner].lib
 }
 set view $tile_views/tau_tile_$corner.lib
 foreach file [list {*}$libs $sdc $view {*}[dict values $netlists] {*}[dict values $spef_dirs]] {

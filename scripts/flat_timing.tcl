@@ -56,7 +56,7 @@ if {![info exists ::env(MODE)]} {
         puts $text
 
         set pipes {}
-        foreach mode {func shift bist} {
+        foreach mode {func shift bist capture} {
             puts "flat_timing: starting $mode at $corner"
             set command [list env MODE=$mode CORNER=$corner sta -no_init -no_splash -threads 1 -exit [info script]]
             lappend pipes [open "|$command 2>@1"] $out/${mode}_$corner.log
@@ -70,7 +70,7 @@ if {![info exists ::env(MODE)]} {
             puts [join [lsearch -all -inline -glob [split $text "\n"] "flat_timing *"] "\n"]
         }
     }
-    puts "flat_timing: [expr {$failed ? "FAIL in $failed of 6 sessions" : "PASS"}], logs and paths in $out"
+    puts "flat_timing: [expr {$failed ? "FAIL in $failed of 8 sessions" : "PASS"}], logs and paths in $out"
     exit [expr {$failed > 0}]
 }
 

@@ -22,6 +22,10 @@ sdc = ["constraints/tau_block_shift.sdc"]
 name = "bist"
 sdc = ["constraints/tau_block_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tau_block_capture.sdc"]
+
 # Hardened tile, placed six times
 [[macro]]
 name = "tau_tile"
@@ -35,7 +39,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage"]
 modes = ["func", "bist"]
-reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer tau_reset_sync; scan_mode bypasses it in the shift mode"
+reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer tau_reset_sync; scan_mode bypasses it in the shift and capture modes"
 
 # Scan is stitched after synthesis
 [[inserted]]

@@ -18,7 +18,7 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 

@@ -25,6 +25,10 @@ sdc = ["constraints/tau_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tau_tile_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tau_tile_capture.sdc"]
+
 [[timing.port]]
 name = ["enable", "rst_n"]
 modes = ["func"]
@@ -53,7 +57,7 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

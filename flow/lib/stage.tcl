@@ -27,7 +27,7 @@ proc read_constraints {} {
         }
     }
 
-    # Free the scan ports that the mode holds, so that shift paths get hold repair
+    # Free the scan ports that the mode holds, so that shift and capture paths get hold repair
     unset_case_analysis [get_ports scan_enable]
     unset_case_analysis [get_ports scan_mode]
 

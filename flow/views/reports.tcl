@@ -59,6 +59,49 @@ foreach {side name} {max setup min hold} {
     puts $channel [format "%-24s %12.4f %12.4f %10d" $name [worst_slack -$side] [total_negative_slack -$side] \
         [sta::endpoint_violation_count $side]]
 }
+
+# Tabulate the worst slack of each port group
+proc port_slack {direction patterns side} {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} {
+        flow_fail "views: no port matches $patterns"
+    }
+    set paths [find_timing_paths -[expr {$direction eq "in" ? "from" : "to"}] $ports -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return none
+    }
+    set slack [tcl::mathfunc::min {*}[lmap path $paths {sta::time_sta_ui [$path slack]}]]
+    return [format %.4f $slack]
+}
+
+set port_groups [dict get {
+    tau_block {
+        link_* in {link_data[*] link_valid[*] link_frame_start[*]}
+        cand_* out {cand_data[*] cand_valid[*]}
+        enable in enable
+        "bist_* inputs" in {bist_enable bist_write_* bist_read_enable bist_read_select[*] bist_read_address[*]}
+        bist_read_data out {bist_read_data[*]}
+        scan_in in {scan_in[*]}
+        scan_out out {scan_out[*]}
+        rst_n in rst_n
+    }
+    tau_tile {
+        "row_*" in {row_data[*] row_valid row_index[*]}
+        "cfg_*" in {cfg_write cfg_address[*] cfg_data[*]}
+        "enable, rst_n" in {enable rst_n}
+        tile_column in {tile_column[*]}
+        "seed_*" out {seed_data[*] seed_valid}
+        scan_in in {scan_in[*]}
+        scan_out out {scan_out[*]}
+    }
+} $level]
+puts $channel ""
+puts $channel [format "%-24s %-4s %12s %12s" "port group" "" "setup (ns)" "hold (ns)"]
+foreach {label direction patterns} $port_groups {
+    puts $channel [format "%-24s %-4s %12s %12s" $label $direction [port_slack $direction $patterns max] \
+        [port_slack $direction $patterns min]]
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
 set limits [string trim [sta::redirect_string_end]]
@@ -77,4 +120,20 @@ puts [exec cat ${prefix}_summary.rpt]
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $output/${level}_$mode.sdc
     puts "Wrote $output/${level}_$mode.sdc"
+}
+
+# Time the edges of scan_enable around the capture edge
+# Every mode holds scan_enable by case analysis, so no mode times its edges. In capture it is held to
+# the budget of every other port, 40% of the period after an edge, and this lifts the case analysis
+# to report that.
+if {$mode eq "capture"} {
+    unset_case_analysis [get_ports scan_enable]
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $clock_period}] [get_ports scan_enable]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_enable]
+    set channel [open ${prefix}_summary.rpt a]
+    puts $channel ""
+    puts $channel [format "%-24s %-4s %12s %12s" "scan_enable, untied" in [port_slack in scan_enable max] \
+        [port_slack in scan_enable min]]
+    close $channel
+    puts [exec tail -n 1 ${prefix}_summary.rpt]
 }
