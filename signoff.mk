@@ -83,6 +83,7 @@ signoff:
 	    tail -n 1 $(OWN_CHECKS)/signoff_tau_block_eco.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_block_eco"; \
 	    $(MAKE) candidate-views || failed="$$failed candidate-views"; \
 	    $(MAKE) candidate-checks || failed="$$failed candidate-checks"; \
+	    $(MAKE) path-excerpts || failed="$$failed path-excerpts"; \
 	else \
 	    failed="$$failed candidate-final"; \
 	fi; \
@@ -121,3 +122,22 @@ candidate-checks:
 	    || failed="$$failed scan"; \
 	if [ -n "$$failed" ]; then echo "candidate-checks: failed:$$failed"; exit 1; fi; \
 	echo "candidate-checks: every script passed"
+
+# Excerpt the worst setup and hold path of each level, mode and corner from the sign-off runs' reports
+PATH_EXCERPTS := $(OWN_CHECKS)/paths
+RUN ?= latest
+
+.PHONY: path-excerpts release-checks
+path-excerpts:
+	@mkdir -p $(PATH_EXCERPTS)
+	$(PYTHON) scripts/path_excerpts.py $(TILE_SIGNOFF) --name tau_tile --run $(RUN) --modes func,shift,capture \
+	    --output $(PATH_EXCERPTS)/paths_tau_tile.txt
+	$(PYTHON) scripts/path_excerpts.py $(BLOCK_SIGNOFF) --name tau_block --run $(RUN) --modes func,shift,bist,capture \
+	    --output $(PATH_EXCERPTS)/paths_tau_block.txt
+	$(PYTHON) scripts/path_excerpts.py $(ECO_SIGNOFF) --name tau_block_eco --run $(RUN) --modes func,shift,bist,capture \
+	    --output $(PATH_EXCERPTS)/paths_tau_block_eco.txt
+
+# Judge the released levels under the release bars, on the databases of the last make signoff
+release-checks:
+	signoff run signoff/tau_tile.toml --release -j $(THREADS) --out build/release/tau_tile
+	signoff run signoff/tau_block_eco.toml --release -j $(THREADS) --out build/release/tau_block_eco

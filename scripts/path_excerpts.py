@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# Worst path excerpts from sign-off timing reports
+
+import argparse
+import os
+import re
+import sys
+
+STAGE = re.compile(r"^\s*(?:\d+\s+-?[\d.]+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)(?:\s+\((\S+)\))?\s*$")
+CHECK = re.compile(r"\((\w+) check against")
+
+
+def fail(message):
+    print(f"path_excerpts: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+# Split a report into paths
+def read_paths(path):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    with open(path) as handle:
+        text = handle.read()
+    blocks = re.split(r"\n(?=Startpoint: )", text.strip())
+    paths = []
+    for block in blocks:
+        if not block.startswith("Startpoint: "):
+            fail(f"{path}: unparsed text before a path: {block[:60]!r}")
+        paths.append(parse_path(path, block))
+    if not paths:
+        fail(f"{path}: no path")
+    return paths
+
+
+def parse_path(path, block):
+    lines = block.split("\n")
+    start = re.match(r"Startpoint: (\S+)", lines[0]).group(1)
+    header = " ".join(line.strip() for line in lines[:6])
+    end = re.search(r"Endpoint: (\S+)", header)
+    group = re.search(r"Path Group: (.+?) Path Type", header)
+    slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+    if not (end and group and slack):
+        fail(f"{path}: path from {start} has no endpoint, group or slack")
+    check = CHECK.search(header)
+
+    # Take the data path from the launch point to the arrival time
+    arrival_end = block.index("data arrival time")
+    arrival = block[:arrival_end].split("\n")
+    data = []
+    launch = None
+    in_data = False
+    for line in arrival:
+        if "input external delay" in line:
+            in_data = True
+            launch = float(line.split()[1])
+            continue
+        match = STAGE.match(line)
+        if not match:
+            continue
+        pin = match.group(5)
+        if not in_data and pin.startswith(start + "/"):
+            in_data = True
+            launch = float(match.group(3))
+            continue
+        if in_data:
+            data.append((float(match.group(2)), pin, match.group(6) or "wire"))
+    if launch is None:
+        fail(f"{path}: no launch point found on the path from {start}")
+    arrival_time = float(arrival[-1].split()[0]) if arrival[-1].split() else None
+    required = re.search(r"^\s*(-?[\d.]+)\s+data required time", block, re.M)
+    capture = None
+    for line in block[arrival_end:].split("\n"):
+        match = STAGE.match(line)
+        if match and match.group(5).startswith(end.group(1) + "/"):
+            capture = float(match.group(3))
+    return {
+        "start": start, "end": end.group(1), "group": group.group(1).strip(),
+        "check": check.group(1) if check else ("setup" if "Path Type: max" in header else "hold"),
+        "slack": float(slack.group(1)), "launch": launch, "capture": capture,
+        "arrival": arrival_time, "required": float(required.group(1)) if required else None, "stages": data,
+    }
+
+
+def excerpt(side, paths):
+    worst = min(paths, key=lambda item: item["slack"])
+    lines = [f"  {side}: {worst['check']} slack {worst['slack']:+.4f} ns, group {worst['group']}",
+             f"    start {worst['start']}",
+             f"    end   {worst['end']}"]
+    clocks = f"    launch clock at {worst['launch']:.4f} ns"
+    if worst["capture"] is not None:
+        clocks += f", capture clock at {worst['capture']:.4f} ns"
+    if worst["arrival"] is not None and worst["required"] is not None:
+        clocks += f", arrival {worst['arrival']:.4f} ns, required {worst['required']:.4f} ns"
+    lines.append(clocks)
+    largest = sorted(worst["stages"], key=lambda item: -item[0])[:4]
+    lines.append(f"    {len(worst['stages'])} data stages, largest: " +
+                 ", ".join(f"{delay:.4f} {pin} ({cell})" for delay, pin, cell in largest))
+    others = {}
+    for item in paths:
+        if item["group"] != worst["group"] and (item["group"] not in others or item["slack"] < others[item["group"]]["slack"]):
+            others[item["group"]] = item
+    for name, item in sorted(others.items()):
+        lines.append(f"    worst of group {name}: {item['check']} {item['slack']:+.4f} ns at {item['end']}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", help="a sign-off run's folder, holding timing/MODE/CORNER/{setup,hold}.rpt")
+    parser.add_argument("--name", required=True, help="the configuration's name, for the title")
+    parser.add_argument("--run", required=True, help="the run's number, for the title")
+    parser.add_argument("--modes", required=True, help="modes that must be present, comma-separated")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    timing = os.path.join(arguments.out, "timing")
+    lines = [f"Worst setup and hold paths of {arguments.name}, run {arguments.run}, at every mode and corner",
+             f"Generated by scripts/path_excerpts.py from the sign-off's reports (timing/MODE/CORNER/setup.rpt",
+             f"and hold.rpt); times in ns, setup and recovery from setup.rpt, hold and removal from hold.rpt.", ""]
+    for mode in arguments.modes.split(","):
+        folder = os.path.join(timing, mode)
+        corners = sorted(os.listdir(folder)) if os.path.isdir(folder) else []
+        if not corners:
+            fail(f"no corner under {folder}")
+        for corner in corners:
+            print(f"path_excerpts: reading {mode} {corner}", flush=True)
+            lines.append(f"{mode} at {corner}")
+            for side, report in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+                lines += excerpt(side, read_paths(os.path.join(folder, corner, report)))
+            lines.append("")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"path_excerpts: wrote {arguments.output}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
