@@ -1,0 +1,412 @@
+========
+Releases
+========
+
+The supercell tau classifier is released as a tagged commit of this repository. Each release is
+built and signed off by one uninterrupted ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` in a
+fresh clone of its design commit, on an empty build folder. The run's record is committed under
+runs/, and the release tag is placed on that records commit. The tags are annotated and exist only
+in the local repository, because it has no remote.
+
+To build a release again, clone the repository afresh, check out the release tag and run
+``make signoff`` on an empty build folder:
+
+.. code-block:: sh
+
+    git clone REPOSITORY tau_release
+    cd tau_release
+    git checkout v1.2
+    make signoff THREADS=8
+
+The run ends with ``signoff: every level passed sign-off and every own check passed``. Leave out
+``SIGNOFF_RECORD=--record`` when you rebuild. The sign-off's record check then compares the
+rebuilt figures with those that the release run wrote to runs/signoff.csv.
+
+Release 1.2
+===========
+
+Release 1.2 is the design of commit 3e683ae. Run 26 built it and signed it off (run record
+"Release 1.2 run", runs/26_release.rst). The run is recorded in commit 23a85e2, which carries the
+tag ``v1.2``.
+
+What changed
+------------
+
+Release 1.2 is release 1.1's routed top with one change made as an ECO, the registered candidate
+port (specification, "Candidate output registers"). The four ``cand_filled`` registers now drive
+``cand_valid[3:0]`` through buffers only, as the registers of ``cand_data[127:0]`` already did, so
+one table of the block's Liberty views holds each candidate output. The port behaviour is unchanged
+cycle for cycle, and the latency stays 19 cycles. The tile, the top's outline, pins, pin order,
+grid and every other cell are those of release 1.1. The sign-off's frozen table checks them against
+the released database.
+
+The RTL change is eco/registered_candidates.patch against the released rtl/, and its two bench
+runs are eco/registered_candidates_tb.patch against tb/. ``make eco-rtl`` applies both to copies
+under build/eco, and ``make eco-synth`` synthesizes the patched RTL. rtl/ itself stays release
+1.1's. The layout change is made by flow/tau_block/candidate_patch.tcl and
+flow/tau_block/candidate_eco.tcl on release 1.1's final top (``make candidate-final``, in
+build/tau_block_eco). Its steps are listed in eco/README.md. In run 26 it changed the top as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Run 26
+   * - Cells added
+     - 15: six buf_8 repeaters on the enable branch, five and2 gates, two clock buffers, a reset
+       buffer and a buf_4 on the enable term
+   * - Cells removed
+     - 8: the four and3 gates after the registers and the four tie cells on their reset pins
+   * - Cells renamed
+     - the four valid registers, for their new reset
+   * - Cells moved
+     - none
+   * - Nets routed
+     - 32 (15 new, 17 whose pins changed), plus 5 whose wires the router moved to clear its markers
+   * - Nets removed
+     - 8, with the removed cells
+   * - Frozen counts (sign-off)
+     - cells_added 19 and cells_removed 12 (the renamed registers count on both sides),
+       cells_moved 0, nets_rerouted 45
+   * - Repair passes
+     - nothing to repair
+
+Results
+-------
+
+Run 26 took 103 minutes. It gives SIGNOFF PASS on ``tau_tile`` (28 checks), on release 1.1's top
+``tau_block`` (30) and on the ECO's top ``tau_block_eco`` (31). The release bars (``--release``)
+were run afterwards on the ECO's databases and passed with 32 checks
+(runs/reports/release_26.txt). Every own script of both tops passes. The ECO's views hold every
+candidate output in one table, and its scan chains keep release 1.1's lengths. The tile and release
+1.1's top repeat run 24, down to the netlist of that top's ECO stage, which is byte for byte run
+24's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the top
+     - Release 1.1 (run 24)
+     - Release 1.2 (run 26)
+   * - views at ``cand_valid``, optimism on the other side
+     - up to 1.70 ns for hold at slow, 0.81 ns for setup at fast
+     - at most 0.1 ps (``cand_valid[2]``, fast)
+   * - setup, slow (sign-off)
+     - +0.200 ns
+     - +0.200 ns
+   * - hold, fast (sign-off)
+     - +0.031 ns
+     - +0.032 ns (input ``link_data[135]``)
+   * - port skew, slow (sign-off)
+     - 0.363 ns
+     - 0.322 ns
+   * - flat timing, hold at fast
+     - +0.043 ns
+     - +0.036 ns
+   * - flat recovery into a tile, slow
+     - +2.606 ns
+     - +2.504 ns
+   * - cells placed
+     - 19,062
+     - 19,069
+   * - power on the workload
+     - 263.6 mW
+     - 263.7 mW
+
+The release 1.1 figure at ``cand_valid`` comes from scripts/compare_views.tcl with every candidate
+output held to one table on run 24's databases (runs/reports/views_one_table_24.txt). The enable
+branch met setup by +0.69 ns in the trial that preceded run 26 on run 24's databases.
+
+Run 25 was the same command on commit 34eb293. It rebuilt release 1.1 exactly, but its sign-off of
+``tau_block_eco`` stopped six checks for want of the patched bench copy, which ``make signoff`` did
+not make. Commit 3e683ae makes ``eco-rtl`` ahead of the ECO in ``make signoff``.
+
+Release 1.2's top views are written by ``make candidate-views`` under build/views_eco/tau_block.
+The tile's views are those of ``make views`` (build/views/tau_tile).
+
+Building
+--------
+
+Check out ``v1.2`` (commit 23a85e2) in a fresh clone and run ``make signoff``. At this release,
+``make signoff`` builds release 1.1's layout first and signs it off as ``tau_block``. It then builds
+the ECO on that top and signs it off as ``tau_block_eco``, with its views and own checks, so
+release 1.1's top is rebuilt on the way.
+
+Release 1.1
+===========
+
+Release 1.1 is the design of commit f174ef4. Run 24 built both levels and signed them off (run
+record "Release 1.1 run", runs/24_release.rst). The run is recorded in commit 1d99197, which
+carries the tag ``v1.1``.
+
+What changed
+------------
+
+Release 1.1 changes only the top's layout from release 1.0. The RTL, the tile and its views, the
+outline, pins, pin order, macro places, budgets and margins are those of release 1.0.
+
+- The top's grid has horizontal Metal5 straps, one on every rail over the SRAM banks, in the logic
+  channels and in the margins, and one pair along each edge of the spine. Each strap is stacked
+  onto its rail and joined to the TopMetal1 straps at every crossing (specification, "Layers and
+  power grid"). The trials are recorded in runs/22_supply_straps_reset_tree.rst.
+- The synchronized reset reaches the tiles and the top's registers through a planned tree, with a
+  ``buf_4`` beside each tile's ``rst_n`` pin. That is the drive at which the tile's views are
+  characterized (specification, "Reset tree").
+- The top's ECO repairs output hold 0.05 ns stricter than sign-off, which is the offset of the flat
+  reading's reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the top
+     - Release 1.0 (run 21)
+     - Release 1.1 (run 24)
+   * - static drop, VDD / VSS
+     - 0.213% / 0.262%
+     - 0.209% / 0.202%
+   * - worst drop in the logic channels, VDD / VSS
+     - 2.56 / 3.14 mV
+     - 0.97 / 1.37 mV
+   * - flat recovery into a tile, slow
+     - +0.081 ns
+     - +2.606 ns
+   * - flat timing, setup / hold
+     - +0.081 / +0.012 ns
+     - +0.200 / +0.043 ns
+   * - setup, slow (sign-off)
+     - +0.233 ns
+     - +0.200 ns
+   * - hold, fast (sign-off)
+     - +0.051 ns
+     - +0.031 ns (input ``link_data[135]``)
+   * - removal of ``rst_n``, shift, fast (sign-off)
+     - +0.278 ns
+     - +0.065 ns
+   * - port skew, slow (sign-off)
+     - 0.355 ns
+     - 0.363 ns
+   * - cells placed
+     - 19,009
+     - 19,062
+
+With the straps, the worst drop of the top moved into the spine, which keeps only its edge pairs of
+straps (runs/22_supply_straps_reset_tree.rst).
+
+Results
+-------
+
+Run 24 took 79 minutes. Both levels give SIGNOFF PASS (tile 28 checks, top 30), and every own
+script passed. The release bars were run afterwards on the same databases and passed (tile 29
+checks, top 31, runs/reports/release_24.txt).
+
+Run 23 was the same command on commit 111eabe. The tile was signed off and every own script passed,
+but the top's drc failed with 48 TV1.a and 48 TV1.b faults over the SRAMs, where a strap's own via
+had been put on a crossing that already had one. Commit f174ef4 adds a strap's via only where the
+grid has no TopVia1 cut within the cut spacing.
+
+Runs 25 and 26 rebuilt release 1.1's top from later commits, with every figure of run 24 repeated.
+
+Building
+--------
+
+Check out ``v1.1`` (commit 1d99197) in a fresh clone and run ``make signoff``, which builds and
+signs off the tile and the top. Note that the tag's commit also carries the registered candidate
+port's patches, merged after run 24 (commit 4d68a2e). They add ``make eco-rtl`` and
+``make eco-synth`` and let synthesis read another RTL folder and register names, and their commits
+state that the release netlist is unchanged.
+
+Release 1.0
+===========
+
+Release 1.0 is the design of commit a1b42ac. Run 21 built both levels and signed them off (run
+record "Release run", runs/21_release.rst). The run is recorded in commit 9e6ee78, which carries
+the tag ``v1.0``.
+
+What changed
+------------
+
+Release 1.0 is the first release. Both levels are built from RTL to a streamed GDS with both ECO
+stages in one ``make signoff``, within the outlines fixed at RTL freeze. From run 20 only the top's
+ECO stage changed: it trims the clock arrivals, with 18 buffers in front of the six tiles' clock
+pins and one beside each of ``macro_write_data[5]``, ``macro_read_address[4]`` and
+``g_link[6].u_writer.address[4]`` (runs/20_clean_signoff.rst). This brought the clock insertion
+across the hierarchy from 0.636 ns, which failed, to 0.355 ns at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 21)
+     - Tile
+     - Top
+   * - setup, slow (sign-off)
+     - +0.066 ns
+     - +0.233 ns
+   * - hold, fast (sign-off)
+     - +0.037 ns
+     - +0.051 ns
+   * - removal of ``rst_n``, shift, fast
+     -
+     - +0.278 ns
+   * - port skew, slow / clock slew, typical
+     -
+     - 0.355 ns / 67.6 ps
+   * - clock insertion across the hierarchy, slow / fast
+     -
+     - 0.355 / 0.267 ns
+   * - flat timing, setup / hold
+     -
+     - +0.081 / +0.012 ns
+   * - static drop, VSS
+     -
+     - 0.262%
+   * - power on the workload
+     -
+     - 263.6 mW
+   * - cells placed
+     - 26,681
+     - 19,009
+
+Results
+-------
+
+Run 21 took 80 minutes. Both levels give SIGNOFF PASS (tile 28 checks, top 30), and every own
+script passes. The release bars were run afterwards on the same databases and passed (tile 29
+checks, top 31, runs/reports/release_21.txt).
+
+Run 22 rebuilt release 1.0 from its tag on a new machine of the same kind in 82 minutes, and every
+figure equals run 21's.
+
+Building
+--------
+
+Check out ``v1.0`` (commit 9e6ee78) in a fresh clone and run ``make signoff``.
+
+RTL
+===
+
+Every release is built from the RTL of commit 13604de, which was proposed as the RTL freeze. rtl/
+has not changed since. Its RTL is that of commit 4dd15a4, the last functional change, with one
+simulation-only change: the collector's spacing assertion now waits for the first reset. The
+gate-level failures of run 10 were traced to that assertion and to the bench's score cut in two
+runs, not to the RTL. The tile's ``seed_valid`` is the same in RTL and netlist at every cycle from
+the first reset. Release 1.2 keeps its RTL change as a patch in eco/ and leaves rtl/ as it is.
+
+Every layout from run 12 on uses the outlines derived in the specification ("Measured size"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+   * - ``tau_tile``
+     - die 867.36 x 873.18 um, core 857.76 x 858.06 um (54.22% utilization on the routed tile of
+       run 12)
+   * - ``tau_block``
+     - 3,911.52 x 1,988.28 um (aspect 1.97), with 99.91 um logic channels and 29.76 um plain
+       channels between the tiles
+
+Flow workarounds
+================
+
+The tile's ECO stage reroutes only the nets whose pins changed, on the route stage's parasitics.
+To avoid DRT-1010, it must not extract in the same session, because extraction rewrites every wire
+in a form that the installed router misreads (runs/16_views_tree_routing.rst). The top's ECO does
+the same, and extracts its repaired database in a child session for the repair on the detailed
+routes.
+
+The extractor drops a segment that starts where a Via1 and a Via2 stack
+(runs/15_tile_signoff_block_tree.rst). Both levels' final stages therefore add one straight
+segment over the wire runs of any net that the extractor leaves in pieces (flow/split_nets.tcl,
+from the previous stage's SPEF). This adds no shape. The stage fails after writing if a net still
+extracts in pieces.
+
+Known weaknesses
+================
+
+The following weaknesses of the current release are known. None of them fails sign-off.
+
+Size and margins
+----------------
+
+- The tile is above the estimate of 18,000 cells, and the function was neither padded nor cut.
+  The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
+  cells, and run 26 records 22,733 synthesized cells (runs/signoff.csv). The specification
+  ("Measured size") gives 21,819.
+- The top's hold margin is thinner than in release 1.0. The worst hold is +0.032 ns at fast from
+  the input ``link_data[135]`` in run 26 (+0.031 ns in run 24, +0.051 ns in run 21). The removal
+  of ``rst_n`` in shift mode is +0.065 ns at fast in runs 24 and 26 (+0.278 ns in run 21). Both
+  pass.
+- The worst drop of the top lies in the spine, which keeps only its edge pairs of Metal5 straps so
+  that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.209% in run
+  26, against the 2.0% target.
+- Flat hold at fast fell from +0.043 ns in run 24 to +0.036 ns in run 26. The path was not
+  traced.
+
+Release 1.2 ECO
+---------------
+
+- The patch is written on nets that the layout already has (``output_valid``'s D input for
+  ``final_valid && keep``). It is not copied gate by gate from the resynthesized netlist, whose
+  cone rebuilds about 80 gates of the discard term. The sign-off's equivalence check proves the
+  layout against that netlist in run 26.
+- ``output_valid`` stays as a register that only the scan chain and the collector's simulation
+  check read, so that no chain changes length.
+- In run 26 the ``enable`` port carries a ``buf_8``, which raises the pin's capacitance in the
+  slow view from 3.8 fF to 12.7 fF. The four valid registers clock 0.33 ns before the top's mean
+  at slow, within the 0.5 ns port skew (port skew 0.322 ns).
+- The valid registers' reset buffer hangs on a trunk net of the reset tree
+  (``reset_trunk_1_net``), whose nearest load is 458 um away. With that load, flat recovery into
+  the tiles fell from +2.606 ns (run 24) to +2.504 ns (run 26).
+- The sign-off's frozen table refuses an exception that no kept group sees, so the ECO's added
+  gates and repeaters are named only in the configuration's comments. Placement and the clock tree
+  are kept with the renamed registers, their clock buffers and the removed gates excepted, and the
+  goals bound the cells added, removed and moved and the nets rerouted (runs/26_release.rst).
+
+Verification
+------------
+
+- Two tile mutants (row input valid never reset, node valid stuck at 1) are seen only by the
+  tile's own bench, because the collector's row tags hide them at the block's ports
+  (commit 978387a).
+- A channel read pointer mutant of the block is equivalent at the ports (survivor 93 in
+  runs/11_block_signoff.rst).
+- The threshold tests expose about half of the single threshold-bit flips. No run record gives
+  this count.
+- The freeze and BIST runs of the bench pass every seed score (no minimum-score cut), because some
+  tree draws left too few candidates above their old cuts (commit 13604de). The cut is still
+  exercised by the reset and links runs, the vector runs and the tile's own bench.
+- The capture cycle of scan (``scan_mode`` high, ``scan_enable`` low) is in no timed mode.
+- A second draw of mutants (``signoff run --only mutants --seed 2``, beyond the default draw that
+  is the bar) caught 24 of 30 on the block (80%, under the 85% bar of the default draw) and 95% in
+  control; it was run again on 2026-12-22 with the same result. Its survivors have no test yet:
+  7, ``u_bist.read_request`` stuck at 1 in the SRAM read enable; 15, ``enable_q`` never reset;
+  16, ``u_collector.crossing_open`` inverted; 20, ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of
+  ``u_sram7``; 26, a tile leaf value register never reset (``u_tile3``); 31,
+  ``u_collector.u_merge.old_ahead[10]`` stuck at 0 in the merge order; and 98 (control),
+  ``u_read.read_valid`` stuck at 1. By reasoning, not proof, 16 may be equivalent at the ports:
+  ``crossing_open`` only keeps rows 1 and 2 that arrive without their row 0 after a clear from the
+  output, and every clear also clears alignment, after which reads restart at a row 0.
+
+Tools
+-----
+
+- The detailed router crashed once with a segmentation fault in pin access
+  (``drt::FlexPA::genInstRowPattern``) in the ECO of a trial build
+  (runs/19_top_timing_fixes.rst). No run of ``make signoff`` has met it, and the crash was not
+  reproduced or reduced.
+- In a trial build (runs/22_supply_straps_reset_tree.rst) the top's ECO aborted once in its third
+  pass with RSZ-0074 inside ``repair_design``, after a clock trim. The ECO of the release runs did
+  not meet it, and it was not traced.
+
+Not checked
+-----------
+
+- In run 26 the sign-off's drc checked no density on the tile or on either top, and the release
+  bars did not run the kit's extra rules, which they leave out above 10,000 cells.
+- The top's antenna check of run 26 does not cover the inputs of ``tau_tile``, because the tile's
+  LEF has no ANTENNAGATEAREA.
+- The tile's views were compared with its layout at slow and fast, not typical (run 24).
+- The drop figures are the sign-off's static analysis on the bench workload. No dynamic drop was
+  computed (run 24).
