@@ -174,3 +174,40 @@ candidate port in release 1.2) were reviewed in the same way (findings 15 to 18)
        in the configuration's comments. The logic is held by the equivalence check instead. No
        neighbour moves: the ECO legalizes with every other cell locked.
      - The ECO's own sign-off with its frozen group passing (release 1.2, runs/26)
+
+The plan's change for release 1.3, the ``capture`` timing mode, was reviewed in the same way
+(findings 19 and 20). Hold on the capture edge was found to be the functional mode's hold on the
+same clock tree and gates, and the reset's bypass the only path that the mode adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - In ``shift`` the macros' clocks run, and their MEN pins and the BIST mode registers behind
+       BIST_EN are scan flops that carry pattern bits. A shift edge can then access a macro and
+       change BIST_EN with MEN high, against the datasheet's guard cycles, and the capture edge
+       loads the read capture registers from a macro in an unknown state. Holding the
+       ``bist_enable`` port low does not make the macros behave functionally in a pattern.
+     - high
+     - None in the layout: release 1.3 keeps the RTL, and forcing BIST_EN and every MEN low with
+       ``scan_mode`` in ``tau_sram`` is an RTL change. The integration notes (Scan) tell the test
+       engineer to treat each macro as a black box with unknown outputs and that the macros'
+       contents and the spy window are lost in scan.
+     - Not covered by a test. No simulation runs a capture edge with the macros.
+   * - 20
+     - ``scan_mode`` is held by case analysis in every mode, so no check times the switch of the
+       reset bypass. Leaving scan with ``rst_n`` high leaves the control registers, the BIST mode
+       registers included, with pattern bits (BIST_EN high stops the functional writes), and
+       raising ``scan_mode`` just after ``rst_n`` is released switches the reset at an untimed
+       moment.
+     - medium
+     - The integration notes (Scan) give the sequence: change ``scan_mode`` only with ``clk``
+       stopped and ``rst_n`` low, and leave scan through a reset of at least two edges with
+       ``scan_mode`` low, followed by a reload of the configuration.
+     - Not covered by a test; the sequence is documentation for the chip's test controller.

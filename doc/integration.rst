@@ -439,7 +439,7 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation.
 
    * - Ports
      - ``func`` and ``bist``
-     - ``shift``
+     - ``shift`` and ``capture``
    * - ``link_data``, ``link_valid``, ``link_frame_start`` (in)
      - 3.7
      - 16.0
@@ -460,16 +460,18 @@ setup and 50 ps of hold uncertainty and 5% on-chip variation.
      - 16.0
    * - ``scan_enable``, ``scan_mode``
      - held low
-     - held high
+     - both held high in ``shift``; ``scan_mode`` high and ``scan_enable`` low in ``capture``
    * - ``rst_n``
      - asynchronous
      - 16.0
 
 ``func`` and ``bist`` run at 8.3167 ns, with ``bist_enable`` also held high in ``bist``.
-``shift`` runs at 40 ns. In ``func`` and ``bist`` ``rst_n`` reaches only the reset synchronizer,
-and its wire is bounded to one period. In ``shift`` it acts directly, because ``scan_mode``
-bypasses the synchronizer. Because no mode times an edge of ``scan_enable`` or ``scan_mode``,
-change them only while ``clk`` is stopped.
+``shift`` and ``capture`` run at 40 ns, with ``bist_enable`` also held low in ``capture``. In ``func``
+and ``bist`` ``rst_n`` reaches only the reset synchronizer, and its wire is bounded to one period.
+In ``shift`` and ``capture`` it acts directly, because ``scan_mode`` bypasses the synchronizer. No
+sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_mode`` only while
+``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
+back after it, within the 40% budget of the other ports (see Scan).
 
 .. list-table:: Worst port slack in func (ns, run 21)
    :header-rows: 1
@@ -565,10 +567,11 @@ chain inverts.
 
 To shift the chains:
 
-#. Hold ``rst_n`` high and ``enable``, ``bist_enable`` and the link inputs low. With ``scan_mode``
-   high, ``rst_n`` bypasses the synchronizer and would reset the control registers on the chains
-   at once.
-#. With ``clk`` stopped, raise ``scan_mode`` and ``scan_enable``.
+#. Stop ``clk``, and hold ``rst_n``, ``enable``, ``bist_enable`` and the link inputs low.
+#. With ``clk`` still stopped, raise ``scan_mode``, then ``rst_n``, then ``scan_enable``. With
+   ``scan_mode`` high, ``rst_n`` bypasses the synchronizer and acts on the control registers at
+   once, so it must stay high while the chains shift. Changing ``scan_mode`` with the clock stopped
+   and ``rst_n`` low keeps the switch of the bypass out of any clock edge.
 #. Run ``clk`` at a period of 40 ns or longer. Change ``scan_in[n]`` after each rising edge, no
    earlier than the block's mean clock arrival and no later than 16 ns after it, and take
    ``scan_out[n]`` after the edge. A bit presented before edge k leaves a chain of L flip-flops on
@@ -576,11 +579,41 @@ To shift the chains:
 #. A full load takes 1,134 edges (45.4 us at 40 ns), set by the tile chains. To load all 16 chains
    in one pass, lead each of the top's chains with 1,134 - L padding bits (603 to 606).
 #. Stop ``clk`` before you lower ``scan_enable`` and ``scan_mode``.
+#. To leave scan, hold ``rst_n`` low, lower ``scan_mode``, give at least two edges of ``clk`` with
+   ``rst_n`` still low, then release ``rst_n`` and load the configuration again. The chains leave
+   every control register, the BIST mode registers included, holding pattern bits, and only a reset
+   with ``scan_mode`` low clears them.
 
-In runs 21 and 24 the scan shift testbench drove a walking one and then as many pseudo-random bits as the
-chain holds through each chain of the final netlists of both levels, 2,276 edges in all, and all 16
-passed. A capture cycle (``scan_mode`` high, ``scan_enable`` low) is not one of the timed modes,
-and the equivalence proofs hold scan off. Capture has therefore been neither timed nor checked on the block.
+To capture a pattern, keep ``scan_mode`` high between the load and the unload and give one capture
+edge at the 40 ns scan period:
+
+#. After the last shift edge of the load (edge C - 1), lower ``scan_enable`` no later than 16 ns after
+   the block's mean clock arrival. Keep ``bist_enable`` low, and hold ``rst_n`` high unless the
+   pattern resets the control registers, which ``rst_n`` then does at once.
+#. Present the pattern's values on the functional inputs within the same 16 ns.
+#. Give the capture edge C 40 ns after edge C - 1. Every scan flop takes its functional input, and
+   every clock gate passes the edge only where its enable is high.
+#. Raise ``scan_enable`` no earlier than the mean clock arrival of edge C and no later than 16 ns
+   after it, and unload the chains from edge C + 1 on. Each chain's first ``scan_out`` bit after
+   edge C is the captured state of its last flip-flop.
+
+The SRAM macros take no part in a pattern. Their clocks run in both scan modes, and their MEN and
+BIST_EN pins come from scan flops that hold pattern bits, so each shift edge can read or write a
+macro and change BIST_EN without the guard cycles that the macro's datasheet asks for. A macro's
+contents are therefore lost in scan, and the read capture registers beside the macros take
+unknown data at the capture edge. Treat each macro as a black box with unknown outputs when you
+generate patterns. The spy window does not survive scan. After the reset that ends scan, the links
+rewrite every word that the read side uses before its first alignment (specification, Alignment),
+so functional operation needs nothing more than that reset.
+
+The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of setup and 50 ps of
+hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
+hand-off reports of that mode, with its case analysis lifted (``scan_enable, untied``). Setup in
+``capture`` is loose, and the mode is there for hold at the fast corner on the capture edge and for
+the recovery and removal of ``rst_n``. In runs 21, 24 and 26 the scan shift testbench drove a walking
+one and then as many pseudo-random bits as the chain holds through each chain of the final
+netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
+off, and no simulation runs a capture edge.
 
 
 BIST
