@@ -11,7 +11,7 @@
      finish_run();
 --- a/tb/tau_tests.svh
 +++ b/tb/tau_tests.svh
-@@ -969,3 +969,136 @@
+@@ -1148,3 +1148,136 @@
    expect_crossing(current_crossing() + 1);
    require_checks(60);
  endtask

@@ -120,6 +120,29 @@ task automatic expect_indices(int crossing, int count, int index0, int index1);
   end
 endtask
 
+// Check the seed index in every slot of a crossing, worked out by hand
+task automatic expect_ranking(int crossing, int count, int order [4]);
+  int due;
+  bit wrong;
+  crossings_due++;
+  wait_crossing(crossing);
+  due = cycle_number + 1 + 3*delay0_now() + 20;
+  while (cycle_number < due)
+    next_cycle();
+  wrong = cand_valid != 4'((1 << count) - 1);
+  for (int k = 0; k < count; k++)
+    if (int'(cand_data[32*k +: 5]) != order[k])
+      wrong = 1;
+  if (wrong)
+    fail($sformatf("crossing %0d: cand_valid %b, slot indices %0d %0d %0d %0d, wanted %0d candidates %0d %0d %0d %0d",
+                   crossing, cand_valid, cand_data[4:0], cand_data[36:32], cand_data[68:64], cand_data[100:96],
+                   count, order[0], order[1], order[2], order[3]));
+  else begin
+    crossings_seen++;
+    $display("cycle %0d: crossing %0d ranks its %0d candidates as worked out", cycle_number, crossing, count);
+  end
+endtask
+
 // Find a crossing at the port and return its latency from the read address
 task automatic measure_latency(int crossing, output int latency);
   int start;
@@ -367,6 +390,10 @@ endtask
 task automatic run_reset();
   settings_t settings;
   logic [12:0] requests [$];
+  grid_t et;
+  int crossing;
+  int bin_edge [7] = '{400, 200, 600, 100, 300, 500, 800};
+  int bin_et [8] = '{50, 150, 250, 350, 450, 550, 700, 900};
 
   set_skews(0, 0, 1, 2, 0, 1, 2, 0);
   settings = random_settings(-300);
@@ -475,7 +502,58 @@ task automatic run_reset();
   first_cycle_access(settings);
   settle(4);
   expect_crossing(current_crossing() + 1);
-  require_checks(20);
+
+  // Reset with enable high, then freeze in the first cycle after it
+  // Only node selects and thresholds are written after this reset. The leaves still hold 17 t + 9 j + 5
+  // and must read 0, so every seed scores 0 and a leaf that reset missed lifts its seed to slot 0.
+  // Every tree bins the seed Et, and the eight crossings below put a seed of every bin in every column.
+  // Link 0 carries a delay write of 9 through the last edge of reset, which must not take it.
+  $display("cycle %0d: reset with enable high, delays and leaves left at reset", cycle_number);
+  settings = reset_settings();
+  for (int t = 0; t < 6; t++)
+    for (int n = 0; n < 7; n++) begin
+      settings.select[t][n] = 3'd7;
+      settings.threshold[t][n] = 16'(bin_edge[n]);
+    end
+  set_skews(0, 0, 0, 0, 0, 0, 0, 0);
+
+  // Hold the delay write through reset, and restart the links so that word 0 comes first after it
+  rst_n = 1'b0;
+  for (int i = 0; i < 4; i++) begin
+    if (i == 2)
+      rst_n = 1'b1;
+    if (i == 3) begin
+      crossing = current_crossing() + 2;
+      engine_cycle = 3*crossing;
+      for (int t = 0; t < 6; t++)
+        for (int n = 0; n < 7; n++) begin
+          config_queue.push_back(config_word(0, 32*t + 8 + n, settings.select[t][n]));
+          config_queue.push_back(config_word(0, 32*t + n, settings.threshold[t][n]));
+        end
+    end
+    link_valid[0] = 1'b1;
+    link_data[31:0] = config_word(1, 6, 9);
+    next_cycle();
+  end
+  test_settings = settings;
+  enable = 1'b0;
+  while (config_queue.size() != 0)
+    next_cycle();
+  enable = 1'b1;
+  settle(1);
+
+  // Place seeds at every column in every Et bin
+  crossing = current_crossing() + 2;
+  for (int i = 0; i < 8; i++) begin
+    clear_grid(et);
+    for (int c = 0; c < 6; c++)
+      et[c][c % 2 == 0 ? 0 : 2][1] = bin_et[(i + c) % 8];
+    stimulus[(crossing + i) % CROSSINGS] = pack_crossing(et);
+  end
+  for (int i = 0; i < 8; i++)
+    expect_later(crossing + i);
+  wait_checks();
+  require_checks(24);
 endtask
 
 // Send one register write and wait until it is taken
@@ -725,6 +803,7 @@ task automatic run_extremes();
   settings_t settings;
   grid_t et;
   int crossing;
+  int bin_edge [7] = '{400, 200, 600, 100, 300, 500, 800};
 
   set_skews(0, 0, 0, 0, 0, 0, 0, 0);
   settings = '0;
@@ -824,7 +903,107 @@ task automatic run_extremes();
     expect_indices(crossing + 9, 1, 8, 0);
   join
   wait_checks();
-  require_checks(10);
+
+  // Reload so that only tree 0 scores, on the seed Et
+  // Its leaf j is 10 j and its nodes bin the seed Et at 100, 200, 300, 400, 500, 600 and 800, so seeds
+  // in one bin have equal scores. K4 and K5 are 0, which passes isolation for every seed.
+  enable = 1'b0;
+  settings = '0;
+  for (int n = 0; n < 7; n++) begin
+    settings.select[0][n] = 3'd7;
+    settings.threshold[0][n] = 16'(bin_edge[n]);
+  end
+  for (int j = 0; j < 8; j++)
+    settings.leaf[0][j] = 8'(10*j);
+  match_delays(settings, 3);
+  send_settings(settings);
+  enable = 1'b1;
+  $display("cycle %0d: equal scores across rows, seed Et scoring", cycle_number);
+  settle(1);
+  crossing = current_crossing() + 2;
+
+  // Second seed of row 0 ties the third of row 2 and takes slot 3
+  clear_grid(et);
+  et[0][0][1] = 900;
+  et[2][0][1] = 350;
+  et[0][2][1] = 700;
+  et[2][2][1] = 650;
+  et[4][2][1] = 320;
+  stimulus[crossing % CROSSINGS] = pack_crossing(et);
+  // Row 0 ties row 2 at the top and at the bottom
+  clear_grid(et);
+  et[1][0][1] = 450;
+  et[4][0][1] = 120;
+  et[0][2][1] = 460;
+  et[3][2][1] = 130;
+  et[5][2][1] = 470;
+  stimulus[(crossing + 1) % CROSSINGS] = pack_crossing(et);
+  // Five equal scores over all three rows
+  clear_grid(et);
+  et[0][0][1] = 250;
+  et[3][0][1] = 250;
+  et[5][1][1] = 260;
+  et[0][2][1] = 240;
+  et[2][2][1] = 230;
+  stimulus[(crossing + 2) % CROSSINGS] = pack_crossing(et);
+
+  for (int i = 0; i < 3; i++)
+    expect_later(crossing + i);
+  fork
+    expect_ranking(crossing, 4, '{0, 12, 14, 2});
+    expect_ranking(crossing + 1, 4, '{1, 12, 17, 4});
+    expect_ranking(crossing + 2, 4, '{0, 3, 11, 12});
+  join
+  wait_checks();
+
+  // Reload to score on features 0 and 2 alone
+  // With K0 = 0 and K1 = 400, a saturated wide sum puts feature 0 at -25600, and -25550 splits node
+  // 0 of tree 1 just above it. Tree 0 splits on feature 2 at -50, where K4 = 4 and K5 = 5 give -8 for
+  // a core sum of 30000 and leave 40000 just isolated. The other nodes never go right.
+  enable = 1'b0;
+  settings = '0;
+  for (int t = 0; t < 6; t++)
+    for (int n = 1; n < 7; n++) begin
+      settings.select[t][n] = 3'd7;
+      settings.threshold[t][n] = 16'sd32766;
+    end
+  settings.select[0][0] = 3'd2;
+  settings.threshold[0][0] = -16'sd50;
+  settings.leaf[0][4] = 8'sd30;
+  settings.threshold[1][0] = -16'sd25550;
+  settings.leaf[1][4] = 8'sd50;
+  settings.k[1] = 10'd400;
+  settings.k[4] = 10'd4;
+  settings.k[5] = 10'd5;
+  settings.min_score = -12'sd2048;
+  match_delays(settings, 3);
+  send_settings(settings);
+  enable = 1'b1;
+  $display("cycle %0d: wide sums saturated, core sums 30000 and 40000", cycle_number);
+  settle(1);
+  crossing = current_crossing() + 2;
+
+  // Saturate wide with the columns two away and set core at every column
+  for (int i = 0; i < 12; i++) begin
+    int column = i % 6;
+    clear_grid(et);
+    et[column][1][0] = 800;
+    et[column][1][1] = 1000;
+    et[column][1][2] = 1000;
+    if (i >= 6)
+      et[column][0][0] = 1000;
+    for (int c = column - 2; c <= column + 2; c += 4)
+      if (c >= 0 && c < 6)
+        for (int r = 0; r < 3; r++) begin
+          et[c][r][0] = 1023;
+          et[c][r][2] = 1023;
+        end
+    stimulus[(crossing + i) % CROSSINGS] = pack_crossing(et);
+  end
+  for (int i = 0; i < 12; i++)
+    expect_later(crossing + i);
+  wait_checks();
+  require_checks(25);
 endtask
 
 // Cases of the design review
