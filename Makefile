@@ -347,3 +347,8 @@ clean-block:
 FORCE:
 
 include signoff.mk
+
+# Equivalence proofs of mutants that no bench case at the ports can catch, outside CI
+.PHONY: prove
+prove:
+	python3 tests/proof/crossing_open.py --work build/proof/crossing_open

@@ -372,22 +372,38 @@ Verification
   (commit 978387a).
 - A channel read pointer mutant of the block is equivalent at the ports (survivor 93 in
   runs/11_block_signoff.rst).
-- The threshold tests expose about half of the single threshold-bit flips. No run record gives
-  this count.
+- The threshold tests of ``model_extremes`` expose 409 of the 448 single threshold-bit flips
+  (91.3%, one inversion of each of the 16 bits of the 7 node thresholds of the 4 trees), counted
+  with tests/cases/threshold_flips.py on the model. The edge-threshold phases alone expose 384
+  (85.7%). The other 39 flips leave every candidate of that run unchanged in the model.
 - The freeze and BIST runs of the bench pass every seed score (no minimum-score cut), because some
   tree draws left too few candidates above their old cuts (commit 13604de). The cut is still
   exercised by the reset and links runs, the vector runs and the tile's own bench.
 - The capture cycle of scan (``scan_mode`` high, ``scan_enable`` low) is in no timed mode.
-- A second draw of mutants (``signoff run --only mutants --seed 2``, beyond the default draw that
-  is the bar) caught 24 of 30 on the block (80%, under the 85% bar of the default draw) and 95% in
-  control; it was run again on 2026-12-22 with the same result. Its survivors have no test yet:
-  7, ``u_bist.read_request`` stuck at 1 in the SRAM read enable; 15, ``enable_q`` never reset;
-  16, ``u_collector.crossing_open`` inverted; 20, ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of
-  ``u_sram7``; 26, a tile leaf value register never reset (``u_tile3``); 31,
-  ``u_collector.u_merge.old_ahead[10]`` stuck at 0 in the merge order; and 98 (control),
-  ``u_read.read_valid`` stuck at 1. By reasoning, not proof, 16 may be equivalent at the ports:
-  ``crossing_open`` only keeps rows 1 and 2 that arrive without their row 0 after a clear from the
-  output, and every clear also clears alignment, after which reads restart at a row 0.
+- Draws of mutants beyond the default one, which is the bar and catches 30 of 30 at both levels,
+  leave survivors that no bench case at the ports reaches (runs/reports/mutant_draws_13.txt). The
+  second draw (``--seed 2``) caught 24 of 30 with release 1.2's bench and 26 of 30 (86.7%) with
+  release 1.3's. The third (``--seed 3``) caught 24 of 30 as it first came out and 29 of 30 with
+  release 1.3's cases. The survivors, each argued equivalent at the ports but not proven unless
+  doc/releases.rst says so under release 1.3:
+
+  - 7 (second draw), ``u_bist.read_request`` stuck at 1 in the SRAM read enable, and 20,
+    ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads in cycles
+    whose data no register uses before the next real read, so only the macro pins see them. The
+    bench may not look inside the design, and the wrapper's guard assertion is left out of the
+    mutated RTL.
+  - 15 (second draw) and 100 (third draw, control), ``enable_q`` never reset. The register then
+    follows ``enable`` through reset, but every stage valid it gates is reset, and alignment
+    needs 41 framed crossings after reset in any case.
+  - 16, ``u_collector.crossing_open`` inverted. It only keeps rows 1 and 2 that arrive without
+    their row 0 after a clear from the output, and every clear also clears alignment, after which
+    reads restart at a row 0.
+  - 98 (control), ``u_read.read_valid`` stuck at 1. It sends one stale row into the tiles just
+    before row 0 after each alignment, whose seeds the collector drops because no crossing is open.
+  - 3 (third draw), ``new_over_old[15]`` stuck at 0 in the merge. It acts only when the fourth new
+    seed of a row is valid, and a row of six columns holds at most three local maxima.
+  - 97 (third draw, control), ``framed`` stuck at 1 in the unframe term of link 6. It raises
+    unframe only while the link is already unframed.
 
 Tools
 -----
