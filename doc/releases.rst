@@ -384,8 +384,9 @@ Verification
   leave survivors that no bench case at the ports reaches (runs/reports/mutant_draws_13.txt). The
   second draw (``--seed 2``) caught 24 of 30 with release 1.2's bench and 26 of 30 (86.7%) with
   release 1.3's. The third (``--seed 3``) caught 24 of 30 as it first came out and 29 of 30 with
-  release 1.3's cases. The survivors, each argued equivalent at the ports but not proven unless
-  doc/releases.rst says so under release 1.3:
+  release 1.3's cases. Mutant 16 of the second draw is proven equivalent at the block's ports
+  (tests/proof/crossing_open.py, ``make prove``), so that draw stands at 27 of 30 with it counted.
+  The other survivors are argued equivalent at the ports, not proven:
 
   - 7 (second draw), ``u_bist.read_request`` stuck at 1 in the SRAM read enable, and 20,
     ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads in cycles
@@ -395,9 +396,6 @@ Verification
   - 15 (second draw) and 100 (third draw, control), ``enable_q`` never reset. The register then
     follows ``enable`` through reset, but every stage valid it gates is reset, and alignment
     needs 41 framed crossings after reset in any case.
-  - 16, ``u_collector.crossing_open`` inverted. It only keeps rows 1 and 2 that arrive without
-    their row 0 after a clear from the output, and every clear also clears alignment, after which
-    reads restart at a row 0.
   - 98 (control), ``u_read.read_valid`` stuck at 1. It sends one stale row into the tiles just
     before row 0 after each alignment, whose seeds the collector drops because no crossing is open.
   - 3 (third draw), ``new_over_old[15]`` stuck at 0 in the merge. It acts only when the fourth new
