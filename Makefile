@@ -352,3 +352,4 @@ include signoff.mk
 .PHONY: prove
 prove:
 	python3 tests/proof/crossing_open.py --work build/proof/crossing_open
+	python3 tests/proof/link_framing.py --work build/proof/link_framing

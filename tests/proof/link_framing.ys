@@ -1,0 +1,26 @@
+# Equivalence of the block and a link writer mutant
+
+# Load both copies
+read_json pair.json
+flatten tau_block tau_mutant
+
+# Compare every register
+# The mutant changes only the unframe term of one link, so no register
+# may differ in any cycle.
+expose -dff tau_block/w:*
+expose -dff tau_mutant/w:*
+
+# Build the miter
+miter -equiv -flatten -make_outputs tau_block tau_mutant miter
+hierarchy -top miter
+async2sync
+opt_clean
+stat
+
+# Check that the initial states exist
+log PROOF_STEP initial
+sat -seq 3 -set-at 1 in_rst_n 0 -set-at 1 trigger 0
+
+# Prove by induction from reset
+log PROOF_STEP induction
+sat -tempinduct -prove trigger 0 -prove gold_link_framing_broken 0 -set-at 1 in_rst_n 0 -set-at 1 trigger 0 -maxsteps 6 -timeout 300 -verify -show-outputs

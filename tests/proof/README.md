@@ -33,17 +33,22 @@ tests/proof/crossing_open.py --mutant u_collector.u_merge.best_data:65:0
 The last line is `PROVEN` (exit 0) or `FAILS` (exit 1). A counterexample, an induction that
 does not close within 6 steps, a SAT call over 300 s, a run over 1500 s, a missing tool or a
 crash all print `FAILS`. `--mutant NET:BIT:CHANGE` applies another mutant instead, where
-CHANGE is `invert`, `0` or `1` and NET is a net name of the flattened block.
+CHANGE is `invert`, `0` or `1` and NET is a net name of the flattened block. Add `@FILE:LINE`
+(for example `@tau_link_writer.sv:44`) to change the bit only for the cells read from that
+source line. CHANGE `noreset` takes the asynchronous reset off the one-bit register that
+drives NET.
 
 A run takes about 110 s on one core. It is not part of CI.
 
 | File | Contents |
 |---|---|
-| `crossing_open.py` | Runner, clock gate replacement and mutant |
+| `block_miter.py` | Block model, clock gate replacement, mutants and verdict, shared by the runners |
+| `crossing_open.py` | Runner for the crossing-open proof |
 | `block_model.ys` | Yosys script that cuts out the tiles and the SRAMs |
 | `crossing_open.ys` | Yosys script for the miter and the induction |
 | `row_order.sv` | Row order invariant |
 | `cell_boxes.v` | Boxes for the clock gate cell and the SRAM macro |
+| `link_framing.py`, `link_framing.ys`, `link_framing.sv` | Runner, miter script and invariant of the link writer proof |
 
 ## Model
 
@@ -104,3 +109,73 @@ stuck-at-0 mutant never sends a candidate, but its first difference needs an ali
 which lies far deeper than the base case reaches, so the run ends undecided and prints `FAILS`.
 
 The proof covers the RTL only. The tiles, the SRAM contents and the netlists are not part of it.
+
+# Link writer unframe mutant proof
+
+The link writer raises `unframe` when a frame start arrives off a frame boundary while the link
+is framed. The mutant drops `framed` from that term in link 6 (rtl/tau_link_writer.sv, line 44,
+`write_allowed && framed` read as `write_allowed`), so it also raises `unframe` while the link
+is unframed. It is mutant 97 of `signoff run signoff/tau_block.toml --only mutants --seed 3`,
+which the testbench does not catch.
+
+`link_framing.py` proves that this mutant and the original drive the same value on every output
+port in every cycle from reset, under the same assumptions and with the same model as the
+crossing-open proof. No part is abstracted beyond that model. The mutant changes no register
+directly, so every one of the 1659 flop bits is compared.
+
+## Why it holds
+
+The extra `unframe` reaches the link's own `framed` and `count` registers and the read side.
+While the link is unframed, `framed` stays low and `count` is cleared in both copies, so those
+are unchanged. The read side uses `unframe` only in `align`, `keep` and `discard`, and each of
+them needs either `aligned` or a full count on every link. Neither can hold while a link is
+unframed.
+
+## Invariant
+
+`link_framing.sv` holds one invariant for every link: an unframed link has a zero count and
+the read side is not aligned. A link loses `framed` without `unframe` only when
+`write_allowed` is low. In the guard cycle after a BIST exit that happens with `bist_active`
+already low, but the cycle before it had `bist_active` high, which cleared every count and
+`aligned`. The induction closes at length 2 because it sees that cycle.
+
+## Running it
+
+```
+tests/proof/link_framing.py
+tests/proof/link_framing.py --mutant 'g_link[2].u_writer.framed:0:0@tau_link_writer.sv:44'
+```
+
+The options, time limits and verdicts are those of `crossing_open.py`. The default mutant is
+`g_link[6].u_writer.framed:0:1@tau_link_writer.sv:44`. A run takes 40 s to 80 s on one core,
+depending on the load of the machine.
+
+## Results
+
+| Mutant | Result | Run time |
+|---|---|---|
+| Link 6 `framed` stuck at 1 in `unframe` (seed 3, mutant 97) | PROVEN, induction length 2 | 42 s |
+| Link 2 `framed` stuck at 0 in `unframe` (seed 2, mutant 90) | FAILS, `g_link[2].u_writer.framed` differs in step 5 | 201 s |
+
+Mutant 90 reads `write_allowed && framed` as 0 in link 2, which is how the draw describes it,
+and is caught by the `test=links` run of the testbench. The mutant never unframes link 2, so a
+frame start off the boundary leaves the link framed where the original drops it.
+
+# Mutants without a proof
+
+| Mutant | Reason |
+|---|---|
+| `u_read.read_valid` stuck at 1 (seed 2, mutant 98) | The tiles see a different row |
+| `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | Not equivalent at `cand_data` |
+
+With `read_valid` stuck at 1, one extra row reaches the tiles before row 0 after each
+alignment, with its own `row_valid`, `row_index` and `row_data`. The tiles' outputs can then
+no longer be shared by both copies. A sound model needs the tiles in the miter, or a proven
+bound on how far one row reaches into the seeds of the next, and neither is part of these
+scripts.
+
+Without its reset, `enable_q` follows `enable` through reset, and the collector's tag clock
+shifts `tag_index` where the original holds it. With `scan_enable` high after the reset the
+stale index reaches `select_index`, changes the merge restart and reaches `cand_data` at the
+port while `cand_valid` is 0. A 12-step bounded check finds this in step 9. It needs
+`scan_enable` high in functional mode, which the proofs leave free.
