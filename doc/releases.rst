@@ -384,9 +384,11 @@ Verification
   leave survivors that no bench case at the ports reaches (runs/reports/mutant_draws_13.txt). The
   second draw (``--seed 2``) caught 24 of 30 with release 1.2's bench and 26 of 30 (86.7%) with
   release 1.3's. The third (``--seed 3``) caught 24 of 30 as it first came out and 29 of 30 with
-  release 1.3's cases. Mutant 16 of the second draw is proven equivalent at the block's ports
-  (tests/proof/crossing_open.py, ``make prove``), so that draw stands at 27 of 30 with it counted.
-  The other survivors are argued equivalent at the ports, not proven:
+  release 1.3's cases. Mutant 16 of the second draw (``u_collector.crossing_open`` inverted) and
+  mutant 97 of the third (``framed`` stuck at 1 in the unframe term of link 6) are proven
+  equivalent at the block's ports from reset (tests/proof/, ``make prove``), so the second draw
+  stands at 27 of 30 and the third at 29 of 30 and 19 of 20 in control with them counted. The other
+  survivors have no proof:
 
   - 7 (second draw), ``u_bist.read_request`` stuck at 1 in the SRAM read enable, and 20,
     ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads in cycles
@@ -394,14 +396,15 @@ Verification
     bench may not look inside the design, and the wrapper's guard assertion is left out of the
     mutated RTL.
   - 15 (second draw) and 100 (third draw, control), ``enable_q`` never reset. The register then
-    follows ``enable`` through reset, but every stage valid it gates is reset, and alignment
-    needs 41 framed crossings after reset in any case.
+    follows ``enable`` through reset. A bounded check found it visible at ``cand_data``, with
+    ``cand_valid`` low, 9 cycles into a sequence that holds ``scan_enable`` high through a reset
+    with ``enable`` high, because the tag index then shifts in reset and reaches the merge. The
+    specification holds ``scan_enable`` low outside scan, so no bench case from it reaches this.
   - 98 (control), ``u_read.read_valid`` stuck at 1. It sends one stale row into the tiles just
     before row 0 after each alignment, whose seeds the collector drops because no crossing is open.
+    A proof would need the tiles in the miter, since the stale row changes what they receive.
   - 3 (third draw), ``new_over_old[15]`` stuck at 0 in the merge. It acts only when the fourth new
     seed of a row is valid, and a row of six columns holds at most three local maxima.
-  - 97 (third draw, control), ``framed`` stuck at 1 in the unframe term of link 6. It raises
-    unframe only while the link is already unframed.
 
 Tools
 -----
