@@ -115,3 +115,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 26,2026-12-22,3e683ae,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS; as run 24
 26,2026-12-22,3e683ae,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks); release 1.1's top as run 24
 26,2026-12-22,3e683ae,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks); --release PASS (32); ECO 19 added 12 removed 0 moved 45 nets rerouted; every own script passes; release 1.2
+27,2026-12-23,a2d2d29,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS (28 checks) with capture mode; as run 26; --release not finished (machine shut down)
+27,2026-12-23,a2d2d29,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks) with capture mode; as run 26
+27,2026-12-23,a2d2d29,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks) with capture mode; every own script passes; --release not finished (machine shut down)

@@ -6,14 +6,14 @@ tau_block,cell_area_um2,312155
 tau_block,core_area_um2,7.69911e+06
 tau_block,die_area_um2,7.7772e+06
 tau_block,excepted_endpoints,16
-tau_block,exceptions,9
+tau_block,exceptions,12
 tau_block,hold_slack_ns,0.031322
 tau_block,max_delays_ns,8.3167
 tau_block,period_ns,8.3167
 tau_block,power_mw,263.631
 tau_block,setup_slack_ns,0.200486
 tau_block,synth_cells,11647
-tau_block,timed_endpoints,22350
+tau_block,timed_endpoints,29798
 tau_block,wire_length_um,2.8691e+06
 tau_block_eco,bench_cycles,2739
 tau_block_eco,bench_latency_cycles,19
@@ -22,14 +22,14 @@ tau_block_eco,cell_area_um2,312316
 tau_block_eco,core_area_um2,7.69911e+06
 tau_block_eco,die_area_um2,7.7772e+06
 tau_block_eco,excepted_endpoints,16
-tau_block_eco,exceptions,9
+tau_block_eco,exceptions,12
 tau_block_eco,hold_slack_ns,0.03151
 tau_block_eco,max_delays_ns,8.3167
 tau_block_eco,period_ns,8.3167
 tau_block_eco,power_mw,263.696
 tau_block_eco,setup_slack_ns,0.200472
 tau_block_eco,synth_cells,11683
-tau_block_eco,timed_endpoints,22362
+tau_block_eco,timed_endpoints,29814
 tau_block_eco,wire_length_um,2.87288e+06
 tau_tile,bench_cycles,2739
 tau_tile,bench_latency_cycles,19
@@ -38,11 +38,11 @@ tau_tile,cell_area_um2,395802
 tau_tile,core_area_um2,736010
 tau_tile,die_area_um2,757361
 tau_tile,excepted_endpoints,0
-tau_tile,exceptions,4
+tau_tile,exceptions,6
 tau_tile,hold_slack_ns,0.03707
 tau_tile,period_ns,8.3167
 tau_tile,power_mw,26.131
 tau_tile,setup_slack_ns,0.066231
 tau_tile,synth_cells,22733
-tau_tile,timed_endpoints,11062
+tau_tile,timed_endpoints,16593
 tau_tile,wire_length_um,1.11395e+06
