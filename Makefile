@@ -353,3 +353,5 @@ include signoff.mk
 prove:
 	python3 tests/proof/crossing_open.py --work build/proof/crossing_open
 	python3 tests/proof/link_framing.py --work build/proof/link_framing
+	python3 tests/proof/enable_reset.py --work build/proof/enable_reset
+	python3 tests/proof/enable_reset.py --scan-mode-free --work build/proof/enable_reset_scan_mode

@@ -35,8 +35,8 @@ does not close within 6 steps, a SAT call over 300 s, a run over 1500 s, a missi
 crash all print `FAILS`. `--mutant NET:BIT:CHANGE` applies another mutant instead, where
 CHANGE is `invert`, `0` or `1` and NET is a net name of the flattened block. Add `@FILE:LINE`
 (for example `@tau_link_writer.sv:44`) to change the bit only for the cells read from that
-source line. CHANGE `noreset` takes the asynchronous reset off the one-bit register that
-drives NET.
+source line, or `@CELL` (for example `@u_sram7.u_macro`) to change it only at the pins of that
+cell. CHANGE `noreset` takes the asynchronous reset off the one-bit register that drives NET.
 
 A run takes about 110 s on one core. It is not part of CI.
 
@@ -49,6 +49,8 @@ A run takes about 110 s on one core. It is not part of CI.
 | `row_order.sv` | Row order invariant |
 | `cell_boxes.v` | Boxes for the clock gate cell and the SRAM macro |
 | `link_framing.py`, `link_framing.ys`, `link_framing.sv` | Runner, miter script and invariant of the link writer proof |
+| `enable_reset.py`, `enable_reset.ys`, `enable_reset.sv` | Runner, miter script and invariant of the enable reset proof |
+| `sram_read.py`, `sram_read.ys`, `sram_read.sv` | Runner, miter script and invariant of the SRAM read proof |
 
 ## Model
 
@@ -161,21 +163,221 @@ Mutant 90 reads `write_allowed && framed` as 0 in link 2, which is how the draw 
 and is caught by the `test=links` run of the testbench. The mutant never unframes link 2, so a
 frame start off the boundary leaves the link framed where the original drops it.
 
+# Enable reset mutant proof
+
+`enable_q` registers the `enable` port and drives every clock gate of the pipeline. The mutant
+takes its asynchronous reset away (rtl/tau_block.sv, line 73), so `enable_q` follows `enable`
+through a reset. It is mutant 15 of `--seed 2` and mutant 100 of `--seed 3`, which the testbench
+does not catch.
+
+`enable_reset.py` proves that this mutant and the original drive the same value on every output
+port in every cycle from reset, with `scan_enable` and `scan_mode` low in every cycle. That is
+the `func` mode of the specification (Scan and clock gating), in which the block runs outside
+scan test. With `--scan-mode-free` only `scan_enable` is held low, which also covers the
+`capture` mode and a reset that bypasses the synchronizer.
+
+## Why it holds
+
+The two copies can disagree on `enable_q` only while the block is in reset and in the first
+cycle after it, when the mutant's `enable_q` can be high. In those cycles every control register is held or has
+just left reset. No link is framed, every boundary count is 0, the read side is not aligned and
+every stage valid is low, so nothing that loads under a valid or under `aligned` can change.
+Two groups of registers do load in the mutant alone:
+
+- the collector's `tag_index` pipeline, whose clock gate is enabled by `enable_q` alone,
+- the stage registers of the tiles.
+
+`tag_index` reaches `input_index` only with `tag_valid[8]` set. That bit needs a row and nine
+enabled cycles, in which every stage of the pipeline is loaded again from `row_index`. A tile
+stage register loads at every edge with `enable_q` high, and the tile outputs depend on at most
+10 stages of them, so 10 enabled cycles after the copies agree again the tiles agree too. A
+row needs 41 boundaries on every link before the read side aligns, so neither difference is
+ever read.
+
+With `scan_enable` high every gate opens, and the stale `tag_index` of a reset with `enable`
+high reaches `select_index` and then `cand_data` (see Mutants without a proof). The
+specification raises `scan_enable` only in `shift` mode, with `scan_mode` and `rst_n` high, and
+leaves scan through a reset with `scan_enable` already low (see Scan in the integration guide).
+In `shift` every register is part of a scan chain in the netlist, which the RTL does not model,
+so the port values of the RTL in that mode are not those of the block. No sequence of the
+specification shows the difference at `cand_data`, `cand_valid` or `bist_read_data`. It can
+be seen only on `scan_out`, because the netlist shifts `enable_q` out on its chain. The entry
+sequence holds `rst_n` low with `clk` stopped, which clears `enable_q` in the original and
+leaves the mutant's value in place, and a capture edge with `rst_n` low loads `enable` into the
+mutant's `enable_q`.
+
+## Model
+
+The model is that of the crossing-open proof with these changes:
+
+| Part | In the proof |
+|---|---|
+| `scan_enable`, `scan_mode` | Held low in both copies (`scan_mode` free with `--scan-mode-free`) |
+| `B_DOUT` of each macro | A register of each copy as in the SRAM read proof, compared in every cycle |
+| Tile inputs `row_data`, `row_valid`, `row_index`, `cfg_write`, `cfg_address`, `cfg_data`, `reset_n_sync` | Kept and compared in every cycle |
+| Tile outputs `seed_data`, `seed_valid` | Shared once the tiles have settled, a free input of each copy before |
+
+The runner reads `tau_tile` on its own before the proof and checks the settling time. A stage
+register is one whose clock gate is enabled by the tile's `enable` input and that has no
+enable of its own, so it loads at every enabled edge. The runner stops with `FAILS` if any
+other register depends on `enable` or on a stage register, or if the stage registers form a
+loop. It then counts the longest chain of stage registers behind `seed_data` and `seed_valid`.
+The tile has 117 stage registers out of 212, and the chain is 10 long. The other registers,
+which hold the configuration and the column number, see only inputs that are compared in every
+cycle. The tiles' `scan_out` stays shared, and the runner checks that it depends on no stage.
+
+## Invariant
+
+`enable_reset.sv` counts the cycles with `enable_q` high from the second cycle after each
+reset, up to the settling time, and marks the tiles settled when the count reaches it. Its
+outputs are compared in both copies:
+
+| Output | Contents |
+|---|---|
+| `enable_seen` | `enable_q` from the second cycle after reset, 0 before |
+| `index_seen` | Each stage of `tag_index` while its `tag_valid` bit is set, 0 otherwise |
+| `settled` | The tiles have settled |
+| `broken` | The invariant below is violated |
+
+In reset and in the first cycle after it, no link is framed, every count is 0 and so is the
+cycle count. Until the tiles settle, the read side is not aligned, no valid of the read side or
+the collector is set, `crossing_open` is clear and no link count exceeds the cycle count. The
+induction closes at length 1. Every register except `enable_q` and `tag_index` is compared,
+and those two are compared through `enable_seen` and `index_seen`.
+
+## Running it
+
+```
+tests/proof/enable_reset.py
+tests/proof/enable_reset.py --scan-mode-free
+tests/proof/enable_reset.py --mutant u_collector.output_valid:0:1
+```
+
+The first line of the output names the assumption on `scan_enable` and `scan_mode`. The other
+options, time limits and verdicts are those of `crossing_open.py`, except that the induction
+may run to 12 steps. The default mutant is `enable_q:0:noreset`.
+
+## Results
+
+| Mutant | Assumption | Result | Run time |
+|---|---|---|---|
+| `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | `func` mode | PROVEN, induction length 1 | 47 s |
+| `enable_q` never reset | `scan_enable` low, `scan_mode` free | PROVEN, induction length 1 | 49 s |
+| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 264 s |
+
+The stuck-at mutant drives `cand_valid` from `cand_filled` whenever `enable_q` is high. Its
+counterexample raises `enable` in step 4, after the reset, and in step 5 bit 1 of `cand_valid`
+shows the power-up value of `cand_filled`, which reset does not clear. Both proofs are part of
+`make prove`. The times are from runs beside one other proof on a second core.
+
+# SRAM read mutants
+
+Two mutants add reads on port B of the link SRAMs:
+
+- mutant 7 of `--seed 2` reads `read_request && access` as `access` (rtl/tau_bist_port.sv,
+  line 86), so in BIST mode the selected macro is read in every access cycle,
+- mutant 20 of `--seed 2` ties `B_MEN` of `u_sram7.u_macro` high (rtl/tau_sram.sv, line 34),
+  so that macro is read at every edge of its read clock outside BIST.
+
+The data of an extra read is meant to be overwritten by the next real read before any register
+uses it. `sram_read.py` models the read ports exactly enough to check this, and it does not
+prove either mutant equivalent.
+
+## Model
+
+The model is that of the crossing-open proof, except for the SRAM macros and the tile inputs:
+
+| Part | In the proof |
+|---|---|
+| `B_DOUT` of each macro | A register of each copy, loaded at a read with a free word that both copies share |
+| Write side and the other macro pins | Exact RTL, every macro pin except the clocks and the two read enables compared in every cycle |
+| Tile inputs `row_data`, `row_valid`, `row_index`, `cfg_write`, `cfg_address`, `cfg_data`, `enable_q`, `reset_n_sync` | Kept and compared in every cycle |
+| `scan_enable`, `scan_mode` | Free, or held low with `--func` |
+
+The macro model (`RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v` in the PDK) loads `B_DOUT` at
+a rising edge of its port B clock when MEN and REN are high and WEN is low. `B_BIST_EN` selects
+the clock and the enables. The wrapper ties REN high and WEN low on both sets of pins, clocks
+`B_BIST_CLK` from `clk` and `B_CLK` from a gate enabled by `enable_q`, so the register loads
+when `bist_mode ? B_BIST_MEN : (enable_q || scan_enable) && B_MEN` is high before the edge. The
+guard cycles hold every MEN low while `B_BIST_EN` switches the clock. The runner stops with
+`FAILS` if a REN or WEN pin is not tied as expected.
+
+Because the write pins are compared, both copies write the same words to the same addresses.
+A read in both copies in the same cycle then uses the same address and returns the same word,
+which the shared input gives. A read in one copy only can return any word. The model therefore contains
+every behaviour of the two real blocks.
+
+## Invariant
+
+`B_DOUT` and the capture registers of the read channels (`u_read.g_channel[n].u_channel.captured`)
+are left out of the comparison. `sram_read.sv` compares them only where they are used:
+
+| Output | Contents |
+|---|---|
+| `read_seen` | `B_DOUT` of macro n while the capture register of link n loads |
+| `captured_seen` | The capture register of link n while `row_data` loads, or while `bist_read_data` loads with `read_source` equal to n |
+
+The load conditions are the clock enables of the capture, `row_data` and `bist_read_data`
+registers as the clock gate replacement builds them. Note that a capture register loads in
+reset and whenever `scan_enable` is high, as well as after a read.
+
+## Running it
+
+```
+tests/proof/sram_read.py --func
+tests/proof/sram_read.py --func --mutant 'u_bist.read_request:0:1@tau_bist_port.sv:86'
+```
+
+The default mutant is `u_read.read_enable:0:1@u_sram7.u_macro`. The options, time limits and
+verdicts are those of `enable_reset.py`. The script is not part of `make prove`, because it
+does not prove either mutant.
+
+## Results
+
+| Mutant | Assumption | Result | Run time |
+|---|---|---|---|
+| `B_MEN` of `u_sram7.u_macro` stuck at 1 (seed 2, mutant 20) | `func` mode | FAILS, `read_seen` differs in step 6 | 490 s |
+| `B_MEN` of `u_sram7.u_macro` stuck at 1 | None | FAILS, `read_seen` differs in step 2 | 29 s |
+| `read_request` stuck at 1 at line 86 (seed 2, mutant 7) | `func` mode | FAILS, `read_seen` differs in step 8 | 1189 s |
+| `read_request` stuck at 1 at line 86 | None | FAILS, `read_seen` differs in step 6 | 866 s |
+| `u_bist.read_word[25]` stuck at 1 | None | FAILS, `bist_read_data` differs in step 3 | 97 s |
+
+Both counterexamples in `func` mode end in a second reset. For mutant 20, `rst_n` is low in
+step 1 and `enable` is high in step 4, so the read clock of `u_sram7` runs in step 5 and the
+mutant alone reads at the edge after it. `rst_n` is low again in step 6. For mutant 7,
+`bist_enable` is high from step 4, and in the first access cycle (step 7) no read is requested,
+so only the mutant reads macro 5. `rst_n` is low in step 8. In both cases the capture register takes the
+extra word in reset, and `row_data` takes the capture in the next reset cycle.
+
+This difference is real. A reset clears only control state (see Reset in the specification),
+and the clock gates of the capture and row registers are open in reset, so both registers take
+new data there. After the second reset `row_data` holds the extra word, and each tile loads it into its
+row input register at every enabled cycle until row 0 arrives. Whether a seed of a valid row
+can still depend on that word is a question about the tiles, which the model removes, so the
+proof cannot decide and prints `FAILS`. Without the scan assumption, `scan_enable` opens the
+read clock and the capture gates in any cycle, and the runs fail sooner. The last row shows a
+mutant that the testbench catches, whose wrong bit reaches `bist_read_data` at the port once
+`scan_enable` opens the data gate. The `func` run of mutant 7 comes close to the 1500 s limit
+on a loaded machine, and a run over it also prints `FAILS`.
+
 # Mutants without a proof
 
 | Mutant | Reason |
 |---|---|
 | `u_read.read_valid` stuck at 1 (seed 2, mutant 98) | The tiles see a different row |
-| `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | Not equivalent at `cand_data` |
+| `B_MEN` of `u_sram7.u_macro` stuck at 1 (seed 2, mutant 20) | The tiles see a different row after a second reset |
+| `read_request` stuck at 1 in `macro_read_enable` (seed 2, mutant 7) | The tiles see a different row after a second reset |
+| `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | Proven in `func` mode only, see Enable reset mutant proof |
 
 With `read_valid` stuck at 1, one extra row reaches the tiles before row 0 after each
 alignment, with its own `row_valid`, `row_index` and `row_data`. The tiles' outputs can then
 no longer be shared by both copies. A sound model needs the tiles in the miter, or a proven
 bound on how far one row reaches into the seeds of the next, and neither is part of these
-scripts.
+scripts. The two SRAM read mutants meet the same limit through the reset capture, as the
+SRAM read proof shows.
 
 Without its reset, `enable_q` follows `enable` through reset, and the collector's tag clock
 shifts `tag_index` where the original holds it. With `scan_enable` high after the reset the
 stale index reaches `select_index`, changes the merge restart and reaches `cand_data` at the
-port while `cand_valid` is 0. A 12-step bounded check finds this in step 9. It needs
-`scan_enable` high in functional mode, which the proofs leave free.
+port while `cand_valid` is 0. A 12-step bounded check finds this in step 9. With `scan_enable`
+held low the mutant is proven equivalent.
