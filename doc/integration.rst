@@ -10,15 +10,16 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.2. Figures measured on the layout come from run 26, whose record in
-runs/ (Release 1.2 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
-run 21 (release 1.0). Release 1.2 is release 1.1's top with the registered candidate port made as
-an ECO (specification, Candidate output registers): ``cand_valid[3:0]`` leave their registers
-through buffers only, and the block's views now hold them in one table. The outline, the pins, the
-grid and every other cell are those of release 1.1, and the outline, pins and TopMetal1 straps
-those of release 1.0, so the tables of runs 21 and 24 hold for release 1.2 where they name those
-runs. The tile and the ECO's top of run 26 are signed off. The items that are still open or have
-little margin are listed at the end.
+These notes describe release 1.3. Figures measured on the layout come from run 28, whose record in
+runs/ (Release 1.3 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
+run 21 (release 1.0). Release 1.3 has the layout of release 1.2, which is release 1.1's top with
+the registered candidate port made as an ECO (specification, Candidate output registers):
+``cand_valid[3:0]`` leave their registers through buffers only, and the block's views hold them in
+one table. Release 1.3 adds the ``capture`` mode of scan to the sign-off and to the views. The
+outline, the pins, the grid and every other cell are those of release 1.1, and the outline, pins
+and TopMetal1 straps those of release 1.0, so the tables of runs 21 and 24 hold for release 1.3
+where they name those runs. The tile and the ECO's top of run 28 are signed off in all four modes.
+The items that are still open or have little margin are listed at the end.
 
 
 Placement
@@ -394,7 +395,7 @@ and ``u_tile1`` to the spine, from where the block's tree reaches its registers,
 and a buffer beside each tile's clock pin. Each of these buffers drives its pin through two to five
 buffers in series, which set the tile's arrival.
 
-.. list-table:: Insertion delay from the clk pin (ns, run 24)
+.. list-table:: Insertion delay from the clk pin (ns, run 28)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -404,18 +405,20 @@ buffers in series, which set the tile's arrival.
    * - slow, 1.08 V, 125 C
      - 3.312
      - 3.033 to 3.626
+   * - typical, 1.20 V, 25 C
+     - 2.054
+     - 1.894 to 2.227
    * - fast, 1.32 V, -40 C
      - 1.356
      - 1.259 to 1.475
 
-The typical corner was not read in run 24 (run 21 gave a mean of 2.114 ns there).
-
-The mean covers the top's 2,119 registers, and the last column the 503 registers that take the
+The mean covers the top's 2,119 registers, and the last column the 502 registers that take the
 block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
 which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
 slow corner in run 24).
 Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
-pin 3.312 ns at slow and 1.356 ns at fast ahead of them, and balance at both corners.
+pin 3.312 ns at slow, 2.054 ns at typical and 1.356 ns at fast ahead of them, and balance at every
+corner.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
 arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate
@@ -473,7 +476,7 @@ sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_m
 ``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
 back after it, within the 40% budget of the other ports (see Scan).
 
-.. list-table:: Worst port slack in func (ns, run 21)
+.. list-table:: Worst port slack in func (ns, run 28)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -481,34 +484,37 @@ back after it, within the 40% budget of the other ports (see Scan).
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 1.808
-     - 0.054
+     - 2.026
+     - 0.032
    * - ``cand_*``
-     - 1.077
-     - 0.223
+     - 2.772
+     - 0.143
    * - ``enable``
-     - 1.887
-     - 0.313
+     - 0.691
+     - 0.285
    * - ``bist_*`` inputs
-     - 2.120
-     - 0.069
+     - 2.122
+     - 0.052
    * - ``bist_read_data``
-     - 3.607
-     - 0.123
+     - 3.592
+     - 0.136
    * - ``scan_in``
-     - 2.537
-     - 0.066
+     - 2.397
+     - 0.103
    * - ``scan_out``
-     - 2.404
-     - 0.148
+     - 2.380
+     - 0.180
 
-The ``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.887 ns of setup
-slack at slow, because ``bist_enable`` is held high there. In ``shift`` each port path has at least
-16.06 ns of setup slack at slow (``rst_n`` into ``u_tile5``), and the removal of ``rst_n`` at the
-synchronizer has 0.278 ns at fast. Run 24 was not broken down by port group. Its worst figures in
-``func`` are input hold +0.031 ns at fast (``link_data[135]``), output setup +1.040 ns at slow
-(``cand_valid[3]``) and output hold +0.136 ns at fast (``bist_read_data[18]``), and the removal of
-``rst_n`` at the synchronizer in ``shift`` has +0.065 ns at fast.
+The table comes from the hand-off reports of release 1.3's top (``make candidate-views``), which
+time the final layout with its extracted parasitics one corner at a time. The ``enable`` port has
+the least setup slack because its ECO branch reaches the candidate registers inside the block
+(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.578 ns to spare. The
+``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.933 ns of setup
+slack at slow, because ``bist_enable`` is held high there. In ``shift`` and ``capture`` every port
+group has at least 16.299 ns of setup slack at slow (``rst_n``), the hold figures at fast are
+those of ``func``, and the removal of ``rst_n`` at the synchronizer has +0.065 ns at fast.
+``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run record
+(runs/28_release.rst) gives the worst path of each mode and corner.
 
 
 Reset and enable
@@ -539,7 +545,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (runs 21, 24 and 26)
+.. list-table:: Scan chains of the final netlists (runs 21, 24, 26, 27 and 28)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -610,7 +616,7 @@ The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
 hand-off reports of that mode, with its case analysis lifted (``scan_enable, untied``). Setup in
 ``capture`` is loose, and the mode is there for hold at the fast corner on the capture edge and for
-the recovery and removal of ``rst_n``. In runs 21, 24 and 26 the scan shift testbench drove a walking
+the recovery and removal of ``rst_n``. In runs 21, 24, 26, 27 and 28 the scan shift testbench drove a walking
 one and then as many pseudo-random bits as the chain holds through each chain of the final
 netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
 off, and no simulation runs a capture edge.
@@ -650,8 +656,8 @@ Hand-off views
 
 The hand-off set is written by ``make views`` (the tile, and release 1.1's top) and
 ``make candidate-views`` (release 1.2's top) from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 26 read, and the netlists and the SDC of each mode
-are written from the same final database and constraint files. The views of run 26's release 1.2
+parasitics are those that the sign-off of run 28 read, and the netlists and the SDC of each mode
+are written from the same final database and constraint files. The views of run 28's release 1.3
 top were written from its final database and passed the comparison below.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
@@ -659,7 +665,7 @@ the worst figure that the block's own extracted timing gives in any mode, under 
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
 paths and the fast view the earliest. From release 1.2 every output leaves its register through
 buffers only, so one table holds each: the view check requires it of ``cand_data`` and
-``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 26. In releases
+``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 28. In releases
 1.0 and 1.1 ``cand_valid[3:0]`` passed an AND gate after their registers, and their slow view was
 optimistic for hold by up to 1.70 ns and their fast view for setup by up to 0.81 ns.
 
@@ -677,9 +683,9 @@ inside the block.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 26 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
+     - In run 28 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
        540 ports, 17,812 nets and 136,225 instances with the database. The tile's inside is checked
-       by the tile's sign-off, which passed in run 26.
+       by the tile's sign-off, which passed in run 28.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -692,42 +698,44 @@ inside the block.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 26 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
+     - In run 28 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
        patched RTL's netlist and to the patched RTL with scan off, ``gatesim`` passed all bench
        runs and ``structure`` passed. The project's scan shift passed on all 16 chains, each of
        release 1.1's length.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 26 ``parasitics`` found all 17,384 loaded nets of the top annotated at all three
+     - In run 28 ``parasitics`` found all 17,384 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
-   * - SDC for ``func``, ``shift`` and ``bist``
+   * - SDC for ``func``, ``shift``, ``bist`` and ``capture``
      - The block's constraints by mode
-     - In run 26 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
-       unconstrained and a reason for each of the 9 exceptions. ``slack`` was met in all modes and
+     - In run 28 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+       unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
        corners, with setup +0.200 ns and hold +0.032 ns.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 26 setup
+of both levels and the nets across the tiles' edges annotated whole, and in run 28 setup
 (+0.200 ns), hold (+0.036 ns), the recovery of the tiles' registers from ``rst_n`` (+2.504 ns at
-slow) and their removal (+0.355 ns at fast) are met in every mode on release 1.2's top. The
+slow) and their removal (+0.355 ns at fast) are met in all four modes on release 1.3's top. The
 ``levels`` check of your sign-off needs a PASS from the block's whole run on the same GDS and RTL,
-which run 26 gave for release 1.2's top (configuration tau_block_eco: SIGNOFF PASS with 31 checks passed, and 32 under the release
-bars).
+which run 28 gave for release 1.3's top (configuration tau_block_eco: SIGNOFF PASS with 31 checks
+passed, and 32 under the release bars).
 
 
-Open items in run 26
+Open items in run 28
 ====================
 
-Both levels of run 26 pass their sign-off, release 1.2's top included, and all of the project's
-scripts pass. The block's views now hold every output in one table, so no item of the views is
-left to you. Release 1.2 changes three figures at the ports: the ``enable`` pin's capacitance
-(3.8 fF to 12.7 fF at slow, Hand-off views), the insertion of the ``cand_valid`` registers, which
-clock 0.33 ns before the top's mean at slow (port skew 0.322 ns, within 0.5 ns), and the flat
-recovery into the tiles (+2.606 ns to +2.504 ns), since the valid registers' reset buffer hangs on
-a trunk net of the reset tree.
+Both levels of run 28 pass their sign-off in all four modes, release 1.3's top included, and all
+of the project's scripts pass. The block's views hold every output in one table, so no item of the
+views is left to you. Release 1.3 changes no figure at the ports. Release 1.2 changed three: the
+``enable`` pin's capacitance (3.8 fF to 12.7 fF at slow, Hand-off views), the insertion of the
+``cand_valid`` registers, which clock at 3.317 ns at slow in run 28, at the top's mean (port skew
+0.313 ns in ``func``, within 0.5 ns), and the flat recovery into the tiles (+2.606 ns to +2.504 ns), since the valid
+registers' reset buffer hangs on a trunk net of the reset tree.
 
 Two margins are thinner than in release 1.0. The top's hold is +0.032 ns from the input
-``link_data[135]`` (+0.051 ns in run 21, +0.031 ns in run 24), and the removal of ``rst_n`` at the synchronizer in
-``shift`` is +0.065 ns at fast (+0.278 ns). Both pass.
+``link_data[135]`` (+0.051 ns in run 21), and the removal of ``rst_n`` at the synchronizer in
+``shift`` and ``capture`` is +0.065 ns at fast (+0.278 ns in run 21). Both pass. The SRAM macros
+take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed only in the
+hand-off reports.

@@ -15,12 +15,91 @@ To build a release again, clone the repository afresh, check out the release tag
 
     git clone REPOSITORY tau_release
     cd tau_release
-    git checkout v1.2
+    git checkout v1.3
     make signoff THREADS=8
 
 The run ends with ``signoff: every level passed sign-off and every own check passed``. Leave out
 ``SIGNOFF_RECORD=--record`` when you rebuild. The sign-off's record check then compares the
 rebuilt figures with those that the release run wrote to runs/signoff.csv.
+
+Release 1.3
+===========
+
+Release 1.3 is the design of commit 4f763e9. Run 28 built it and signed it off (run record
+"Release 1.3 run", runs/28_release.rst). The run is recorded in the commit that carries the tag
+``v1.3``. Run 27 built the same design from commit a2d2d29 and passed sign-off with the same
+figures, but its release bars were cut off when the machine was shut down
+(runs/27_release.rst). Commit 4f763e9 differs from a2d2d29 only in documents, run records,
+the proofs of tests/proof/ and the Makefile's ``prove`` target, none of which ``make signoff``
+reads.
+
+What changed
+------------
+
+Release 1.3 changes no cell, wire or net. The RTL, the tile, the top's outline, pins, pin order,
+grid and reset tree, and the candidate ECO are those of release 1.2. Run 27 rebuilt them with
+netlists and DEFs byte for byte those of run 26, and run 28 repeats every figure that both
+recorded. What changed is how the design is judged and
+documented:
+
+- The capture cycle of scan is timed as a fourth mode, ``capture``, at both levels
+  (constraints/tau_tile_capture.sdc and tau_block_capture.sdc: ``scan_mode`` high, ``scan_enable``
+  and ``bist_enable`` low, 40 ns, every port at 40% of the period, ``rst_n`` timed through the
+  synchronizer's bypass). The specification's limits bind it, all three sign-off configurations
+  time it, and so do flat timing, the view calibration and the view check. The tile's views came
+  out byte for byte as before with it. The flow's repairs already free both scan ports and time
+  ``rst_n`` as in shift, so every capture path was bounded in the layout stages.
+- The hand-off reports of ``capture`` time the edges of ``scan_enable`` with its case analysis
+  lifted, and every report gives the worst slack of each port group. Clock insertion is measured at
+  the typical corner too. scripts/path_excerpts.py writes the worst setup and hold path of each
+  level, mode and corner after ``make signoff`` (runs/reports/paths_*_28.txt).
+- The capture mode was reviewed (design review, findings 19 and 20). The integration notes now
+  give the entry, capture and exit sequences of scan, and say that the SRAM macros take no part in
+  a pattern.
+- The bench gained cases for the survivors of the second and third mutant draws, and tests/proof/
+  proves three survivors equivalent at the block's ports from reset (``make prove``), one of them
+  with ``scan_enable`` low. The threshold tests' figure is counted on the model (409 of 448
+  single threshold-bit flips).
+- The README is short, and the history of releases is here.
+
+Results
+-------
+
+Run 28 took 115 minutes, and the release bars 10 more. It gives SIGNOFF PASS on ``tau_tile`` (28 checks), on release 1.1's top
+``tau_block`` (30) and on the ECO's top ``tau_block_eco`` (31), each in four modes (three at the
+tile), and every own script of both tops passes. The release bars passed on ``tau_tile`` and
+``tau_block_eco`` on the same databases (runs/reports/release_28.txt). Every figure that run 26
+measured is repeated. The new figures are those of the capture mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Tile
+     - Top (``tau_block_eco``)
+   * - capture setup, slow
+     - +20.250 ns
+     - +16.299 ns
+   * - capture hold, fast
+     - +0.037 ns
+     - +0.032 ns (input ``link_data[135]``, as in ``func``)
+   * - capture hold, slow
+     - +0.204 ns
+     - +0.144 ns
+   * - capture removal of ``rst_n``, fast
+     - timed as in ``func`` (the tile's ``rst_n`` is synchronous)
+     - +0.065 ns at the synchronizer, as in ``shift``
+   * - ``scan_enable`` with its case analysis lifted, hand-off reports of ``capture``
+     - +19.675 ns setup at slow, +0.182 ns hold at fast
+     - +14.760 ns setup at slow, +0.232 ns hold at fast
+   * - flat timing in ``capture`` (scripts/flat_timing.tcl)
+     - with the top
+     - setup +16.235 ns at slow, hold +0.036 ns at fast
+
+Capture adds no path that ``func`` and ``shift`` do not already bound. Its hold checks are those of
+``func`` on the same clock tree and gates, and of ``shift`` at the scan data pins, which the timer
+checks in both modes. Its one path of its own, ``rst_n`` through the bypass to the reset pins, is
+timed in ``shift`` with the same budget.
 
 Release 1.2
 ===========
@@ -332,17 +411,19 @@ Size and margins
 
 - The tile is above the estimate of 18,000 cells, and the function was neither padded nor cut.
   The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
-  cells, and run 26 records 22,733 synthesized cells (runs/signoff.csv). The specification
+  cells, and runs 26 to 28 record 22,733 synthesized cells (runs/signoff.csv). The specification
   ("Measured size") gives 21,819.
 - The top's hold margin is thinner than in release 1.0. The worst hold is +0.032 ns at fast from
-  the input ``link_data[135]`` in run 26 (+0.031 ns in run 24, +0.051 ns in run 21). The removal
-  of ``rst_n`` in shift mode is +0.065 ns at fast in runs 24 and 26 (+0.278 ns in run 21). Both
-  pass.
+  the input ``link_data[135]`` in runs 26 to 28 (+0.031 ns in run 24, +0.051 ns in run 21). The
+  removal of ``rst_n`` in the shift and capture modes is +0.065 ns at fast in runs 24 and 26 to 28
+  (+0.278 ns in run 21). Both pass.
 - The worst drop of the top lies in the spine, which keeps only its edge pairs of Metal5 straps so
   that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.209% in run
-  26, against the 2.0% target.
-- Flat hold at fast fell from +0.043 ns in run 24 to +0.036 ns in run 26. The path was not
-  traced.
+  28, against the 2.0% target.
+- Flat hold at fast fell from +0.043 ns in run 24 to +0.036 ns in runs 26 to 28. The path is the
+  scan hop from ``u_collector.output_valid`` into the scan data pin of
+  ``u_collector.input_seed_data[94]``, whose launch the candidate ECO made faster by taking four
+  AND gates off that register's output (runs/27_release.rst).
 
 Release 1.2 ECO
 ---------------
@@ -353,9 +434,11 @@ Release 1.2 ECO
   layout against that netlist in run 26.
 - ``output_valid`` stays as a register that only the scan chain and the collector's simulation
   check read, so that no chain changes length.
-- In run 26 the ``enable`` port carries a ``buf_8``, which raises the pin's capacitance in the
-  slow view from 3.8 fF to 12.7 fF. The four valid registers clock 0.33 ns before the top's mean
-  at slow, within the 0.5 ns port skew (port skew 0.322 ns).
+- From run 26 the ``enable`` port carries a ``buf_8``, which raises the pin's capacitance in the
+  slow view from 3.8 fF to 12.7 fF. The records of release 1.2 said that the four valid registers
+  clock 0.33 ns before the top's mean at slow. Read with sta on run 28's final database and
+  parasitics without derates, they clock at 3.317 ns, 5 ps after the mean of 3.312 ns, and the
+  port skew in ``func`` is 0.313 ns (``g_link[0].u_writer.link_data[20]``).
 - The valid registers' reset buffer hangs on a trunk net of the reset tree
   (``reset_trunk_1_net``), whose nearest load is 458 um away. With that load, flat recovery into
   the tiles fell from +2.606 ns (run 24) to +2.504 ns (run 26).
@@ -379,32 +462,45 @@ Verification
 - The freeze and BIST runs of the bench pass every seed score (no minimum-score cut), because some
   tree draws left too few candidates above their old cuts (commit 13604de). The cut is still
   exercised by the reset and links runs, the vector runs and the tile's own bench.
-- The capture cycle of scan (``scan_mode`` high, ``scan_enable`` low) is in no timed mode.
+- No simulation applies a capture edge. The scan shift testbench holds ``scan_enable`` high, and
+  the equivalence proofs hold scan off.
+- The SRAM macros run in scan with MEN and BIST_EN taken from scan flops, without the guard cycles
+  around BIST_EN that the macro's datasheet asks for (design review, finding 19). The RTL is kept,
+  and the integration notes (Scan) tell you to treat the macros as black boxes in a pattern.
+- Every sign-off mode holds ``scan_enable`` and ``scan_mode`` by case analysis. The edges of
+  ``scan_enable`` around the capture edge are timed only in the hand-off reports of ``capture``
+  (design review, finding 20).
 - Draws of mutants beyond the default one, which is the bar and catches 30 of 30 at both levels,
   leave survivors that no bench case at the ports reaches (runs/reports/mutant_draws_13.txt). The
   second draw (``--seed 2``) caught 24 of 30 with release 1.2's bench and 26 of 30 (86.7%) with
-  release 1.3's. The third (``--seed 3``) caught 24 of 30 as it first came out and 29 of 30 with
-  release 1.3's cases. Mutant 16 of the second draw (``u_collector.crossing_open`` inverted) and
-  mutant 97 of the third (``framed`` stuck at 1 in the unframe term of link 6) are proven
-  equivalent at the block's ports from reset (tests/proof/, ``make prove``), so the second draw
-  stands at 27 of 30 and the third at 29 of 30 and 19 of 20 in control with them counted. The other
-  survivors have no proof:
+  release 1.3's, and 19 of 20 in control. The third (``--seed 3``) caught 24 of 30 as it first
+  came out and 29 of 30 with release 1.3's cases, and 18 of 20 in control. tests/proof/
+  (``make prove``) proves three survivors equivalent at every output port from reset. Mutant 16 of
+  the second draw (``u_collector.crossing_open`` inverted) and mutant 97 of the third (``framed``
+  stuck at 1 in the unframe term of link 6) hold for every input sequence. Mutant 15 of the second
+  draw and 100 of the third (``enable_q`` never reset) hold with ``scan_enable`` low, as the
+  specification keeps it outside shift, and a bounded check shows ``cand_data`` differing with
+  ``scan_enable`` high through a reset. With these counted the second draw stands at 28 of 30 and
+  the third at 29 of 30 and 20 of 20 in control. The other survivors have no proof:
 
   - 7 (second draw), ``u_bist.read_request`` stuck at 1 in the SRAM read enable, and 20,
-    ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads in cycles
-    whose data no register uses before the next real read, so only the macro pins see them. The
-    bench may not look inside the design, and the wrapper's guard assertion is left out of the
-    mutated RTL.
-  - 15 (second draw) and 100 (third draw, control), ``enable_q`` never reset. The register then
-    follows ``enable`` through reset. A bounded check found it visible at ``cand_data``, with
-    ``cand_valid`` low, 9 cycles into a sequence that holds ``scan_enable`` high through a reset
-    with ``enable`` high, because the tag index then shifts in reset and reaches the merge. The
-    specification holds ``scan_enable`` low outside scan, so no bench case from it reaches this.
+    ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads. The SRAM
+    read proof (tests/proof/sram_read.py, with a read-port model of the macros) fails on both:
+    when a second reset follows the extra read, the read channel's capture register and then
+    ``row_data`` take the extra word in reset, because their clock gates are open there, so the
+    tiles receive a different row until row 0 arrives. Whether a seed of a valid row can depend on
+    it needs the tiles in the proof.
   - 98 (control), ``u_read.read_valid`` stuck at 1. It sends one stale row into the tiles just
     before row 0 after each alignment, whose seeds the collector drops because no crossing is open.
     A proof would need the tiles in the miter, since the stale row changes what they receive.
   - 3 (third draw), ``new_over_old[15]`` stuck at 0 in the merge. It acts only when the fourth new
-    seed of a row is valid, and a row of six columns holds at most three local maxima.
+    seed of a row is valid, and a row of six columns holds at most three local maxima. No proof
+    was attempted.
+
+- The proofs of mutants 16 and 97 remove the tiles, and with them every register that only the
+  tiles read, such as ``row_data``. They hold because those mutants change nothing that the tiles
+  receive, which is argued in tests/proof/README.md and not checked by the proof. The proofs of
+  mutants 15 and 100 keep and compare the tiles' inputs.
 
 Tools
 -----
@@ -420,7 +516,7 @@ Tools
 Not checked
 -----------
 
-- In run 26 the sign-off's drc checked no density on the tile or on either top, and the release
+- In runs 26 and 28 the sign-off's drc checked no density on the tile or on either top, and the release
   bars did not run the kit's extra rules, which they leave out above 10,000 cells.
 - The top's antenna check of run 26 does not cover the inputs of ``tau_tile``, because the tile's
   LEF has no ANTENNAGATEAREA.

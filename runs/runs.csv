@@ -118,3 +118,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 27,2026-12-23,a2d2d29,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS (28 checks) with capture mode; as run 26; --release not finished (machine shut down)
 27,2026-12-23,a2d2d29,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks) with capture mode; as run 26
 27,2026-12-23,a2d2d29,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks) with capture mode; every own script passes; --release not finished (machine shut down)
+28,2026-12-23,4f763e9,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS (28 checks) with capture mode; --release PASS (29); as run 27
+28,2026-12-23,4f763e9,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks) with capture mode; as run 27
+28,2026-12-23,4f763e9,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks) with capture mode; --release PASS (32); every own script passes; release 1.3

@@ -7,29 +7,32 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of release 1.2 (run 26): SRAM banks in the west, six tiles around the spine](runs/images/block_26_final.png)
+![Routed top level of release 1.3 before the candidate ECO (run 28): SRAM banks in the west, six tiles around the spine](runs/images/block_28_final.png)
 
-The current release is 1.2 (tag `v1.2`), release 1.1's top with the registered candidate port
-added as an ECO. The history of releases 1.0 to 1.2, with their commits, tags, runs and how to
-build each again, is in doc/releases.rst. The specification is doc/specification.rst, the ports
+The current release is 1.3 (tag `v1.3`). It keeps release 1.2's layout, release 1.1's top with
+the registered candidate port added as an ECO, and adds the capture cycle of scan to the sign-off
+of both levels as a fourth mode, `capture`. The history of releases 1.0 to 1.3, with their
+commits, tags, runs and how to build each again, is in doc/releases.rst. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, the notes for placing the block on the chip are in
 doc/integration.rst, and the design review is doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 26, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit 3e683ae on an empty build folder, uninterrupted (runs/26_release.rst), unless the
-row names another run. The top's rows are those of release 1.2's top (`tau_block_eco`). Release
-1.1's top (`tau_block`), which the same run built and signed off first, repeated run 24. Timing is
+Every figure below comes from run 28, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit 4f763e9 on an empty build folder, uninterrupted (runs/28_release.rst), unless the
+row names another run. The top's rows are those of release 1.3's top (`tau_block_eco`). Release
+1.1's top (`tau_block`), which the same run built and signed off first, repeated run 24. Run 28
+repeats every figure that run 26 recorded, and run 27 had rebuilt run 26's netlists and DEFs byte
+for byte. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan
 flops and clock gates in, unless the row says otherwise. Sign-off figures come from the installed
 `signoff` command.
 
 | target | specification | result |
 |---|---|---|
-| Clock, tile (sign-off, setup and hold) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; SIGNOFF PASS |
-| Clock, top (sign-off, func, shift and bist) | met, hold met at fast | setup +0.200 ns, hold +0.032 ns at fast, removal of `rst_n` +0.065 ns at fast in shift; SIGNOFF PASS. The ECO's enable branch met setup by +0.69 ns in the trial before run 26 |
-| Top clock tree (sign-off) | port skew at most 0.5 ns, clock slew at most 150 ps at typical | port skew 0.322 ns; clock slew 69.2 ps |
+| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; capture setup +20.250 ns, hold +0.037 ns; SIGNOFF PASS, and PASS under `--release` |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.200 ns, hold +0.032 ns at fast, removal of `rst_n` +0.065 ns at fast in shift and capture; capture setup +16.299 ns; SIGNOFF PASS, and PASS under `--release` |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.313 ns in func and bist, 0.322 ns in shift and capture; clock slew 69.2 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
 | Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers |
 | ECO of release 1.2 (sign-off frozen and goals) | ports, pins, pin order, outline, TopMetal1 and TopVia1 unchanged; no other cell moved | frozen passes; 15 cells added and 4 registers renamed (19 added in the count), 8 removed (12), 0 moved, 45 nets rerouted; equivalence with the patched RTL's netlist proved |
@@ -42,15 +45,15 @@ flops and clock gates in, unless the row says otherwise. Sign-off figures come f
 | Plain channels between tiles | at most 30 um | 29.76 um |
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
-| Cells, tile | about 18,000 | 21,819 synthesized with 1,408 ties (specification, "Measured size"; run 26 records 22,733), 26,681 placed |
+| Cells, tile | about 18,000 | 21,819 synthesized with 1,408 ties (specification, "Measured size"; run 28 records 22,733), 26,681 placed |
 | Cells, top's own logic | about 12,000 | 11,647 synthesized (11,683 for the patched RTL), 19,069 placed |
-| Scan | full scan, 2 chains a tile, 16 at the top | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists, and on release 1.2's top with release 1.1's chain lengths |
+| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists, and on release 1.3's top with release 1.1's chain lengths; `scan_enable` around the capture edge +14.760 ns setup, +0.232 ns hold (hand-off reports) |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches (the same on the patched RTL); tile 99.4% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | block, tile and the patched block 100% |
+| Mutants | 85% of 30, 70% of 20 in control | default draw: block, tile and the patched block 100%; second draw 86.7% (93.3% with mutants 15 and 16 proven equivalent), third draw 96.7%, 20 of 20 in control with 97 and 100 proven (runs/reports/mutant_draws_13.txt, tests/proof/) |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.209% (0.262% in release 1.0, run 21) |
 | DC current density | technology LEF limits | both levels within the limits, worst 35.8% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | setup +0.200 ns, hold +0.036 ns at fast, recovery into the tiles +2.504 ns at slow, removal +0.355 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.313 ns at slow, 0.241 ns at fast (scripts/clock_insertion.tcl) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.200 ns, hold +0.036 ns at fast, recovery into the tiles +2.504 ns at slow, removal +0.355 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.313 ns at slow, 0.269 ns at typical, 0.241 ns at fast (scripts/clock_insertion.tcl) |
 | Timing views against the layouts | never optimistic | both levels pass (scripts/compare_views.tcl), the tile's `rst_n` recovery and removal included; one table holds every candidate output of release 1.2's top, whose other side is optimistic by at most 0.1 ps (`cand_valid[2]`); release 1.1's views failed that check by up to 1.70 ns on run 24's databases |
 | Power, bench workload | none set | tile 26.13 mW, top 263.7 mW with each tile at its own figure |
 
@@ -63,20 +66,27 @@ Closed:
   and two of the tile's own bench, passing on RTL and on both levels' netlists), with coverage and
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
-  views, signed off in run 26 within the outlines fixed at RTL freeze, and every own script passing.
+  views, signed off in run 28 within the outlines fixed at RTL freeze, and every own script passing.
 - Release 1.1 closed the top grid's layers (Metal5 and TopMetal1) and the drive of the tiles'
   `rst_n` pins (runs/22_supply_straps_reset_tree.rst, runs/24_release.rst). Release 1.2 closed
   the block's views at `cand_valid[3:0]`, which one table now holds, by a scripted ECO with its
-  own sign-off (runs/26_release.rst).
+  own sign-off (runs/26_release.rst). Release 1.3 timed the capture cycle of scan as the mode
+  `capture` at both levels, in sign-off, flat timing and the views, and it adds no path that
+  `func` and `shift` do not already bound (runs/28_release.rst).
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
-- The capture cycle of scan (`scan_mode` high, `scan_enable` low) is in no timed mode.
-- A second draw of mutants caught 80% on the block, under the 85% bar of the default draw, and its
-  seven survivors have no test yet.
-- The top's hold (+0.032 ns) and the removal of `rst_n` in shift (+0.065 ns) pass with thinner
-  margins than in release 1.0 (+0.051 ns and +0.278 ns, run 21).
+- Draws of mutants beyond the default one leave survivors that no bench case at the ports
+  reaches. With the proofs of tests/proof/ counted, the second draw catches 28 of 30 and the third
+  29 of 30. Mutants 7 and 20 of the second draw add SRAM reads whose word reaches the tiles after a
+  second reset, 98 sends one stale row into the tiles before row 0, and 3 of the third changes the
+  merge only for a fourth seed in one row, which by argument a row cannot hold. None has a proof.
+- The top's hold (+0.032 ns) and the removal of `rst_n` in shift and capture (+0.065 ns) pass with
+  thinner margins than in release 1.0 (+0.051 ns and +0.278 ns, run 21).
+- The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so
+  a pattern must treat them as black boxes. No simulation applies a capture edge, and the edges of
+  `scan_enable` are timed only in the hand-off reports.
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -106,7 +116,10 @@ On a clean clone it took 8 minutes on 15 cores (2026-12-22). The main make targe
 | `make eco-rtl`, `make eco-synth` | release 1.2's patched RTL and bench under build/eco, and the patched netlist |
 | `make candidate-final`, `make candidate-views`, `make candidate-checks` | release 1.2's ECO on release 1.1's final top (build/tau_block_eco), its views (build/views_eco) and its own checks |
 | `make own-checks`, `make view-check` | the own scripts on the built levels, or the view check alone |
-| `make signoff` | every level rebuilt and signed off, with views and own scripts |
+| `make signoff` | every level rebuilt and signed off, with views, own scripts and path excerpts |
+| `make path-excerpts RUN=N` | the worst setup and hold path of each level, mode and corner under runs/reports/ |
+| `make release-checks` | `signoff run --release` on the tile and release 1.3's top, on the databases of `make signoff` |
+| `make prove` | the equivalence proofs of surviving mutants in tests/proof/, outside CI |
 | `make ci` | the checks above |
 
 `make signoff` rebuilds both levels to GDS, runs the `signoff` command on each, writes the hand-off
