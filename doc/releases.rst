@@ -6,10 +6,35 @@ The supercell tau classifier is released as a tagged commit of this repository. 
 built and signed off by one uninterrupted ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` in a
 fresh clone of its design commit, on an empty build folder. The run's record is committed under
 runs/, and the release tag is placed on that records commit. The tags are annotated and exist only
-in the local repository, because it has no remote.
+in the local repository, because it has no remote, so a fresh checkout may not have them. Set them
+again on the records commits with ``git tag -a``:
 
-To build a release again, clone the repository afresh, check out the release tag and run
-``make signoff`` on an empty build folder:
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Design commit
+     - Records commit
+     - Run
+   * - ``v1.0``
+     - a1b42ac
+     - 9e6ee78
+     - 21
+   * - ``v1.1``
+     - f174ef4
+     - 1d99197
+     - 24
+   * - ``v1.2``
+     - 3e683ae
+     - 23a85e2
+     - 26
+   * - ``v1.3``
+     - 4f763e9
+     - the commit whose message begins "Release 1.3:"
+     - 28
+
+To build a release again, clone the repository afresh, check out the release tag (or the design
+commit) and run ``make signoff`` on an empty build folder:
 
 .. code-block:: sh
 

@@ -9,12 +9,13 @@ tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
 ![Routed top level of release 1.3 before the candidate ECO (run 28): SRAM banks in the west, six tiles around the spine](runs/images/block_28_final.png)
 
-The current release is 1.3 (tag `v1.3`). It keeps release 1.2's layout, release 1.1's top with
-the registered candidate port added as an ECO, and adds the capture cycle of scan to the sign-off
-of both levels as a fourth mode, `capture`. The history of releases 1.0 to 1.3, with their
-commits, tags, runs and how to build each again, is in doc/releases.rst. The specification is doc/specification.rst, the ports
-and registers are in doc/interface.rst, the notes for placing the block on the chip are in
-doc/integration.rst, and the design review is doc/design_review.rst. Run records are in runs/.
+The current release is 1.3 (tag `v1.3`). It keeps release 1.2's layout, release 1.1's top with the
+registered candidate port added as an ECO, and adds the capture cycle of scan to the sign-off of
+both levels as a fourth mode, `capture`. The history of releases 1.0 to 1.3, with their commits,
+tags, runs and how to build each again, is in doc/releases.rst. The specification is
+doc/specification.rst, the ports and registers are in doc/interface.rst, the notes for placing the
+block on the chip are in doc/integration.rst, and the design review is doc/design_review.rst. Run
+records are in runs/.
 
 ## Targets and results
 
@@ -23,10 +24,9 @@ clone of commit 4f763e9 on an empty build folder, uninterrupted (runs/28_release
 row names another run. The top's rows are those of release 1.3's top (`tau_block_eco`). Release
 1.1's top (`tau_block`), which the same run built and signed off first, repeated run 24. Run 28
 repeats every figure that run 26 recorded, and run 27 had rebuilt run 26's netlists and DEFs byte
-for byte. Timing is
-at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan
-flops and clock gates in, unless the row says otherwise. Sign-off figures come from the installed
-`signoff` command.
+for byte. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold
+uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off figures come
+from the installed `signoff` command.
 
 | target | specification | result |
 |---|---|---|
@@ -104,7 +104,7 @@ then calls it. It runs:
   floorplan, grid and scan targets, and tests/pdn/strap_over_rail.tcl, which lays a Metal5 strap
   over a rail of the other net and expects the grid stage's rail check to fail.
 
-On a clean clone it took 8 minutes on 15 cores (2026-12-22). The main make targets are these:
+On a clean clone of the release 1.3 records it took 10 minutes on 15 cores (2026-12-23). The main make targets are these:
 
 | target | what it builds |
 |---|---|
