@@ -713,6 +713,11 @@ inside the block.
        unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
        corners, with setup +0.200 ns and hold +0.032 ns.
 
+The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list two
+reset buffers of the top over the kit's fanout limit of 8: ``reset_branch_7`` drives 12 pins, 4 of
+them diodes, and ``reset_branch_0`` drives 9, 1 of them a diode (run 28). Without the diodes both
+are within the limit, and the sign-off's ``electrical`` check, which leaves diodes out, passes.
+
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
 of both levels and the nets across the tiles' edges annotated whole, and in run 28 setup
