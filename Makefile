@@ -355,3 +355,8 @@ prove:
 	python3 tests/proof/link_framing.py --work build/proof/link_framing
 	python3 tests/proof/enable_reset.py --work build/proof/enable_reset
 	python3 tests/proof/enable_reset.py --scan-mode-free --work build/proof/enable_reset_scan_mode
+	python3 tests/proof/tile_window.py --work build/proof/tile_window
+	python3 tests/proof/stale_row.py --work build/proof/stale_row
+	python3 tests/proof/extra_read.py --work build/proof/extra_read_sram7
+	python3 tests/proof/extra_read.py --mutant 'u_bist.read_request:0:1@tau_bist_port.sv:86' --work build/proof/extra_read_bist
+	python3 tests/proof/seed_spacing.py --work build/proof/seed_spacing

@@ -82,8 +82,8 @@ documented:
   give the entry, capture and exit sequences of scan, and say that the SRAM macros take no part in
   a pattern.
 - The bench gained cases for the survivors of the second and third mutant draws, and tests/proof/
-  proves three survivors equivalent at the block's ports from reset (``make prove``), one of them
-  with ``scan_enable`` low. The threshold tests' figure is counted on the model (409 of 448
+  proves every survivor that the bench does not catch equivalent at the block's ports from reset
+  (``make prove``), most of them in functional mode (Known weaknesses, Verification). The threshold tests' figure is counted on the model (409 of 448
   single threshold-bit flips).
 - The README is short, and the history of releases is here.
 
@@ -500,32 +500,51 @@ Verification
   second draw (``--seed 2``) caught 24 of 30 with release 1.2's bench and 26 of 30 (86.7%) with
   release 1.3's, and 19 of 20 in control. The third (``--seed 3``) caught 24 of 30 as it first
   came out and 29 of 30 with release 1.3's cases, and 18 of 20 in control. tests/proof/
-  (``make prove``) proves three survivors equivalent at every output port from reset. Mutant 16 of
-  the second draw (``u_collector.crossing_open`` inverted) and mutant 97 of the third (``framed``
-  stuck at 1 in the unframe term of link 6) hold for every input sequence. Mutant 15 of the second
-  draw and 100 of the third (``enable_q`` never reset) hold with ``scan_enable`` low, as the
-  specification keeps it outside shift, and a bounded check shows ``cand_data`` differing with
-  ``scan_enable`` high through a reset. With these counted the second draw stands at 28 of 30 and
-  the third at 29 of 30 and 20 of 20 in control. The other survivors have no proof:
+  (``make prove``, outside CI) proves every remaining survivor equivalent at every output port
+  from reset, so with the proofs counted both draws stand at 30 of 30 and 20 of 20 in control.
+  Most of the proofs hold only under the specification's condition for functional operation:
 
-  - 7 (second draw), ``u_bist.read_request`` stuck at 1 in the SRAM read enable, and 20,
-    ``u_read.read_enable`` stuck at 1 at ``B_MEN`` of ``u_sram7``. Both add macro reads. The SRAM
-    read proof (tests/proof/sram_read.py, with a read-port model of the macros) fails on both:
-    when a second reset follows the extra read, the read channel's capture register and then
-    ``row_data`` take the extra word in reset, because their clock gates are open there, so the
-    tiles receive a different row until row 0 arrives. Whether a seed of a valid row can depend on
-    it needs the tiles in the proof.
-  - 98 (control), ``u_read.read_valid`` stuck at 1. It sends one stale row into the tiles just
-    before row 0 after each alignment, whose seeds the collector drops because no crossing is open.
-    A proof would need the tiles in the miter, since the stale row changes what they receive.
-  - 3 (third draw), ``new_over_old[15]`` stuck at 0 in the merge. It acts only when the fourth new
-    seed of a row is valid, and a row of six columns holds at most three local maxima. No proof
-    was attempted.
+  .. list-table::
+     :header-rows: 1
+
+     * - Mutant
+       - Change
+       - Proof holds with
+     * - 16 (second draw)
+       - ``u_collector.crossing_open`` inverted
+       - every input sequence
+     * - 97 (third draw, control)
+       - ``framed`` stuck at 1 in the unframe term of link 6
+       - every input sequence
+     * - 15 (second draw), 100 (third draw, control)
+       - ``enable_q`` never reset
+       - ``scan_enable`` low (``scan_mode`` free)
+     * - 98 (second draw, control)
+       - ``u_read.read_valid`` stuck at 1, one stale row ahead of row 0
+       - ``scan_enable`` and ``scan_mode`` low
+     * - 7 and 20 (second draw)
+       - extra SRAM reads in BIST and at ``B_MEN`` of ``u_sram7``
+       - ``scan_enable`` and ``scan_mode`` low
+     * - 3 (third draw)
+       - ``new_over_old[15]`` stuck at 0 in the merge
+       - ``scan_enable`` and ``scan_mode`` low
+
+  The proofs of 98, 7 and 20 rest on a row window lemma of the tile (a row's seeds depend only on
+  that row and its neighbours of the same crossing), which ``make prove`` proves on two tiles, in
+  part by a structural check of the tile's later stages rather than by induction. The proof of 3
+  rests on a lemma proven on six tiles that no two neighbouring tiles send a seed for one row.
+  With ``scan_enable`` high, 15 and 100 are visible at ``cand_data`` while ``cand_valid`` is low,
+  and an 8-step bounded check that was not kept found mutant 20 at ``bist_read_data`` in a
+  sequence that toggles ``scan_mode`` every cycle. No
+  mode of the specification allows either, but a chip scan pattern sees these registers through
+  the chains, which no proof models. Every proof covers the RTL only, with both copies powering up
+  alike, and each block runner was seen to fail on a mutant that is not equivalent. On
+  2026-12-23 ``make prove`` gave PROVEN in all nine of its runs, in 16 minutes on one core.
 
 - The proofs of mutants 16 and 97 remove the tiles, and with them every register that only the
   tiles read, such as ``row_data``. They hold because those mutants change nothing that the tiles
-  receive, which is argued in tests/proof/README.md and not checked by the proof. The proofs of
-  mutants 15 and 100 keep and compare the tiles' inputs.
+  receive, which is argued in tests/proof/README.md and not checked by the proof. The later
+  proofs keep and compare the tiles' inputs.
 
 Tools
 -----

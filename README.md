@@ -49,7 +49,7 @@ from the installed `signoff` command.
 | Cells, top's own logic | about 12,000 | 11,647 synthesized (11,683 for the patched RTL), 19,069 placed |
 | Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists, and on release 1.3's top with release 1.1's chain lengths; `scan_enable` around the capture edge +14.760 ns setup, +0.232 ns hold (hand-off reports) |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches (the same on the patched RTL); tile 99.4% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | default draw: block, tile and the patched block 100%; second draw 86.7% (93.3% with mutants 15 and 16 proven equivalent), third draw 96.7%, 20 of 20 in control with 97 and 100 proven (runs/reports/mutant_draws_13.txt, tests/proof/) |
+| Mutants | 85% of 30, 70% of 20 in control | default draw: block, tile and the patched block 100%; second draw 86.7%, third draw 96.7% by the bench, and 100% of both with the survivors proven equivalent, most in functional mode only (runs/reports/mutant_draws_13.txt, tests/proof/) |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.209% (0.262% in release 1.0, run 21) |
 | DC current density | technology LEF limits | both levels within the limits, worst 35.8% of the limit at the top (scripts/current_density.py) |
 | Flat timing across the hierarchy | met in every mode | in all four modes setup +0.200 ns, hold +0.036 ns at fast, recovery into the tiles +2.504 ns at slow, removal +0.355 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
@@ -78,10 +78,9 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
 "Known weaknesses"):
 
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
-  reaches. With the proofs of tests/proof/ counted, the second draw catches 28 of 30 and the third
-  29 of 30. Mutants 7 and 20 of the second draw add SRAM reads whose word reaches the tiles after a
-  second reset, 98 sends one stale row into the tiles before row 0, and 3 of the third changes the
-  merge only for a fourth seed in one row, which by argument a row cannot hold. None has a proof.
+  reaches. tests/proof/ proves each of them equivalent at the ports from reset, two for every input
+  and the rest only with the scan inputs low, as in functional operation (doc/releases.rst, Known
+  weaknesses).
 - The top's hold (+0.032 ns) and the removal of `rst_n` in shift and capture (+0.065 ns) pass with
   thinner margins than in release 1.0 (+0.051 ns and +0.278 ns, run 21).
 - The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so

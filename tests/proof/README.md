@@ -51,6 +51,12 @@ A run takes about 110 s on one core. It is not part of CI.
 | `link_framing.py`, `link_framing.ys`, `link_framing.sv` | Runner, miter script and invariant of the link writer proof |
 | `enable_reset.py`, `enable_reset.ys`, `enable_reset.sv` | Runner, miter script and invariant of the enable reset proof |
 | `sram_read.py`, `sram_read.ys`, `sram_read.sv` | Runner, miter script and invariant of the SRAM read proof |
+| `tile_window.py`, `tile_window.ys`, `tile_window.sv`, `tile_pair.sv` | Runner, script, invariant and tile wrapper of the row window lemma |
+| `row_window.sv` | Record of the rows that two tiles took alike, shared by the lemma and the block proofs |
+| `stale_row.py`, `stale_row.ys`, `stale_row.sv` | Runner, script and invariant of the stale row proof, and the miter builder |
+| `extra_read.py`, `extra_read.ys`, `sram_window.sv` | Runner, script and invariant of the SRAM extra read proof |
+| `seed_spacing.py`, `seed_spacing.ys`, `seed_spacing.sv`, `tile_row.sv` | Runner, script, invariant and six-tile wrapper of the seed spacing lemma |
+| `fourth_seed.ys`, `fourth_seed.sv` | Miter script and invariant of the fourth seed proof |
 
 ## Model
 
@@ -281,7 +287,8 @@ Two mutants add reads on port B of the link SRAMs:
 
 The data of an extra read is meant to be overwritten by the next real read before any register
 uses it. `sram_read.py` models the read ports exactly enough to check this, and it does not
-prove either mutant equivalent.
+prove either mutant equivalent. `extra_read.py` proves both, using the row window lemma for the
+tiles (see SRAM extra read proof).
 
 ## Model
 
@@ -360,21 +367,287 @@ mutant that the testbench catches, whose wrong bit reaches `bist_read_data` at t
 `scan_enable` opens the data gate. The `func` run of mutant 7 comes close to the 1500 s limit
 on a loaded machine, and a run over it also prints `FAILS`.
 
+# Row window lemma
+
+A tile takes the row bus into its row input register at every load, a rising edge of `clk`
+with `enable` or `scan_enable` high. The window register adds the row before, except when the
+incoming row is row 0, and the sum stage adds the row after, except when the row in the window
+is row 2. Every later stage loads from the stage before it alone. The seeds of a row therefore
+depend on that row and its neighbours in the same crossing, and never on a row that arrived
+before the crossing's row 0.
+
+`tile_window.py` proves this for two tiles that power up alike and share every input except
+`row_data`, `row_valid` and `row_index`. The lemma reads:
+
+> Both tiles send the same `seed_data` and `seed_valid` in every cycle in which they took the
+> same row 9 loads before, the same row 10 loads before unless that row is row 0, and the same
+> row 8 loads before unless it is row 2.
+
+Same row means the same `row_data`, `row_valid` and `row_index`. The stale row and SRAM extra
+read proofs prove the lemma again before they use it.
+
+## Proof
+
+The proof has a structural part and an induction. The runner first reads `tau_tile` on its own
+and sorts its 212 flops:
+
+| Flops | Count | Rule checked |
+|---|---|---|
+| Held (configuration registers and column) | 95 | Load only from the shared inputs and held flops |
+| Front stages (`tau_tile_row_input`, `tau_tile_window_sums`) | 54 | Grouped by name as in the table below |
+| Later stages | 63 | Load at every load from the flops of exactly one stage |
+
+The seed ports must come from one stage. The check finds 6 stages after the sum stage, so the
+seeds of a row leave 9 loads after the row input register took it. The runner stops with
+`FAILS` if a rule is broken, or if a stage gate is opened by anything other than `enable` and
+`scan_enable`.
+
+`row_window.sv` records at each load whether both tiles took the same row, and the index of
+the first tile's row, for the last 10 loads. `tile_window.sv` compares the front stages of both
+tiles wherever their rows match. Load k is the k-th most recent load.
+
+| Stage | Compared when |
+|---|---|
+| Held flops | In every cycle |
+| Row input register | Load 1 matches |
+| `current_slice`, `window_index`, `window_valid` | Load 2 matches |
+| `previous_middle`, `upper_core`, `upper_outer` | Load 2 matches, and load 3 unless load 2 is row 0 |
+| Sum register | Load 3 matches, load 4 unless load 3 is row 0, and load 2 unless it is row 2 |
+
+The recorded index of each matching row must also equal the index that the first tile holds
+for it in the three front stages. Both tiles start in the same state with no row marked, and a
+free `forget` input clears the marks in any cycle. The induction closes at length 1.
+
+The later stages need no induction. Each loads a function of the stage before and of the held
+flops, and the record shifts at the same loads, so a sum register that matches gives a seed
+register that matches 6 loads later.
+
+Note that the record must start empty. A row marked before the start carries an index that the
+tiles never saw, which can waive a neighbour that differs.
+
+## Running it
+
+```
+tests/proof/tile_window.py
+tests/proof/tile_window.py --mutant 'u_row_input.window_index:1:0@tau_tile_row_input.sv:117'
+```
+
+`--mutant` changes both tiles alike and takes the net names of `tau_tile`. The time limits and
+verdicts are those of `crossing_open.py`.
+
+## Results
+
+| Mutant | Result | Run time |
+|---|---|---|
+| None | PROVEN, induction length 1 | 19 s |
+| `window_index[1]` stuck at 0 in the row 2 clip (line 117) | FAILS, the invariant breaks in step 5 | 131 s |
+
+The mutant no longer clips the row after row 2, so the sum of a row 2 takes in the row 0 of
+the next crossing, which the lemma lets differ.
+
+# Stale row mutant proof
+
+The read side sets `read_valid` one cycle after each alignment and clears it with `aligned`.
+The mutant reads `u_read.read_valid` as 1 everywhere (rtl/tau_read_align.sv, line 52). It is
+control mutant 98 of `--seed 2`, which the testbench does not catch.
+
+`stale_row.py` proves that this mutant and the original drive the same value on every output
+port in every cycle from reset, with `scan_enable` and `scan_mode` low in every cycle (`func`
+mode, as in the enable reset proof).
+
+## Why it holds
+
+In the mutant the capture registers load at every enabled cycle, and `capture_valid` rises one
+cycle early after each alignment. One stale row therefore runs one stage ahead of row 0 through
+the row register, the tiles and the collector. It holds the last word that the macros returned
+before the alignment and the index that the row counter had then.
+
+- In the tiles, row 0 drops the row before it, so by the row window lemma the seeds of every
+  crossing are unchanged.
+- In the collector, the stale row reaches the select stage while the crossing is closed, so it
+  cannot raise `final_valid`.
+- Its merge into the best four is dropped by the restart of row 0 one cycle later. If it has
+  index 0, it opens the crossing one cycle early, while row 0 itself is at the select stage.
+
+## Model
+
+The model is that of the crossing-open proof with these changes:
+
+| Part | In the proof |
+|---|---|
+| `scan_enable`, `scan_mode` | Held low in both copies |
+| `row_data` | Kept, compared where it holds a row of the original |
+| Tile outputs `seed_data`, `seed_valid` | Shared where `row_window.sv` finds the lemma's condition, a free input of each copy otherwise |
+| Miter | Built by the runner, so that the record can read the tile inputs of both copies |
+
+`B_DOUT` stays a free input that both copies share, because the mutant changes no macro pin.
+The lemma also needs the same `enable_q`, `reset_n_sync`, `cfg_write`, `cfg_address` and
+`cfg_data` in both copies. These registers are compared in every cycle, so whenever the model
+shares the tile outputs they have matched in every cycle before, and the two real tiles send
+the same seeds. Every pair of real blocks is therefore a behaviour of the model.
+
+## Invariant
+
+The runner lists 15 row stages as the row order invariant does, from the read address to the
+select stage. `stale_row.sv` counts the enabled cycles since the alignment (`position`, 0 to
+16) and requires:
+
+- in the original, stage s holds a row exactly while aligned with `position` above s, the
+  first row is row 0, the rows follow in the order 0, 1, 2 and the row counter leads the read
+  stage,
+- in the mutant, stage s holds a row also at `position` s, which is the stale row,
+- wherever the original holds a row, the mutant holds the same index and the same capture,
+  row, input, compare and select registers,
+- `crossing_open` is set in the original exactly at `position` 16 and in the mutant the same,
+  except at `position` 15, and the best four match at `position` 16,
+- every row of the original in a tag stage or the input stage is marked in the record with its
+  own index.
+
+These registers (1230 bits) are compared only as listed, and the other 710 bits in every cycle.
+The induction closes at length 2.
+
+## Running it
+
+```
+tests/proof/stale_row.py
+tests/proof/stale_row.py --mutant u_collector.output_valid:0:1
+```
+
+The run proves the row window lemma first and names both assumptions. The options, time limits
+and verdicts are those of `crossing_open.py`. The times below include the lemma.
+
+## Results
+
+| Mutant | Assumption | Result | Run time |
+|---|---|---|---|
+| `u_read.read_valid` stuck at 1 (seed 2, mutant 98) | `func` mode | PROVEN, induction length 2 | 70 s |
+| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 104 s |
+
+# SRAM extra read proof
+
+`extra_read.py` proves the two SRAM read mutants equivalent at every output port in every cycle
+from reset, in `func` mode. It uses the read port model of the SRAM read proof and the tile
+model and invariant of the stale row proof, with no stale row (`STALE` 0).
+
+## Why it holds
+
+The extra word reaches a capture register and, through a reset, `row_data`. Neither register is
+used by a row of either copy until a real read has loaded it again. The tiles take the extra
+word only in cycles without a row, and every row of a crossing starts with row 0, so by the row
+window lemma no seed that the collector takes depends on it. The BIST read data takes only a
+capture that follows a BIST read of the same link, and both copies make that read alike.
+
+## Invariant
+
+`B_DOUT` of each macro, the capture registers and `row_data` are compared only where a row or
+the BIST read data will use them. `sram_window.sv` requires:
+
+| Compared | When |
+|---|---|
+| `B_DOUT` of every macro | `read_valid` is set, after a functional read of all 8 macros |
+| `B_DOUT` of macro n | `read_pending` is set with `pending_source` n |
+| Capture register of every link | `capture_valid` is set |
+| Capture register of link n | `read_captured` is set with `read_source` n |
+
+It also requires the read side to be unaligned while `mode_delayed` is set, so that no
+functional read falls in the guard cycle after a BIST exit. The rows, the collector and the
+tile record are checked by `stale_row.sv` as in the stale row proof. The induction closes at
+length 2.
+
+## Running it
+
+```
+tests/proof/extra_read.py
+tests/proof/extra_read.py --mutant 'u_bist.read_request:0:1@tau_bist_port.sv:86'
+```
+
+The default mutant is `u_read.read_enable:0:1@u_sram7.u_macro`. The run proves the row window
+lemma first. The options, time limits and verdicts are those of `crossing_open.py`.
+
+## Results
+
+| Mutant | Assumption | Result | Run time |
+|---|---|---|---|
+| `B_MEN` of `u_sram7.u_macro` stuck at 1 (seed 2, mutant 20) | `func` mode | PROVEN, induction length 2 | 87 s |
+| `read_request` stuck at 1 at line 86 (seed 2, mutant 7) | `func` mode | PROVEN, induction length 2 | 91 s |
+| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 109 s |
+
+# Fourth seed mutant proof
+
+The merge places the new seeds of a row and the best four of the crossing by rank. The mutant
+reads bit 15 of `u_collector.u_merge.new_over_old` as 0 in `!new_over_old[i][k-i]`, where
+`old_select` uses it (rtl/tau_collector_merge.sv, line 60). It is mutant 3 of `--seed 3`,
+which the testbench does not catch. The bit compares the oldest best seed with the fourth new
+seed of the row, and it can be set only while that seed is valid.
+
+`seed_spacing.py` proves that this mutant and the original drive the same value on every
+output port in every cycle from reset, in `func` mode, using the seed spacing lemma.
+
+## Why it holds
+
+A seed must be a local maximum of the middle layer. For neighbouring columns c and c + 1 of one
+row, tile c requires Et(c) >= Et(c + 1) and tile c + 1 requires Et(c + 1) > Et(c), so no two
+neighbouring tiles send a seed for the same row. A row of six columns gives at most three
+seeds, the sort of six never fills slot 3 and every merge sees `new_valid[3]` low.
+
+## Lemma
+
+The runner first reads six tiles on one row bus, connected as in the block (`tile_row.sv`), and
+proves that no two neighbouring tiles raise `seed_valid` in the same cycle, in every cycle from
+a reset. This holds for every input sequence, scan included. `seed_spacing.sv` requires:
+
+- the same valid bits in every tile and stage,
+- the same row in every row input register while it is valid, and each tile's own column,
+- matching overlapping columns in the window registers while the window is valid,
+- no two neighbouring local maxima in any valid stage from the sum stage to the seed register.
+
+The induction closes at length 1.
+
+## Model
+
+The model is that of the crossing-open proof, with `scan_enable` and `scan_mode` held low and
+with every register compared. The free `seed_valid` input is read through x & ~(x << 1). The
+map leaves every word without two neighbouring ones unchanged and gives no other word, so the
+model allows exactly what the lemma allows. `fourth_seed.sv` requires no two neighbouring seeds
+at the input stage, no fourth selected seed at the compare stage and no fourth sorted seed at
+the select stage, each while its stage is valid. The induction closes at length 1.
+
+The `func` mode is needed because `scan_enable` opens the merge clock without a row, and the
+sorted words then hold their power-up values.
+
+## Running it
+
+```
+tests/proof/seed_spacing.py
+tests/proof/seed_spacing.py --mutant 'u_collector.u_merge.new_over_old:15:1@tau_collector_merge.sv:60'
+```
+
+The default mutant is `u_collector.u_merge.new_over_old:15:0@tau_collector_merge.sv:60`. The
+options, time limits and verdicts are those of `crossing_open.py`. The times below include the
+lemma.
+
+## Results
+
+| Mutant | Assumption | Result | Run time |
+|---|---|---|---|
+| `new_over_old[15]` stuck at 0 at line 60 (seed 3, mutant 3) | `func` mode | PROVEN, induction length 1 | 70 s |
+| `new_over_old[15]` stuck at 1 at line 60 | `func` mode | FAILS, induction not closed within 6 steps | 418 s |
+| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 172 s |
+
+The stuck-at-1 mutant drops the oldest best seed from slot 3 when three new seeds rank above
+it, which a row can give. Its first difference needs an aligned crossing, far deeper than the
+base case reaches, so the run ends undecided. Without the seed spacing the stuck-at-0 mutant
+does not close within 6 steps either.
+
 # Mutants without a proof
 
 | Mutant | Reason |
 |---|---|
-| `u_read.read_valid` stuck at 1 (seed 2, mutant 98) | The tiles see a different row |
-| `B_MEN` of `u_sram7.u_macro` stuck at 1 (seed 2, mutant 20) | The tiles see a different row after a second reset |
-| `read_request` stuck at 1 in `macro_read_enable` (seed 2, mutant 7) | The tiles see a different row after a second reset |
 | `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | Proven in `func` mode only, see Enable reset mutant proof |
 
-With `read_valid` stuck at 1, one extra row reaches the tiles before row 0 after each
-alignment, with its own `row_valid`, `row_index` and `row_data`. The tiles' outputs can then
-no longer be shared by both copies. A sound model needs the tiles in the miter, or a proven
-bound on how far one row reaches into the seeds of the next, and neither is part of these
-scripts. The two SRAM read mutants meet the same limit through the reset capture, as the
-SRAM read proof shows.
+The stale row mutant (seed 2, mutant 98) and the two SRAM read mutants (seed 2, mutants 7 and
+20) are proven in `func` mode as well, see Stale row mutant proof and SRAM extra read proof.
+Their proofs rest on the row window lemma.
 
 Without its reset, `enable_q` follows `enable` through reset, and the collector's tag clock
 shifts `tag_index` where the original holds it. With `scan_enable` high after the reset the
