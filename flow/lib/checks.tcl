@@ -4,11 +4,42 @@
 # An asynchronous input named by the caller may go without an input delay, but only if every path from
 # it is bounded by a set_max_delay, since an input with neither would go untimed.
 proc check_constraints {{asynchronous_inputs {}}} {
+
+    # Propagate the constants again
+    # After the ties were shared at the top, check_setup once took every tied pin for an unconstrained
+    # endpoint until the constants were found again.
+    sta::find_logic_constants
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     set messages [utl::teeStringEnd]
-    if {[regexp {Warning: There (is|are) [^\n]*} $messages line]} {
-        flow_fail "constraints: $line"
+
+    # Count the spare flops' pins on their own
+    # A spare flop has its clock tied low and is unclocked by design. A warning that lists any other
+    # pin, or none, fails.
+    set spare_pins 0
+    set warnings {}
+    foreach line [split $messages "\n"] {
+        if {[regexp {^Warning: There (is|are) } $line]} {
+            lappend warnings $line
+            set listed($line) 0
+        } elseif {[llength $warnings] > 0 && [regexp {^\s+(\S+)$} $line -> pin]} {
+            set warning [lindex $warnings end]
+            incr listed($warning)
+            if {![string match spare_* $pin]} {
+                flow_fail "constraints: $warning ($pin)"
+            }
+            incr spare_pins
+        } elseif {[string trim $line] ne ""} {
+            flow_fail "constraints: unexpected line from check_setup: $line"
+        }
+    }
+    foreach warning $warnings {
+        if {$listed($warning) == 0} {
+            flow_fail "constraints: $warning"
+        }
+    }
+    if {$spare_pins > 0} {
+        puts "Constraints: $spare_pins pins of spare flops unclocked or unconstrained, left out"
     }
 
     # Accept only bounded asynchronous inputs without an input delay

@@ -42,10 +42,11 @@ proc swap_scan_flops {} {
     return [llength $flops]
 }
 
+# Scan flops of the design, spares left out
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

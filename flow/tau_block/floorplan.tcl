@@ -73,6 +73,14 @@ puts [format "Height: %.0f south + %.2f tile + %.2f spine + %.2f tile + %.0f nor
 puts [format "Outline %.2f x %.2f um (aspect %.2f), spine from y %.2f to %.2f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $spine_bottom $spine_top]
 
+# Check the outline fixed at RTL freeze
+# The outline is derived from the tile's view, whose size is itself frozen, so any other outline means
+# that a margin or a view changed.
+if {abs($die_width - 3911.52) > 0.001 || abs($die_height - 1988.28) > 0.001} {
+    flow_fail [format "floorplan: die %.2f x %.2f um, the outline frozen at RTL freeze is 3911.52 x 1988.28 um" \
+        $die_width $die_height]
+}
+
 # Create rows
 # The core stays two rows inside the die on every side, which leaves room for the port pins.
 set core_margin_x [expr {10 * $site_width}]

@@ -55,12 +55,92 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 
+# Share the other tie cells
+# The flops without a reset had a tie-high cell each. One tie now serves up to eight close pins.
+share_ties
+
+# Find the spare groups' places
+# Group k is the macro group of u_sram<k>. It stands in the logic channel, 25 um out from the macro's
+# pin edge and level with its six enable pins.
+set spine_bottom [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMax]]
+set spine_top [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]]
+set groups {}
+foreach inst $srams {
+    regexp {^u_sram([0-9]+)} [$inst getName] -> number
+    set sum_x 0
+    set sum_y 0
+    foreach pin {A_MEN B_MEN A_BIST_EN B_BIST_EN A_BIST_MEN B_BIST_MEN} {
+        lassign [[$inst findITerm $pin] getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set pin_x [ord::dbu_to_microns [expr {$sum_x / 6}]]
+    set box [$inst getBBox]
+    set direction [expr {$pin_x > [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] ? 1 : -1}]
+    lappend groups $number macro [expr {$pin_x + 25.0 * $direction}] [ord::dbu_to_microns [expr {$sum_y / 6}]]
+}
+
+# Groups 8 on stand along the spine, about 400 um apart
+set core [$block getCoreArea]
+set core_x1 [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set spine_groups [expr {int(round($core_width / 400.0))}]
+set number 8
+for {set index 0} {$index < $spine_groups} {incr index} {
+    lappend groups $number plain [expr {$core_x1 + ($index + 0.5) * $core_width / $spine_groups}] \
+        [expr {($spine_bottom + $spine_top) / 2}]
+    incr number
+}
+
+# The last groups stand at the registers that a late fix most often needs
+# Each group goes to the register of its set that lies nearest the set's centre. Names in the database
+# keep the netlist's escaped brackets.
+foreach pattern {
+    {^(cand_data|cand_valid)\\?\[}
+    {^(cfg_write|cfg_address|cfg_data|min_score|delay)(\\?\[|\$)}
+    {^g_link\\?\[[0-9]+\\?\]\.u_writer\.link_(data|valid|frame_start)}
+    {^(enable_q|u_reset_sync\.)}
+} {
+    set members {}
+    foreach flop [scan_flops] {
+        if {[regexp $pattern [$flop getName]]} {
+            lappend members $flop
+        }
+    }
+    if {$members eq ""} {
+        flow_fail "spares: no register matches $pattern"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set nearest [lindex $members 0]
+    foreach flop $members {
+        lassign [$flop getLocation] x y
+        lassign [$nearest getLocation] best_x best_y
+        if {hypot($x - $centre_x, $y - $centre_y) < hypot($best_x - $centre_x, $best_y - $centre_y)} {
+            set nearest $flop
+        }
+    }
+    lassign [$nearest getLocation] x y
+    puts "Spare group $number at [$nearest getName], nearest the centre of [llength $members] registers"
+    lappend groups $number plain [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    incr number
+}
+
+# Add the spare groups
+# They are fixed before legalization, which moves the logic around them.
+puts "Spares: [add_spare_groups $groups] cells in [expr {[llength $groups] / 4}] groups"
+
 # Plan the reset tree
 # Its buffers are placed from the tile pins and from their loads, and are kept from repair, so that every
 # tile's rst_n is driven as its timing views assume.
 source flow/tau_block/reset_tree.tcl
-set spine_bottom [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMax]]
-set spine_top [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]]
 plan_reset_tree $spine_bottom $spine_top
 
 # Repair slew, capacitance and fanout

@@ -102,12 +102,17 @@ foreach inst $srams {
 }
 puts "Placed [llength $read_gates] read gates beside their B_CLK pins"
 
-# Place the tie cells beside the SRAM pins
+# Share the tie cells of the SRAM pins and place them beside the pins
 # About 200 pins of each macro are tied (byte masks, the unused data inputs of each port, DLY). Left to
 # the global placer, these ties landed 170 to 290 um from their pins on average, many across the spine
-# or the macro, and their nets crowded the channels.
+# or the macro, and their nets crowded the channels. Runs of up to eight neighbouring pins tied alike,
+# spread over at most 20 um of the edge, now share one tie beside the middle pin.
+lassign [tie_summary] ties_before area_before
 set ties 0
+set pins_tied 0
 foreach inst $srams {
+    regexp {^u_sram([0-9]+)} [$inst getName] -> number
+    set tied {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
@@ -116,11 +121,46 @@ foreach inst $srams {
         foreach driver [$net getITerms] {
             set cell [$driver getInst]
             if {[$driver isOutputSignal] && [string match sg13g2_tie* [[$cell getMaster] getName]]} {
-                place_beside_pin $cell $iterm
+                lassign [$iterm getAvgXY] - - pin_y
+                lappend tied [list [[$cell getMaster] getName] $pin_y $iterm $cell]
+            }
+        }
+    }
+
+    # Take runs along the edge, one tie kind at a time
+    foreach master {sg13g2_tiehi sg13g2_tielo} {
+        set run {}
+        set sorted [lsort -integer -index 1 [lsearch -all -inline -index 0 $tied $master]]
+        foreach item [concat $sorted [list {}]] {
+            if {$run ne "" && ($item eq "" || [llength $run] == $::tie_loads ||
+                    [lindex $item 1] - [lindex $run 0 1] > [ord::microns_to_dbu 20.0])} {
+                lassign [add_tie tie_sram${number}_$ties $master] tie net
+                foreach member $run {
+                    set pin [lindex $member 2]
+                    set old_net [$pin getNet]
+                    $pin disconnect
+                    $pin connect $net
+                    set loads 0
+                    foreach load [$old_net getITerms] {
+                        incr loads [$load isInputSignal]
+                    }
+                    if {$loads == 0} {
+                        odb::dbInst_destroy [lindex $member 3]
+                        odb::dbNet_destroy $old_net
+                    }
+                }
+                place_beside_pin $tie [lindex $run [expr {[llength $run] / 2}] 2]
                 incr ties
+                incr pins_tied [llength $run]
+                set run {}
+            }
+            if {$item ne ""} {
+                lappend run $item
             }
         }
     }
 }
 global_connect
-puts "Placed $ties tie cells beside their SRAM pins"
+lassign [tie_summary] ties_after area_after
+puts [format "Placed %d tie cells beside %d SRAM pins, ties %d of %.0f um2 before, %d of %.0f um2 after" \
+    $ties $pins_tied $ties_before $area_before $ties_after $area_after]

@@ -15,22 +15,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Synthesized cells without buffers: %d, area %.0f um2" $logic_cells $logic_area]
 
-# Size the core
-# Scan flops add 14.6 um2 a flop, and the clock tree, port buffers, repair and antenna diodes about
-# 22% of the cells (run 10 routed at 54.8% with 20% allowed), so the core is the scan netlist's area
-# times 1.22 over the 54% utilization of the routed tile.
+# Take the outline fixed at RTL freeze
+# The core was sized from the scan netlist's area times 1.22 over the routed tile's 54% utilization.
+# The tile's spares and shared ties change that area, so the outline is now a fixed number and the
+# estimate is only reported.
 set flop_count [llength [get_cells -filter "ref_name =~ sg13g2_dfrbp*"]]
 set routed_area [expr {($logic_area + 14.5152 * $flop_count) * 1.22}]
-set side [expr {sqrt($routed_area / 0.54)}]
-set core_width [expr {ceil($side / 0.48) * 0.48}]
-set core_height [expr {ceil($side / 3.78) * 3.78}]
-puts [format "Core %.2f x %.2f um for an estimated routed cell area of %.0f um2" $core_width $core_height $routed_area]
+set core_width 857.76
+set core_height 858.06
+puts [format "Core %.2f x %.2f um, %.1f%% for an estimated routed cell area of %.0f um2" \
+    $core_width $core_height [expr {100.0 * $routed_area / ($core_width * $core_height)}] $routed_area]
 
 # Place rows with a margin of two rows for the pins
 set margin_x 4.8
 set margin_y 7.56
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($die_width - 867.36) > 0.001 || abs($die_height - 873.18) > 0.001} {
+    flow_fail [format "floorplan: die %.2f x %.2f um, the outline frozen at RTL freeze is 867.36 x 873.18 um" \
+        $die_width $die_height]
+}
 initialize_floorplan -site $::site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

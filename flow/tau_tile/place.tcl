@@ -46,6 +46,25 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
 }
 
+# Share the tie cells
+# Every flop without a reset had its own tie-high cell on its reset pin. One tie now serves up to eight
+# pins that lie close together.
+share_ties
+
+# Add the spare groups
+# A 6 x 6 grid of groups over the core leaves every cell within about 100 um of one. The groups are
+# fixed before legalization, which moves the logic around them.
+set core [[ord::get_db_block] getCoreArea]
+set groups {}
+for {set row 0} {$row < 6} {incr row} {
+    for {set column 0} {$column < 6} {incr column} {
+        lappend groups [expr {6 * $row + $column}] plain \
+            [expr {[ord::dbu_to_microns [$core xMin]] + ($column + 0.5) * [ord::dbu_to_microns [$core dx]] / 6}] \
+            [expr {[ord::dbu_to_microns [$core yMin]] + ($row + 0.5) * [ord::dbu_to_microns [$core dy]] / 6}]
+    }
+}
+puts "Spares: [add_spare_groups $groups] cells in [expr {[llength $groups] / 4}] groups"
+
 # Repair slew, capacitance and fanout
 # The kit allows 2.5 ns of slew and 0.3 pF on a x1 output, so repair works to 40% of the slew limit and 60%
 # of the capacitance limit. A weak gate otherwise keeps a long net, which costs over 1 ns once routed.
@@ -80,3 +99,4 @@ report_tns -max
 report_worst_slack -min
 report_design_area
 
+puts [format "Cell utilization: %.2f%%" [cell_utilization]]
