@@ -192,6 +192,10 @@ define level_views
 	    flow/views/reports.tcl)
 	$(call view_step,$(1)_gds,$(PYTHON_EXE) flow/views/gds.py --level $(1) --gds $(or $(3),build/$(1))/final.gds \
 	    --out $(VIEWS_DIR)/$(1))
+	$(call view_step,$(1)_spares,SPARE_DB=$(or $(3),build/$(1))/final.odb SPARE_LEVEL=$(1) \
+	    SPARE_OUT=$(VIEWS_DIR)/$(1)/$(1)_spares.csv openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl)
+	$(call view_step,$(1)_spare_image,LEVEL=$(1) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads 1 flow/views/spare_image.tcl)
 endef
 
 # Hand-off views of the candidate ECO's top, with the tile's views of make views
@@ -305,11 +309,11 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-early ci-floorplan-check
+.PHONY: ci ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-early ci-floorplan-check ci-spares
 
 # CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
 ci:
-	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
+	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check ci-spares
 	@echo "ci: every step passed"
 
 ci-model:
@@ -337,6 +341,15 @@ ci-early: tile-place tile-abstract synth-block
 ci-floorplan-check: tile-place block-floorplan
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	openroad -no_init -no_splash -exit -threads 1 tests/pdn/strap_over_rail.tcl
+
+# The spare checks on the placed tile, each seen to fail on a doctored copy
+ci-spares: tile-place
+	WORK=$(CI_OUT)/doctored_spares tests/spares/doctored.sh build/tau_tile/place.odb tau_tile
+	TILE_DB=build/tau_tile/place.odb WORK=$(CI_OUT)/renamed_flop_chain THREADS=$(THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) tests/spares/renamed_flop_chain.tcl
+	TILE_DB=build/tau_tile/place.odb WORK=$(CI_OUT)/renamed_flop_constraints THREADS=$(THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) tests/spares/renamed_flop_constraints.tcl
+	python3 tests/spares/renamed_flop_shift.py build/tau_tile/place.v --work $(CI_OUT)/renamed_flop_shift
 
 clean-tile:
 	rm -rf build/tau_tile build/synth/tau_tile.*

@@ -30,8 +30,32 @@ own-checks:
 	    --macro-lef build/tau_tile/abstract/tau_tile.lef \
 	    build/signoff/tau_block/ir 2>&1 | tee $(OWN_CHECKS)/current_density_tau_block.log || failed="$$failed current_density:tau_block"; \
 	$(MAKE) --no-print-directory view-check || failed="$$failed view-check"; \
+	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every script passed"
+
+# Check the spares of both levels
+# Each final database is checked against the inventory of its own placement stage, where the spares
+# were fixed, and doctored copies of it must fail the check.
+SPARE_LEVELS := tau_tile tau_block
+
+.PHONY: spare-check
+spare-check:
+	@mkdir -p $(OWN_CHECKS); \
+	failed=""; \
+	for level in $(SPARE_LEVELS); do \
+	    SPARE_DB=build/$$level/place.odb SPARE_LEVEL=$$level SPARE_OUT=$(OWN_CHECKS)/spares_$${level}_place.csv \
+	        openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl 2>&1 \
+	        | tee $(OWN_CHECKS)/spare_inventory_$$level.log || { failed="$$failed inventory:$$level"; continue; }; \
+	    SPARE_DB=build/$$level/final.odb SPARE_LEVEL=$$level SPARE_REFERENCE=$(OWN_CHECKS)/spares_$${level}_place.csv \
+	        openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl 2>&1 \
+	        | tee $(OWN_CHECKS)/check_spares_$$level.log || failed="$$failed check_spares:$$level"; \
+	    WORK=$(OWN_CHECKS)/doctored_spares_$$level tests/spares/doctored.sh build/$$level/final.odb $$level \
+	        build/$$level/place.odb 2>&1 | tee $(OWN_CHECKS)/doctored_spares_$$level.log \
+	        || failed="$$failed doctored_spares:$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi; \
+	echo "spare-check: the spares of both levels are in place, tied and unloaded"
 
 # Compare the timing views with the layouts that they stand for
 # The tile's abstract is timed against the tile's sign-off parasitics, and what its one clock-to-output

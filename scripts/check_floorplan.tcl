@@ -65,6 +65,50 @@ proc is_placed {inst} {
     return [expr {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
 }
 
+proc is_spare_cell {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+# Tell whether a pin's net is driven by a tie cell and reaches no port
+proc tie_driven {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+    return [expr {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1 &&
+        [string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]}]
+}
+
+# Check the spare flops of a level apart from its registers
+# A spare flop counts as off the chains only if no traced chain passes it and its SCD is tied, so
+# that the check holds before the chains are stitched.
+proc check_spare_flops {name flops on_chain enable_nets} {
+    set chained {}
+    set enabled {}
+    set clocked {}
+    foreach inst $flops {
+        if {[dict exists $on_chain $inst] || ![tie_driven [$inst findITerm SCD]]} {
+            lappend chained [$inst getName]
+        }
+        set enable [$inst findITerm SCE]
+        if {$enable ne "NULL" && [$enable getNet] in $enable_nets} {
+            lappend enabled [$inst getName]
+        }
+        if {![tie_driven [$inst findITerm CLK]]} {
+            lappend clocked [$inst getName]
+        }
+    }
+    report $name \
+        "[llength $flops] spare flops, [llength $chained] on a chain or with SCD untied, [llength $enabled] with SCE on scan_enable, [llength $clocked] with CLK not driven by a tie cell" \
+        "none on a chain, on scan_enable or clocked" [expr {$chained eq "" && $enabled eq "" && $clocked eq ""}]
+    foreach {label names} [list "on a chain" $chained "on scan_enable" $enabled "clocked" $clocked] {
+        foreach item [lrange $names 0 9] {
+            puts "  spare flop $label: $item"
+        }
+    }
+}
+
 proc layer_name {level} {
     return [[$::tech findRoutingLayer $level] getName]
 }
@@ -311,8 +355,20 @@ proc supply_levels {block} {
     return [lsort -integer [dict keys $levels]]
 }
 
+# Choose the levels
+# CHECK_LEVELS can name one level, for a test on that level's database alone.
+set check_levels {tau_tile tau_block}
+if {[info exists env(CHECK_LEVELS)]} {
+    set check_levels $env(CHECK_LEVELS)
+}
+if {$check_levels eq "" || [llength [lsearch -all -inline -not -regexp $check_levels {^tau_(tile|block)$}]] > 0} {
+    puts "Floorplan check: CHECK_LEVELS '$check_levels' must list tau_tile, tau_block or both: FAIL"
+    exit 1
+}
+puts "Floorplan check: levels $check_levels"
+
 # Read the flow settings
-foreach level {tau_tile tau_block} {
+foreach level $check_levels {
     run_check ${level}_settings {
         source flow/$level/setup.tcl
         set settings($level,layers) $::signal_layers
@@ -331,12 +387,14 @@ if {[info exists env(BLOCK_DB)]} {
 }
 
 # Tile
-run_check tile_database {
-    set block [open_database $tile_path]
-    set tech [[$block getDataBase] getTech]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set core [$block getCoreArea]
+if {"tau_tile" in $check_levels} {
+    run_check tile_database {
+        set block [open_database $tile_path]
+        set tech [[$block getDataBase] getTech]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        set core [$block getCoreArea]
+    }
 }
 
 if {[info exists block] && [$block getName] eq "tau_tile"} {
@@ -438,11 +496,18 @@ if {[info exists block] && [$block getName] eq "tau_tile"} {
     }
 
     # Trace the scan chains
+    # Spare flops are counted apart, so that any other register off the chains still fails.
     run_check tile_scan_chains {
         set registers [register_cells $settings(tau_tile,libs)]
         set sequential {}
+        set spare_flops {}
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] in $registers} {
+            if {[[$inst getMaster] getName] ni $registers} {
+                continue
+            }
+            if {[is_spare_cell $inst]} {
+                lappend spare_flops $inst
+            } else {
                 lappend sequential $inst
             }
         }
@@ -480,7 +545,7 @@ if {[info exists block] && [$block getName] eq "tau_tile"} {
             }
         }
         report tile_scan_chains \
-            "[llength $ports] chains of [join $counts { and }] flops, [llength $sequential] registers, $not_scan not scan, $off_chain off chain" \
+            "[llength $ports] chains of [join $counts { and }] flops, [llength $sequential] registers besides [llength $spare_flops] spare flops, $not_scan not scan, $off_chain off chain" \
             "2 chains, scan_in\[j\] to scan_out\[j\], every register on one" \
             [expr {[llength $ports] == 2 && $faults eq "" && $not_scan == 0 && $off_chain == 0 && [llength $sequential] > 0}]
         foreach fault [lrange $faults 0 9] {
@@ -510,6 +575,10 @@ if {[info exists block] && [$block getName] eq "tau_tile"} {
         report tile_scan_enable "$wrong scan flops with SCE off scan_enable" "0" [expr {$wrong == 0}]
     }
 
+    run_check tile_spare_flops {
+        check_spare_flops tile_spare_flops $spare_flops $on_chain [buffered_nets [[$block findBTerm scan_enable] getNet]]
+    }
+
     run_check tile_sync_chain_end {
         set first_stages [lmap inst $sequential {
             expr {[regexp {sync.*stage\\?\[0\\?\]} [$inst getName]] ? $inst : [continue]}
@@ -521,14 +590,17 @@ if {[info exists block] && [$block getName] eq "tau_tile"} {
 } elseif {[info exists block]} {
     report tile_database "[$block getName] in $tile_path" "tau_tile" 0
 }
-unset -nocomplain block
+# Drop the tile's lists, so that a block check which cannot run never reads them
+unset -nocomplain block spare_flops on_chain
 
 # Block
-run_check block_database {
-    set block [open_database $block_path]
-    set tech [[$block getDataBase] getTech]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
+if {"tau_block" in $check_levels} {
+    run_check block_database {
+        set block [open_database $block_path]
+        set tech [[$block getDataBase] getTech]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+    }
 }
 
 if {[info exists block] && [$block getName] eq "tau_block"} {
@@ -832,28 +904,35 @@ if {[info exists block] && [$block getName] eq "tau_block"} {
 
     # Check the chains where they are stitched
     # Block chains are stitched at placement, so a floorplan database is checked for the synchronizer's
-    # flops alone.
+    # flops alone. Spare flops are left out of the stitched count, because their SCD is tied from the
+    # start.
     run_check block_scan_chains {
         set registers [register_cells $settings(tau_block,libs)]
         set sequential {}
+        set spare_flops {}
         set stitched 0
         foreach inst [$block getInsts] {
-            if {![is_macro $inst] && [[$inst getMaster] getName] in $registers} {
-                lappend sequential $inst
-                set scan_input [$inst findITerm SCD]
-                if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
-                    incr stitched
-                }
+            if {[is_macro $inst] || [[$inst getMaster] getName] ni $registers} {
+                continue
+            }
+            if {[is_spare_cell $inst]} {
+                lappend spare_flops $inst
+                continue
+            }
+            lappend sequential $inst
+            set scan_input [$inst findITerm SCD]
+            if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+                incr stitched
             }
         }
+        set on_chain {}
         set first_stages [lmap inst $sequential {
             expr {[regexp {^u_reset_sync\.stage\\?\[0\\?\]} [$inst getName]] ? $inst : [continue]}
         }]
         if {$stitched == 0} {
-            report block_scan_chains "not stitched yet, [llength $first_stages] first stage of u_reset_sync found" \
+            report block_scan_chains "not stitched yet, [llength $first_stages] first stage of u_reset_sync found, [llength $spare_flops] spare flops apart" \
                 "u_reset_sync first stage present for stitching" [expr {[llength $first_stages] == 1}]
         } else {
-            set on_chain {}
             set ends {}
             set faults {}
             for {set port 0} {$port < 16} {incr port} {
@@ -883,13 +962,17 @@ if {[info exists block] && [$block getName] eq "tau_block"} {
             }
             set at_end [lmap inst $first_stages {expr {$inst in $ends ? [$inst getName] : [continue]}}]
             report block_scan_chains \
-                "16 chains, [llength $faults] faults, $off_chain of [llength $sequential] registers off chain, [llength $at_end] synchronizer first stages ending a chain" \
+                "16 chains, [llength $faults] faults, $off_chain of [llength $sequential] registers off chain besides [llength $spare_flops] spare flops, [llength $at_end] synchronizer first stages ending a chain" \
                 "tiles on scan_in\[4+2t+j\], every register on a chain, u_reset_sync first stage inside a chain" \
                 [expr {$faults eq "" && $off_chain == 0 && [llength $first_stages] == 1 && $at_end eq ""}]
             foreach fault [lrange $faults 0 9] {
                 puts "  chain fault $fault"
             }
         }
+    }
+
+    run_check block_spare_flops {
+        check_spare_flops block_spare_flops $spare_flops $on_chain [buffered_nets [[$block findBTerm scan_enable] getNet]]
     }
 } elseif {[info exists block]} {
     report block_database "[$block getName] in $block_path" "tau_block" 0
@@ -899,4 +982,4 @@ if {$failures > 0} {
     puts "Floorplan check: $failures checks failed"
     exit 1
 }
-puts "Floorplan check: every check passed"
+puts "Floorplan check: every check passed on [join $check_levels { and }]"

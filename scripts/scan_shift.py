@@ -15,6 +15,8 @@ Q_DELAY_NS = 0.1
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{}:;,.=#]")
 
 
@@ -215,6 +217,10 @@ def chain_loads(modules, module):
     return loads
 
 
+def is_spare(instance):
+    return instance.lstrip("\\").startswith(SPARE_PREFIX)
+
+
 def pin_net(modules, module, instance, pin):
     master, pins = module.instances[instance]
     for port, nets in pins.items():
@@ -245,6 +251,7 @@ def trace_module(modules, name, cache):
 def trace_chain(modules, module, loads, out_ports, start, port, cache):
     net = module.find(start)
     length = 0
+    spares = 0
     inverted = False
     flops = []
     blocks = []
@@ -280,7 +287,7 @@ def trace_chain(modules, module, loads, out_ports, start, port, cache):
         if kind == "port":
             if target != f"scan_out[{port}]":
                 raise NetlistError(f"chain {port} ends at {target} after {length} flops")
-            return {"length": length, "inverted": inverted, "flops": flops, "blocks": blocks}
+            return {"length": length, "spares": spares, "inverted": inverted, "flops": flops, "blocks": blocks}
 
         if (target, pin) in visited:
             raise NetlistError(f"chain {port} loops at {target}")
@@ -289,6 +296,7 @@ def trace_chain(modules, module, loads, out_ports, start, port, cache):
         # Step over a flop
         if kind == "flop":
             length += 1
+            spares += is_spare(target)
             flops.append(target)
             net = pin_net(modules, module, target, "Q")
             if net is None:
@@ -302,6 +310,7 @@ def trace_chain(modules, module, loads, out_ports, start, port, cache):
         if isinstance(inner, NetlistError):
             raise NetlistError(f"{target}: {inner}")
         length += inner["length"]
+        spares += inner["spares"]
         inverted ^= inner["inverted"]
         blocks.append(f"{target}.scan_in[{inner_port}]")
         net = pin_net(modules, module, target, f"scan_out[{inner_port}]")
@@ -310,7 +319,25 @@ def trace_chain(modules, module, loads, out_ports, start, port, cache):
 
 
 def count_scan_flops(module):
-    return sum(1 for master, _ in module.instances.values() if SCAN_FLOP.match(master))
+    return sum(1 for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master) and not is_spare(name))
+
+
+def spare_flops(module):
+    return sorted(name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master) and is_spare(name))
+
+
+def tie_nets(module):
+    nets = set()
+    for master, pins in module.instances.values():
+        if TIE.match(master):
+            for bits in pins.values():
+                nets.update(module.find(net) for net in bits)
+    return nets
+
+
+def clock_tied(modules, module, flop, ties):
+    net = pin_net(modules, module, flop, "CLK")
+    return net is not None and (net in ties or "'" in net)
 
 
 def main():
@@ -361,6 +388,9 @@ def main():
     if sorted(chains) != list(range(CHAIN_COUNT[level])):
         fail(f"{level} has scan ports {sorted(chains)}, expected {CHAIN_COUNT[level]} chains")
 
+    # Count each chain's flops with the spare flops left out
+    # The simulation shifts through every flop on a chain, so a spare flop found on one fails the trace
+    # rather than being dropped from the length.
     traced_ok = True
     for port in sorted(chains):
         chain = chains[port]
@@ -369,7 +399,11 @@ def main():
             traced_ok = False
         else:
             polarity = ", inverting" if chain["inverted"] else ""
-            print(f"scan_shift: chain {port:2d}: {chain['length']} flops traced{polarity}", flush=True)
+            spare_note = f", FAIL: {chain['spares']} spare flops on it" if chain["spares"] else ""
+            print(f"scan_shift: chain {port:2d}: {chain['length'] - chain['spares']} flops traced{polarity}{spare_note}",
+                  flush=True)
+            if chain["spares"]:
+                traced_ok = False
 
     # Compare the chain lengths with the expected ones
     # A change after release must keep every chain's length, so that patterns written for the released
@@ -384,14 +418,16 @@ def main():
             fail(f"cannot read --lengths {arguments.lengths}")
         if len(expected) != len(chains):
             fail(f"--lengths gives {len(expected)} chains, the netlist has {len(chains)}")
-        wrong = [f"chain {port}: {chains[port]['length']} flops, expected {expected[port]}"
+        wrong = [f"chain {port}: {chains[port]['length'] - chains[port]['spares']} flops, expected {expected[port]}"
                  for port in sorted(chains)
-                 if not isinstance(chains[port], NetlistError) and chains[port]["length"] != expected[port]]
+                 if not isinstance(chains[port], NetlistError)
+                 and chains[port]["length"] - chains[port]["spares"] != expected[port]]
         if wrong:
             fail("chain lengths differ: " + "; ".join(wrong))
         print(f"scan_shift: every chain has its expected length ({arguments.lengths})", flush=True)
 
     # Check that every scan flop and every chain of a hardened block sits on a chain
+    # Spare flops are counted apart and must be off the chains with their clocks tied.
     for name, module_chains in cache.items():
         module = modules[name]
         flops = set()
@@ -400,9 +436,23 @@ def main():
             if not isinstance(chain, NetlistError):
                 flops.update(chain["flops"])
                 blocks.update(chain["blocks"])
+        spares = spare_flops(module)
+        chained_spares = [flop for flop in spares if flop in flops]
+        flops.difference_update(spares)
         total = count_scan_flops(module)
         print(f"scan_shift: {name}: {len(flops)} of {total} scan flops on its chains", flush=True)
         if len(flops) != total:
+            traced_ok = False
+
+        ties = tie_nets(module)
+        clocked = [flop for flop in spares if not clock_tied(modules, module, flop, ties)]
+        print(f"scan_shift: {name}: {len(spares)} spare flops apart, {len(chained_spares)} on its chains, "
+              f"{len(clocked)} with CLK not tied", flush=True)
+        for flop in chained_spares[:10]:
+            print(f"scan_shift: {name}: spare flop {flop} on a chain", flush=True)
+        for flop in clocked[:10]:
+            print(f"scan_shift: {name}: spare flop {flop} clocked", flush=True)
+        if chained_spares or clocked:
             traced_ok = False
         expected = sum(len(cache[master]) for master, _ in module.instances.values() if master in cache)
         if expected:
