@@ -211,3 +211,65 @@ same clock tree and gates, and the reset's bypass the only path that the mode ad
        stopped and ``rst_n`` low, and leave scan through a reset of at least two edges with
        ``scan_mode`` low, followed by a reload of the configuration.
      - Not covered by a test; the sequence is documentation for the chip's test controller.
+
+Release 1.4 lays both levels out again with spare cells for metal-only fixes, and its plan was
+reviewed in the same way (findings 21 to 25). The review also corrected the plan's area figures: a
+group takes about 230 um2 with its ties, the tile's 36 groups about 8,400 um2 (1.1% of the core),
+and shared ties free between 5,000 and 9,000 um2 depending on how the flip-flops cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The stitcher took every sdfrbp flop, so spare flops placed before stitching joined the chains
+       and stopped the stage on their unloaded outputs. Placed after it, ``check_setup`` reported
+       36 unclocked clock pins, and the floorplan check and the scan shift simulation found 2,268
+       of 2,304 tile flops on chains.
+     - high
+     - Stitching, repair and the project's chain and constraint checks leave out cells named
+       ``spare_`` and count the spare flops on their own. A flop without the prefix that is off the
+       chains or unclocked still fails them.
+     - CI's placed-tile checks, and the tests in tests/spares that show each check failing on a
+       renamed spare flop
+   * - 22
+     - Every sign-off mode and the equivalence check hold ``scan_mode`` at 0. A metal fix that
+       wires a spare or2 (MEN or ``scan_mode``) where the forcing needs MEN and not ``scan_mode``
+       passes equivalence, the frozen check and timing, and then writes every macro on each shift
+       edge.
+     - medium
+     - Left to the next release, whose metal-only ECO makes the forcing. Its equivalence check
+       leaves ``scan_mode`` free, and a gate-level shift run shows every macro's MEN, BIST_MEN and
+       BIST_EN pins low with ``scan_mode`` high.
+     - Not covered in release 1.4, which holds no forcing. The metal-only trial (runs/29) wires
+       the nor2b gates but is not released.
+   * - 23
+     - Both floorplans derived their outlines, the tile's core from the netlist's cell area and
+       the top from the tile's view. With ties shared at synthesis the tile's core would fall to
+       about 846 x 847 um and the top would shrink by about 35 x 23 um, which the die-area limits
+       let pass.
+     - medium
+     - Both floorplans take the outlines frozen at RTL freeze as numbers (tile 867.36 x 873.18 um,
+       top 3,911.52 x 1,988.28 um) and stop on any other. Ties are shared after placement.
+     - The floorplan stage of both levels, and scripts/tile_utilization.tcl on the routed tile
+   * - 24
+     - ``make ci`` ran the candidate bench through ``make eco-rtl``, whose forward patch fails once
+       rtl/ and tb/ hold the patch, so every later commit would fail CI.
+     - medium
+     - The candidate ECO's targets, patches and configuration leave the main line, and its two
+       bench runs join the top's bench list.
+     - ``make ci`` on the release 1.4 commits
+   * - 25
+     - A group has 31 tied inputs (five on the flop) and the plan gave it one tie-low and one
+       tie-high cell, against the kit's fanout limit of 8.
+     - medium
+     - Each group has as many tie cells as its inputs need at eight loads each (four tie-low and
+       one tie-high in a plain group, six and one in a macro group), and no shared tie drives more
+       than eight pins.
+     - The sign-off's electrical group at both levels, and scripts/check_spares.tcl, which
+       tests/spares/doctored.sh shows failing with a ninth load on a tie
