@@ -60,7 +60,9 @@
       "+test=links",
       "+test=bist",
       "+test=extremes",
-      "+test=review"
+      "+test=review",
+      "+test=candidate_freeze",
+      "+test=candidate_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -437,6 +437,7 @@ module tau_block (
     .clk         (clk),
     .rst_n       (reset_n_sync),
     .enable      (enable_q),
+    .next_enable (enable),
     .scan_enable (scan_enable),
     .discard     (discard),
     .row_valid   (row_valid),

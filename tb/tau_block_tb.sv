@@ -191,6 +191,8 @@ module tau_block_tb;
       "bist":           run_bist();
       "extremes":       run_extremes();
       "review":         run_review();
+      "candidate_freeze": run_candidate_freeze();
+      "candidate_reset":  run_candidate_reset();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
