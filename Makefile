@@ -194,19 +194,6 @@ define level_views
 	    --out $(VIEWS_DIR)/$(1))
 endef
 
-# Hand-off views of the candidate ECO's top, with the tile's views of make views
-.PHONY: candidate-views
-candidate-views: VIEWS_DIR := build/views_eco
-candidate-views:
-	@for file in $(ECO_BLOCK)/final.odb $(ECO_BLOCK)/final.gds build/views/tau_tile/tau_tile.lef; do \
-	    test -f $$file || { echo "candidate-views: missing $$file"; exit 1; }; \
-	done
-	rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)/logs
-	$(call level_views,tau_block,VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) BLOCK_BUILD=$(ECO_BLOCK) \
-	    TILE_ABSTRACT_DIR=build/views/tau_tile,$(ECO_BLOCK))
-	@awk '{ total += $$2 } END { printf "candidate-views: every step done in %d s\n", total }' $(VIEWS_DIR)/times.txt
-
 .PHONY: views
 views:
 	@for level in $(VIEW_LEVELS); do \
@@ -221,82 +208,6 @@ views:
 	$(call view_step,lef_check,VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads 1 flow/views/read_lef.tcl)
 	@awk '{ total += $$2 } END { printf "views: every step done in %d s, times in $(VIEWS_DIR)/times.txt\n", total }' $(VIEWS_DIR)/times.txt
 
-# ECO copies of the RTL and the bench
-# The ECO's changes stay patches against the released rtl/ and tb/, applied to copies under build/eco.
-# A hunk that applies only at an offset or with fuzz fails the copy, since the patch was then written
-# against other sources.
-ECO_RTL_PATCH := eco/registered_candidates.patch
-ECO_TB_PATCH := eco/registered_candidates_tb.patch
-ECO_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(BLOCK_RTL))
-
-define eco_copy
-	rm -rf build/eco/$(1)
-	cp -r $(1) build/eco/$(1)
-	@if ! patch -d build/eco -p1 -F0 --forward --batch --no-backup-if-mismatch < $(2) > build/eco/$(1).patch.txt \
-	    || grep -q "^Hunk" build/eco/$(1).patch.txt; then \
-	    cat build/eco/$(1).patch.txt; rm -rf build/eco/$(1); echo "$(2) does not apply cleanly to $(1)/"; exit 1; \
-	fi; \
-	cat build/eco/$(1).patch.txt
-endef
-
-build/eco/rtl.hash: FORCE
-	$(call content_hash,$(ECO_RTL_PATCH) $(sort $(wildcard rtl/*)))
-
-build/eco/rtl/tau_block.sv: build/eco/rtl.hash
-	$(call eco_copy,rtl,$(ECO_RTL_PATCH))
-
-build/eco/tb.hash: FORCE
-	$(call content_hash,$(ECO_TB_PATCH) $(sort $(wildcard tb/*)))
-
-build/eco/tb/tau_block_tb.sv: build/eco/tb.hash
-	$(call eco_copy,tb,$(ECO_TB_PATCH))
-
-build/eco/tau_block.hash: FORCE build/eco/rtl/tau_block.sv
-	$(call content_hash,flow/synth.tcl eco/register_names.txt $(ECO_RTL))
-
-build/eco/tau_block.v: build/eco/tau_block.hash
-	RTL_DIR=build/eco/rtl SYNTH_OUT=build/eco REGISTER_NAMES=eco/register_names.txt LEVEL=tau_block \
-	    yosys -c flow/synth.tcl -q -l build/eco/tau_block.log
-
-.PHONY: eco-rtl eco-synth
-eco-rtl: build/eco/rtl/tau_block.sv build/eco/tb/tau_block_tb.sv
-eco-synth: build/eco/tau_block.v
-
-# Registered candidate port, as an ECO on the released top
-# The ECO stage starts from the released top's final database and the resynthesized patched netlist,
-# and writes its own eco and final stages under build/tau_block_eco. The final stage is the top's.
-ECO_BLOCK := build/tau_block_eco
-ECO_STAGE_SCRIPTS := flow/tau_block/eco_procs.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl
-
-$(ECO_BLOCK)/patch.hash: FORCE build/tau_block/final.hash build/eco/tau_block.v
-	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/candidate_patch.tcl $(ECO_STAGE_SCRIPTS) build/tau_block/final.hash \
-	    build/eco/tau_block.v)
-
-$(ECO_BLOCK)/patch.odb: $(ECO_BLOCK)/patch.hash | build/tau_block/final.odb
-	@mkdir -p $(ECO_BLOCK)
-	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=patch THREADS=$(THREADS) openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) -log $(ECO_BLOCK)/patch.log flow/tau_block/candidate_patch.tcl
-
-$(ECO_BLOCK)/eco.hash: FORCE $(ECO_BLOCK)/patch.hash
-	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/candidate_eco.tcl $(ECO_STAGE_SCRIPTS) $(ECO_BLOCK)/patch.hash)
-
-$(ECO_BLOCK)/eco.odb: $(ECO_BLOCK)/eco.hash | $(ECO_BLOCK)/patch.odb
-	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=eco THREADS=$(THREADS) openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) -log $(ECO_BLOCK)/eco.log flow/tau_block/candidate_eco.tcl
-
-$(ECO_BLOCK)/final.hash: FORCE $(ECO_BLOCK)/eco.hash
-	$(call content_hash,$(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) \
-	    $(ECO_BLOCK)/eco.hash)
-
-$(ECO_BLOCK)/final.odb: $(ECO_BLOCK)/final.hash | $(ECO_BLOCK)/eco.odb
-	BLOCK_BUILD=$(ECO_BLOCK) LEVEL=tau_block STAGE=final THREADS=$(THREADS) openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) -log $(ECO_BLOCK)/final.log flow/tau_block/final.tcl
-
-.PHONY: candidate-patch candidate-eco candidate-final
-candidate-patch: $(ECO_BLOCK)/patch.odb
-candidate-eco: $(ECO_BLOCK)/eco.odb
-candidate-final: $(ECO_BLOCK)/final.odb
-
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place
 
@@ -305,11 +216,11 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-early ci-floorplan-check
+.PHONY: ci ci-model ci-bench ci-coverage ci-mutants ci-early ci-floorplan-check
 
 # CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
 ci:
-	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-eco-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
+	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-coverage ci-mutants ci-flow ci-early ci-floorplan-check
 	@echo "ci: every step passed"
 
 ci-model:
@@ -318,10 +229,6 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) signoff/tau_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) signoff/tau_block.toml --only lock,design,bench --out $(CI_OUT)/block_bench
-
-# The bench on the registered candidate port's patched RTL and bench
-ci-eco-bench: eco-rtl
-	$(SIGNOFF) signoff/tau_block_eco.toml --only lock,design,bench --out $(CI_OUT)/block_eco_bench
 
 ci-coverage:
 	$(SIGNOFF) signoff/tau_block.toml --only coverage --out $(CI_OUT)/block_coverage

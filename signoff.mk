@@ -53,9 +53,8 @@ view-check:
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
 # The tile's sign-off runs beside the block's build, since the block only reads the tile's views and GDS.
-# A block that does not build stops the run there. The registered candidate port's ECO is then built on
-# the released top, with the patched RTL and bench copies that its sign-off reads, and signed off, and
-# its views and own checks follow.
+# A block that does not build stops the run there. The worst paths of both levels' sign-off runs are
+# excerpted at the end.
 signoff:
 	$(MAKE) tile-final tile-abstract
 	@mkdir -p $(OWN_CHECKS); \
@@ -77,51 +76,9 @@ signoff:
 	$(PYTHON) scripts/scan_shift.py tau_block build/tau_block/final.v --tile-netlist build/tau_tile/final.v \
 	    --work $(OWN_CHECKS)/scan_tau_block || failed="$$failed scan:tau_block"; \
 	scripts/xcheck.sh rtl $(OWN_CHECKS)/xcheck || failed="$$failed xcheck"; \
-	if $(MAKE) eco-rtl candidate-final; then \
-	    signoff run signoff/tau_block_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF) 2>&1 \
-	        | tee $(OWN_CHECKS)/signoff_tau_block_eco.log; \
-	    tail -n 1 $(OWN_CHECKS)/signoff_tau_block_eco.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_block_eco"; \
-	    $(MAKE) candidate-views || failed="$$failed candidate-views"; \
-	    $(MAKE) candidate-checks || failed="$$failed candidate-checks"; \
-	    $(MAKE) path-excerpts || failed="$$failed path-excerpts"; \
-	else \
-	    failed="$$failed candidate-final"; \
-	fi; \
+	$(MAKE) path-excerpts || failed="$$failed path-excerpts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level passed sign-off and every own check passed"
-
-# The own checks of the candidate ECO's top
-# Flat timing, clock insertion, current density and the view check run on the ECO's layout and its
-# sign-off parasitics. The view check requires that one table hold each candidate output. The scan
-# chains must keep the lengths of the released netlist (doc/integration.rst, Scan).
-ECO_SIGNOFF ?= build/signoff/tau_block_eco
-ECO_CHECKS := $(OWN_CHECKS)/candidate
-RELEASED_CHAIN_LENGTHS := 530,531,530,528,1134*12
-
-.PHONY: candidate-checks
-candidate-checks:
-	@mkdir -p $(ECO_CHECKS); \
-	failed=""; \
-	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(ECO_SIGNOFF)/parasitics BLOCK_NETLIST=$(ECO_BLOCK)/final.v \
-	    FLAT_OUT=$(ECO_CHECKS)/flat_timing \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(ECO_CHECKS)/flat_timing.log || failed="$$failed flat_timing"; \
-	TILE_SPEF=$(TILE_SIGNOFF)/parasitics BLOCK_SPEF=$(ECO_SIGNOFF)/parasitics BLOCK_NETLIST=$(ECO_BLOCK)/final.v \
-	    CLOCK_OUT=$(ECO_CHECKS)/clock_insertion \
-	    sta -no_init -no_splash -exit scripts/clock_insertion.tcl 2>&1 | tee $(ECO_CHECKS)/clock_insertion.log \
-	    || failed="$$failed clock_insertion"; \
-	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def $(ECO_SIGNOFF)/layout/final.def \
-	    --macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-	    --macro-lef build/tau_tile/abstract/tau_tile.lef \
-	    $(ECO_SIGNOFF)/ir 2>&1 | tee $(ECO_CHECKS)/current_density.log || failed="$$failed current_density"; \
-	LEVEL=tau_block THREADS=$(THREADS) VIEWS=build/views_eco/tau_block SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
-	    LAYOUT_ODB=$(ECO_BLOCK)/final.odb VIEW_OUT=$(ECO_CHECKS)/compare_views ONE_TABLE_PORTS="cand_valid* cand_data*" \
-	    sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(ECO_CHECKS)/view_check.log \
-	    || failed="$$failed view-check"; \
-	$(PYTHON) scripts/scan_shift.py tau_block $(ECO_BLOCK)/final.v --tile-netlist build/tau_tile/final.v \
-	    --lengths $(RELEASED_CHAIN_LENGTHS) --work $(ECO_CHECKS)/scan 2>&1 | tee $(ECO_CHECKS)/scan.log \
-	    || failed="$$failed scan"; \
-	if [ -n "$$failed" ]; then echo "candidate-checks: failed:$$failed"; exit 1; fi; \
-	echo "candidate-checks: every script passed"
 
 # Excerpt the worst setup and hold path of each level, mode and corner from the sign-off runs' reports
 PATH_EXCERPTS := $(OWN_CHECKS)/paths
@@ -134,10 +91,8 @@ path-excerpts:
 	    --output $(PATH_EXCERPTS)/paths_tau_tile.txt
 	$(PYTHON) scripts/path_excerpts.py $(BLOCK_SIGNOFF) --name tau_block --run $(RUN) --modes func,shift,bist,capture \
 	    --output $(PATH_EXCERPTS)/paths_tau_block.txt
-	$(PYTHON) scripts/path_excerpts.py $(ECO_SIGNOFF) --name tau_block_eco --run $(RUN) --modes func,shift,bist,capture \
-	    --output $(PATH_EXCERPTS)/paths_tau_block_eco.txt
 
 # Judge the released levels under the release bars, on the databases of the last make signoff
 release-checks:
 	signoff run signoff/tau_tile.toml --release -j $(THREADS) --out build/release/tau_tile
-	signoff run signoff/tau_block_eco.toml --release -j $(THREADS) --out build/release/tau_block_eco
+	signoff run signoff/tau_block.toml --release -j $(THREADS) --out build/release/tau_block
