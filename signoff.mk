@@ -36,7 +36,8 @@ own-checks:
 # Compare the timing views with the layouts that they stand for
 # The tile's abstract is timed against the tile's sign-off parasitics, and what its one clock-to-output
 # table leaves on the other side is judged against the top's sign-off slack. The block's hand-off views
-# from make views have no level above.
+# from make views have no level above, so one table must hold each candidate output, which leaves its
+# register through buffers only (specification, Candidate output registers).
 view-check:
 	@mkdir -p $(OWN_CHECKS); \
 	failed=""; \
@@ -44,6 +45,7 @@ view-check:
 	    sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(OWN_CHECKS)/view_check_tau_tile.log \
 	    || failed="$$failed tau_tile"; \
 	LEVEL=tau_block THREADS=$(THREADS) VIEWS=$(VIEWS_DIR)/tau_block SPEF_DIR=$(BLOCK_SIGNOFF)/parasitics \
+	    ONE_TABLE_PORTS="cand_valid* cand_data*" \
 	    sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(OWN_CHECKS)/view_check_tau_block.log \
 	    || failed="$$failed tau_block"; \
 	if [ -n "$$failed" ]; then echo "view-check: failed:$$failed"; exit 1; fi; \
