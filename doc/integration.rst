@@ -12,14 +12,15 @@ are listed in the interface description, and the function is given in the specif
 
 These notes describe release 1.3. Figures measured on the layout come from run 28, whose record in
 runs/ (Release 1.3 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
-run 21 (release 1.0). Release 1.3 has the layout of release 1.2, which is release 1.1's top with
-the registered candidate port made as an ECO (specification, Candidate output registers):
-``cand_valid[3:0]`` leave their registers through buffers only, and the block's views hold them in
-one table. Release 1.3 adds the ``capture`` mode of scan to the sign-off and to the views. The
-outline, the pins, the grid and every other cell are those of release 1.1, and the outline, pins
-and TopMetal1 straps those of release 1.0, so the tables of runs 21 and 24 hold for release 1.3
-where they name those runs. The tile and the ECO's top of run 28 are signed off in all four modes.
-The items that are still open or have little margin are listed at the end.
+run 21 (release 1.0). The block has the registered candidate port (specification, Candidate
+output registers): ``cand_valid[3:0]`` leave their registers through buffers only, and the block's
+views hold them in one table. Release 1.3 has the layout of release 1.2, which is release 1.1's top
+with the port's registers, gates and enable branch added, and it adds the ``capture`` mode of scan
+to the sign-off and to the views. The outline, the pins, the grid and every other cell are those of
+release 1.1, and the outline, pins and TopMetal1 straps those of release 1.0, so the tables of runs
+21 and 24 hold for release 1.3 where they name those runs. The tile and the top of run 28 are
+signed off in all four modes. The items that are still open or have little margin are listed at the
+end.
 
 
 Placement
@@ -505,9 +506,9 @@ back after it, within the 40% budget of the other ports (see Scan).
      - 2.380
      - 0.180
 
-The table comes from the hand-off reports of release 1.3's top (``make candidate-views``), which
-time the final layout with its extracted parasitics one corner at a time. The ``enable`` port has
-the least setup slack because its ECO branch reaches the candidate registers inside the block
+The table comes from the hand-off reports of release 1.3's top in run 28, which time the final
+layout with its extracted parasitics one corner at a time. The ``enable`` port has the least setup
+slack because its branch reaches the candidate valid registers at the east end of the spine
 (Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.578 ns to spare. The
 ``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.933 ns of setup
 slack at slow, because ``bist_enable`` is held high there. In ``shift`` and ``capture`` every port
@@ -654,8 +655,7 @@ readout).
 Hand-off views
 ==============
 
-The hand-off set is written by ``make views`` (the tile, and release 1.1's top) and
-``make candidate-views`` (release 1.2's top) from the final databases of a run. The GDS and the
+The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
 parasitics are those that the sign-off of run 28 read, and the netlists and the SDC of each mode
 are written from the same final database and constraint files. The views of run 28's release 1.3
 top were written from its final database and passed the comparison below.
@@ -663,16 +663,17 @@ top were written from its final database and passed the comparison below.
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
-paths and the fast view the earliest. From release 1.2 every output leaves its register through
-buffers only, so one table holds each: the view check requires it of ``cand_data`` and
-``cand_valid`` and found the other side optimistic by at most 0.1 ps there in run 28. In releases
-1.0 and 1.1 ``cand_valid[3:0]`` passed an AND gate after their registers, and their slow view was
-optimistic for hold by up to 1.70 ns and their fast view for setup by up to 0.81 ns.
+paths and the fast view the earliest. Every output leaves its register through buffers only, so
+one table holds each: the view check requires it of ``cand_data`` and ``cand_valid`` and found the
+other side optimistic by at most 0.1 ps there in run 28. In releases 1.0 and 1.1 ``cand_valid[3:0]``
+passed an AND gate after their registers, and their slow view was optimistic for hold by up to
+1.70 ns and their fast view for setup by up to 0.81 ns.
 
-The ECO added a ``sg13g2_buf_8`` on the ``enable`` port's net, the root of the branch that takes
-the port to the candidate registers, so the pin's capacitance in the views rose from 3.8 fF to
-12.7 fF at slow. The port's 4.5 ns input budget is unchanged; the branch meets it by +0.69 ns
-inside the block.
+The ``enable`` port's net also feeds the branch that takes the port to the candidate valid
+registers. In run 28 a ``sg13g2_buf_8`` drives that branch from the pin, whose capacitance in the
+views is 12.7 fF at slow (3.8 fF in releases 1.0 and 1.1, which had no such branch). The port's
+4.5 ns input budget is the same; the branch met it by +0.69 ns inside the block in the trial
+before run 26.
 
 .. list-table:: Hand-off set
    :header-rows: 1

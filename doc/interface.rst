@@ -7,8 +7,8 @@ edge of ``clk``. Every input except ``rst_n``, ``scan_enable`` and ``scan_mode``
 register, and a value that you present in the cycle before edge n is taken at edge n. Every output
 comes from a register through buffers only. ``cand_valid`` is low in every cycle in which
 ``enable_q`` is low: its register samples the ``enable`` port at the same edge as ``enable_q``
-(specification, Candidate output registers; release 1.2). The data formats and the processing are
-given in the specification.
+(specification, Candidate output registers). The data formats and the processing are given in
+the specification.
 
 
 Block ports

@@ -47,6 +47,15 @@ The run ends with ``signoff: every level passed sign-off and every own check pas
 ``SIGNOFF_RECORD=--record`` when you rebuild. The sign-off's record check then compares the
 rebuilt figures with those that the release run wrote to runs/signoff.csv.
 
+Releases 1.2 and 1.3 are rebuilt from their own commits. Their top is release 1.1's top with the
+registered candidate port added as an ECO, and the flow that builds it (the patched copies of the
+RTL and the bench, the ECO's layout stages and the sign-off configuration ``tau_block_eco``) exists
+only in those commits. From release 1.4 the port is part of rtl/ and is laid out with the rest of
+the top. To rebuild release 1.2 or 1.3, check out its design commit from the table (3e683ae or
+4f763e9) in a fresh clone and run ``make signoff``, which builds and signs off the tile, release
+1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
+records commits, which carry the same flow.
+
 Release 1.3
 ===========
 
@@ -149,8 +158,8 @@ runs are eco/registered_candidates_tb.patch against tb/. ``make eco-rtl`` applie
 under build/eco, and ``make eco-synth`` synthesizes the patched RTL. rtl/ itself stays release
 1.1's. The layout change is made by flow/tau_block/candidate_patch.tcl and
 flow/tau_block/candidate_eco.tcl on release 1.1's final top (``make candidate-final``, in
-build/tau_block_eco). Its steps are listed in eco/README.md. In run 26 it changed the top as
-follows:
+build/tau_block_eco). Its steps are listed in eco/README.md of the release's commits, which hold
+these files and targets. In run 26 it changed the top as follows:
 
 .. list-table::
    :header-rows: 1
@@ -390,12 +399,14 @@ Check out ``v1.0`` (commit 9e6ee78) in a fresh clone and run ``make signoff``.
 RTL
 ===
 
-Every release is built from the RTL of commit 13604de, which was proposed as the RTL freeze. rtl/
-has not changed since. Its RTL is that of commit 4dd15a4, the last functional change, with one
-simulation-only change: the collector's spacing assertion now waits for the first reset. The
-gate-level failures of run 10 were traced to that assertion and to the bench's score cut in two
-runs, not to the RTL. The tile's ``seed_valid`` is the same in RTL and netlist at every cycle from
-the first reset. Release 1.2 keeps its RTL change as a patch in eco/ and leaves rtl/ as it is.
+Releases 1.0 to 1.3 are built from the RTL of commit 13604de, which was proposed as the RTL
+freeze. rtl/ did not change up to release 1.3. Its RTL is that of commit 4dd15a4, the last
+functional change, with one simulation-only change: the collector's spacing assertion now waits for
+the first reset. The gate-level failures of run 10 were traced to that assertion and to the bench's
+score cut in two runs, not to the RTL. The tile's ``seed_valid`` is the same in RTL and netlist at
+every cycle from the first reset. Releases 1.2 and 1.3 keep their RTL change as a patch in eco/ and
+leave rtl/ as it is. After release 1.3 the patch and its two bench runs are applied to rtl/ and
+tb/, as the base of release 1.4.
 
 Every layout from run 12 on uses the outlines derived in the specification ("Measured size"):
 

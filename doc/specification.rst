@@ -258,25 +258,24 @@ are read whole.
 Candidate output registers
 --------------------------
 
-From release 1.2, ``cand_data[127:0]`` and ``cand_valid[3:0]`` leave from registers with only
-buffers between register and port, so that one clock-to-output table of the block's timing views
-holds each output. In releases 1.0 and 1.1 ``cand_valid`` was the candidate slots' fill register
-gated after the register by ``output_valid`` and ``enable_q``, whose earliest and latest paths were
-2.0 ns apart.
-
-The port behaviour is unchanged cycle for cycle. The four fill registers (``cand_filled``) are the
-valid registers: at each edge they load
+``cand_data[127:0]`` and ``cand_valid[3:0]`` leave from registers with only buffers between
+register and port, so that one clock-to-output table of the block's timing views holds each
+output. The four fill registers (``cand_filled``) are the valid registers: at each edge they load
 
     ``best_valid & {4{final_valid && enable_q && !discard && enable}}``
 
 on the free-running clock, reset by ``reset_n_sync`` like ``enable_q``. ``enable`` is the block's
-port itself, which ``enable_q`` takes at the same edge. After each edge the valid register
-therefore holds what the gated output of release 1.1 showed after that edge, and an output loaded
-at the edge that starts a freeze leaves with every valid low. The enable term reaches the collector from
-the south edge through about 3 mm of buffered wire, within the port's 4.5 ns input budget.
-``output_valid`` stays as a register, no longer on the port's path: it keeps its place in the scan
-chains, so that no chain changes length, and the collector's simulation check compares the valid
-outputs with it.
+port itself, which ``enable_q`` takes at the same edge, and the collector receives it as
+``next_enable``. An output loaded at the edge that starts a freeze therefore leaves with every valid
+low. The enable term runs from the ``enable`` pin on the south edge to the collector at the east end
+of the spine, within the port's 4.5 ns input budget. ``output_valid`` is a register off the port's
+path: it marks the cycle in which candidates leave, and the collector's simulation check requires
+every valid output to fall in such a cycle with ``enable_q`` high.
+
+Releases 1.0 and 1.1 drove ``cand_valid`` from the fill registers through a gate with
+``output_valid`` and ``enable_q``, whose earliest and latest paths were 2.0 ns apart. The port
+behaviour is the same cycle for cycle: after each edge the valid registers hold what that gated
+output showed after the same edge.
 
 
 Configuration

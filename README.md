@@ -94,8 +94,8 @@ The test command is `make ci`. `.ci/run` installs what it needs (scripts/install
 then calls it. It runs:
 
 - the model's self-test;
-- the testbench at both levels (`signoff run --only lock,design,bench`) and on release 1.2's
-  patched RTL and bench (signoff/tau_block_eco.toml), and coverage and mutants at the block;
+- the testbench at both levels (`signoff run --only lock,design,bench`), and coverage and mutants
+  at the block;
 - the tile's flow through placement, whose placement stage fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed tile and on the block's netlist;
@@ -112,19 +112,16 @@ On a clean clone of the release 1.3 records it took 10 minutes on 15 cores (2026
 | `make tile-abstract` | the tile's LEF and Liberty at slow, fast and typical |
 | `make block-place` ... `make block-final` | the top's stages on the tile's views, and its GDS |
 | `make views` | the hand-off views of both levels under build/views |
-| `make eco-rtl`, `make eco-synth` | release 1.2's patched RTL and bench under build/eco, and the patched netlist |
-| `make candidate-final`, `make candidate-views`, `make candidate-checks` | release 1.2's ECO on release 1.1's final top (build/tau_block_eco), its views (build/views_eco) and its own checks |
 | `make own-checks`, `make view-check` | the own scripts on the built levels, or the view check alone |
 | `make signoff` | every level rebuilt and signed off, with views, own scripts and path excerpts |
 | `make path-excerpts RUN=N` | the worst setup and hold path of each level, mode and corner under runs/reports/ |
-| `make release-checks` | `signoff run --release` on the tile and release 1.3's top, on the databases of `make signoff` |
+| `make release-checks` | `signoff run --release` on the tile and the top, on the databases of `make signoff` |
 | `make prove` | the equivalence proofs of surviving mutants in tests/proof/, outside CI |
 | `make ci` | the checks above |
 
 `make signoff` rebuilds both levels to GDS, runs the `signoff` command on each, writes the hand-off
-views and runs the own scripts. It then builds release 1.2's ECO on release 1.1's top, signs it off
-as `tau_block_eco` and writes its views and checks. It fails at the end if any step failed, and
-only SIGNOFF PASS counts. The tile's sign-off runs beside the top's build. These variables change
+views, runs the own scripts and excerpts the worst paths. It fails at the end if any step failed,
+and only SIGNOFF PASS counts. The tile's sign-off runs beside the top's build. These variables change
 it:
 
 | variable | effect |
@@ -141,9 +138,8 @@ build/ may be a link to a cache folder, and every result is rebuilt from the com
 
 The hand-off views are GDS, LEF, Liberty at slow, fast and typical, netlists with and without
 supply pins, SPEF at slow and fast, the SDC of each mode and the timing reports. The block's GDS
-holds the tile's and the SRAMs' layouts, not references to them. Release 1.2's top views are
-those of `make candidate-views` (build/views_eco/tau_block), with the tile's views of `make views`
-(build/views/tau_tile).
+holds the tile's and the SRAMs' layouts, not references to them. Releases 1.2 and 1.3 wrote their
+top's views from the ECO's layout, with the flow of their own commits (doc/releases.rst).
 
 The own scripts stand beside the sign-off:
 
