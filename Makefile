@@ -280,3 +280,20 @@ prove:
 	python3 tests/proof/extra_read.py --work build/proof/extra_read_sram7
 	python3 tests/proof/extra_read.py --mutant 'u_bist.read_request:0:1@tau_bist_port.sv:86' --work build/proof/extra_read_bist
 	python3 tests/proof/seed_spacing.py --work build/proof/seed_spacing
+
+# Metal-only forcing trial on the final top, outside make signoff
+# One macro group's nor2b gates force its SRAM's MEN and BIST_EN pins low with scan_mode on a copy of
+# the final database, only the touched nets are routed, and sign-off's frozen group compares the
+# result with the base. The trial is not a release: the RTL holds no forcing.
+TRIAL := build/forcing_trial
+
+.PHONY: forcing-trial
+forcing-trial:
+	@for file in build/tau_block/final.odb $(TILE_GDS) $(TILE_ABSTRACT); do \
+	    test -f $$file || { echo "forcing-trial: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(TRIAL)
+	@mkdir -p $(TRIAL)
+	BLOCK_BUILD=$(TRIAL) LEVEL=tau_block STAGE=forcing THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) -log $(TRIAL)/forcing.log eco/forcing_trial.tcl
+	signoff run eco/forcing_trial.toml --only frozen,routing,antenna -j $(THREADS) --out build/signoff/forcing_trial

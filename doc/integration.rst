@@ -652,6 +652,103 @@ given in full in the interface description (BIST port) and the specification (BI
 readout).
 
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells for fixes that change only the metal layers. A group is a
+set of unconnected kit cells placed together at a fixed site, with its own tie cells. Every input
+is tied (low, except the flip-flop's reset, which is tied high), no output has a load, and the
+gates and ties are dont_touch. The flip-flop is not dont_touch, and its clock is tied low, so it is
+on no clock tree and on no scan chain. The cells of group N are named ``spare_N_<role>``, and its
+ties ``spare_N_tie_lo_<k>`` and ``spare_N_tie_hi_0``, each driving at most eight inputs.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Roles
+     - Cell
+     - Notes
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     -
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     -
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     -
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     -
+   * - ``mux2``, ``xor2``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     -
+   * - ``inv_0``, ``inv_1``, ``buf``
+     - ``sg13g2_inv_1``, ``sg13g2_buf_4``
+     -
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - D, SCD, SCE and CLK tied low, RESET_B tied high
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - For an antenna fix on a rerouted net
+   * - ``a_men``, ``b_men``, ``a_bist_en``, ``b_bist_en``, ``a_bist_men``, ``b_bist_men``
+     - ``sg13g2_nor2b_1``
+     - Macro groups only, one for each enable pin of the group's SRAM (Y is B_N and not A)
+   * - ``tie_lo_0`` to ``tie_lo_3`` (to ``tie_lo_5`` in a macro group), ``tie_hi_0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - Eight loads at most
+
+A plain group has 20 cells in about 234 um2 over two rows, about 31 um long. A macro group has 28
+cells in about 303 um2 over three rows.
+
+In the tile, 36 plain groups stand on a 6 x 6 grid over the core, 142.96 um apart in x and 143.01 um
+in y, so that every cell lies within about 100 um of a group. Group 6r + c is in row r and column c,
+counted from the south-west corner. They take 8,424 um2, 1.1% of the core.
+
+.. list-table:: Spare groups of the top (run 29)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Groups
+     - Kind
+     - Place
+   * - 0 to 7
+     - macro
+     - Group k stands in the logic channel of ``u_sram<k>``, with its centre 25 um out from the macro's pin
+       edge and level with its six enable pins (y 1,417.5 um in the north bank, 570.8 um in the south bank)
+   * - 8 to 17
+     - plain
+     - Along the middle of the spine (y 994.1 um), about 390 um apart from x 184 um to x 3,696 um
+   * - 18
+     - plain
+     - At the collector's output registers (``cand_data``, ``cand_valid``), at the east end of the spine
+   * - 19
+     - plain
+     - At the configuration registers (``cfg_*``, ``min_score``, ``delay``)
+   * - 20
+     - plain
+     - At the ingress registers of the links, at the west end of the spine
+   * - 21
+     - plain
+     - At ``enable_q`` and the reset synchronizer, by the south edge (y 30.2 um)
+
+The spare inventory lists every spare cell of a level with its group, kind, cell, origin in
+microns, orientation and placement status. ``make views`` writes it from the final database as
+build/views/<level>/<level>_spares.csv, beside a picture of the level with each group framed
+(<level>_spares.png, macro groups in cyan). The inventories of the release are committed in
+doc/spares. To find the cells that a fix can use near a point, filter the inventory of the level
+by distance from the point, and take the group's cells by role.
+
+A metal-only fix disconnects a spare input from its tie and connects it to the logic, and connects
+the spare's output in place of the driver that it replaces. Keep the spare's placement and
+orientation. ``make spare-check`` runs scripts/check_spares.tcl against the inventory of the
+placement stage, which fails on a spare that moved, an input that is not tied or an output with a
+load, so a patched database is checked against the release's inventory and fails on exactly the
+spares that the fix used. eco/README.md describes how such a fix is made and checked.
+
+
 Hand-off views
 ==============
 

@@ -50,6 +50,54 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
 
+# Split the clock nets of more than eight loads
+# On a compact gated branch the builder can skip the buffers of the upper levels. In the first build
+# of release 1.4 the root buffer of u_collector.select_clk drove its 16 leaf buffers directly, over
+# the kit's fanout limit of 8. The loads of such a net are split by x into runs of eight, each behind
+# a buf_8 at its centre. The gated branches are balanced later, so the extra stage is taken up there.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set runs [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($runs)))}]
+    for {set run 0} {$run < $runs} {incr run} {
+        set members [lrange $loads [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set output [add_clock_buffer [$inst getName]_split$run sg13g2_buf_8 $net \
+            [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    puts "Split [$net getName]: [llength $loads] loads behind $runs buffers"
+    incr split
+}
+if {$split > 0} {
+    detailed_placement
+}
+
 # Time the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
