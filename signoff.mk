@@ -54,6 +54,8 @@ spare-check:
 	        build/$$level/place.odb 2>&1 | tee $(OWN_CHECKS)/doctored_spares_$$level.log \
 	        || failed="$$failed doctored_spares:$$level"; \
 	done; \
+	tests/spares/renamed_flop_insertion.sh $(OWN_CHECKS)/renamed_flop_insertion 2>&1 \
+	    | tee $(OWN_CHECKS)/renamed_flop_insertion.log || failed="$$failed renamed_flop_insertion"; \
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi; \
 	echo "spare-check: the spares of both levels are in place, tied and unloaded"
 

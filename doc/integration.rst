@@ -10,17 +10,13 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.3. Figures measured on the layout come from run 28, whose record in
-runs/ (Release 1.3 run) holds the sign-off reports, unless a table names run 24 (release 1.1) or
-run 21 (release 1.0). The block has the registered candidate port (specification, Candidate
-output registers): ``cand_valid[3:0]`` leave their registers through buffers only, and the block's
-views hold them in one table. Release 1.3 has the layout of release 1.2, which is release 1.1's top
-with the port's registers, gates and enable branch added, and it adds the ``capture`` mode of scan
-to the sign-off and to the views. The outline, the pins, the grid and every other cell are those of
-release 1.1, and the outline, pins and TopMetal1 straps those of release 1.0, so the tables of runs
-21 and 24 hold for release 1.3 where they name those runs. The tile and the top of run 28 are
-signed off in all four modes. The items that are still open or have little margin are listed at the
-end.
+These notes describe release 1.4. Figures measured on the layout come from run 30, whose record in
+runs/ (Release 1.4 run) holds the sign-off reports, unless a table names an earlier run. Release 1.4
+lays both levels out again on the outlines, pins, pin order, macro places, grid and reset tree plan
+of release 1.3, with the registered candidate port in the RTL (specification, Candidate output
+registers), shared tie cells and spare groups for metal-only fixes (Spare cells). Its function is
+that of release 1.3. The tile and the top of run 30 are signed off in all four modes. The items
+that are still open or have little margin are listed at the end.
 
 
 Placement
@@ -396,7 +392,7 @@ and ``u_tile1`` to the spine, from where the block's tree reaches its registers,
 and a buffer beside each tile's clock pin. Each of these buffers drives its pin through two to five
 buffers in series, which set the tile's arrival.
 
-.. list-table:: Insertion delay from the clk pin (ns, run 28)
+.. list-table:: Insertion delay from the clk pin (ns, run 30)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -404,21 +400,21 @@ buffers in series, which set the tile's arrival.
      - Mean of the top's registers
      - Port registers
    * - slow, 1.08 V, 125 C
-     - 3.312
-     - 3.033 to 3.626
+     - 3.465
+     - 3.068 to 3.730
    * - typical, 1.20 V, 25 C
-     - 2.054
-     - 1.894 to 2.227
+     - 2.191
+     - 1.908 to 2.424
    * - fast, 1.32 V, -40 C
-     - 1.356
-     - 1.259 to 1.475
+     - 1.486
+     - 1.277 to 1.678
 
 The mean covers the top's 2,119 registers, and the last column the 502 registers that take the
 block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
 which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
 slow corner in run 24).
 Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
-pin 3.312 ns at slow, 2.054 ns at typical and 1.356 ns at fast ahead of them, and balance at every
+pin 3.465 ns at slow, 2.191 ns at typical and 1.486 ns at fast ahead of them, and balance at every
 corner.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
@@ -477,7 +473,7 @@ sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_m
 ``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
 back after it, within the 40% budget of the other ports (see Scan).
 
-.. list-table:: Worst port slack in func (ns, run 28)
+.. list-table:: Worst port slack in func (ns, run 30)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -485,37 +481,36 @@ back after it, within the 40% budget of the other ports (see Scan).
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 2.026
-     - 0.032
+     - 1.949
+     - 0.121
    * - ``cand_*``
-     - 2.772
-     - 0.143
+     - 2.484
+     - 0.307
    * - ``enable``
-     - 0.691
-     - 0.285
+     - 0.747
+     - 0.188
    * - ``bist_*`` inputs
-     - 2.122
-     - 0.052
+     - 2.638
+     - 0.220
    * - ``bist_read_data``
-     - 3.592
-     - 0.136
+     - 3.418
+     - 0.289
    * - ``scan_in``
-     - 2.397
-     - 0.103
+     - 2.371
+     - 0.113
    * - ``scan_out``
-     - 2.380
-     - 0.180
+     - 2.289
+     - 0.153
 
-The table comes from the hand-off reports of release 1.3's top in run 28, which time the final
+The table comes from the hand-off reports of release 1.4's top in run 30, which time the final
 layout with its extracted parasitics one corner at a time. The ``enable`` port has the least setup
 slack because its branch reaches the candidate valid registers at the east end of the spine
-(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.578 ns to spare. The
-``bist`` mode gives the same figures, except that the ``bist_*`` inputs have 2.933 ns of setup
-slack at slow, because ``bist_enable`` is held high there. In ``shift`` and ``capture`` every port
-group has at least 16.299 ns of setup slack at slow (``rst_n``), the hold figures at fast are
-those of ``func``, and the removal of ``rst_n`` at the synchronizer has +0.065 ns at fast.
-``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run record
-(runs/28_release.rst) gives the worst path of each mode and corner.
+(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.293 ns to spare. The
+``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.638 ns of setup
+slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 17.179 ns of
+setup slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.180 ns at
+fast. ``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run
+record (runs/30_release.rst) gives the worst path of each mode and corner.
 
 
 Reset and enable
@@ -546,7 +541,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (runs 21, 24, 26, 27 and 28)
+.. list-table:: Scan chains of the final netlists (runs 21, 24, 26, 27, 28 and 30)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -617,7 +612,7 @@ The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
 hand-off reports of that mode, with its case analysis lifted (``scan_enable, untied``). Setup in
 ``capture`` is loose, and the mode is there for hold at the fast corner on the capture edge and for
-the recovery and removal of ``rst_n``. In runs 21, 24, 26, 27 and 28 the scan shift testbench drove a walking
+the recovery and removal of ``rst_n``. In runs 21, 24, 26, 27, 28 and 30 the scan shift testbench drove a walking
 one and then as many pseudo-random bits as the chain holds through each chain of the final
 netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
 off, and no simulation runs a capture edge.
@@ -753,21 +748,23 @@ Hand-off views
 ==============
 
 The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 28 read, and the netlists and the SDC of each mode
-are written from the same final database and constraint files. The views of run 28's release 1.3
-top were written from its final database and passed the comparison below.
+parasitics are those that the sign-off of run 30 read, and the netlists and the SDC of each mode
+are written from the same final database and constraint files. The set also holds each level's
+spare inventory and a picture of its spare groups (Spare cells).
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
 paths and the fast view the earliest. Every output leaves its register through buffers only, so
 one table holds each: the view check requires it of ``cand_data`` and ``cand_valid`` and found the
-other side optimistic by at most 0.1 ps there in run 28. In releases 1.0 and 1.1 ``cand_valid[3:0]``
+other side optimistic by at most 0.1 ps there in run 28. On run 30's top it fails by a hair: the
+early side of four ``cand_data`` edges (bits 12, 32, 33 and 109) is optimistic by 0.6 to 0.7 ps
+against the check's 0.5 ps tolerance (Open items). In releases 1.0 and 1.1 ``cand_valid[3:0]``
 passed an AND gate after their registers, and their slow view was optimistic for hold by up to
 1.70 ns and their fast view for setup by up to 0.81 ns.
 
 The ``enable`` port's net also feeds the branch that takes the port to the candidate valid
-registers. In run 28 a ``sg13g2_buf_8`` drives that branch from the pin, whose capacitance in the
+registers. In run 28 a ``sg13g2_buf_8`` drove that branch from the pin, whose capacitance in the
 views is 12.7 fF at slow (3.8 fF in releases 1.0 and 1.1, which had no such branch). The port's
 4.5 ns input budget is the same; the branch met it by +0.69 ns inside the block in the trial
 before run 26.
@@ -781,9 +778,9 @@ before run 26.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 28 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` matched
-       540 ports, 17,812 nets and 136,225 instances with the database. The tile's inside is checked
-       by the tile's sign-off, which passed in run 28.
+     - In run 30 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` found the
+       GDS equal to the database with no fault at a macro's edge. The tile's inside is checked by
+       the tile's sign-off, which passed in run 30.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -796,49 +793,46 @@ before run 26.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 28 ``equiv`` and ``rtl`` proved all outputs, registers and macro inputs equal to the
-       patched RTL's netlist and to the patched RTL with scan off, ``gatesim`` passed all bench
-       runs and ``structure`` passed. The project's scan shift passed on all 16 chains, each of
-       release 1.1's length.
+     - In run 30 ``equiv`` proved all 164 outputs and 2,127 registers equal to the synthesized
+       netlist, ``rtl`` matched the RTL with scan off, ``gatesim`` passed all bench runs and
+       ``structure`` passed. The project's scan shift passed on all 16 chains, each of release
+       1.3's length, with the spare flops counted apart.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 28 ``parasitics`` found all 17,384 loaded nets of the top annotated at all three
+     - In run 30 ``parasitics`` found all 15,022 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift``, ``bist`` and ``capture``
      - The block's constraints by mode
-     - In run 28 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+     - In run 30 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
        unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.200 ns and hold +0.032 ns.
+       corners, with setup +0.086 ns and hold +0.051 ns.
 
 The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list two
-reset buffers of the top over the kit's fanout limit of 8: ``reset_branch_7`` drives 12 pins, 4 of
-them diodes, and ``reset_branch_0`` drives 9, 1 of them a diode (run 28). Without the diodes both
+reset buffer of the top over the kit's fanout limit of 8: ``reset_branch_7`` drives 14 pins in run
+30, diodes among them (12 pins, 4 of them diodes, in run 28). Without the diodes both
 are within the limit, and the sign-off's ``electrical`` check, which leaves diodes out, passes.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 28 setup
-(+0.200 ns), hold (+0.036 ns), the recovery of the tiles' registers from ``rst_n`` (+2.504 ns at
-slow) and their removal (+0.355 ns at fast) are met in all four modes on release 1.3's top. The
-``levels`` check of your sign-off needs a PASS from the block's whole run on the same GDS and RTL,
-which run 28 gave for release 1.3's top (configuration tau_block_eco: SIGNOFF PASS with 31 checks
-passed, and 32 under the release bars).
+of both levels and the nets across the tiles' edges annotated whole, and in run 30 setup
+(+0.086 ns at slow) and hold (+0.037 ns at fast) are met in all four modes. The ``levels`` check of
+your sign-off needs a PASS from the block's whole run on the same GDS and RTL, which run 30 gave
+(SIGNOFF PASS with 30 checks passed, and 31 under the release bars).
 
 
-Open items in run 28
+Open items in run 30
 ====================
 
-Both levels of run 28 pass their sign-off in all four modes, release 1.3's top included, and all
-of the project's scripts pass. The block's views hold every output in one table, so no item of the
-views is left to you. Release 1.3 changes no figure at the ports. Release 1.2 changed three: the
-``enable`` pin's capacitance (3.8 fF to 12.7 fF at slow, Hand-off views), the insertion of the
-``cand_valid`` registers, which clock at 3.317 ns at slow in run 28, at the top's mean (port skew
-0.313 ns in ``func``, within 0.5 ns), and the flat recovery into the tiles (+2.606 ns to +2.504 ns), since the valid
-registers' reset buffer hangs on a trunk net of the reset tree.
+Both levels of run 30 pass their sign-off in all four modes and under the release bars. Two of the
+project's scripts failed in the run. scripts/clock_insertion.tcl stopped at the first spare flop,
+whose clock is tied low. It now leaves spare flops out and counts them, and on run 30's databases
+it passes with the port registers 0.442 ns from the top's mean at slow (0.5 ns allowed, 0.313 ns in
+run 28), and it still fails on a renamed spare flop (tests/spares/renamed_flop_insertion.sh). The
+view check fails on four ``cand_data`` edges whose early side is optimistic by 0.6 to 0.7 ps
+against its tolerance of 0.5 ps (Hand-off views). Until that is closed, allow 1 ps on the early
+side of ``cand_data`` when you check hold against the slow view.
 
-Two margins are thinner than in release 1.0. The top's hold is +0.032 ns from the input
-``link_data[135]`` (+0.051 ns in run 21), and the removal of ``rst_n`` at the synchronizer in
-``shift`` and ``capture`` is +0.065 ns at fast (+0.278 ns in run 21). Both pass. The SRAM macros
-take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed only in the
-hand-off reports.
+The SRAM macros take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed
+only in the hand-off reports. Release 1.4 holds spare nor2b gates beside each macro for the forcing
+of MEN and BIST_EN with ``scan_mode`` (design review, findings 19 and 22), which is not made.

@@ -56,6 +56,21 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
 
+Release 1.4, not cut
+====================
+
+The 1.4 base is built but not released. Run 30, ``make signoff`` in a fresh clone of commit
+f551ef8, lays both levels out again on release 1.3's outlines, pins, pin order, macro places, grid
+and reset tree plan, with the registered candidate port in rtl/, tie cells shared after placement
+(tile 1,411 to 421, top 3,328 to 995) and spare groups for metal-only fixes (36 in the tile, 22 at
+the top). Both levels pass sign-off in all four modes and under the release bars, and the spare
+check passes at both levels (runs/30_release.rst). Two own scripts failed in the run: the clock
+insertion check, which did not yet leave out the spare flops and passed once fixed, on the same
+databases, and the top's view check, on which four ``cand_data`` edges miss the one-table fit by
+0.1 to 0.2 ps beyond its 0.5 ps tolerance. The release waits for that fit and a new run. Run 29
+(runs/29_spare_base.rst) was the first build of the base and holds the metal-only trial that
+forced one SRAM's enable pins through its macro group's nor2b gates with the base layers kept.
+
 Release 1.3
 ===========
 
@@ -447,8 +462,8 @@ Size and margins
 
 - The tile is above the estimate of 18,000 cells, and the function was neither padded nor cut.
   The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
-  cells, and runs 26 to 28 record 22,733 synthesized cells (runs/signoff.csv). The specification
-  ("Measured size") gives 21,819.
+  cells, and runs 26 to 30 record 22,733 synthesized cells (runs/signoff.csv), which the
+  specification ("Measured size") now gives in place of an earlier 21,819.
 - The top's hold margin is thinner than in release 1.0. The worst hold is +0.032 ns at fast from
   the input ``link_data[135]`` in runs 26 to 28 (+0.031 ns in run 24, +0.051 ns in run 21). The
   removal of ``rst_n`` in the shift and capture modes is +0.065 ns at fast in runs 24 and 26 to 28
@@ -460,6 +475,28 @@ Size and margins
   scan hop from ``u_collector.output_valid`` into the scan data pin of
   ``u_collector.input_seed_data[94]``, whose launch the candidate ECO made faster by taking four
   AND gates off that register's output (runs/27_release.rst).
+
+The 1.4 base
+------------
+
+- In run 30 the top's view check fails on four ``cand_data`` edges whose early side a single
+  table cannot hold, optimistic by 0.6 to 0.7 ps against 0.5 ps. The cause in the layout was not
+  traced (runs/30_release.rst).
+- scripts/clock_insertion.tcl failed in run 30 at the first spare flop and was fixed after the
+  run. Its pass on run 30's databases was a separate run of the fixed script, not part of
+  ``make signoff``.
+- The metal-only trial ran on run 29's top, whose select clock had not yet been split. It checked
+  the frozen, routing and antenna groups only, and the kit's stricter antenna deck was not run on
+  its GDS.
+- After the ties were shared, the top's placement stage once took every tied pin for an
+  unconstrained endpoint. The stage check now propagates the constants again first. The cause
+  inside the timer was not traced (runs/29_spare_base.rst).
+- tests/proof/ was written for release 1.3's RTL. With the registered port, its check that a
+  runner fails on a non-equivalent mutant (``u_collector.output_valid`` stuck at 1) stops early,
+  because nothing reads that register now, and the README of tests/proof describes the old
+  collector. ``make prove`` itself passed on the new RTL (all nine runs proven).
+- Some tile groups stand in the parts of the core that the placer left nearly empty (the north
+  corners), about 100 um from the nearest logic, as the regular grid puts them.
 
 Release 1.2 ECO
 ---------------

@@ -791,6 +791,20 @@ by its valid where the stage can idle. ``B_CLK`` of every macro comes from a gat
 opens every gate during shift.
 
 
+Spare cells
+===========
+
+Both levels hold groups of unconnected spare cells at fixed sites, so that a later fix can be made
+in the metal layers alone. A group holds two nand2, two nor2, an and2, an or2, an a21oi, an o21ai,
+a mux2, an xor2, two inverters, a buf_4, a scan flip-flop with reset and an antenna diode, with the
+tie cells that hold every input (no tie cell above eight loads). The tile has a 6 x 6 grid of
+groups over its core, about 143 um apart. The top has a macro group at each SRAM's pin edge, which
+adds one nor2b for each of the macro's six enable pins, ten groups along the spine and one each at
+the collector's output registers, the configuration registers, the ingress registers and the
+``enable`` and reset registers. The spares are named ``spare_`` with the group's number and are
+left out of the scan chains, and their flip-flops are on no clock. The integration notes (Spare
+cells) list the groups and the inventory that locates them.
+
 Sizes and margins
 =================
 
@@ -864,18 +878,27 @@ Measured size
 -------------
 
 The tile is synthesized with TREES = 4, the accepted value nearest the estimate. Its first
-synthesis gave 17,264 cells and 2,265 flip-flops. The project's synthesis script gives 21,819 cells
-(1,408 of them tie cells that hold the reset pins of flip-flops without a reset, because every
-flip-flop of the kit has one), and the placed tile with scan flops and repair buffers has 25,050.
-A tree costs about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1
-feature multiplexers and comparators. The top's own logic synthesizes to 11,661 cells. The tile
-is therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to
-meet it. The counts for each value of TREES are kept with the run records.
+synthesis gave 17,264 cells and 2,265 flip-flops. The project's synthesis script gives 22,733
+cells, the figure that sign-off records. Of these, 883 are buffers of the mapper, which the
+floorplan removes (21,850 cells remain), and 1,411 are tie cells, 1,408 of which hold the reset pins
+of flip-flops without a reset, because every flip-flop of the kit has one. An earlier count of
+21,819 was taken before the tie cells of the scan ports were counted and is superseded. A tree
+costs about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1 feature
+multiplexers and comparators. The top's own logic synthesizes to 11,683 cells. The tile is
+therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to meet
+it. The counts for each value of TREES are kept with the run records.
 
-The floorplan scripts derive both outlines from the netlist and the macro sizes. The tile's core
-is the scan netlist's cell area times 1.22 over 0.54, which allows 22% for the clock tree, port
-buffers, repair and antenna diodes (the routed tile of run 10 needed 20% and a little more). This
-gives a core of 857.76 x 858.06 um (die 867.36 x 873.18 um), which the routed tile of run 12 fills
-to 54.2%. On that tile the top's outline is 3,911.52 x 1,988.28 um (aspect 1.97), with 99.91 um
-logic channels and 29.76 um plain channels, because the tile pitch is rounded down to the site
-grid. The outlines are fixed at RTL freeze.
+From release 1.4, one tie cell serves up to eight close pins after placement, and both levels
+carry spare groups (Spare cells). In run 29 this left the tile with 421 tie cells (3,055 um2)
+where it had 1,411 (10,240 um2), and 720 spare cells in 36 groups (8,424 um2). The placed tile has
+24,840 cells and the routed tile 26,449 without fill, at 54.0% of the core. The top's ties went
+from 3,328 (24,153 um2) to 995 (7,221 um2), and it holds 504 spare cells in 22 groups.
+
+The outlines were derived once from the netlist and the macro sizes. The tile's core was the scan
+netlist's cell area times 1.22 over 0.54, which allows 22% for the clock tree, port buffers,
+repair and antenna diodes (the routed tile of run 10 needed 20% and a little more). This gave a
+core of 857.76 x 858.06 um (die 867.36 x 873.18 um), which the routed tile of run 12 filled to
+54.2%. On that tile the top's outline is 3,911.52 x 1,988.28 um (aspect 1.97), with 99.91 um logic
+channels and 29.76 um plain channels, because the tile pitch is rounded down to the site grid. The
+outlines are fixed at RTL freeze, and from release 1.4 both floorplans take them as numbers and
+stop on any other, since shared ties and spares change the cell area that they were derived from.

@@ -121,3 +121,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 28,2026-12-23,4f763e9,tau_tile,signoff,0.066,0.000,0.037,,0,757361,26681,SIGNOFF PASS (28 checks) with capture mode; --release PASS (29); as run 27
 28,2026-12-23,4f763e9,tau_block,signoff,0.200,0.000,0.031,,0,7777197,19062,SIGNOFF PASS (30 checks) with capture mode; as run 27
 28,2026-12-23,4f763e9,tau_block_eco,signoff,0.200,0.000,0.032,,0,7777197,19069,SIGNOFF PASS (31 checks) with capture mode; --release PASS (32); every own script passes; release 1.3
+29,2026-12-23,a40769b,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (29 checks); first spare base; ties shared; cells without fill
+29,2026-12-23,a40769b,tau_block,signoff,0.144,0.000,0.050,,0,7777197,,SIGNOFF FAIL: electrical (select_clk root fanout 16) and record (new layout); metal-only trial frozen/routing/antenna PASS
+30,2026-12-23,f551ef8,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); release 1.4; cells without fill
+30,2026-12-23,f551ef8,tau_block,signoff,0.086,0.000,0.051,,0,7777197,16975,SIGNOFF PASS (30 checks); --release PASS (31); own checks: clock_insertion failed on spare flops (fixed; passes on the same databases) and view check 0.6-0.7 ps over on four cand_data edges (open); cells without fill

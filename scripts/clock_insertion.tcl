@@ -137,10 +137,19 @@ if {![get_property [get_clocks clk] is_propagated]} {
 
 # Find the registers that capture an input or launch an output
 # Scan ports are held off in the functional mode, and rst_n resets registers rather than being captured.
+# Spare flops have their clock tied low and are counted apart. Any other register without a clock
+# arrival fails below.
 set clock_pins {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-    dict set clock_pins [get_full_name [$pin instance]] $pin
+    set name [get_full_name [$pin instance]]
+    if {[regexp {(^|/)spare_[0-9]+_} $name]} {
+        incr spares
+        continue
+    }
+    dict set clock_pins $name $pin
 }
+puts "clock_insertion $::session: $spares spare flops left out"
 
 proc port_registers {inputs outputs} {
     set found {}

@@ -7,85 +7,90 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of release 1.3 before the candidate ECO (run 28): SRAM banks in the west, six tiles around the spine](runs/images/block_28_final.png)
+![Routed top level of run 30 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_30_spares.png)
 
-The current release is 1.3 (tag `v1.3`). It keeps release 1.2's layout, release 1.1's top with the
-registered candidate port added as an ECO, and adds the capture cycle of scan to the sign-off of
-both levels as a fourth mode, `capture`. The history of releases 1.0 to 1.3, with their commits,
-tags, runs and how to build each again, is in doc/releases.rst. The specification is
-doc/specification.rst, the ports and registers are in doc/interface.rst, the notes for placing the
-block on the chip are in doc/integration.rst, and the design review is doc/design_review.rst. Run
-records are in runs/.
+The current release is 1.3 (tag `v1.3`), whose history with releases 1.0 to 1.2 is in
+doc/releases.rst. Release 1.4 is built but not yet released: run 30 lays both levels out again as
+a base for metal-only fixes, with the registered candidate port in rtl/, tie cells shared after
+placement and spare groups at both levels, and signs both off in all four modes and under the
+release bars. It is held back because one own script, the view check, misses on four `cand_data`
+edges of the top by 0.1 to 0.2 ps beyond its 0.5 ps tolerance (runs/30_release.rst). The
+specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
+for placing the block on the chip are in doc/integration.rst, and the design review is
+doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 28, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit 4f763e9 on an empty build folder, uninterrupted (runs/28_release.rst), unless the
-row names another run. The top's rows are those of release 1.3's top (`tau_block_eco`). Release
-1.1's top (`tau_block`), which the same run built and signed off first, repeated run 24. Run 28
-repeats every figure that run 26 recorded, and run 27 had rebuilt run 26's netlists and DEFs byte
-for byte. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold
-uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off figures come
-from the installed `signoff` command.
+Every figure below comes from run 30, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit f551ef8 on an empty build folder, uninterrupted (runs/30_release.rst), unless the
+row names another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and
+50 ps hold uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off
+figures come from the installed `signoff` command. Release 1.3's figures are in runs/28_release.rst.
 
 | target | specification | result |
 |---|---|---|
-| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.066 ns, hold +0.037 ns; capture setup +20.250 ns, hold +0.037 ns; SIGNOFF PASS, and PASS under `--release` |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.200 ns, hold +0.032 ns at fast, removal of `rst_n` +0.065 ns at fast in shift and capture; capture setup +16.299 ns; SIGNOFF PASS, and PASS under `--release` |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.313 ns in func and bist, 0.322 ns in shift and capture; clock slew 69.2 ps |
+| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS, and PASS under `--release` |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.086 ns, hold +0.051 ns at fast, removal of `rst_n` +0.180 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.397 ns in func and bist, 0.399 ns in shift and capture; clock slew 123.6 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
-| Top DRC, LVS, antennas, routing | no violation | all pass; 0 global-route overflow and 0 router markers |
-| ECO of release 1.2 (sign-off frozen and goals) | ports, pins, pin order, outline, TopMetal1 and TopVia1 unchanged; no other cell moved | frozen passes; 15 cells added and 4 registers renamed (19 added in the count), 8 removed (12), 0 moved, 45 nets rerouted; equivalence with the patched RTL's netlist proved |
+| Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles (bench workload) |
 | Throughput | at least 6.0 seeds a cycle | 6.0 (bench workload) |
-| Tile utilization (routed, as the plan defines it) | 54% | 53.78% (scripts/tile_utilization.tcl, band 53.5% to 54.5%) |
-| Tile outline | near-square | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993) |
-| Top outline | about 2:1 | 3,911.52 x 1,988.28 um (aspect 1.97) |
+| Tile utilization (routed, as the plan defines it) | 54% | 54.04% (scripts/tile_utilization.tcl, band 53.5% to 54.5%); 48.02% placed and 54.0% before routing |
+| Tile outline | near-square, frozen at RTL freeze | die 867.36 x 873.18 um, core 857.76 x 858.06 um (aspect 0.993), taken as numbers by the floorplan |
+| Top outline | about 2:1, frozen at RTL freeze | 3,911.52 x 1,988.28 um (aspect 1.97), checked by the floorplan |
 | Plain channels between tiles | at most 30 um | 29.76 um |
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
-| Cells, tile | about 18,000 | 21,819 synthesized with 1,408 ties (specification, "Measured size"; run 28 records 22,733), 26,681 placed |
-| Cells, top's own logic | about 12,000 | 11,647 synthesized (11,683 for the patched RTL), 19,069 placed |
-| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists, and on release 1.3's top with release 1.1's chain lengths; `scan_enable` around the capture edge +14.760 ns setup, +0.232 ns hold (hand-off reports) |
-| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches (the same on the patched RTL); tile 99.4% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | default draw: block, tile and the patched block 100%; second draw 86.7%, third draw 96.7% by the bench, and 100% of both with the survivors proven equivalent, most in functional mode only (runs/reports/mutant_draws_13.txt, tests/proof/) |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.105%, top 0.209% (0.262% in release 1.0, run 21) |
-| DC current density | technology LEF limits | both levels within the limits, worst 35.8% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.200 ns, hold +0.036 ns at fast, recovery into the tiles +2.504 ns at slow, removal +0.355 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.313 ns at slow, 0.269 ns at typical, 0.241 ns at fast (scripts/clock_insertion.tcl) |
-| Timing views against the layouts | never optimistic | both levels pass (scripts/compare_views.tcl), the tile's `rst_n` recovery and removal included; one table holds every candidate output of release 1.2's top, whose other side is optimistic by at most 0.1 ps (`cand_valid[2]`); release 1.1's views failed that check by up to 1.70 ns on run 24's databases |
-| Power, bench workload | none set | tile 26.13 mW, top 263.7 mW with each tile at its own figure |
+| Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
+| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,975 routed without fill, with 995 shared ties and 504 spare cells |
+| Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
+| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (run 29, runs/29_spare_base.rst) |
+| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart |
+| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | default draw: block and tile 100%; second and third draws 86.7% and 96.7% by the bench on release 1.3's RTL, 100% with the survivors proven equivalent (tests/proof/) |
+| Static IR drop | 1.0% tile, 2.0% top | top 0.210% |
+| DC current density | technology LEF limits | both levels within the limits, worst 37.6% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.086 ns, hold +0.037 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.442 ns at slow, 0.336 ns at typical, 0.263 ns at fast (scripts/clock_insertion.tcl, run again on run 30's databases after it was made to leave out spare flops) |
+| Timing views against the layouts | never optimistic | the tile passes; the top fails on four `cand_data` edges that one table cannot hold, the early side optimistic by 0.6 to 0.7 ps against 0.5 ps (scripts/compare_views.tcl) |
+| Power, bench workload | none set | tile 26.24 mW, top 264.3 mW with each tile at its own figure |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification with its latency table, the bit-exact model with its generated cases, the
-  whole RTL at full size with TREES = 4, and the self-checking testbench (ten runs at the block
+  whole RTL at full size with TREES = 4, and the self-checking testbench (twelve runs at the block
   and two of the tile's own bench, passing on RTL and on both levels' netlists), with coverage and
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
-  views, signed off in run 28 within the outlines fixed at RTL freeze, and every own script passing.
-- Release 1.1 closed the top grid's layers (Metal5 and TopMetal1) and the drive of the tiles'
-  `rst_n` pins (runs/22_supply_straps_reset_tree.rst, runs/24_release.rst). Release 1.2 closed
-  the block's views at `cand_valid[3:0]`, which one table now holds, by a scripted ECO with its
-  own sign-off (runs/26_release.rst). Release 1.3 timed the capture cycle of scan as the mode
-  `capture` at both levels, in sign-off, flat timing and the views, and it adds no path that
-  `func` and `shift` do not already bound (runs/28_release.rst).
+  views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, run 30 for
+  the 1.4 base).
+- Release 1.1 closed the top grid's layers and the drive of the tiles' `rst_n` pins, release 1.2
+  the block's views at `cand_valid[3:0]` by a scripted ECO, and release 1.3 timed the capture
+  cycle of scan as the mode `capture` (doc/releases.rst).
+- The 1.4 base: the registered candidate port in rtl/, shared ties, spare groups at both levels
+  with their inventory and check, the frozen outlines taken as numbers, and a metal-only trial on
+  the new top (runs/29_spare_base.rst, runs/30_release.rst, design review findings 21 to 25).
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
+- Release 1.4 is not cut: in run 30 the top's view check fails on four `cand_data` edges by 0.1 to
+  0.2 ps beyond its tolerance, and scripts/clock_insertion.tcl, which then stopped at the first
+  spare flop, passed only when run again on the same databases after its fix.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
-  reaches. tests/proof/ proves each of them equivalent at the ports from reset, two for every input
-  and the rest only with the scan inputs low, as in functional operation (doc/releases.rst, Known
-  weaknesses).
-- The top's hold (+0.032 ns) and the removal of `rst_n` in shift and capture (+0.065 ns) pass with
-  thinner margins than in release 1.0 (+0.051 ns and +0.278 ns, run 21).
+  reaches. tests/proof/ proves each of them equivalent at the ports from reset, most only with the
+  scan inputs low, on release 1.3's RTL. The proofs' own check against a non-equivalent mutant
+  named `u_collector.output_valid`, which the registered port no longer reads, and needs another
+  mutant.
+- Run 30 has thinner margins than run 28 in top setup (+0.086 ns), port skew (0.397 ns) and clock
+  insertion at the ports (0.442 ns of 0.5 ns), with the paths in runs/30_release.rst.
 - The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so
-  a pattern must treat them as black boxes. No simulation applies a capture edge, and the edges of
-  `scan_enable` are timed only in the hand-off reports.
+  a pattern must treat them as black boxes. The spare nor2b gates for the forcing are in place, and
+  the forcing itself is the next metal-only ECO (finding 22).
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -101,9 +106,13 @@ then calls it. It runs:
 - `signoff run --early` on the placed tile and on the block's netlist;
 - scripts/check_floorplan.tcl, which holds the placed tile and the block's floorplan to the
   floorplan, grid and scan targets, and tests/pdn/strap_over_rail.tcl, which lays a Metal5 strap
-  over a rail of the other net and expects the grid stage's rail check to fail.
+  over a rail of the other net and expects the grid stage's rail check to fail;
+- the spare tests of tests/spares on the placed tile: scripts/check_spares.tcl on doctored copies
+  (a spare connected, a ninth load on a tie, a spare moved, an input untied, broken references),
+  and the chain check, the stage's constraint check and scripts/scan_shift.py on a spare flop
+  renamed without its prefix, each of which must fail.
 
-On a clean clone of the release 1.3 records it took 10 minutes on 15 cores (2026-12-23). The main make targets are these:
+On a clean clone of commit f551ef8 it took 9.4 minutes on 15 cores with an empty HOME (2026-12-23). The main make targets are these:
 
 | target | what it builds |
 |---|---|
@@ -117,6 +126,8 @@ On a clean clone of the release 1.3 records it took 10 minutes on 15 cores (2026
 | `make path-excerpts RUN=N` | the worst setup and hold path of each level, mode and corner under runs/reports/ |
 | `make release-checks` | `signoff run --release` on the tile and the top, on the databases of `make signoff` |
 | `make prove` | the equivalence proofs of surviving mutants in tests/proof/, outside CI |
+| `make spare-check` | the spare inventories of both levels and scripts/check_spares.tcl against the placement's inventory, with doctored copies (part of `make own-checks`) |
+| `make forcing-trial` | the metal-only trial on the final top (eco/README.md), outside `make signoff` |
 | `make ci` | the checks above |
 
 `make signoff` rebuilds both levels to GDS, runs the `signoff` command on each, writes the hand-off
@@ -154,6 +165,8 @@ The own scripts stand beside the sign-off:
 | scripts/tile_utilization.tcl | the routed tile against 54% |
 | scripts/current_density.py | the ir check's current files against the technology LEF's DCCURRENTDENSITY |
 | scripts/ir_map.py | draws the ir check's voltage file as a picture |
+| scripts/spare_inventory.tcl, scripts/check_spares.tcl | the spare inventory of a level, and its check: every group present, inputs tied, outputs unloaded, no tie above eight loads, no spare moved |
+| scripts/mark_spares.py | frames the spare groups on a picture of the level |
 
 `make own-checks` runs flat timing, clock insertion, the view check, utilization and current
 density, each to its end, and fails if any failed. After `make signoff`,
