@@ -281,6 +281,17 @@ prove:
 	python3 tests/proof/extra_read.py --mutant 'u_bist.read_request:0:1@tau_bist_port.sv:86' --work build/proof/extra_read_bist
 	python3 tests/proof/seed_spacing.py --work build/proof/seed_spacing
 
+# Own checks of the func mode proofs, each of which must find a counterexample
+# The mutant sets the registered candidate valids from the power-up best four after a reset.
+NEGATIVE_MUTANT := u_collector.final_valid:0:1@tau_collector.sv:164
+
+.PHONY: prove-negative
+prove-negative:
+	python3 tests/proof/counterexample.py enable_reset.py --mutant '$(NEGATIVE_MUTANT)' --work build/proof_negative/enable_reset
+	python3 tests/proof/counterexample.py stale_row.py --mutant '$(NEGATIVE_MUTANT)' --work build/proof_negative/stale_row
+	python3 tests/proof/counterexample.py extra_read.py --mutant '$(NEGATIVE_MUTANT)' --work build/proof_negative/extra_read
+	python3 tests/proof/counterexample.py seed_spacing.py --mutant '$(NEGATIVE_MUTANT)' --work build/proof_negative/seed_spacing
+
 # Metal-only forcing trial on the final top, outside make signoff
 # One macro group's nor2b gates force its SRAM's MEN and BIST_EN pins low with scan_mode on a copy of
 # the final database, only the touched nets are routed, and sign-off's frozen group compares the

@@ -83,9 +83,8 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   spare flop, passed only when run again on the same databases after its fix.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
   reaches. tests/proof/ proves each of them equivalent at the ports from reset, most only with the
-  scan inputs low, on release 1.3's RTL. The proofs' own check against a non-equivalent mutant
-  named `u_collector.output_valid`, which the registered port no longer reads, and needs another
-  mutant.
+  scan inputs low, on release 1.3's RTL. On the current RTL, `make prove-negative` shows that the
+  four proofs in `func` mode still find a counterexample for a mutant that reaches `cand_valid`.
 - Run 30 has thinner margins than run 28 in top setup (+0.086 ns), port skew (0.397 ns) and clock
   insertion at the ports (0.442 ns of 0.5 ns), with the paths in runs/30_release.rst.
 - The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so

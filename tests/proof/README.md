@@ -57,6 +57,7 @@ A run takes about 110 s on one core. It is not part of CI.
 | `extra_read.py`, `extra_read.ys`, `sram_window.sv` | Runner, script and invariant of the SRAM extra read proof |
 | `seed_spacing.py`, `seed_spacing.ys`, `seed_spacing.sv`, `tile_row.sv` | Runner, script, invariant and six-tile wrapper of the seed spacing lemma |
 | `fourth_seed.ys`, `fourth_seed.sv` | Miter script and invariant of the fourth seed proof |
+| `counterexample.py` | Check that a runner fails with a counterexample, used by `make prove-negative` |
 
 ## Model
 
@@ -256,7 +257,7 @@ and those two are compared through `enable_seen` and `index_seen`.
 ```
 tests/proof/enable_reset.py
 tests/proof/enable_reset.py --scan-mode-free
-tests/proof/enable_reset.py --mutant u_collector.output_valid:0:1
+tests/proof/enable_reset.py --mutant 'u_collector.final_valid:0:1@tau_collector.sv:164'
 ```
 
 The first line of the output names the assumption on `scan_enable` and `scan_mode`. The other
@@ -269,12 +270,11 @@ may run to 12 steps. The default mutant is `enable_q:0:noreset`.
 |---|---|---|---|
 | `enable_q` never reset (seed 2, mutant 15, and seed 3, mutant 100) | `func` mode | PROVEN, induction length 1 | 47 s |
 | `enable_q` never reset | `scan_enable` low, `scan_mode` free | PROVEN, induction length 1 | 49 s |
-| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 264 s |
+| `final_valid` stuck at 1 where `cand_filled` loads (line 164) | `func` mode | FAILS, `cand_valid` differs in step 6 | 438 s |
 
-The stuck-at mutant drives `cand_valid` from `cand_filled` whenever `enable_q` is high. Its
-counterexample raises `enable` in step 4, after the reset, and in step 5 bit 1 of `cand_valid`
-shows the power-up value of `cand_filled`, which reset does not clear. Both proofs are part of
-`make prove`. The times are from runs beside one other proof on a second core.
+The stuck-at mutant serves as the check that the runner finds a difference, see Own check of the
+func mode proofs. Both proofs are part of `make prove`, and their times are from runs beside one
+other proof on a second core.
 
 # SRAM read mutants
 
@@ -510,7 +510,7 @@ The induction closes at length 2.
 
 ```
 tests/proof/stale_row.py
-tests/proof/stale_row.py --mutant u_collector.output_valid:0:1
+tests/proof/stale_row.py --mutant 'u_collector.final_valid:0:1@tau_collector.sv:164'
 ```
 
 The run proves the row window lemma first and names both assumptions. The options, time limits
@@ -521,7 +521,7 @@ and verdicts are those of `crossing_open.py`. The times below include the lemma.
 | Mutant | Assumption | Result | Run time |
 |---|---|---|---|
 | `u_read.read_valid` stuck at 1 (seed 2, mutant 98) | `func` mode | PROVEN, induction length 2 | 70 s |
-| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 104 s |
+| `final_valid` stuck at 1 where `cand_filled` loads (line 164) | `func` mode | FAILS, `cand_valid` differs in step 6 | 138 s |
 
 # SRAM extra read proof
 
@@ -570,7 +570,7 @@ lemma first. The options, time limits and verdicts are those of `crossing_open.p
 |---|---|---|---|
 | `B_MEN` of `u_sram7.u_macro` stuck at 1 (seed 2, mutant 20) | `func` mode | PROVEN, induction length 2 | 87 s |
 | `read_request` stuck at 1 at line 86 (seed 2, mutant 7) | `func` mode | PROVEN, induction length 2 | 91 s |
-| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 109 s |
+| `final_valid` stuck at 1 where `cand_filled` loads (line 164) | `func` mode | FAILS, `cand_valid` differs in step 6 | 187 s |
 
 # Fourth seed mutant proof
 
@@ -632,12 +632,52 @@ lemma.
 |---|---|---|---|
 | `new_over_old[15]` stuck at 0 at line 60 (seed 3, mutant 3) | `func` mode | PROVEN, induction length 1 | 70 s |
 | `new_over_old[15]` stuck at 1 at line 60 | `func` mode | FAILS, induction not closed within 6 steps | 418 s |
-| `u_collector.output_valid` stuck at 1 | `func` mode | FAILS, `cand_valid` differs in step 5 | 172 s |
+| `final_valid` stuck at 1 where `cand_filled` loads (line 164) | `func` mode | FAILS, `cand_valid` differs in step 6 | 260 s |
 
 The stuck-at-1 mutant drops the oldest best seed from slot 3 when three new seeds rank above
 it, which a row can give. Its first difference needs an aligned crossing, far deeper than the
 base case reaches, so the run ends undecided. Without the seed spacing the stuck-at-0 mutant
 does not close within 6 steps either.
+
+# Own check of the func mode proofs
+
+The candidate port is registered. The four `cand_filled` registers run on the free clock with
+the synchronized reset and drive `cand_valid` directly. Each takes its bit of `best_valid` at an
+edge where `final_valid`, `keep` and the `enable` port are high, and 0 at every other edge. A
+valid is therefore high only in a cycle with `output_valid` and `enable_q` set, as in release
+1.0, where `output_valid` gated the port. It no longer does, and is kept as a register that only
+the scan chain and the simulation check read.
+
+Every runner must be seen to fail on a mutant that is not equivalent. The runners of the `func`
+mode proofs (`enable_reset.py`, `stale_row.py`, `extra_read.py` and `seed_spacing.py`) use
+`u_collector.final_valid:0:1@tau_collector.sv:164` for this. The mutant reads `final_valid` as 1
+only where `cand_filled` loads (rtl/tau_collector.sv, line 164). The `final_valid` register,
+`output_valid`, the output clock gate of `cand_data` and the checkers keep the original value,
+so the only difference lies on the path to `cand_valid`.
+
+`best_valid` is not reset, and the mutant loads it into `cand_filled` at the first edge with
+`keep` and `enable` high. Each of the four counterexamples holds `rst_n` low in step 1 and
+raises `enable` in steps 4 and 5, and in step 6 bit 1 of `cand_valid` is set in the mutant alone.
+
+A mutant of `output_valid` reaches no port now. The runners stop before the proof with
+`nothing reads u_collector.output_valid[0]`, which prints `FAILS` without a counterexample, so it
+can no longer serve as the check.
+
+## Running it
+
+```
+make prove-negative
+```
+
+The target runs the four runners one after another with this mutant, each through
+`counterexample.py`. That script echoes the runner's progress and passes only when the runner
+exits 1 with `FAILS` after a difference in the base case. A proof, a time-out, an induction that
+does not close or a crash makes the target fail. The logs are kept under build/proof_negative/.
+The target is not part of CI.
+
+A full run took 17 min. The run times in the result tables of the four proofs are from that
+run, made beside other runs on a 15-core machine. When the four ran at once on the same
+machine, they took 132 s to 362 s.
 
 # Mutants without a proof
 
