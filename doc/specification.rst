@@ -272,6 +272,15 @@ of the spine, within the port's 4.5 ns input budget. ``output_valid`` is a regis
 path: it marks the cycle in which candidates leave, and the collector's simulation check requires
 every valid output to fall in such a cycle with ``enable_q`` high.
 
+The 128 data registers are placed against the east edge, level with their pins, before the scan
+chains are stitched. Where placement left them, 160 to 410 um from their pins in run 30, each
+register drove about 0.05 pF with a 0.32 ns edge. The register's clock-to-output arcs give that
+edge slightly different earliest and latest slews, and the output buffer turns the difference into
+delay, so the earliest path at the slow corner was up to 0.7 ps faster than the latest one scaled by
+the derates, and one table no longer held four outputs. The four valid registers stay where
+placement puts them, near the collector, because they run on the free clock, whose leaves do not
+reach the east strip.
+
 Releases 1.0 and 1.1 drove ``cand_valid`` from the fill registers through a gate with
 ``output_valid`` and ``enable_q``, whose earliest and latest paths were 2.0 ns apart. The port
 behaviour is the same cycle for cycle: after each edge the valid registers hold what that gated

@@ -40,6 +40,7 @@ start_reroute congestion
 # other cell is locked around the legalization.
 set before [cell_masters]
 repair_design -slew_margin 60 -cap_margin 40
+remove_diode_fanout_buffers $before
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_pin_swap
 unset_case_analysis [get_ports scan_enable]

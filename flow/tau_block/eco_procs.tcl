@@ -257,6 +257,57 @@ proc legalize_changes {before} {
     puts "ECO: $changed cells added or resized"
 }
 
+# Remove the fanout buffers that only diodes called for
+# repair_design counts an antenna diode as a load, while sign-off's fanout check does not. Each antenna
+# round could then take a net to nine loads, and the next pass put one more buf_1 ahead of the rest.
+# In a trial the enable_q branch to the north bank's read gates went through four such buffers and
+# missed setup by 0.248 ns. A new fanout buffer whose input and output nets hold eight loads or fewer
+# besides diodes is taken out again, one at a time, so that no merged net exceeds the limit.
+proc remove_diode_fanout_buffers {before} {
+    set block [ord::get_db_block]
+    set removed 0
+    set tried {}
+    while {1} {
+        set found ""
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] || ![string match fanout* $name] || $name in $tried} {
+                continue
+            }
+            set loads 0
+            foreach pin {A X} {
+                set net [[$inst findITerm $pin] getNet]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $inst && [$iterm isInputSignal]
+                            && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                        incr loads
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "OUTPUT"} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads <= 8} {
+                set found $name
+                break
+            }
+        }
+        if {$found eq ""} {
+            break
+        }
+        lappend tried $found
+        remove_buffers $found
+        if {[$block findInst $found] ne "NULL"} {
+            puts "ECO: $found could not be removed"
+            continue
+        }
+        incr removed
+    }
+    puts "ECO: $removed fanout buffers that only diodes called for removed"
+}
+
 # Repair antennas on the detailed routes
 # The diodes' nets get guides from an incremental global route before the block is routed again.
 # check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
@@ -378,6 +429,7 @@ proc repair_routed {hold_margin} {
         start_reroute congestion_electrical
         trim_clocks [lindex $::corners 0] 0.15 1
         repair_design -slew_margin 20 -cap_margin 20
+        remove_diode_fanout_buffers $before
 
         # Repair setup again where the routes lost it
         # In a trial the repair met setup by 0.233 ns on estimates, and one endpoint came out 0.356 ns

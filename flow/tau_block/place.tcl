@@ -24,6 +24,51 @@ buffer_ports -inputs -buffer_cell sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 global_placement -timing_driven -density 0.60
 
+# Put the candidate data registers at their pins
+# The architecture plan puts the candidate output register on the east edge. Left where global
+# placement pulls them, toward the collector's logic, the data registers of run 30 stood 160 to 410 um from
+# their pins, and each Q drove about 0.05 pF to its output buffer with a slew of 0.32 ns. The register's
+# clock-to-output arcs give Q slightly different earliest and latest slews, the output buffer turns that
+# spread into delay on a slow edge, and the earliest path at the slow corner was then no longer the
+# latest one scaled by the derates: one clock-to-output table could not hold four cand_data outputs
+# (specification, Candidate output registers). Each register now starts level with its pin against the
+# core's east edge, with room for its output buffer beside it, ahead of stitching, so that the chains and
+# legalization see it there. Beside the tiles the strip east of them is 36 um wide, which holds a
+# register and its buffer in each row. The four valid registers stay where placement puts them, because
+# they run on the free clock, whose leaves do not reach the strip. Moved there in a trial, they each got
+# a buffer of their own on a trunk net, and cand_valid[3] came 0.65 ns after the mean of the port
+# registers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set column_x [expr {[$core xMax] - [ord::microns_to_dbu 5.0]}]
+set moved 0
+foreach port [$block getBTerms] {
+    if {![regexp {^cand_data\[[0-9]+\]$} [$port getName]]} {
+        continue
+    }
+    set drivers {}
+    foreach pin [[$port getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend drivers [$pin getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || ![[[lindex $drivers 0] getMaster] isSequential]} {
+        flow_fail "place: [$port getName] is not driven by one register alone"
+    }
+    set register [lindex $drivers 0]
+    set pin_box [$port getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set height [[$register getMaster] getHeight]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $pin_y - $height / 2))}]
+    $register setLocation [expr {$column_x - [[$register getMaster] getWidth]}] $y
+    $register setPlacementStatus PLACED
+    incr moved
+}
+if {$moved != 128} {
+    flow_fail "place: moved $moved candidate data registers, expected 128"
+}
+puts "Place: $moved candidate data registers put level with their pins"
+
 # Stitch the top's own registers into four chains
 # The synchronizer's second stage follows its first, so no chain ends on the first stage.
 set block [ord::get_db_block]
