@@ -756,10 +756,10 @@ Each Liberty view is written with one corner loaded and then calibrated: every a
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
 libraries and derates. One table serves both edges of an arc, so the slow view follows the latest
 paths and the fast view the earliest. Every output leaves its register through buffers only, so
-one table holds each: the view check requires it of ``cand_data`` and ``cand_valid`` and found the
-other side optimistic by at most 0.1 ps there in run 28. On run 30's top it fails by a hair: the
-early side of four ``cand_data`` edges (bits 12, 32, 33 and 109) is optimistic by 0.6 to 0.7 ps
-against the check's 0.5 ps tolerance (Open items). In releases 1.0 and 1.1 ``cand_valid[3:0]``
+one table holds each: the view check requires it of ``cand_data`` and ``cand_valid``. It found the
+other side optimistic by at most 0.1 ps there in run 28, and by up to 0.7 ps on four ``cand_data``
+edges in run 30, whose data registers stood up to 410 um from their pins. From run 31 those
+registers are placed at their pins, and the check passes with every figure within 0.5 ps. In releases 1.0 and 1.1 ``cand_valid[3:0]``
 passed an AND gate after their registers, and their slow view was optimistic for hold by up to
 1.70 ns and their fast view for setup by up to 0.81 ns.
 
@@ -808,10 +808,12 @@ before run 26.
        unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
        corners, with setup +0.086 ns and hold +0.051 ns.
 
-The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list two
-reset buffer of the top over the kit's fanout limit of 8: ``reset_branch_7`` drives 14 pins in run
-30, diodes among them (12 pins, 4 of them diodes, in run 28). Without the diodes both
-are within the limit, and the sign-off's ``electrical`` check, which leaves diodes out, passes.
+The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list
+drivers of the top over the kit's fanout limit of 8. In run 31 there are eight, from
+``reset_branch_7`` and ``place5297`` with 14 pins (8 and 6 of them cells, the rest diodes) to
+``place4804`` and ``place5811`` with 9. The top's ECO no longer adds a fanout buffer where only
+diodes exceed the limit. Without the diodes every driver is within the limit, and the sign-off's
+``electrical`` check, which leaves diodes out, passes.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
@@ -821,17 +823,16 @@ your sign-off needs a PASS from the block's whole run on the same GDS and RTL, w
 (SIGNOFF PASS with 30 checks passed, and 31 under the release bars).
 
 
-Open items in run 30
+Open items in run 31
 ====================
 
-Both levels of run 30 pass their sign-off in all four modes and under the release bars. Two of the
-project's scripts failed in the run. scripts/clock_insertion.tcl stopped at the first spare flop,
-whose clock is tied low. It now leaves spare flops out and counts them, and on run 30's databases
-it passes with the port registers 0.442 ns from the top's mean at slow (0.5 ns allowed, 0.313 ns in
-run 28), and it still fails on a renamed spare flop (tests/spares/renamed_flop_insertion.sh). The
-view check fails on four ``cand_data`` edges whose early side is optimistic by 0.6 to 0.7 ps
-against its tolerance of 0.5 ps (Hand-off views). Until that is closed, allow 1 ps on the early
-side of ``cand_data`` when you check hold against the slow view.
+Both levels of run 31 pass their sign-off in all four modes and under the release bars, and every
+project script passes but scripts/clock_insertion.tcl. At the slow corner the latest port register
+inside ``u_tile5`` is clocked 0.592 ns after the mean of the top's registers, against the 0.5 ns of
+the specification (0.417 ns at typical and 0.311 ns at fast pass). The flat timing check still
+passes with that offset (setup +0.228 ns, hold +0.002 ns). The figures elsewhere in these notes are run 30's where they name it. The run 31 top
+differs from run 30's in the candidate data registers' places and the ECO's buffering, and its
+port groups and insertion table were not written into these notes.
 
 The SRAM macros take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed
 only in the hand-off reports. Release 1.4 holds spare nor2b gates beside each macro for the forcing

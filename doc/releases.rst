@@ -64,12 +64,19 @@ f551ef8, lays both levels out again on release 1.3's outlines, pins, pin order, 
 and reset tree plan, with the registered candidate port in rtl/, tie cells shared after placement
 (tile 1,411 to 421, top 3,328 to 995) and spare groups for metal-only fixes (36 in the tile, 22 at
 the top). Both levels pass sign-off in all four modes and under the release bars, and the spare
-check passes at both levels (runs/30_release.rst). Two own scripts failed in the run: the clock
-insertion check, which did not yet leave out the spare flops and passed once fixed, on the same
-databases, and the top's view check, on which four ``cand_data`` edges miss the one-table fit by
-0.1 to 0.2 ps beyond its 0.5 ps tolerance. The release waits for that fit and a new run. Run 29
-(runs/29_spare_base.rst) was the first build of the base and holds the metal-only trial that
-forced one SRAM's enable pins through its macro group's nor2b gates with the base layers kept.
+check passes at both levels (runs/30_release.rst). Its top's view check failed on four
+``cand_data`` edges by up to 0.7 ps against the 0.5 ps tolerance, because the data registers stood
+far from their pins.
+
+Run 31, from commit 659be79, places those registers at their pins and keeps the top's ECO from
+adding fanout buffers for antenna diodes alone. The tile is byte for byte run 30's. Both levels pass
+sign-off and the release bars again, and the view check now passes, with top setup at +0.228 ns.
+scripts/clock_insertion.tcl fails at the slow corner, where the latest port register of
+``u_tile5`` comes 0.592 ns after the top's mean against 0.5 ns (runs/31_release.rst). The release
+waits for a top whose tile clock pins land within that bound and a new run. Run 29
+(runs/29_spare_base.rst) was the first build of the base, and the metal-only trial that forces one
+SRAM's enable pins through its macro group's nor2b gates passed on the tops of both run 29 and run
+31.
 
 Release 1.3
 ===========
@@ -491,10 +498,11 @@ The 1.4 base
 - After the ties were shared, the top's placement stage once took every tied pin for an
   unconstrained endpoint. The stage check now propagates the constants again first. The cause
   inside the timer was not traced (runs/29_spare_base.rst).
-- tests/proof/ was written for release 1.3's RTL. With the registered port, its check that a
-  runner fails on a non-equivalent mutant (``u_collector.output_valid`` stuck at 1) stops early,
-  because nothing reads that register now, and the README of tests/proof describes the old
-  collector. ``make prove`` itself passed on the new RTL (all nine runs proven).
+- tests/proof/ was written for release 1.3's RTL. On the 1.4 RTL ``make prove`` passed (all nine
+  runs proven, 13 minutes on one core), and ``make prove-negative`` shows that the four proofs in
+  ``func`` mode still find a counterexample, for ``final_valid`` read as 1 where the valid registers
+  load. Its former mutant, ``u_collector.output_valid`` stuck at 1, reaches no port since the
+  registered port went into rtl/.
 - Some tile groups stand in the parts of the core that the placer left nearly empty (the north
   corners), about 100 um from the nearest logic, as the regular grid puts them.
 

@@ -7,31 +7,32 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 30 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_30_spares.png)
+![Routed top level of run 31 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_31_spares.png)
 
 The current release is 1.3 (tag `v1.3`), whose history with releases 1.0 to 1.2 is in
-doc/releases.rst. Release 1.4 is built but not yet released: run 30 lays both levels out again as
-a base for metal-only fixes, with the registered candidate port in rtl/, tie cells shared after
-placement and spare groups at both levels, and signs both off in all four modes and under the
-release bars. It is held back because one own script, the view check, misses on four `cand_data`
-edges of the top by 0.1 to 0.2 ps beyond its 0.5 ps tolerance (runs/30_release.rst). The
+doc/releases.rst. Release 1.4 is built but not yet released: runs 30 and 31 lay both levels out
+again as a base for metal-only fixes, with the registered candidate port in rtl/, tie cells shared
+after placement and spare groups at both levels, and sign both off in all four modes and under the
+release bars. In run 31 every own script passes but one: the clock insertion check finds the
+latest tile port register 0.592 ns after the top's mean at the slow corner, against 0.5 ns
+(runs/31_release.rst). The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
 for placing the block on the chip are in doc/integration.rst, and the design review is
 doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 30, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit f551ef8 on an empty build folder, uninterrupted (runs/30_release.rst), unless the
-row names another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and
+Every figure below comes from run 31, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit 659be79 on an empty build folder, uninterrupted (runs/31_release.rst), unless the
+row names another run. Its tile is byte for byte run 30's. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and
 50 ps hold uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off
 figures come from the installed `signoff` command. Release 1.3's figures are in runs/28_release.rst.
 
 | target | specification | result |
 |---|---|---|
 | Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS, and PASS under `--release` |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.086 ns, hold +0.051 ns at fast, removal of `rst_n` +0.180 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.397 ns in func and bist, 0.399 ns in shift and capture; clock slew 123.6 ps |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.228 ns, hold +0.031 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.387 ns in all four modes; clock slew 122.7 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
 | Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
@@ -44,18 +45,18 @@ figures come from the installed `signoff` command. Release 1.3's figures are in 
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
 | Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
-| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,975 routed without fill, with 995 shared ties and 504 spare cells |
+| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,923 routed without fill, with 995 shared ties and 504 spare cells |
 | Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
-| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (run 29, runs/29_spare_base.rst) |
+| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (on run 31's top, runs/31_release.rst; first on run 29's) |
 | Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
 | Mutants | 85% of 30, 70% of 20 in control | default draw: block and tile 100%; second and third draws 86.7% and 96.7% by the bench on release 1.3's RTL, 100% with the survivors proven equivalent (tests/proof/) |
 | Static IR drop | 1.0% tile, 2.0% top | top 0.210% |
-| DC current density | technology LEF limits | both levels within the limits, worst 37.6% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.086 ns, hold +0.037 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.442 ns at slow, 0.336 ns at typical, 0.263 ns at fast (scripts/clock_insertion.tcl, run again on run 30's databases after it was made to leave out spare flops) |
-| Timing views against the layouts | never optimistic | the tile passes; the top fails on four `cand_data` edges that one table cannot hold, the early side optimistic by 0.6 to 0.7 ps against 0.5 ps (scripts/compare_views.tcl) |
-| Power, bench workload | none set | tile 26.24 mW, top 264.3 mW with each tile at its own figure |
+| DC current density | technology LEF limits | both levels within the limits, worst 37.5% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.228 ns, hold +0.002 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | missed at slow: 0.592 ns (a port register of `u_tile5`); 0.417 ns at typical, 0.311 ns at fast (scripts/clock_insertion.tcl) |
+| Timing views against the layouts | never optimistic | both levels pass within 0.5 ps, and one table holds every candidate output (scripts/compare_views.tcl) |
+| Power, bench workload | none set | tile 26.24 mW, top 264.4 mW with each tile at its own figure |
 
 ## What is closed and what is open
 
@@ -66,27 +67,30 @@ Closed:
   and two of the tile's own bench, passing on RTL and on both levels' netlists), with coverage and
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
-  views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, run 30 for
-  the 1.4 base).
+  views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, runs 30 and 31
+  for the 1.4 base).
 - Release 1.1 closed the top grid's layers and the drive of the tiles' `rst_n` pins, release 1.2
   the block's views at `cand_valid[3:0]` by a scripted ECO, and release 1.3 timed the capture
   cycle of scan as the mode `capture` (doc/releases.rst).
 - The 1.4 base: the registered candidate port in rtl/, shared ties, spare groups at both levels
   with their inventory and check, the frozen outlines taken as numbers, and a metal-only trial on
-  the new top (runs/29_spare_base.rst, runs/30_release.rst, design review findings 21 to 25).
+  the new top (runs/29_spare_base.rst, runs/30_release.rst, runs/31_release.rst, design review findings 21
+  to 25).
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
-- Release 1.4 is not cut: in run 30 the top's view check fails on four `cand_data` edges by 0.1 to
-  0.2 ps beyond its tolerance, and scripts/clock_insertion.tcl, which then stopped at the first
-  spare flop, passed only when run again on the same databases after its fix.
+- Release 1.4 is not cut: in run 31 scripts/clock_insertion.tcl finds the latest port register of
+  `u_tile5` 0.592 ns after the top's mean at slow (0.5 ns allowed), because that tile's clock pin
+  came 0.5 ns later than the global-route stage predicted, and the ECO can delay an early tile but
+  not advance a late one.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
   reaches. tests/proof/ proves each of them equivalent at the ports from reset, most only with the
-  scan inputs low, on release 1.3's RTL. On the current RTL, `make prove-negative` shows that the
+  scan inputs low. On the 1.4 RTL `make prove` passes, and `make prove-negative` shows that the
   four proofs in `func` mode still find a counterexample for a mutant that reaches `cand_valid`.
-- Run 30 has thinner margins than run 28 in top setup (+0.086 ns), port skew (0.397 ns) and clock
-  insertion at the ports (0.442 ns of 0.5 ns), with the paths in runs/30_release.rst.
+- Run 31 has thinner hold than run 30 at the top (+0.031 ns, `macro_write_data[1]` into
+  `u_sram7`) and in flat timing (+0.002 ns at `scan_out[1]`, where the top's own sign-off gives
+  +0.099 ns; the difference was not traced), with the paths in runs/31_release.rst.
 - The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so
   a pattern must treat them as black boxes. The spare nor2b gates for the forcing are in place, and
   the forcing itself is the next metal-only ECO (finding 22).
