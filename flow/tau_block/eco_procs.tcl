@@ -334,7 +334,8 @@ proc repair_antenna_rounds {rounds} {
 # time at slow, so the earliest port register of u_tile1 clocked 0.636 ns before the top's mean
 # against the 0.5 ns of the specification. An early tile gets buffers in series between its clock
 # buffer and its pin, about 0.09 ns each at slow. Their wires are a few um long, so the estimates
-# time them well, and the trunk wire keeps its route.
+# time them well, and the trunk wire keeps its route. A tile whose pin comes late is driven from an
+# earlier net instead (advance_tile).
 # The tree builder also hung a few registers on branch nets beside the leaf buffers, and in run 20
 # macro_write_data[5] clocked 0.497 ns before the mean, 4 ps inside the port skew limit. A register
 # more than 0.4 ns early gets a buffer beside it, which adds about 0.1 ns.
@@ -344,6 +345,7 @@ proc trim_clocks {corner tolerance apply} {
     set mean [mean_clock_arrival clk $corner]
     set due [expr {$mean - $::tile_latency($corner)}]
     set added 0
+    set late_tiles {}
     foreach tile [$block getInsts] {
         if {[[$tile getMaster] getName] ne "tau_tile"} {
             continue
@@ -351,6 +353,10 @@ proc trim_clocks {corner tolerance apply} {
         set pin [$tile findITerm clk]
         set arrival [clock_arrival [sta_pin $pin] $corner]
         set early [expr {$due - $arrival}]
+        if {$early < -$tolerance} {
+            lappend late_tiles [list [expr {-$early}] $tile $arrival]
+            continue
+        }
         if {$early <= $tolerance} {
             continue
         }
@@ -369,6 +375,12 @@ proc trim_clocks {corner tolerance apply} {
         }
         puts [format "%s: clock pin at %.3f ns against %.3f ns due at %s, %d buffers added" [$tile getName] \
             $arrival $due $corner $count]
+    }
+
+    # Bring the late tiles forward, latest first
+    foreach entry [lsort -real -decreasing -index 0 $late_tiles] {
+        lassign $entry late tile arrival
+        incr added [advance_tile $tile $arrival $due $corner $tolerance $apply]
     }
     foreach pin [all_registers -clock_pins] {
         if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -394,6 +406,149 @@ proc trim_clocks {corner tolerance apply} {
     return $added
 }
 
+# Return the clock pin of a net nearest a point, other than a given pin, with its distance in um
+proc nearest_clock_pin {net x y skip} {
+    set best ""
+    set best_distance ""
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $skip} {
+            continue
+        }
+        lassign [pin_center $iterm] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# Return the clock nets that buffers alone separate from the clk port
+# Repair buffers on the trunk (wire*) count, clock gates end a branch, and the tiles' own buffers and
+# delay buffers are left out.
+proc free_clock_nets {} {
+    set block [ord::get_db_block]
+    set queue [list [[$block findBTerm clk] getNet]]
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || $net in $nets} {
+            continue
+        }
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]
+                || [string match u_tile*_clock_* [$inst getName]]} {
+                continue
+            }
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+    return $nets
+}
+
+# Bring a late tile's clock pin forward
+# In run 31 the global-route stage hung u_tile5's clock buffer on a leaf net of the free tree and
+# expected its pin at 1.804 ns, and on the extracted routes the pin came 0.5 ns after its due time, so
+# the tile's latest port register clocked 0.592 ns after the top's mean. Both east tiles are fed over
+# a detour of about 2 mm from the west half of the tree, and the only earlier free net east of the
+# collector ends 640 um from their buffers. Delay buffers that an earlier pass added are taken out
+# first. Otherwise the buffer is driven from the free clock net within 700 um whose nearest pin, plus
+# the present wire rate and the buffer's own delay, brings the tile's pin nearest its due time. The
+# middle tiles' buffers are fed over 650 um already. The new wire is measured in the next pass, which
+# adds delay buffers if the pin then comes early.
+proc advance_tile {tile arrival due corner tolerance apply {reach 700.0}} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set name [$tile getName]
+    set pin [$tile findITerm clk]
+    set late [expr {$arrival - $due}]
+    set buffer [$block findInst ${name}_clock_buffer]
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+
+    # Take out delay buffers of earlier passes
+    set driver [net_driver [$pin getNet]]
+    if {[string match ${name}_clock_delay* [[$driver getInst] getName]]} {
+        if {$apply} {
+            set removed 0
+            while {$late > 0.045 && [string match ${name}_clock_delay* [[$driver getInst] getName]]} {
+                redrive $pin [[[$driver getInst] findITerm A] getNet]
+                set late [expr {$late - 0.09}]
+                set driver [net_driver [$pin getNet]]
+                incr removed
+            }
+            puts [format "%s: clock pin at %.3f ns against %.3f ns due at %s, %d delay buffers removed" \
+                $name $arrival $due $corner $removed]
+        }
+        return 1
+    }
+
+    # Measure the present source's wire from its driver and the buffer's delay
+    lassign [pin_center $input] x y
+    set source_driver [net_driver $source]
+    lassign [pin_center $source_driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set driver_arrival [clock_arrival [sta_pin $source_driver] $corner]
+    set input_arrival [clock_arrival [sta_pin $input] $corner]
+    set rate [expr {$distance > 10.0 ? max(0.0, ($input_arrival - $driver_arrival) / $distance) : 0.0002}]
+    set through [expr {$arrival - $input_arrival}]
+
+    # Rank the free clock nets within the reach
+    # A net that feeds another tile's buffer is taken only when no other net brings the pin within
+    # the tolerance, because a second buffer slowed the first tile's pin by up to 0.17 ns in a trial
+    # on estimated wires. A net with eight loads already is left out.
+    set best ""
+    set best_error [expr {abs($late)}]
+    set nets [free_clock_nets]
+    foreach shared {0 1} {
+        if {$shared && $best_error <= $tolerance} {
+            break
+        }
+        foreach net $nets {
+            if {$net eq $source || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            set feeds_tile 0
+            foreach iterm [$net getITerms] {
+                if {[string match u_tile*_clock_buffer [[$iterm getInst] getName]]} {
+                    set feeds_tile 1
+                }
+            }
+            if {$feeds_tile != $shared} {
+                continue
+            }
+            lassign [nearest_clock_pin $net $x $y ""] candidate_tap candidate_distance
+            if {$candidate_distance > $reach} {
+                continue
+            }
+            set candidate_arrival [clock_arrival [sta_pin $candidate_tap] $corner]
+            if {$candidate_arrival eq ""} {
+                continue
+            }
+            set predicted [expr {$candidate_arrival + $rate * $candidate_distance + $through}]
+            set error [expr {abs($predicted - $due)}]
+            if {$error < $best_error - 0.05} {
+                set best [list $net $predicted $candidate_distance]
+                set best_error $error
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts [format "%s: clock pin at %.3f ns against %.3f ns due at %s, no earlier clock net within %.0f um" \
+            $name $arrival $due $corner $reach]
+        return 0
+    }
+    lassign $best net predicted distance
+    if {$apply} {
+        redrive $input $net
+        puts [format "%s: clock pin at %.3f ns against %.3f ns due at %s, buffer now driven from %s %.0f um away, %.3f ns expected" \
+            $name $arrival $due $corner [$net getName] $distance $predicted]
+    }
+    return 1
+}
 # Repair slew, capacitance, setup and hold on the detailed routes
 # The repair above works on estimated wires. In run 13 a new buf_1 south of an SRAM drove the macro's
 # address pin 566 um away at 1.19 ns against the pin's 0.595 ns. The estimates also give long wires
