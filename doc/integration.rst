@@ -10,12 +10,12 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.4. Figures measured on the layout come from run 30, whose record in
-runs/ (Release 1.4 run) holds the sign-off reports, unless a table names an earlier run. Release 1.4
+These notes describe release 1.4. Figures measured on the layout come from run 32, whose record in
+runs/ (runs/32_release.rst) holds the sign-off reports, unless a table names an earlier run. Release 1.4
 lays both levels out again on the outlines, pins, pin order, macro places, grid and reset tree plan
 of release 1.3, with the registered candidate port in the RTL (specification, Candidate output
 registers), shared tie cells and spare groups for metal-only fixes (Spare cells). Its function is
-that of release 1.3. The tile and the top of run 30 are signed off in all four modes. The items
+that of release 1.3. The tile and the top of run 32 are signed off in all four modes. The items
 that are still open or have little margin are listed at the end.
 
 
@@ -389,10 +389,14 @@ Clock
 
 ``clk`` is the only clock. It enters on the south edge and runs up the channel between ``u_tile0``
 and ``u_tile1`` to the spine, from where the block's tree reaches its registers, the SRAM channels
-and a buffer beside each tile's clock pin. Each of these buffers drives its pin through two to five
-buffers in series, which set the tile's arrival.
+and a ``buf_16`` beside each tile's clock pin. Chains of delay buffers in the spine set each tile's
+arrival, so that the tile's registers straddle the mean of the top's registers. The middle tiles'
+buffers are fed from a chain by the root and drive their pins through three (``u_tile1``) and five
+(``u_tile4``) more ``buf_8``, which the top's ECO adds. Both east tiles' buffers share one trunk net
+east of the collector, because the ECO found every other free clock net near them later than their
+due time (runs/32_release.rst).
 
-.. list-table:: Insertion delay from the clk pin (ns, run 30)
+.. list-table:: Insertion delay from the clk pin (ns, run 32)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -400,21 +404,21 @@ buffers in series, which set the tile's arrival.
      - Mean of the top's registers
      - Port registers
    * - slow, 1.08 V, 125 C
-     - 3.465
-     - 3.068 to 3.730
+     - 3.392
+     - 3.063 to 3.728
    * - typical, 1.20 V, 25 C
-     - 2.191
-     - 1.908 to 2.424
+     - 2.145
+     - 1.900 to 2.405
    * - fast, 1.32 V, -40 C
-     - 1.486
-     - 1.277 to 1.678
+     - 1.457
+     - 1.264 to 1.664
 
 The mean covers the top's 2,119 registers, and the last column the 502 registers that take the
 block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
 which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
-slow corner in run 24).
+slow corner, ``g_link[4].u_writer.count[3]`` in run 32).
 Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
-pin 3.465 ns at slow, 2.191 ns at typical and 1.486 ns at fast ahead of them, and balance at every
+pin 3.392 ns at slow, 2.145 ns at typical and 1.457 ns at fast ahead of them, and balance at every
 corner.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
@@ -473,7 +477,7 @@ sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_m
 ``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
 back after it, within the 40% budget of the other ports (see Scan).
 
-.. list-table:: Worst port slack in func (ns, run 30)
+.. list-table:: Worst port slack in func (ns, run 32)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -481,36 +485,36 @@ back after it, within the 40% budget of the other ports (see Scan).
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 1.949
-     - 0.121
+     - 2.280
+     - 0.080
    * - ``cand_*``
-     - 2.484
-     - 0.307
+     - 2.584
+     - 0.326
    * - ``enable``
-     - 0.747
-     - 0.188
+     - 0.801
+     - 0.216
    * - ``bist_*`` inputs
-     - 2.638
-     - 0.220
+     - 2.446
+     - 0.121
    * - ``bist_read_data``
-     - 3.418
-     - 0.289
+     - 3.552
+     - 0.100
    * - ``scan_in``
-     - 2.371
-     - 0.113
+     - 2.433
+     - 0.121
    * - ``scan_out``
-     - 2.289
-     - 0.153
+     - 2.523
+     - 0.100
 
-The table comes from the hand-off reports of release 1.4's top in run 30, which time the final
+The table comes from the hand-off reports of release 1.4's top in run 32, which time the final
 layout with its extracted parasitics one corner at a time. The ``enable`` port has the least setup
 slack because its branch reaches the candidate valid registers at the east end of the spine
-(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.293 ns to spare. The
-``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.638 ns of setup
-slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 17.179 ns of
-setup slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.180 ns at
+(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.291 ns to spare. The
+``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.446 ns of setup
+slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 18.410 ns of
+setup slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.240 ns at
 fast. ``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run
-record (runs/30_release.rst) gives the worst path of each mode and corner.
+record (runs/32_release.rst) gives the worst path of each mode and corner.
 
 
 Reset and enable
@@ -748,7 +752,7 @@ Hand-off views
 ==============
 
 The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 30 read, and the netlists and the SDC of each mode
+parasitics are those that the sign-off of run 32 read, and the netlists and the SDC of each mode
 are written from the same final database and constraint files. The set also holds each level's
 spare inventory and a picture of its spare groups (Spare cells).
 
@@ -759,7 +763,8 @@ paths and the fast view the earliest. Every output leaves its register through b
 one table holds each: the view check requires it of ``cand_data`` and ``cand_valid``. It found the
 other side optimistic by at most 0.1 ps there in run 28, and by up to 0.7 ps on four ``cand_data``
 edges in run 30, whose data registers stood up to 410 um from their pins. From run 31 those
-registers are placed at their pins, and the check passes with every figure within 0.5 ps. In releases 1.0 and 1.1 ``cand_valid[3:0]``
+registers are placed at their pins, and the check passes with every figure within 0.5 ps (runs 31
+and 32). In releases 1.0 and 1.1 ``cand_valid[3:0]``
 passed an AND gate after their registers, and their slow view was optimistic for hold by up to
 1.70 ns and their fast view for setup by up to 0.81 ns.
 
@@ -778,9 +783,9 @@ before run 26.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 30 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` found the
+     - In run 32 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` found the
        GDS equal to the database with no fault at a macro's edge. The tile's inside is checked by
-       the tile's sign-off, which passed in run 30.
+       the tile's sign-off, which passed in run 32.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -793,23 +798,23 @@ before run 26.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 30 ``equiv`` proved all 164 outputs and 2,127 registers equal to the synthesized
+     - In run 32 ``equiv`` proved all 164 outputs and 2,127 registers equal to the synthesized
        netlist, ``rtl`` matched the RTL with scan off, ``gatesim`` passed all bench runs and
        ``structure`` passed. The project's scan shift passed on all 16 chains, each of release
        1.3's length, with the spare flops counted apart.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 30 ``parasitics`` found all 15,022 loaded nets of the top annotated at all three
+     - In run 32 ``parasitics`` found all 14,991 loaded nets of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift``, ``bist`` and ``capture``
      - The block's constraints by mode
-     - In run 30 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
+     - In run 32 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
        unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.086 ns and hold +0.051 ns.
+       corners, with setup +0.228 ns and hold +0.051 ns.
 
 The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list
-drivers of the top over the kit's fanout limit of 8. In run 31 there are eight, from
+drivers of the top over the kit's fanout limit of 8. In run 32 there are eight, as in run 31, from
 ``reset_branch_7`` and ``place5297`` with 14 pins (8 and 6 of them cells, the rest diodes) to
 ``place4804`` and ``place5811`` with 9. The top's ECO no longer adds a fanout buffer where only
 diodes exceed the limit. Without the diodes every driver is within the limit, and the sign-off's
@@ -817,22 +822,26 @@ diodes exceed the limit. Without the diodes every driver is within the limit, an
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 30 setup
-(+0.086 ns at slow) and hold (+0.037 ns at fast) are met in all four modes. The ``levels`` check of
-your sign-off needs a PASS from the block's whole run on the same GDS and RTL, which run 30 gave
-(SIGNOFF PASS with 30 checks passed, and 31 under the release bars).
+of both levels and the nets across the tiles' edges annotated whole, and in run 32 setup
+(+0.228 ns at slow) and hold (+0.017 ns at fast) are met in all four modes. Flat timing refers the
+outputs to the register nearest the mean of the whole hierarchy, ``u_tile1``'s
+``u_row_input.current_slice[70]``, which is clocked 0.083 ns after the top's own reference at
+fast, so output hold reads that much less there than at the top (+0.017 against +0.100 ns at
+``scan_out[1]``). The ``levels`` check of your sign-off needs a PASS from the block's whole run on
+the same GDS and RTL, which run 32 gave (SIGNOFF PASS with 30 checks passed, and 31 under the
+release bars).
 
 
-Open items in run 31
-====================
+Open items
+==========
 
-Both levels of run 31 pass their sign-off in all four modes and under the release bars, and every
-project script passes but scripts/clock_insertion.tcl. At the slow corner the latest port register
-inside ``u_tile5`` is clocked 0.592 ns after the mean of the top's registers, against the 0.5 ns of
-the specification (0.417 ns at typical and 0.311 ns at fast pass). The flat timing check still
-passes with that offset (setup +0.228 ns, hold +0.002 ns). The figures elsewhere in these notes are run 30's where they name it. The run 31 top
-differs from run 30's in the candidate data registers' places and the ECO's buffering, and its
-port groups and insertion table were not written into these notes.
+Both levels of run 32 pass their sign-off in all four modes and under the release bars, and every
+project script passes. The thinnest margins are the top's hold (+0.051 ns at fast, a scan hop into
+``g_link[0].u_writer.link_data[19]``), flat hold at the outputs (+0.017 ns, see Hand-off views)
+and the tile's setup (+0.041 ns). The latest tile port register is clocked 0.384 ns after the mean
+of the top's registers at slow, against the 0.5 ns of the specification. The east tiles
+(``u_tile2`` and ``u_tile5``) share one trunk net for their clock and arrive about 0.18 ns after
+their due time, because no earlier free clock net lies near them.
 
 The SRAM macros take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed
 only in the hand-off reports. Release 1.4 holds spare nor2b gates beside each macro for the forcing

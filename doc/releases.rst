@@ -30,8 +30,12 @@ again on the records commits with ``git tag -a``:
      - 26
    * - ``v1.3``
      - 4f763e9
-     - the commit whose message begins "Release 1.3:"
+     - 233c2ec
      - 28
+   * - ``v1.4``
+     - 7716017
+     - the commit whose message begins "Release 1.4:"
+     - 32
 
 To build a release again, clone the repository afresh, check out the release tag (or the design
 commit) and run ``make signoff`` on an empty build folder:
@@ -40,7 +44,7 @@ commit) and run ``make signoff`` on an empty build folder:
 
     git clone REPOSITORY tau_release
     cd tau_release
-    git checkout v1.3
+    git checkout v1.4
     make signoff THREADS=8
 
 The run ends with ``signoff: every level passed sign-off and every own check passed``. Leave out
@@ -56,27 +60,77 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
 
-Release 1.4, not cut
-====================
+Release 1.4
+===========
 
-The 1.4 base is built but not released. Run 30, ``make signoff`` in a fresh clone of commit
-f551ef8, lays both levels out again on release 1.3's outlines, pins, pin order, macro places, grid
-and reset tree plan, with the registered candidate port in rtl/, tie cells shared after placement
-(tile 1,411 to 421, top 3,328 to 995) and spare groups for metal-only fixes (36 in the tile, 22 at
-the top). Both levels pass sign-off in all four modes and under the release bars, and the spare
-check passes at both levels (runs/30_release.rst). Its top's view check failed on four
-``cand_data`` edges by up to 0.7 ps against the 0.5 ps tolerance, because the data registers stood
-far from their pins.
+Release 1.4 is the design of commit 7716017. Run 32 built it and signed it off (run record
+"Release 1.4 run", runs/32_release.rst), and the run is recorded in the commit that carries the
+tag ``v1.4``. Runs 30 and 31 built the same base from commits f551ef8 and 659be79. Both signed
+off in every mode and under the release bars, but each missed on one own script, the view check
+in run 30 and the clock insertion check in run 31 (runs/30_release.rst, runs/31_release.rst).
+Run 29 was the first build of the base (runs/29_spare_base.rst).
 
-Run 31, from commit 659be79, places those registers at their pins and keeps the top's ECO from
-adding fanout buffers for antenna diodes alone. The tile is byte for byte run 30's. Both levels pass
-sign-off and the release bars again, and the view check now passes, with top setup at +0.228 ns.
-scripts/clock_insertion.tcl fails at the slow corner, where the latest port register of
-``u_tile5`` comes 0.592 ns after the top's mean against 0.5 ns (runs/31_release.rst). The release
-waits for a top whose tile clock pins land within that bound and a new run. Run 29
-(runs/29_spare_base.rst) was the first build of the base, and the metal-only trial that forces one
-SRAM's enable pins through its macro group's nor2b gates passed on the tops of both run 29 and run
-31.
+What changed
+------------
+
+Release 1.4 lays both levels out again as a base for metal-only fixes. Its function is release
+1.3's, and the outlines, pins, pin order, macro places, grid, straps and reset tree plan are kept.
+
+- The registered candidate port is part of rtl/ and tb/, and the top is laid out with it. Release
+  1.3's ECO flow on release 1.1's top left the main line, and releases 1.2 and 1.3 are rebuilt from
+  their own commits (above).
+- Tie cells are shared after placement, each serving at most eight pins that lie close together:
+  the tile goes from 1,411 ties to 421, the top from 3,328 to 995.
+- Spare groups stand at both levels, 36 on a 6 x 6 grid in the tile and 22 at the top, eight of
+  them beside the macros' pin edges with six nor2b gates each for the forcing of MEN and BIST_EN
+  (integration notes, Spare cells). scripts/spare_inventory.tcl writes their inventory from each
+  final database (doc/spares), and scripts/check_spares.tcl checks it in ``make own-checks``.
+  Scan stitching, the repairs and the project's chain and constraint checks leave the spares out.
+- Both floorplans take the outlines fixed at RTL freeze as numbers and stop on any other.
+- The top's placement puts the 128 ``cand_data`` registers level with their pins (run 31), and
+  the top's ECO removes fanout buffers that only antenna diodes called for and trims the tiles'
+  clock pins in both directions (run 32).
+- ``make forcing-trial`` wires one macro group's nor2b gates into its SRAM's enable nets on a copy
+  of the final top and checks that the base layers hold (eco/README.md). The forcing itself is the
+  next release's ECO (design review, finding 22).
+
+Results
+-------
+
+Run 32 took 82 minutes, and the release bars 7 more. It gives SIGNOFF PASS on ``tau_tile``
+(28 checks) and ``tau_block`` (30) in every mode, and PASS under ``--release`` (29 and 31) on the
+same databases, and every own script passes. The tile repeats every figure that runs 30 and 31 recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 32)
+     - Release 1.3 (run 28)
+   * - Tile setup, hold
+     - +0.041 ns, +0.035 ns
+     - +0.066 ns, +0.037 ns
+   * - Top setup, hold
+     - +0.228 ns, +0.051 ns
+     - +0.200 ns, +0.032 ns
+   * - Removal of ``rst_n``, shift, fast
+     - +0.240 ns
+     - +0.065 ns
+   * - Top port skew, func, slow
+     - 0.336 ns
+     - 0.313 ns
+   * - Port registers from the top's mean, slow
+     - 0.384 ns
+     - 0.313 ns
+   * - Flat timing setup, hold
+     - +0.228 ns, +0.017 ns
+     - +0.200 ns, +0.036 ns
+   * - Tile utilization, routed
+     - 54.04%
+     - 53.78%
+   * - Top cell area
+     - 297,663 um2
+     - 312,155 um2
 
 Release 1.3
 ===========
@@ -483,18 +537,24 @@ Size and margins
   ``u_collector.input_seed_data[94]``, whose launch the candidate ECO made faster by taking four
   AND gates off that register's output (runs/27_release.rst).
 
-The 1.4 base
-------------
+Release 1.4
+-----------
 
-- In run 30 the top's view check fails on four ``cand_data`` edges whose early side a single
-  table cannot hold, optimistic by 0.6 to 0.7 ps against 0.5 ps. The cause in the layout was not
-  traced (runs/30_release.rst).
-- scripts/clock_insertion.tcl failed in run 30 at the first spare flop and was fixed after the
-  run. Its pass on run 30's databases was a separate run of the fixed script, not part of
-  ``make signoff``.
-- The metal-only trial ran on run 29's top, whose select clock had not yet been split. It checked
-  the frozen, routing and antenna groups only, and the kit's stricter antenna deck was not run on
-  its GDS.
+- The view check failed in run 30 on four ``cand_data`` edges (0.6 to 0.7 ps against 0.5 ps),
+  because the data registers stood far from their pins, and clock insertion failed in run 31
+  (0.592 ns against 0.5 ns), because ``u_tile5``'s pin came late. Both were fixed in the flow, and
+  run 32 passes both. Runs 30 and 31 are not releases.
+- The global-route stage still chooses the tiles' clock sources on placement estimates and leaves
+  both east tiles late (0.22 and 0.39 ns on the route stage's parasitics in run 32). The top's ECO
+  brings them to 0.18 ns late by driving both buffers from one trunk net, ``net7688``, because no
+  other free clock net within 700 um is early enough. Port registers then reach 0.384 ns from the
+  top's mean at slow, with 0.116 ns left against the 0.5 ns bound.
+- Flat hold at the outputs is +0.017 ns at fast, where the top's sign-off gives +0.100 ns. Flat
+  timing refers outputs to a register of ``u_tile1`` that is clocked 0.083 ns after the top's own
+  reference register at fast. The top's ECO repairs output hold 0.05 ns stricter than its
+  constraints, which covers most of that difference.
+- The metal-only trial checked the frozen, routing and antenna groups only, on runs 29, 31 and 32,
+  and the kit's stricter antenna deck was not run on its GDS.
 - After the ties were shared, the top's placement stage once took every tied pin for an
   unconstrained endpoint. The stage check now propagates the constants again first. The cause
   inside the timer was not traced (runs/29_spare_base.rst).

@@ -127,3 +127,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 30,2026-12-23,f551ef8,tau_block,signoff,0.086,0.000,0.051,,0,7777197,16975,SIGNOFF PASS (30 checks); --release PASS (31); own checks: clock_insertion failed on spare flops (fixed; passes on the same databases) and view check 0.6-0.7 ps over on four cand_data edges (open); cells without fill
 31,2026-12-23,659be79,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); same layout as run 30; cells without fill
 31,2026-12-23,659be79,tau_block,signoff,0.228,0.000,0.031,,0,7777197,,SIGNOFF PASS (30 checks); --release PASS (31); cand_data registers at their pins, view check passes; own checks: clock_insertion 0.592 ns at slow against 0.5 (u_tile5 late), so 1.4 is not cut
+32,2026-12-23,7716017,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); same figures as runs 30 and 31; release 1.4; cells without fill
+32,2026-12-23,7716017,tau_block,signoff,0.228,0.000,0.051,,0,7777197,16931,SIGNOFF PASS (30 checks); --release PASS (31); ECO brings the east tiles' clock pins forward; every own check passes (clock insertion 0.384 ns at slow); release 1.4; cells without fill

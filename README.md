@@ -7,32 +7,41 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 31 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_31_spares.png)
+![Routed top level of run 32 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_32_spares.png)
 
-The current release is 1.3 (tag `v1.3`), whose history with releases 1.0 to 1.2 is in
-doc/releases.rst. Release 1.4 is built but not yet released: runs 30 and 31 lay both levels out
-again as a base for metal-only fixes, with the registered candidate port in rtl/, tie cells shared
-after placement and spare groups at both levels, and sign both off in all four modes and under the
-release bars. In run 31 every own script passes but one: the clock insertion check finds the
-latest tile port register 0.592 ns after the top's mean at the slow corner, against 0.5 ns
-(runs/31_release.rst). The
+The current release is 1.4 (tag `v1.4`, design commit 7716017, run 32). It lays both levels out
+again as a base for metal-only fixes and keeps release 1.3's function, outlines, pins, pin order,
+macro places, grid and reset tree plan. What changed from 1.3:
+
+- the registered candidate port is part of rtl/ and is laid out with the rest of the top, in place
+  of release 1.3's ECO on release 1.1's top;
+- tie cells are shared after placement, each serving at most eight pins (tile 1,411 to 421, top
+  3,328 to 995);
+- spare groups stand at both levels (36 in the tile, 22 at the top, eight of them with six nor2b
+  gates beside a macro's pin edge for the forcing of MEN and BIST_EN), with an inventory in
+  doc/spares and a check of it in `make own-checks`;
+- the floorplans take the outlines as numbers, and the top's ECO trims the tiles' clock pins
+  both ways.
+
+The history of releases 1.0 to 1.4 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
 for placing the block on the chip are in doc/integration.rst, and the design review is
 doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 31, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit 659be79 on an empty build folder, uninterrupted (runs/31_release.rst), unless the
-row names another run. Its tile is byte for byte run 30's. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and
-50 ps hold uncertainty, scan flops and clock gates in, unless the row says otherwise. Sign-off
-figures come from the installed `signoff` command. Release 1.3's figures are in runs/28_release.rst.
+Every figure below comes from run 32, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit 7716017 on an empty build folder, uninterrupted (runs/32_release.rst), unless the
+row names another run. Its tile repeats every figure of runs 30 and 31. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock
+gates in, unless the row says otherwise. Sign-off figures come from the installed `signoff`
+command. Release 1.3's figures are in runs/28_release.rst.
 
 | target | specification | result |
 |---|---|---|
 | Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS, and PASS under `--release` |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.228 ns, hold +0.031 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.387 ns in all four modes; clock slew 122.7 ps |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.228 ns, hold +0.051 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.336 ns in func and bist, 0.390 ns in shift and capture; clock slew 122.7 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
 | Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
@@ -45,16 +54,16 @@ figures come from the installed `signoff` command. Release 1.3's figures are in 
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
 | Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
-| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,923 routed without fill, with 995 shared ties and 504 spare cells |
+| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,931 routed without fill, with 995 shared ties and 504 spare cells |
 | Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
-| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (on run 31's top, runs/31_release.rst; first on run 29's) |
+| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (on run 32's top, runs/32_release.rst; before that on the tops of runs 29 and 31) |
 | Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
 | Mutants | 85% of 30, 70% of 20 in control | default draw: block and tile 100%; second and third draws 86.7% and 96.7% by the bench on release 1.3's RTL, 100% with the survivors proven equivalent (tests/proof/) |
 | Static IR drop | 1.0% tile, 2.0% top | top 0.210% |
-| DC current density | technology LEF limits | both levels within the limits, worst 37.5% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.228 ns, hold +0.002 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | missed at slow: 0.592 ns (a port register of `u_tile5`); 0.417 ns at typical, 0.311 ns at fast (scripts/clock_insertion.tcl) |
+| DC current density | technology LEF limits | both levels within the limits, worst 37.4% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.228 ns, hold +0.017 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.384 ns at slow, 0.300 ns at typical, 0.242 ns at fast (scripts/clock_insertion.tcl) |
 | Timing views against the layouts | never optimistic | both levels pass within 0.5 ps, and one table holds every candidate output (scripts/compare_views.tcl) |
 | Power, bench workload | none set | tile 26.24 mW, top 264.4 mW with each tile at its own figure |
 
@@ -67,30 +76,30 @@ Closed:
   and two of the tile's own bench, passing on RTL and on both levels' netlists), with coverage and
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
-  views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, runs 30 and 31
-  for the 1.4 base).
+  views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, run 32 for
+  release 1.4).
 - Release 1.1 closed the top grid's layers and the drive of the tiles' `rst_n` pins, release 1.2
   the block's views at `cand_valid[3:0]` by a scripted ECO, and release 1.3 timed the capture
   cycle of scan as the mode `capture` (doc/releases.rst).
-- The 1.4 base: the registered candidate port in rtl/, shared ties, spare groups at both levels
+- Release 1.4: the registered candidate port in rtl/, shared ties, spare groups at both levels
   with their inventory and check, the frozen outlines taken as numbers, and a metal-only trial on
-  the new top (runs/29_spare_base.rst, runs/30_release.rst, runs/31_release.rst, design review findings 21
-  to 25).
+  the new top (runs/29_spare_base.rst to runs/32_release.rst, design review findings 21 to 25).
+  Runs 30 and 31 built the same base and missed on the view check and the clock insertion check;
+  run 32 passes both.
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
-- Release 1.4 is not cut: in run 31 scripts/clock_insertion.tcl finds the latest port register of
-  `u_tile5` 0.592 ns after the top's mean at slow (0.5 ns allowed), because that tile's clock pin
-  came 0.5 ns later than the global-route stage predicted, and the ECO can delay an early tile but
-  not advance a late one.
+- The global-route stage still places the east tiles' clock pins late (0.22 and 0.39 ns at slow
+  on the route stage's parasitics), and the top's ECO brings them within 0.18 ns by driving both
+  tiles' buffers from one trunk net. No earlier free clock net lies within 700 um of them.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
   reaches. tests/proof/ proves each of them equivalent at the ports from reset, most only with the
   scan inputs low. On the 1.4 RTL `make prove` passes, and `make prove-negative` shows that the
   four proofs in `func` mode still find a counterexample for a mutant that reaches `cand_valid`.
-- Run 31 has thinner hold than run 30 at the top (+0.031 ns, `macro_write_data[1]` into
-  `u_sram7`) and in flat timing (+0.002 ns at `scan_out[1]`, where the top's own sign-off gives
-  +0.099 ns; the difference was not traced), with the paths in runs/31_release.rst.
+- Flat hold is +0.017 ns at `scan_out[1]`, where the top's own sign-off gives +0.100 ns. Flat
+  timing refers the outputs to the register nearest the whole hierarchy's mean, a register of
+  `u_tile1` clocked 0.083 ns later at fast than the top's own reference (runs/32_release.rst).
 - The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so
   a pattern must treat them as black boxes. The spare nor2b gates for the forcing are in place, and
   the forcing itself is the next metal-only ECO (finding 22).
