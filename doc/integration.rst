@@ -545,7 +545,7 @@ Scan is full, with mux-D scan flip-flops on 16 chains, each on a pair of block p
 one bit at each rising edge of ``clk`` while ``scan_mode`` and ``scan_enable`` are high, and no
 chain inverts.
 
-.. list-table:: Scan chains of the final netlists (runs 21, 24, 26, 27, 28 and 30)
+.. list-table:: Scan chains of the final netlists (runs 21, 24, 26 to 28, and 30 to 32)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -616,9 +616,9 @@ The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
 hand-off reports of that mode, with its case analysis lifted (``scan_enable, untied``). Setup in
 ``capture`` is loose, and the mode is there for hold at the fast corner on the capture edge and for
-the recovery and removal of ``rst_n``. In runs 21, 24, 26, 27, 28 and 30 the scan shift testbench drove a walking
-one and then as many pseudo-random bits as the chain holds through each chain of the final
-netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
+the recovery and removal of ``rst_n``. In runs 21, 24, 26 to 28, and 30 to 32 the scan shift
+testbench drove a walking one and then as many pseudo-random bits as the chain holds through each
+chain of the final netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
 off, and no simulation runs a capture edge.
 
 

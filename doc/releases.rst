@@ -34,7 +34,7 @@ again on the records commits with ``git tag -a``:
      - 28
    * - ``v1.4``
      - 7716017
-     - the commit whose message begins "Release 1.4:"
+     - ca7bff8
      - 32
 
 To build a release again, clone the repository afresh, check out the release tag (or the design

@@ -124,7 +124,7 @@ then calls it. It runs:
   and the chain check, the stage's constraint check and scripts/scan_shift.py on a spare flop
   renamed without its prefix, each of which must fail.
 
-On a clean clone of commit f551ef8 it took 9.4 minutes on 15 cores with an empty HOME (2026-12-23). The main make targets are these:
+On a clean clone of commit ca7bff8 it took 8.4 minutes on 15 cores with an empty HOME (2026-12-23). The main make targets are these:
 
 | target | what it builds |
 |---|---|

@@ -4,7 +4,8 @@ The registered candidate port was made as an ECO on release 1.1's top and releas
 release 1.3 kept it. From release 1.4 the port is part of the RTL (specification, Candidate output
 registers), its bench runs are part of the top's bench, and the top is laid out with it from the
 start. Releases 1.2 and 1.3 are rebuilt with the ECO flow of their own commits (Releases,
-introduction). This file will describe the metal-only ECOs on the release 1.4 base.
+introduction). The rest of this file describes how a metal-only ECO is made on the release 1.4
+base.
 
 ## Metal-only ECOs on the release 1.4 base
 
@@ -38,4 +39,5 @@ To make such a fix:
 nor2b gates of the macro group farthest from the `scan_mode` net into that SRAM's MEN, BIST_MEN and
 BIST_EN nets (Y is the pin's own net and not `scan_mode`), routes the 15 touched nets, and
 eco/forcing_trial.toml runs the frozen, routing and antenna groups against the base. The trial is
-not a release, since the RTL holds no forcing. Its results are recorded in runs/29_spare_base.rst.
+not a release, since the RTL holds no forcing. Its results are recorded in runs/29_spare_base.rst,
+runs/31_release.rst and runs/32_release.rst, the last on release 1.4's own top.
