@@ -137,7 +137,7 @@ Block ports
      - 1
      - south
      - 40% of period
-     - Scan test mode, bypasses the reset synchronizer
+     - Scan test mode, bypasses the reset synchronizer and holds the SRAMs idle
    * - ``scan_in``
      - in
      - 16
@@ -309,8 +309,8 @@ BIST port
 ---------
 
 The BIST port registers every request. A request taken at edge n is performed by the macros at
-edge n + 1 when ``bist_mode`` is high and the guard is low in the cycle between edge n and edge
-n + 1. Otherwise it is ignored.
+edge n + 1 when ``bist_mode`` is high, the guard is low in the cycle between edge n and edge n + 1
+and ``scan_mode`` is low. Otherwise it is ignored, except for a read in scan (see Scan).
 
 - A write goes to every macro whose bit is set in ``bist_write_select``.
 - A read with ``bist_read_select`` 0 to 7 reads that macro at ``bist_read_address``. With 8 to 15
@@ -355,6 +355,19 @@ before the capture edge and stay low until the edge has passed.
 
 The shift edge after the capture edge unloads the captured state. ``scan_mode`` stays high from the
 first shift edge to the last.
+
+From release 1.5 no SRAM is accessed while ``scan_mode`` is high, and the words in the macros
+survive shift and capture (specification, SRAMs in scan). With BIST active and ``scan_enable`` low,
+a BIST read taken at edge n in scan still loads ``bist_read_data`` at edge n + 3, with the word that
+the selected macro's ``B_DOUT`` holds, which is the last word read from it before scan.
+``scan_mode`` switches ``A_BIST_EN`` and ``B_BIST_EN`` without a guard cycle, so you change it only
+as follows:
+
+- Raise ``scan_mode`` while BIST is inactive. If ``bist_enable`` was last taken low at edge X,
+  raise it after edge X + 1, when BIST_EN has fallen.
+- Lower ``scan_mode`` while ``rst_n`` is low, and release ``rst_n`` after it. The last pattern
+  leaves the BIST port in any state, and the reset clears it before BIST_EN and the MEN pins follow
+  it again. The release then takes the synchronizer's two edges (see Reset).
 
 
 Reset

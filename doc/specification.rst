@@ -400,11 +400,12 @@ The 170 frames of a buffer hold the 41-crossing alignment span, a 128-crossing s
 and the frame being written. You read the spy window through the BIST port.
 
 ``bist_enable`` is registered into ``bist_enable_q``. ``bist_mode`` follows one cycle later and
-drives ``A_BIST_EN`` and ``B_BIST_EN`` of every macro, and ``bist_mode_d`` follows one cycle after
-that. The guard is high when ``bist_enable_q`` differs from ``bist_mode`` or ``bist_mode`` differs
-from ``bist_mode_d``, which is the cycle before and the cycle after each change of BIST_EN. Every
-MEN pin (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``) is low while the guard is high, as
-the macro datasheet requires. BIST is active while ``bist_enable_q`` or ``bist_mode`` is high.
+drives ``A_BIST_EN`` and ``B_BIST_EN`` of every macro (held low in scan, see SRAMs in scan), and
+``bist_mode_d`` follows one cycle after that. The guard is high when ``bist_enable_q`` differs from
+``bist_mode`` or ``bist_mode`` differs from ``bist_mode_d``, which is the cycle before and the cycle
+after each change of BIST_EN. Every MEN pin (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``)
+is low while the guard is high, as the macro datasheet requires. BIST is active while
+``bist_enable_q`` or ``bist_mode`` is high.
 
 At BIST entry (the rise of ``bist_enable_q``) functional writes stop and the write locations hold,
 every link is unframed and alignment is cleared. Each link's write pointer, the address
@@ -798,6 +799,55 @@ enable term, SCE is ``scan_enable``). Every pipeline stage has a gate enabled by
 by its valid where the stage can idle. ``B_CLK`` of every macro comes from a gate enabled by
 ``enable_q``. Configuration registers have gates enabled by their write decode. ``scan_enable``
 opens every gate during shift.
+
+
+SRAMs in scan
+-------------
+
+From release 1.5 the SRAMs are not accessed while ``scan_mode`` is high. Each enable pin of every
+macro is driven by its own signal and not ``scan_mode``, so all of them are low in shift and in
+capture.
+
+.. list-table:: SRAM enable pins
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pin
+     - Driven by
+   * - ``A_MEN``
+     - ``write_allowed`` and not ``scan_mode``
+   * - ``B_MEN``
+     - ``read_enable`` of the read side and not ``scan_mode``
+   * - ``A_BIST_MEN``
+     - The macro's BIST write enable and not ``scan_mode``
+   * - ``B_BIST_MEN``
+     - The macro's BIST read enable and not ``scan_mode``
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - ``bist_mode`` and not ``scan_mode``
+
+A scan load, the capture edge and the unload therefore leave every word of the array as it was,
+provided that ``scan_mode`` stays high from the first shift edge to the last. BIST requests taken in
+scan are not performed. ``B_CLK`` still pulses in shift, where ``scan_enable`` opens its gate, but
+an edge with every MEN pin low leaves the macro's output as it was, so ``B_DOUT`` holds the last
+word read before ``scan_mode`` rose, by the read side or by a BIST read.
+
+``B_DOUT`` reaches only the read capture registers (``captured`` in ``tau_read_channel``, 8 x 32
+flip-flops beside the macro pins). At a capture edge at which their gate is open (``enable_q`` with
+the read valid, a BIST read in flight, or reset), they take the held word. A BIST read in scan
+therefore returns that word in ``bist_read_data`` rather than the addressed one. A test pattern must
+treat as unknown every ``B_DOUT`` whose last word read before scan it does not know, which after
+power-up is all of them, and the capture registers that a capture edge loads from it. Every other
+flip-flop captures logic of the chains and the ports.
+
+rtl/ stays the release 1.4 source of the base layout, so the change lives in eco/scan_quiet.patch,
+which ``make eco-rtl`` applies to copies of rtl/ and tb/ under build/eco together with
+eco/scan_quiet_tb.patch, and ``make eco-synth`` synthesizes the patched copy. The layout makes the
+same change as a metal-only ECO on the release 1.4 top, with the nor2b gates of each macro group
+(see Spare cells), each with the pin's signal on B_N and ``scan_mode`` on A. The testbench run
+``scan_quiet`` fills every word through BIST, drives links, freezes, BIST requests and cycles with
+``scan_enable`` high and low in scan, and checks the held words through BIST reads in scan and every
+word of the array after the reset that ends scan. The rules for raising and lowering ``scan_mode``
+are given in the interface description (Scan).
 
 
 Spare cells
