@@ -340,6 +340,19 @@ def clock_tied(modules, module, flop, ties):
     return net is not None and (net in ties or "'" in net)
 
 
+# Copy the kit's cell models with a delay on every flop and latch output
+# With zero delay, a flop behind more clock buffers than its neighbour samples after the neighbour's Q
+# has already changed, and the chain drops bits. A Q delay far below the shift period orders the events.
+def write_delayed_model(cell_model, work):
+    with open(cell_model) as handle:
+        text = handle.read()
+    text, count = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_IQN?)\);", rf"buf #({Q_DELAY_NS}) (\1, \2);", text)
+    delayed_model = os.path.join(work, "sg13g2_stdcell_q_delay.v")
+    with open(delayed_model, "w") as handle:
+        handle.write(text)
+    return delayed_model, count
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("level", choices=sorted(CHAIN_COUNT))
@@ -462,18 +475,11 @@ def main():
     if not traced_ok:
         fail("the chains do not trace")
 
-    # Copy the kit's cell models with a delay on every flop and latch output
-    # With zero delay, a flop behind more clock buffers than its neighbour samples after the neighbour's Q
-    # has already changed, and the chain drops bits. A Q delay far below the shift period orders the events.
+    # Copy the cell models with the Q delay
     os.makedirs(work, exist_ok=True)
-    with open(cell_model) as handle:
-        text = handle.read()
-    text, count = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_IQN?)\);", rf"buf #({Q_DELAY_NS}) (\1, \2);", text)
+    delayed_model, count = write_delayed_model(cell_model, work)
     if count == 0:
         fail(f"no flop outputs found in {cell_model}")
-    delayed_model = os.path.join(work, "sg13g2_stdcell_q_delay.v")
-    with open(delayed_model, "w") as handle:
-        handle.write(text)
     print(f"scan_shift: {count} flop and latch outputs delayed by {Q_DELAY_NS} ns in {delayed_model}", flush=True)
     cell_models = kit_models + [delayed_model]
 

@@ -81,6 +81,35 @@ switch $case {
         puts "doctor: connected spare_${first}_nand2_0/Y to [pin_name $load]"
         set expect "spare_${first}_nand2_0: output Y is connected to doctored_spare_net, which has loads"
     }
+    input_to_logic {
+        # Move a spare input off its tie onto a logic net
+        # The net must have a driver other than a tie, which the check would take for a constant.
+        set spare [find_spare spare_${first}_or2]
+        set input [$spare findITerm A]
+        set tie_net [$input getNet]
+        set net ""
+        foreach load [logic_inputs 20] {
+            foreach iterm [[$load getNet] getITerms] {
+                if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    set net [$load getNet]
+                }
+            }
+            if {$net ne ""} {
+                break
+            }
+        }
+        if {$net eq ""} {
+            fail "no logic net with a driver among 20 logic inputs"
+        }
+        $spare setDoNotTouch 0
+        $tie_net setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        $tie_net setDoNotTouch 1
+        $spare setDoNotTouch 1
+        puts "doctor: moved spare_${first}_or2/A from [$tie_net getName] to [$net getName]"
+        set expect "spare_${first}_or2: input A on [$net getName] is driven by"
+    }
     tie_load {
         # Load the fullest shared tie to one pin above the limit
         set fullest ""

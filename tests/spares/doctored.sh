@@ -88,11 +88,11 @@ expect_fail no_reference "$work/no_reference.log" "FAIL: missing reference"
 run_check "$database" "$work/empty.csv" "$work/empty.log"
 expect_fail empty_reference "$work/empty.log" "FAIL: reference $work/empty.csv is empty"
 
-sed '2s/,status$/,placement/' "$reference" > "$work/header.csv"
+sed '2s/,status/,placement/' "$reference" > "$work/header.csv"
 run_check "$database" "$work/header.csv" "$work/header.log"
 expect_fail wrong_header "$work/header.log" "FAIL: header of $work/header.csv is"
 
-sed '5s/,\([A-Z0-9]*\),\([A-Z]*\)$/;\1;\2/' "$reference" > "$work/unparsed.csv"
+sed '5s/,/;/g' "$reference" > "$work/unparsed.csv"
 run_check "$database" "$work/unparsed.csv" "$work/unparsed.log"
 expect_fail unparsed_line "$work/unparsed.log" "FAIL: unparsed line 5 of $work/unparsed.csv"
 
