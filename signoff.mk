@@ -163,9 +163,12 @@ signoff:
 	    --work $(OWN_CHECKS)/scan_tau_block || failed="$$failed scan:tau_block"; \
 	scripts/xcheck.sh rtl $(OWN_CHECKS)/xcheck || failed="$$failed xcheck"; \
 	case "$$failed" in *eco-final*) ;; *) \
+	    echo "signoff: the scan runs in the background while the ECO top's views and checks run"; \
+	    ( $(MAKE) -j2 scan-run scan-run-negative > $(OWN_CHECKS)/scan_run.log 2>&1 ) & scan_job=$$!; \
 	    $(MAKE) eco-views || failed="$$failed eco-views"; \
 	    $(MAKE) eco-checks || failed="$$failed eco-checks"; \
-	    $(MAKE) scan-run scan-run-negative || failed="$$failed scan-run";; \
+	    wait $$scan_job || failed="$$failed scan-run"; \
+	    cat $(OWN_CHECKS)/scan_run.log;; \
 	esac; \
 	$(MAKE) path-excerpts || failed="$$failed path-excerpts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
