@@ -59,6 +59,13 @@ spare-check:
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi; \
 	echo "spare-check: the spares of both levels are in place, tied and unloaded"
 
+# Give each tile spare group's distance to the nearest logic cell, outside make signoff
+.PHONY: spare-distance
+spare-distance:
+	@mkdir -p $(OWN_CHECKS)
+	SPARE_DB=build/tau_tile/final.odb SPARE_OUT=$(OWN_CHECKS)/spare_distance_tau_tile.csv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_distance.tcl
+
 # Check the spares of a metal-only fix on the top
 # The fix's final database is checked against the inventory of the base's placement and the fix's list
 # of used spares, and copies with one more spare connected or with a changed list must fail the check.
