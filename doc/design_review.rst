@@ -195,11 +195,13 @@ same clock tree and gates, and the reset's bypass the only path that the mode ad
        loads the read capture registers from a macro in an unknown state. Holding the
        ``bist_enable`` port low does not make the macros behave functionally in a pattern.
      - high
-     - None in the layout: release 1.3 keeps the RTL, and forcing BIST_EN and every MEN low with
-       ``scan_mode`` in ``tau_sram`` is an RTL change. The integration notes (Scan) tell the test
-       engineer to treat each macro as a black box with unknown outputs and that the macros'
-       contents and the spy window are lost in scan.
-     - Not covered by a test. No simulation runs a capture edge with the macros.
+     - Release 1.5 drives each of the six enable pins of every macro with its signal and not
+       ``scan_mode`` (eco/scan_quiet.patch), made on release 1.4's top by a metal-only ECO with the
+       macro groups' spare nor2b gates. Releases 1.3 and 1.4 keep the RTL, and their integration
+       notes tell the test engineer to treat each macro as a black box.
+     - ``+test=scan_quiet`` on the patched RTL, and scripts/scan_run.py on the ECO top's netlist:
+       load, capture and unload with the macros filled, every MEN pin low and BIST_EN steady at each
+       edge, every word kept and read back. It fails on release 1.4's netlist (run 34).
    * - 20
      - ``scan_mode`` is held by case analysis in every mode, so no check times the switch of the
        reset bypass. Leaving scan with ``rst_n`` high leaves the control registers, the BIST mode
@@ -243,11 +245,12 @@ and shared ties free between 5,000 and 9,000 um2 depending on how the flip-flops
        passes equivalence, the frozen check and timing, and then writes every macro on each shift
        edge.
      - medium
-     - Left to the next release, whose metal-only ECO makes the forcing. Its equivalence check
-       leaves ``scan_mode`` free, and a gate-level shift run shows every macro's MEN, BIST_MEN and
-       BIST_EN pins low with ``scan_mode`` high.
-     - Not covered in release 1.4, which holds no forcing. The metal-only trial (runs/29) wires
-       the nor2b gates but is not released.
+     - The ECO's equivalence holds only ``scan_enable`` (signoff/tau_block_eco.toml), so
+       ``scan_mode`` is free, and the scan run shows every macro's MEN, BIST_MEN and BIST_EN pins
+       low with ``scan_mode`` high.
+     - The scan run, which fails on a copy of the ECO netlist with ``spare_0_a_men`` made an or2
+       (tests/scan/scan_run_negative.py, run 34), and the ECO's equivalence with ``scan_mode`` free.
+       The sign-off's own check is not tested by the project.
    * - 23
      - Both floorplans derived their outlines, the tile's core from the netlist's cell area and
        the top from the tile's view. With ties shared at synthesis the tile's core would fall to
@@ -273,3 +276,44 @@ and shared ties free between 5,000 and 9,000 um2 depending on how the flip-flops
        than eight pins.
      - The sign-off's electrical group at both levels, and scripts/check_spares.tcl, which
        tests/spares/doctored.sh shows failing with a ninth load on a tie
+
+Release 1.5 forces the macros' enable pins low in scan by a metal-only ECO on release 1.4's top,
+and its plan was reviewed in the same way (findings 26 to 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The spine's buffered ``scan_mode`` net already has eight loads (four tiles and four
+       diodes). Tying the nearest macro groups to it gives at least nine against the kit's limit
+       of 8, and fifteen with all eight groups.
+     - medium
+     - One spine group's buf_4 near the gap between the bank pairs (``spare_9_buf``) takes the only
+       new logic load, on ``net353``, which has a free slot, and drives the eight macro groups'
+       buf_4s. The fanout and load of every touched driver are read on the base first.
+     - The ECO top's electrical group in every mode, and the table of touched drivers in
+       runs/33_forcing_eco.rst
+   * - 27
+     - ``A_MEN`` is high in reset outside BIST, so the reset edges that end scan write word 0 of
+       every macro, and the writers step on until BIST takes over. A readback that expects every
+       word unchanged fails on a correct ECO as well.
+     - medium
+     - The scan run copies each array when ``scan_mode`` rises and compares it when it falls,
+       checks the pins at every edge between, and after the exit expects the words that the
+       macro pins show written, and the pattern everywhere else.
+     - scripts/scan_run.py on the ECO top, passing, and failing on release 1.4's netlist and on
+       the or2 copy (run 34)
+   * - 28
+     - The plan screened each pin against 0.1 to 0.2 ns, but a nor2b_1 at the pin's load rises in
+       0.24 to 0.33 ns at slow and can raise the pin's setup requirement by up to 0.08 ns.
+     - low
+     - Each of the 48 pins is screened with the gate's delay and the setup change from the kit's
+       tables at its own load, and a pin with less room is traced before the ECO is written.
+     - scripts/forced_pin_screen.py on the base (least room 0.425 ns, ``u_sram3`` A_BIST_MEN) and
+       the ECO top's timing (runs 33 and 34)

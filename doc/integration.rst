@@ -10,12 +10,14 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.4. Figures measured on the layout come from run 32, whose record in
-runs/ (runs/32_release.rst) holds the sign-off reports, unless a table names an earlier run. Release 1.4
-lays both levels out again on the outlines, pins, pin order, macro places, grid and reset tree plan
-of release 1.3, with the registered candidate port in the RTL (specification, Candidate output
-registers), shared tie cells and spare groups for metal-only fixes (Spare cells). Its function is
-that of release 1.3. The tile and the top of run 32 are signed off in all four modes. The items
+These notes describe release 1.5, which is release 1.4's tile and top with one metal-only ECO on
+the top that keeps the SRAMs quiet in scan (Scan). Figures measured on the layout come from run 34
+(runs/34_release.rst) where a table names it, and otherwise from run 32 (runs/32_release.rst),
+whose tile and top run 34 rebuilt byte for byte before the ECO. Release 1.4 laid both levels out
+again on the outlines, pins, pin order, macro places, grid and reset tree plan of release 1.3,
+with the registered candidate port in the RTL (specification, Candidate output registers), shared
+tie cells and spare groups for metal-only fixes (Spare cells). The tile and the ECO top of run 34
+are signed off in all four modes. The items
 that are still open or have little margin are listed at the end.
 
 
@@ -417,7 +419,9 @@ The mean covers the top's 2,119 registers, and the last column the 502 registers
 block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
 which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
 slow corner, ``g_link[4].u_writer.count[3]`` in run 32).
-Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
+The ECO of run 34 moved three clock nets of the top, and its port registers lie at 3.064 to
+3.730 ns at slow, 1.900 to 2.407 ns at typical and 1.264 to 1.665 ns at fast, within 2 ps of the
+table. Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
 pin 3.392 ns at slow, 2.145 ns at typical and 1.457 ns at fast ahead of them, and balance at every
 corner.
 
@@ -477,7 +481,7 @@ sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_m
 ``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
 back after it, within the 40% budget of the other ports (see Scan).
 
-.. list-table:: Worst port slack in func (ns, run 32)
+.. list-table:: Worst port slack in func (ns, run 34)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -485,8 +489,8 @@ back after it, within the 40% budget of the other ports (see Scan).
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 2.280
-     - 0.080
+     - 2.267
+     - 0.081
    * - ``cand_*``
      - 2.584
      - 0.326
@@ -494,11 +498,11 @@ back after it, within the 40% budget of the other ports (see Scan).
      - 0.801
      - 0.216
    * - ``bist_*`` inputs
-     - 2.446
+     - 2.448
      - 0.121
    * - ``bist_read_data``
-     - 3.552
-     - 0.100
+     - 3.555
+     - 0.099
    * - ``scan_in``
      - 2.433
      - 0.121
@@ -506,12 +510,13 @@ back after it, within the 40% budget of the other ports (see Scan).
      - 2.523
      - 0.100
 
-The table comes from the hand-off reports of release 1.4's top in run 32, which time the final
-layout with its extracted parasitics one corner at a time. The ``enable`` port has the least setup
+The table comes from the hand-off reports of release 1.5's ECO top in run 34, which time the
+final layout with its extracted parasitics one corner at a time. Release 1.4's top differs by at
+most 13 ps (``link_*`` setup 2.280 ns in run 32). The ``enable`` port has the least setup
 slack because its branch reaches the candidate valid registers at the east end of the spine
-(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.291 ns to spare. The
-``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.446 ns of setup
-slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 18.410 ns of
+(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.292 ns to spare. The
+``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.448 ns of setup
+slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 18.408 ns of
 setup slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.240 ns at
 fast. ``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run
 record (runs/32_release.rst) gives the worst path of each mode and corner.
@@ -603,14 +608,25 @@ edge at the 40 ns scan period:
    after it, and unload the chains from edge C + 1 on. Each chain's first ``scan_out`` bit after
    edge C is the captured state of its last flip-flop.
 
-The SRAM macros take no part in a pattern. Their clocks run in both scan modes, and their MEN and
-BIST_EN pins come from scan flops that hold pattern bits, so each shift edge can read or write a
-macro and change BIST_EN without the guard cycles that the macro's datasheet asks for. A macro's
-contents are therefore lost in scan, and the read capture registers beside the macros take
-unknown data at the capture edge. Treat each macro as a black box with unknown outputs when you
-generate patterns. The spy window does not survive scan. After the reset that ends scan, the links
-rewrite every word that the read side uses before its first alignment (specification, Alignment),
-so functional operation needs nothing more than that reset.
+From release 1.5 the SRAM macros are not accessed while ``scan_mode`` is high. Each of their
+A_MEN, B_MEN, A_BIST_MEN, B_BIST_MEN, A_BIST_EN and B_BIST_EN pins is driven by its functional
+signal and not ``scan_mode`` (specification, SRAMs in scan), so shift and capture edges neither
+write nor read an array, and BIST_EN stays low. The words in the macros survive a scan load, the
+capture edge and the unload, and after the reset that ends scan every word is as it was, except
+word 0 of each macro, which ``A_MEN`` writes with a zero word (type 2) at the reset edges and the
+first edge after them, before BIST or the links take over.
+
+Each macro's ``B_DOUT`` holds the last word read before ``scan_mode`` rose. The read capture
+registers beside the macros take that word at a capture edge where their gate is open, so treat
+``B_DOUT`` as unknown in a pattern unless you know the last read before scan, which after power-up
+you do not, and the capture registers loaded from it likewise. Everything else in a pattern is
+logic of the chains and the ports. Change ``scan_mode`` only as the sequence above gives it: raise
+it with BIST inactive and ``rst_n`` low, and lower it with ``rst_n`` low, because BIST_EN follows
+``scan_mode`` without the datasheet's guard cycles (interface description, Scan).
+
+In releases 1.3 and 1.4 the enable pins come from scan flops that hold pattern bits, so a shift
+edge can read or write a macro and change BIST_EN without the guard cycles, and their macros must be
+treated as black boxes with unknown outputs, with their contents and the spy window lost in scan.
 
 The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
@@ -619,7 +635,11 @@ hand-off reports of that mode, with its case analysis lifted (``scan_enable, unt
 the recovery and removal of ``rst_n``. In runs 21, 24, 26 to 28, and 30 to 32 the scan shift
 testbench drove a walking one and then as many pseudo-random bits as the chain holds through each
 chain of the final netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
-off, and no simulation runs a capture edge.
+off. From run 34 the scan run (scripts/scan_run.py) fills every macro through the BIST port and the
+links, enters scan by the sequence above, loads a random pattern into every chain, gives a capture
+edge, unloads, leaves scan and reads every word back through the BIST port. It requires every MEN
+pin low and BIST_EN steady at each edge in scan and every word kept, and it fails on release 1.4's
+netlist, in which every macro loses words.
 
 
 BIST
@@ -744,17 +764,89 @@ A metal-only fix disconnects a spare input from its tie and connects it to the l
 the spare's output in place of the driver that it replaces. Keep the spare's placement and
 orientation. ``make spare-check`` runs scripts/check_spares.tcl against the inventory of the
 placement stage, which fails on a spare that moved, an input that is not tied or an output with a
-load, so a patched database is checked against the release's inventory and fails on exactly the
-spares that the fix used. eco/README.md describes how such a fix is made and checked.
+load. A fix lists the spares that it used, and with that list (``SPARE_USED``) the check passes only
+when exactly those spares are connected and every other one is as placed. The inventory's last
+column, ``used``, marks them. eco/README.md describes how such a fix is made and checked.
+
+Release 1.5's ECO used 60 spares of the top: the six nor2b gates and the buf_4 of every macro group,
+the buf_4 of spine group 9, and the diodes of groups 2, 3 and 21 (doc/spares/tau_block_eco.csv).
+Every tile spare and the other spares of the top are free.
+
+A tile group serves the logic around it only if logic stands near it. scripts/spare_distance.tcl
+gives each group's distance to the nearest logic cell, edge to edge, ties, fill and diodes left
+out (``make spare-distance``). On the tile of run 32, 31 of the 36 groups touch logic and group 18
+stands 9.1 um from it. Four groups in the north row stand apart from the logic, in the nearly empty
+north corners of the core, so a fix there needs longer wires. Group 6r + c is in row r and
+column c.
+
+.. list-table:: Tile spare groups, distance to the nearest logic cell in um (run 32)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row (y of centre)
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+     - Column 5
+   * - 5 (797.6)
+     - 83.2 (group 30)
+     - 33.6 (group 31)
+     - 0.0 (group 32)
+     - 0.0 (group 33)
+     - 74.2 (group 34)
+     - 117.2 (group 35)
+   * - 4 (653.9)
+     - 0.0 (group 24)
+     - 0.0 (group 25)
+     - 0.0 (group 26)
+     - 0.0 (group 27)
+     - 0.0 (group 28)
+     - 0.0 (group 29)
+   * - 3 (510.3)
+     - 9.1 (group 18)
+     - 0.0 (group 19)
+     - 0.0 (group 20)
+     - 0.0 (group 21)
+     - 0.0 (group 22)
+     - 0.0 (group 23)
+   * - 2 (370.4)
+     - 0.0 (group 12)
+     - 0.0 (group 13)
+     - 0.0 (group 14)
+     - 0.0 (group 15)
+     - 0.0 (group 16)
+     - 0.0 (group 17)
+   * - 1 (226.8)
+     - 0.0 (group 6)
+     - 0.0 (group 7)
+     - 0.0 (group 8)
+     - 0.0 (group 9)
+     - 0.0 (group 10)
+     - 0.0 (group 11)
+   * - 0 (83.2)
+     - 0.0 (group 0)
+     - 0.0 (group 1)
+     - 0.0 (group 2)
+     - 0.0 (group 3)
+     - 0.0 (group 4)
+     - 0.0 (group 5)
+
+The four groups apart from the logic are group 30 (83.2 um from the flip-flop
+``u_cross_multiply.partial_high[103]``), 31 (33.6 um), 34 (74.2 um) and 35 (117.2 um from the
+buffer ``wire6063``).
 
 
 Hand-off views
 ==============
 
-The hand-off set is written by ``make views`` from the final databases of a run. The GDS and the
-parasitics are those that the sign-off of run 32 read, and the netlists and the SDC of each mode
-are written from the same final database and constraint files. The set also holds each level's
-spare inventory and a picture of its spare groups (Spare cells).
+The hand-off set of release 1.5 is the tile's views from ``make views`` and the ECO top's views
+from ``make eco-views`` (build/views_eco, which also holds a copy of the tile's). The GDS and the
+parasitics are those that the sign-off of run 34 read, and the netlists and the SDC of each mode
+are written from the same final databases and constraint files. The set also holds each level's
+spare inventory, with the ECO's used spares marked, a picture of the spare groups and a picture of
+the ECO's nets (tau_block_forcing.png).
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
@@ -783,9 +875,9 @@ before run 26.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 32 ``drc`` found no violation with the kit's deck of 862 rules, and ``lvs`` found the
-       GDS equal to the database with no fault at a macro's edge. The tile's inside is checked by
-       the tile's sign-off, which passed in run 32.
+     - In run 34 ``drc`` found no violation in the ECO top with the kit's deck, and ``lvs`` found
+       the GDS equal to the database with no fault at a macro's edge. The tile's inside is checked
+       by the tile's sign-off, which passed in run 34.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -798,20 +890,20 @@ before run 26.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 32 ``equiv`` proved all 164 outputs and 2,127 registers equal to the synthesized
-       netlist, ``rtl`` matched the RTL with scan off, ``gatesim`` passed all bench runs and
+     - In run 34 ``equiv`` proved the ECO top equal to the patched RTL's netlist with only
+       ``scan_enable`` held, ``rtl`` matched the patched RTL, ``gatesim`` passed all bench runs and
        ``structure`` passed. The project's scan shift passed on all 16 chains, each of release
-       1.3's length, with the spare flops counted apart.
+       1.3's length, with the spare flops counted apart, and the scan run passed.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 32 ``parasitics`` found all 14,991 loaded nets of the top annotated at all three
+     - In run 34 ``parasitics`` found every loaded net of the ECO top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift``, ``bist`` and ``capture``
      - The block's constraints by mode
-     - In run 32 ``sdc``, ``constrained`` and ``exceptions`` passed, with no target eased, nothing
-       unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in all modes and
-       corners, with setup +0.228 ns and hold +0.051 ns.
+     - In run 34 ``sdc``, ``constrained`` and ``exceptions`` passed on the ECO top, with no target
+       eased, nothing unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in
+       all modes and corners, with setup +0.248 ns and hold +0.054 ns.
 
 The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list
 drivers of the top over the kit's fanout limit of 8. In run 32 there are eight, as in run 31, from
@@ -822,27 +914,29 @@ diodes exceed the limit. Without the diodes every driver is within the limit, an
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 32 setup
-(+0.228 ns at slow) and hold (+0.017 ns at fast) are met in all four modes. Flat timing refers the
+of both levels and the nets across the tiles' edges annotated whole, and in run 34 on the ECO top
+setup (+0.248 ns at slow) and hold (+0.017 ns at fast) are met in all four modes. Flat timing refers the
 outputs to the register nearest the mean of the whole hierarchy, ``u_tile1``'s
 ``u_row_input.current_slice[70]``, which is clocked 0.083 ns after the top's own reference at
 fast, so output hold reads that much less there than at the top (+0.017 against +0.100 ns at
 ``scan_out[1]``). The ``levels`` check of your sign-off needs a PASS from the block's whole run on
-the same GDS and RTL, which run 32 gave (SIGNOFF PASS with 30 checks passed, and 31 under the
-release bars).
+the same GDS and RTL, which run 34 gave for the ECO top (SIGNOFF PASS with 31 checks passed, and
+32 under the release bars).
 
 
 Open items
 ==========
 
-Both levels of run 32 pass their sign-off in all four modes and under the release bars, and every
-project script passes. The thinnest margins are the top's hold (+0.051 ns at fast, a scan hop into
-``g_link[0].u_writer.link_data[19]``), flat hold at the outputs (+0.017 ns, see Hand-off views)
-and the tile's setup (+0.041 ns). The latest tile port register is clocked 0.384 ns after the mean
+The tile and the ECO top of run 34 pass their sign-off in all four modes and under the release
+bars, and every project script passes. The thinnest margins are the ECO top's hold (+0.054 ns at
+fast, ``g_link[7].u_writer.address[6]`` into ``u_sram7``), flat hold at the outputs (+0.017 ns,
+see Hand-off views) and the tile's setup (+0.041 ns). The latest tile port register is clocked 0.384 ns after the mean
 of the top's registers at slow, against the 0.5 ns of the specification. The east tiles
 (``u_tile2`` and ``u_tile5``) share one trunk net for their clock and arrive about 0.18 ns after
 their due time, because no earlier free clock net lies near them.
 
-The SRAM macros take no part in a scan pattern (Scan), and the edges of ``scan_enable`` are timed
-only in the hand-off reports. Release 1.4 holds spare nor2b gates beside each macro for the forcing
-of MEN and BIST_EN with ``scan_mode`` (design review, findings 19 and 22), which is not made.
+From release 1.5 the SRAM macros are not accessed in scan and keep their contents, but their
+``B_DOUT`` and the capture registers loaded from it stay unknown to a pattern (Scan). The edges of
+``scan_enable`` are timed only in the hand-off reports, and ``scan_mode`` is a constant in every
+mode, so its change must follow the sequence in Scan. The ECO used 60 spares of the top, and every
+other spare of both levels is free.

@@ -36,6 +36,10 @@ again on the records commits with ``git tag -a``:
      - 7716017
      - ca7bff8
      - 32
+   * - ``v1.5``
+     - bbb2595
+     - the records commit of run 34
+     - 34
 
 To build a release again, clone the repository afresh, check out the release tag (or the design
 commit) and run ``make signoff`` on an empty build folder:
@@ -44,7 +48,7 @@ commit) and run ``make signoff`` on an empty build folder:
 
     git clone REPOSITORY tau_release
     cd tau_release
-    git checkout v1.4
+    git checkout v1.5
     make signoff THREADS=8
 
 The run ends with ``signoff: every level passed sign-off and every own check passed``. Leave out
@@ -59,6 +63,74 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 4f763e9) in a fresh clone and run ``make signoff``, which builds and signs off the tile, release
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
+
+Release 1.5
+===========
+
+Release 1.5 is the design of commit bbb2595. Run 34 built it and signed it off (run record
+"Release 1.5 run", runs/34_release.rst), and the run is recorded in the commit that carries the
+tag ``v1.5``. Run 33 made the ECO's first pass on run 32's top (runs/33_forcing_eco.rst).
+
+What changed
+------------
+
+Release 1.5 is release 1.4's tile and routed top with one metal-only ECO, which keeps every SRAM
+quiet in scan (design review, findings 19, 22 and 26 to 28).
+
+- Each of the six enable pins of every macro is driven by its signal and not ``scan_mode``
+  (specification, SRAMs in scan). The RTL change is eco/scan_quiet.patch and its bench case
+  ``scan_quiet`` eco/scan_quiet_tb.patch, which ``make eco-rtl`` applies to copies of rtl/ and
+  tb/. rtl/ and tb/ stay release 1.4's, because they are the source of the base layout.
+- eco/forcing.tcl wires the macro groups' 48 nor2b gates, nine spare buf_4 (one on the spine
+  feeding one in each macro group) and three spare diodes on a copy of the base top's final
+  database, and routes only the touched nets (eco/README.md). No cell is added, removed or moved.
+- signoff/tau_block_eco.toml signs the ECO top off with a ``[frozen]`` table on the base and an
+  equivalence that holds only ``scan_enable``. ``make signoff`` builds the base, applies the ECO and
+  signs off the tile, the base top and the ECO top, and the top's hand-off views are the ECO top's.
+- New own scripts: the pin screen (scripts/forced_pin_screen.py), the scan run
+  (scripts/scan_run.py, with tests/scan/scan_run_negative.py), the used-spare check
+  (``SPARE_USED`` in scripts/check_spares.tcl, tests/spares/used_spares.sh) and the spare distance
+  table (scripts/spare_distance.tcl). CI runs the patched bench, its coverage and the forcing
+  mutants.
+
+Results
+-------
+
+Run 34 took 96 minutes, and the release bars 9 more. It gives SIGNOFF PASS on ``tau_tile`` (28
+checks), the base ``tau_block`` (30) and ``tau_block_eco`` (31) in every mode, and PASS under
+``--release`` on the tile (29) and the ECO top (32), and every own script and the scan run pass.
+The tile and the base top repeat run 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 34, ECO top)
+     - Release 1.4 (run 32)
+   * - Top setup, hold
+     - +0.248 ns, +0.054 ns
+     - +0.228 ns, +0.051 ns
+   * - Removal of ``rst_n``, shift, fast
+     - +0.240 ns
+     - +0.240 ns
+   * - Top port skew, func and shift, slow
+     - 0.336 ns, 0.391 ns
+     - 0.336 ns, 0.390 ns
+   * - Port registers from the top's mean, slow
+     - 0.384 ns
+     - 0.384 ns
+   * - Flat timing setup, hold
+     - +0.248 ns, +0.017 ns
+     - +0.228 ns, +0.017 ns
+   * - Least setup slack at a forced SRAM pin, slow
+     - +0.473 ns (``u_sram3`` A_BIST_MEN)
+     - +0.693 ns
+   * - Cells added, removed, moved; nets rerouted
+     - 0, 0, 0; 153
+     -
+   * - Scan run: MEN pin-edges high, words lost
+     - 0, 0
+     - 5,871, 1,796 (fails)
 
 Release 1.4
 ===========
@@ -523,19 +595,40 @@ Size and margins
 
 - The tile is above the estimate of 18,000 cells, and the function was neither padded nor cut.
   The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
-  cells, and runs 26 to 30 record 22,733 synthesized cells (runs/signoff.csv), which the
-  specification ("Measured size") now gives in place of an earlier 21,819.
-- The top's hold margin is thinner than in release 1.0. The worst hold is +0.032 ns at fast from
-  the input ``link_data[135]`` in runs 26 to 28 (+0.031 ns in run 24, +0.051 ns in run 21). The
-  removal of ``rst_n`` in the shift and capture modes is +0.065 ns at fast in runs 24 and 26 to 28
-  (+0.278 ns in run 21). Both pass.
+  cells, and runs 26 to 34 record 22,733 synthesized cells (runs/signoff.csv), which the
+  specification ("Measured size") gives.
+- The thinnest margins of release 1.5 (run 34): the tile's setup +0.041 ns at slow, the ECO top's
+  hold +0.054 ns at fast (``g_link[7].u_writer.address[6]`` into ``u_sram7``), flat hold at the
+  outputs +0.017 ns (below), and the latest tile port register 0.384 ns from the top's mean at
+  slow against 0.5 ns. Removal of ``rst_n`` in shift is +0.240 ns at fast. All pass.
 - The worst drop of the top lies in the spine, which keeps only its edge pairs of Metal5 straps so
-  that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.209% in run
-  28, against the 2.0% target.
-- Flat hold at fast fell from +0.043 ns in run 24 to +0.036 ns in runs 26 to 28. The path is the
-  scan hop from ``u_collector.output_valid`` into the scan data pin of
-  ``u_collector.input_seed_data[94]``, whose launch the candidate ECO made faster by taking four
-  AND gates off that register's output (runs/27_release.rst).
+  that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.210% in runs
+  32 and 34, against the 2.0% target.
+
+Release 1.5
+-----------
+
+- The ECO's router moved 37 neighbouring nets to make room, among them three clock nets and the
+  reset branch ``reset_branch_0_7_net``, and the ``scan_mode`` tap net ``net353`` was routed again
+  whole, so the spine's wires to ``u_tile0`` and ``u_tile3`` moved as well. The clocks and slack
+  groups pass on the result, and the port register insertion is unchanged (0.384 ns).
+- Three nets needed a spare diode after the first route: the B_N nets of the B_BIST_MEN gates of
+  ``u_sram2`` and ``u_sram3`` and ``net353`` at the reset bypass mux. ``net353`` now has eight pins
+  with the diode, the kit's fanout limit (the sign-off counts diodes as capacitance only).
+- The pin screen's estimate came within 0.07 ns of the measured loss at every pin but
+  ``u_sram5`` A_BIST_MEN (0.32 ns estimated, 0.10 ns lost). The least room after the ECO is
+  +0.473 ns at ``u_sram3`` A_BIST_MEN.
+- A pattern must treat each macro's ``B_DOUT`` as unknown unless it knows the last read before
+  scan, and the capture registers loaded from it. Changing ``scan_mode`` switches BIST_EN without
+  the datasheet's guard cycles, so the integration notes' sequence must be kept.
+- The scan run uses one seed and idle functional inputs at the capture edge, checks the macro
+  pins at clock edges only, and compares ``scan_out`` only on the top's four chains. The bench's
+  forcing mutants that drop ``scan_mode`` from a BIST pin alone change nothing at the ports and are
+  caught only by the wrapper's pin assertion.
+- ``scan_quiet`` took the place of ``candidate_reset`` in the ECO bench's list of twelve runs, the
+  most that the sign-off accepts. It ends by running the ``candidate_reset`` case after a reset with
+  ``scan_mode`` low.
+- The kit's stricter antenna deck and the drc group's extra rules were not run on the ECO top.
 
 Release 1.4
 -----------
@@ -553,8 +646,8 @@ Release 1.4
   timing refers outputs to a register of ``u_tile1`` that is clocked 0.083 ns after the top's own
   reference register at fast. The top's ECO repairs output hold 0.05 ns stricter than its
   constraints, which covers most of that difference.
-- The metal-only trial checked the frozen, routing and antenna groups only, on runs 29, 31 and 32,
-  and the kit's stricter antenna deck was not run on its GDS.
+- The metal-only trial of release 1.4 checked the frozen, routing and antenna groups only, on runs
+  29, 31 and 32. Release 1.5's ECO replaced it.
 - After the ties were shared, the top's placement stage once took every tied pin for an
   unconstrained endpoint. The stage check now propagates the constants again first. The cause
   inside the timer was not traced (runs/29_spare_base.rst).
@@ -563,8 +656,9 @@ Release 1.4
   ``func`` mode still find a counterexample, for ``final_valid`` read as 1 where the valid registers
   load. Its former mutant, ``u_collector.output_valid`` stuck at 1, reaches no port since the
   registered port went into rtl/.
-- Some tile groups stand in the parts of the core that the placer left nearly empty (the north
-  corners), about 100 um from the nearest logic, as the regular grid puts them.
+- Four tile groups of the north row (30, 31, 34 and 35) stand 34 to 117 um from the nearest logic
+  cell, in the parts of the core that the placer left nearly empty, as the regular grid puts them
+  (integration notes, Spare cells).
 
 Release 1.2 ECO
 ---------------

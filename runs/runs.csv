@@ -129,3 +129,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 31,2026-12-23,659be79,tau_block,signoff,0.228,0.000,0.031,,0,7777197,,SIGNOFF PASS (30 checks); --release PASS (31); cand_data registers at their pins, view check passes; own checks: clock_insertion 0.592 ns at slow against 0.5 (u_tile5 late), so 1.4 is not cut
 32,2026-12-23,7716017,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); same figures as runs 30 and 31; release 1.4; cells without fill
 32,2026-12-23,7716017,tau_block,signoff,0.228,0.000,0.051,,0,7777197,16931,SIGNOFF PASS (30 checks); --release PASS (31); ECO brings the east tiles' clock pins forward; every own check passes (clock insertion 0.384 ns at slow); release 1.4; cells without fill
+33,2026-12-24,4cea600,tau_block_eco,eco,0.248,0.000,0.054,,0,7777197,16931,forcing ECO on run 32's top (release 1.4); 60 spares used; 116 nets routed and 37 neighbours moved; 0 markers and 0 antenna nets after three spare diodes; sign-off PASS in frozen, slack, electrical, clocks, routing and antenna, and in a full run but for the record group; eco/forcing.tcl finished before the commit
+34,2026-12-24,bbb2595,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); same figures as run 32
+34,2026-12-24,bbb2595,tau_block,signoff,0.228,0.000,0.051,,0,7777197,16931,SIGNOFF PASS (30 checks); the base top; final DEF equal to run 32's
+34,2026-12-24,bbb2595,tau_block_eco,signoff,0.248,0.000,0.054,,0,7777197,16931,SIGNOFF PASS (31 checks); --release PASS (32); release 1.5; forcing ECO with 0 cells added or moved and 153 nets rerouted; scan run passes and fails on release 1.4 and on the or2 copy; every own check passes

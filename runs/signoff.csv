@@ -18,19 +18,19 @@ tau_block,wire_length_um,2.83413e+06
 tau_block_eco,bench_cycles,2739
 tau_block_eco,bench_latency_cycles,19
 tau_block_eco,bench_seeds_per_cycle,6
-tau_block_eco,cell_area_um2,312316
+tau_block_eco,cell_area_um2,297663
 tau_block_eco,core_area_um2,7.69911e+06
 tau_block_eco,die_area_um2,7.7772e+06
-tau_block_eco,excepted_endpoints,16
+tau_block_eco,excepted_endpoints,12
 tau_block_eco,exceptions,12
-tau_block_eco,hold_slack_ns,0.03151
+tau_block_eco,hold_slack_ns,0.053812
 tau_block_eco,max_delays_ns,8.3167
 tau_block_eco,period_ns,8.3167
-tau_block_eco,power_mw,263.696
-tau_block_eco,setup_slack_ns,0.200472
-tau_block_eco,synth_cells,11683
-tau_block_eco,timed_endpoints,29814
-tau_block_eco,wire_length_um,2.87288e+06
+tau_block_eco,power_mw,264.424
+tau_block_eco,setup_slack_ns,0.248167
+tau_block_eco,synth_cells,11619
+tau_block_eco,timed_endpoints,28144
+tau_block_eco,wire_length_um,2.83873e+06
 tau_tile,bench_cycles,2739
 tau_tile,bench_latency_cycles,19
 tau_tile,bench_seeds_per_cycle,6

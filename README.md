@@ -7,41 +7,44 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![Routed top level of run 32 with its spare groups framed (macro groups in cyan): SRAM banks in the west, six tiles around the spine](runs/images/block_32_spares.png)
+![The release 1.5 top (run 34), SRAM banks in the west and six tiles around the spine, with the forcing ECO's scan_mode tap in red, its branch to the macro groups in yellow and the forced pin nets in cyan](runs/images/block_34_forcing.png)
 
-The current release is 1.4 (tag `v1.4`, design commit 7716017, run 32). It lays both levels out
-again as a base for metal-only fixes and keeps release 1.3's function, outlines, pins, pin order,
-macro places, grid and reset tree plan. What changed from 1.3:
+The current release is 1.5 (tag `v1.5`, design commit bbb2595, run 34). It is release 1.4's routed
+top with one metal-only ECO, and release 1.4's tile. What changed from 1.4:
 
-- the registered candidate port is part of rtl/ and is laid out with the rest of the top, in place
-  of release 1.3's ECO on release 1.1's top;
-- tie cells are shared after placement, each serving at most eight pins (tile 1,411 to 421, top
-  3,328 to 995);
-- spare groups stand at both levels (36 in the tile, 22 at the top, eight of them with six nor2b
-  gates beside a macro's pin edge for the forcing of MEN and BIST_EN), with an inventory in
-  doc/spares and a check of it in `make own-checks`;
-- the floorplans take the outlines as numbers, and the top's ECO trims the tiles' clock pins
-  both ways.
+- every SRAM's A_MEN, B_MEN, A_BIST_EN, B_BIST_EN, A_BIST_MEN and B_BIST_MEN pin is driven by its
+  signal and not `scan_mode`, so the macros are not accessed in scan and keep their contents
+  (design review, finding 19);
+- the RTL change is eco/scan_quiet.patch, with its bench case in eco/scan_quiet_tb.patch, applied by
+  make to copies of rtl/ and tb/ under build/eco; rtl/ and tb/ stay release 1.4's, the source of
+  the base layout;
+- the layout change is eco/forcing.tcl on a copy of the base top's final database: the 48 spare
+  nor2b gates of the macro groups, nine spare buf_4 and three spare diodes, with only metal and via
+  wiring changed, signed off by signoff/tau_block_eco.toml with a `[frozen]` table on the base;
+- the hand-off views of the top are the ECO top's (build/views_eco), and a gate-level scan run
+  (scripts/scan_run.py) shows the macros quiet and their contents kept through load, capture and
+  unload.
 
-The history of releases 1.0 to 1.4 is in doc/releases.rst. The
+The history of releases 1.0 to 1.5 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
 for placing the block on the chip are in doc/integration.rst, and the design review is
 doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 32, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit 7716017 on an empty build folder, uninterrupted (runs/32_release.rst), unless the
-row names another run. Its tile repeats every figure of runs 30 and 31. Timing is at the slow
+Every figure below comes from run 34, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
+clone of commit bbb2595 on an empty build folder, uninterrupted (runs/34_release.rst), unless the
+row names another run. Top figures are those of the ECO top, the released one. Its tile and base
+top repeat every figure of run 32 (release 1.4). Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock
 gates in, unless the row says otherwise. Sign-off figures come from the installed `signoff`
-command. Release 1.3's figures are in runs/28_release.rst.
+command. Release 1.4's figures are in runs/32_release.rst.
 
 | target | specification | result |
 |---|---|---|
 | Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS, and PASS under `--release` |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.228 ns, hold +0.051 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.336 ns in func and bist, 0.390 ns in shift and capture; clock slew 122.7 ps |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.248 ns, hold +0.054 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` (the base top: +0.228 ns, +0.051 ns, SIGNOFF PASS) |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.336 ns in func and bist, 0.391 ns in shift and capture; clock slew 122.7 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
 | Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
@@ -54,15 +57,16 @@ command. Release 1.3's figures are in runs/28_release.rst.
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
 | Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
-| Cells, top's own logic | about 12,000 | 11,683 synthesized; 16,931 routed without fill, with 995 shared ties and 504 spare cells |
+| Cells, top's own logic | about 12,000 | 11,683 synthesized from rtl/ (11,619 from the patched copy); 16,931 routed without fill, with 995 shared ties and 504 spare cells, 60 of them used by the ECO |
 | Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
-| Metal-only trial | the base serves the next release's forcing | six nor2b gates wired into `u_sram0`'s enable nets, 15 nets routed, no marker, no antenna violation, frozen base layers kept (on run 32's top, runs/32_release.rst; before that on the tops of runs 29 and 31) |
-| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart |
+| Metal-only ECO | SRAMs quiet in scan, only metal and vias changed | 48 nor2b gates, 9 buf_4 and 3 diodes of the spares wired; 0 cells added, removed or moved, 153 nets rerouted (at most 160), no marker, no antenna violation; the 48 pins had at least 0.425 ns of room in the screen on the base |
+| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart and release 1.4's chain lengths |
+| SRAMs in scan | not accessed, contents kept (finding 19) | scripts/scan_run.py on the ECO top: 0 of 108,912 pin-edge checks failed, 4,096 words read back right after load, capture and unload; it fails on release 1.4's netlist and on a copy with one nor2b made an or2 |
 | Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
 | Mutants | 85% of 30, 70% of 20 in control | default draw: block and tile 100%; second and third draws 86.7% and 96.7% by the bench on release 1.3's RTL, 100% with the survivors proven equivalent (tests/proof/) |
-| Static IR drop | 1.0% tile, 2.0% top | top 0.210% |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.109%, top 0.210% |
 | DC current density | technology LEF limits | both levels within the limits, worst 37.4% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.228 ns, hold +0.017 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.248 ns, hold +0.017 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
 | Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.384 ns at slow, 0.300 ns at typical, 0.242 ns at fast (scripts/clock_insertion.tcl) |
 | Timing views against the layouts | never optimistic | both levels pass within 0.5 ps, and one table holds every candidate output (scripts/compare_views.tcl) |
 | Power, bench workload | none set | tile 26.24 mW, top 264.4 mW with each tile at its own figure |
@@ -77,7 +81,7 @@ Closed:
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
   views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, run 32 for
-  release 1.4).
+  release 1.4, run 34 for release 1.5 with its ECO top).
 - Release 1.1 closed the top grid's layers and the drive of the tiles' `rst_n` pins, release 1.2
   the block's views at `cand_valid[3:0]` by a scripted ECO, and release 1.3 timed the capture
   cycle of scan as the mode `capture` (doc/releases.rst).
@@ -86,6 +90,10 @@ Closed:
   the new top (runs/29_spare_base.rst to runs/32_release.rst, design review findings 21 to 25).
   Runs 30 and 31 built the same base and missed on the view check and the clock insertion check;
   run 32 passes both.
+- Release 1.5: the macros quiet in scan by a metal-only ECO on release 1.4's top, with the pin
+  screen before wiring, an equivalence with `scan_mode` free, the used-spare check and the scan
+  run (runs/33_forcing_eco.rst and runs/34_release.rst, design review findings 19, 22 and 26 to
+  28).
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
@@ -100,9 +108,11 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
 - Flat hold is +0.017 ns at `scan_out[1]`, where the top's own sign-off gives +0.100 ns. Flat
   timing refers the outputs to the register nearest the whole hierarchy's mean, a register of
   `u_tile1` clocked 0.083 ns later at fast than the top's own reference (runs/32_release.rst).
-- The SRAM macros run in scan with MEN and BIST_EN from scan flops (design review, finding 19), so
-  a pattern must treat them as black boxes. The spare nor2b gates for the forcing are in place, and
-  the forcing itself is the next metal-only ECO (finding 22).
+- A pattern must still treat each macro's `B_DOUT` as unknown unless it knows the last read before
+  scan, and the read capture registers loaded from it (integration notes, Scan). The scan run used
+  one seed with idle functional inputs at the capture edge.
+- The ECO's router moved 37 neighbouring nets, three clock nets and a reset branch among them, and
+  routed the `scan_mode` tap net (`net353`) again whole, so the spine's wires to two tiles moved too.
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -113,6 +123,9 @@ then calls it. It runs:
 - the model's self-test;
 - the testbench at both levels (`signoff run --only lock,design,bench`), and coverage and mutants
   at the block;
+- the bench and coverage on the copies patched with the SRAM forcing (signoff/tau_block_eco.toml),
+  and tests/eco/forcing_mutants.py, which needs the `scan_quiet` run to fail with one pin left
+  without `scan_mode` and with the forcing made an or;
 - the tile's flow through placement, whose placement stage fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed tile and on the block's netlist;
@@ -124,7 +137,7 @@ then calls it. It runs:
   and the chain check, the stage's constraint check and scripts/scan_shift.py on a spare flop
   renamed without its prefix, each of which must fail.
 
-On a clean clone of commit ca7bff8 it took 8.4 minutes on 15 cores with an empty HOME (2026-12-23). The main make targets are these:
+On a clean clone of commit 4cea600 it took 13.8 minutes on 15 cores with an empty HOME (2026-12-24), while other runs shared the machine. The main make targets are these:
 
 | target | what it builds |
 |---|---|
@@ -136,14 +149,20 @@ On a clean clone of commit ca7bff8 it took 8.4 minutes on 15 cores with an empty
 | `make own-checks`, `make view-check` | the own scripts on the built levels, or the view check alone |
 | `make signoff` | every level rebuilt and signed off, with views, own scripts and path excerpts |
 | `make path-excerpts RUN=N` | the worst setup and hold path of each level, mode and corner under runs/reports/ |
-| `make release-checks` | `signoff run --release` on the tile and the top, on the databases of `make signoff` |
+| `make release-checks` | `signoff run --release` on the tile and the ECO top, on the databases of `make signoff` |
 | `make prove` | the equivalence proofs of surviving mutants in tests/proof/, outside CI |
 | `make spare-check` | the spare inventories of both levels and scripts/check_spares.tcl against the placement's inventory, with doctored copies (part of `make own-checks`) |
-| `make forcing-trial` | the metal-only trial on the final top (eco/README.md), outside `make signoff` |
+| `make eco-rtl`, `make eco-synth` | the copies of rtl/ and tb/ with eco/scan_quiet.patch and eco/scan_quiet_tb.patch under build/eco, and the patched netlist |
+| `make forced-pin-screen` | the timing screen of the 48 forced SRAM pins on the base top |
+| `make eco-final` | the forcing ECO on a copy of the base top's final database, under build/tau_block_eco |
+| `make eco-signoff`, `make eco-views`, `make eco-checks` | the ECO top's sign-off, its hand-off views under build/views_eco, and the own scripts on it |
+| `make scan-run`, `make scan-run-negative` | the scan run on the ECO top (`SCAN_RUN_NETLIST`), and its negative run on a copy with one forcing gate made an or2 and on release 1.4's top |
+| `make spare-distance` | each tile spare group's distance to the nearest logic cell |
 | `make ci` | the checks above |
 
-`make signoff` rebuilds both levels to GDS, runs the `signoff` command on each, writes the hand-off
-views, runs the own scripts and excerpts the worst paths. It fails at the end if any step failed,
+`make signoff` rebuilds both levels to GDS, applies the ECO to the base top, runs the `signoff`
+command on the tile, the base top and the ECO top, writes the hand-off views, runs the own scripts
+and the scan runs and excerpts the worst paths. It fails at the end if any step failed,
 and only SIGNOFF PASS counts. The tile's sign-off runs beside the top's build. These variables change
 it:
 
@@ -151,6 +170,7 @@ it:
 |---|---|
 | `THREADS` | threads of each tool (4 by default, 8 in the release runs) |
 | `TILE_SIGNOFF_THREADS` | threads of the tile's sign-off beside the top's build (6 by default) |
+| `ECO_SIGNOFF_THREADS` | threads of the ECO and its sign-off beside the base top's sign-off (6 by default) |
 | `SIGNOFF_RECORD=--record` | the sign-off runs write their figures to runs/signoff.csv, which the record check of later runs compares with; commit the file after such a run |
 | `ALLOW_ROUTE_MARKERS=1` | keeps a block route that has markers, for a first look; `make signoff` leaves it off, so a route or ECO with markers stops the run |
 | `TILE_FINAL_FROM=route` | finishes the tile from its route stage, without the ECO |
@@ -161,14 +181,17 @@ build/ may be a link to a cache folder, and every result is rebuilt from the com
 
 The hand-off views are GDS, LEF, Liberty at slow, fast and typical, netlists with and without
 supply pins, SPEF at slow and fast, the SDC of each mode and the timing reports. The block's GDS
-holds the tile's and the SRAMs' layouts, not references to them. Releases 1.2 and 1.3 wrote their
-top's views from the ECO's layout, with the flow of their own commits (doc/releases.rst).
+holds the tile's and the SRAMs' layouts, not references to them. Release 1.5's top views are
+the ECO top's, which `make eco-views` writes under build/views_eco beside a copy of the tile's.
+Releases 1.2 and 1.3 wrote their top's views from the ECO's layout, with the flow of their own
+commits (doc/releases.rst).
 
 The own scripts stand beside the sign-off:
 
 | script | what it checks |
 |---|---|
 | scripts/scan_shift.py | a shift through every chain of a level's netlist |
+| scripts/scan_run.py | a load, capture and unload of the top with the SRAMs filled, which requires every SRAM's MEN pins low and BIST_EN pins steady at each scan edge, the arrays unchanged and every word read back through the BIST port |
 | scripts/xcheck.sh | a four-state Icarus run in which no control output may be unknown after reset |
 | scripts/check_floorplan.tcl | the floorplans against the floorplan, grid and scan targets |
 | scripts/flat_timing.tcl | both levels' final netlists in sta, every mode at slow and fast, with each tile's parasitics and the nets across the tiles' edges joined by scripts/stitch_spef.py |
@@ -177,7 +200,10 @@ The own scripts stand beside the sign-off:
 | scripts/tile_utilization.tcl | the routed tile against 54% |
 | scripts/current_density.py | the ir check's current files against the technology LEF's DCCURRENTDENSITY |
 | scripts/ir_map.py | draws the ir check's voltage file as a picture |
-| scripts/spare_inventory.tcl, scripts/check_spares.tcl | the spare inventory of a level, and its check: every group present, inputs tied, outputs unloaded, no tie above eight loads, no spare moved |
+| scripts/spare_inventory.tcl, scripts/check_spares.tcl | the spare inventory of a level, and its check: every group present, inputs tied, outputs unloaded, no tie above eight loads, no spare moved, and with a fix's used list exactly the listed spares connected |
+| scripts/forced_pin_screen.py | the forced SRAM pins' slack on the base with the nor2b's cost from the kit's tables |
+| scripts/spare_distance.tcl | each tile spare group's distance to the nearest logic cell |
+| scripts/mark_nets.py | draws chosen routed nets on a picture of the level |
 | scripts/mark_spares.py | frames the spare groups on a picture of the level |
 
 `make own-checks` runs flat timing, clock insertion, the view check, utilization and current
