@@ -38,7 +38,7 @@ again on the records commits with ``git tag -a``:
      - 32
    * - ``v1.5``
      - bbb2595
-     - the records commit of run 34
+     - d8b9fcd
      - 34
 
 To build a release again, clone the repository afresh, check out the release tag (or the design
