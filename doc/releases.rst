@@ -163,8 +163,8 @@ Release 1.4 lays both levels out again as a base for metal-only fixes. Its funct
   the top's ECO removes fanout buffers that only antenna diodes called for and trims the tiles'
   clock pins in both directions (run 32).
 - ``make forcing-trial`` wires one macro group's nor2b gates into its SRAM's enable nets on a copy
-  of the final top and checks that the base layers hold (eco/README.md). The forcing itself is the
-  next release's ECO (design review, finding 22).
+  of the final top and checks that the base layers hold. Release 1.5's ECO replaced it, and the
+  forcing itself is that release (design review, finding 22).
 
 Results
 -------
