@@ -45,6 +45,14 @@ of 60 used spares::
     Router markers: 0
     Antenna nets: 0
 
+runs/reports/eco_34_nets.txt (scripts/eco_nets.py, from the stage's log and both final DEFs)
+names every routed net and every moved neighbour with its length before and after. The 100 routed
+nets that carry wire went from 12,560 to 17,516 um: the new spine net ``scan_mode_sram`` has
+2,790 um, the tap ``net353`` grew from 1,446 to 2,099 um, the eight group nets have 23 to 30 um and
+the 48 forced pin nets 25 to 57 um. The other 16 of the 116 touched nets are spare tie nets that
+lost every load and now carry no wire. The 37 neighbours went from 16,332 to 16,347 um. After the
+antenna round ``check_antennas`` found no violation.
+
 The frozen group of the ECO top's sign-off kept ports, pins, pin order, outline, placement, base
 layers, the clock tree and the TopMetal1 grid, with 0 cells added, removed, resized or moved and 153
 nets rerouted against a ceiling of 160. The equivalence check compared the ECO netlist with the
