@@ -628,7 +628,11 @@ Release 1.5
 - ``scan_quiet`` took the place of ``candidate_reset`` in the ECO bench's list of twelve runs, the
   most that the sign-off accepts. It ends by running the ``candidate_reset`` case after a reset with
   ``scan_mode`` low.
-- The kit's stricter antenna deck and the drc group's extra rules were not run on the ECO top.
+- The kit's antenna deck made stricter (``signoff help closing``) flags on release 1.4's top, and
+  so on both tops of run 34, the input gate of ``row_data[169]`` in ``u_tile3`` at a cumulative ratio
+  of 253.1, above the 220 that may stand, and five more gates at 205.0 to 219.9. The ECO adds one,
+  the B_N input of ``spare_6_a_bist_men`` at 200.7 (runs/34_release.rst). OpenROAD's check does not
+  see gates inside the tile, and no fix was made. The drc group's extra rules were not run.
 
 Release 1.4
 -----------

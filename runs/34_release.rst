@@ -148,10 +148,42 @@ checks on their address and data pins on MEN, so those checks fall away in the s
 change, and its slack rose by 20 ps. Which of the 37 moved neighbours or rerouted pin nets gave the
 difference was not traced.
 
+Stricter antenna deck
+---------------------
+
+After the run, the kit's antenna deck made stricter as ``signoff help closing`` gives it (it does not
+count a diode that only a higher metal joins) ran on the GDS of the ECO top and
+of the base top of this run, 14 minutes each. It flags the same six gates on both, and the ECO adds
+one. Cumulative ratios against the limit of 200, of which up to 220 may stand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Gate
+     - Place
+     - Ratio
+   * - ``u_tile3`` ``hold6424`` (``row_data[169]``)
+     - 1,398, 1,086 um, tile's south edge
+     - 253.1, both tops
+   * - ``u_tile3`` ``hold6407`` (``row_data[38]``)
+     - 1,337, 1,086 um
+     - 205.0, both tops
+   * - four input gates inside ``u_sram0`` and ``u_sram1``
+     - x 244 to 376 um, y 1,190 and 1,349 um
+     - 217.3 to 219.9, both tops
+   * - ``spare_6_a_bist_men`` B_N (``net8206``, Metal4 down the bank channel)
+     - 856, 580 um
+     - 200.7, ECO top only
+
+The gate of ``row_data[169]`` in ``u_tile3`` breaks the allowance on release 1.4's own top, so it is
+a weakness of the base and not of the ECO, and OpenROAD's check cannot see it, because the tile's
+abstract has no antenna values. A spare diode of spine group 11 or 19 on that net could mend it in a
+later metal-only fix; it was not made here. The drc group's extra rules were not run.
+
 Not run
 -------
 
-The kit's stricter antenna deck (``signoff help closing``) and the drc group's extra rules were not
-run on the ECO top's GDS. The scan run used one seed and idle functional inputs at the capture edge,
+The scan run used one seed and idle functional inputs at the capture edge,
 and checks the pins at clock edges only. The timing of ``scan_mode`` itself is a constant in every
 mode, so its new 0.553 pF branch is judged only by the electrical group.

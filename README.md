@@ -113,6 +113,9 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   one seed with idle functional inputs at the capture edge.
 - The ECO's router moved 37 neighbouring nets, three clock nets and a reset branch among them, and
   routed the `scan_mode` tap net (`net353`) again whole, so the spine's wires to two tiles moved too.
+- The kit's antenna deck made stricter flags the input gate of `row_data[169]` in `u_tile3` at a
+  ratio of 253 on release 1.4's top and on the ECO top, above the 220 that may stand; it is not
+  fixed (runs/34_release.rst).
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
