@@ -62,7 +62,7 @@
       "+test=extremes",
       "+test=review",
       "+test=candidate_freeze",
-      "+test=candidate_reset"
+      "+test=scan_quiet"
     ]
   },
   "spec": "doc/specification.rst",

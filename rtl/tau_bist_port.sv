@@ -41,14 +41,13 @@ module tau_bist_port (
   logic        data_clock;
 
   // Register the port
+  // A reset clears the requests at once, so every BIST MEN pin falls with it.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      requested <= 1'b0;
       write_request <= 1'b0;
       read_request <= 1'b0;
     end
     else begin
-      requested <= bist_enable;
       write_request <= bist_write_enable;
       read_request <= bist_read_enable;
     end
@@ -62,15 +61,16 @@ module tau_bist_port (
   end
 
   // Switch BIST_EN one cycle after the port
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      bist_mode <= 1'b0;
-      mode_delayed <= 1'b0;
-    end
-    else begin
-      bist_mode <= requested;
-      mode_delayed <= bist_mode;
-    end
+  // A reset leaves BIST as bist_enable does, through these registers at clock edges, so BIST_EN
+  // never changes at the assertion and the guard holds every MEN pin low around the change. Only
+  // requested samples the reset, and bist_mode always takes a settled register.
+  always_ff @(posedge clk)
+    requested <= bist_enable && rst_n;
+
+  always_ff @(posedge clk) begin
+    bist_mode <= requested;
+    mode_delayed <= bist_mode;
+  end
 
   // Guard the cycles around each BIST_EN change
   // Every MEN pin must be low in the cycle before and the cycle after BIST_EN changes.

@@ -15,7 +15,8 @@ module tau_ingress (
     data <= link_data;
 
   // Sample the framing bits
-  always_ff @(posedge clk or negedge rst_n)
+  // These reset at a clock edge because they steer the writers' addresses.
+  always_ff @(posedge clk)
     if (!rst_n) begin
       valid <= '0;
       frame_start <= '0;

@@ -20,7 +20,7 @@ module tau_link_writer (
   localparam logic [31:0] ZERO_WORD    = 32'h8000_0000;
   localparam logic [7:0]  LAST_FRAME   = 8'd169;
   localparam logic [8:0]  LAST_ADDRESS = 9'd509;
-  localparam logic [5:0]  FULL_COUNT   = 6'd41;
+  localparam logic [5:0]  FULL_COUNT   = 6'd42;
 
   logic       framed;
   logic [7:0] frame;
@@ -65,7 +65,9 @@ module tau_link_writer (
   assign write_pointer = address == LAST_ADDRESS ? 9'd0 : address + 9'd1;
 
   // Advance the location
-  always_ff @(posedge clk or negedge rst_n)
+  // The location and framing reset at a clock edge, not at the assertion, so that A_ADDR and A_DIN
+  // hold while the wrapper takes A_MEN low and no reset near an edge can move a write to another word.
+  always_ff @(posedge clk)
     if (!rst_n) begin
       frame <= LAST_FRAME;
       word <= 2'd2;
@@ -78,13 +80,15 @@ module tau_link_writer (
     end
 
   // Track framing
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n)
       framed <= 1'b0;
     else
       framed <= framing || framed && write_allowed && !unframe;
 
   // Count boundaries since framing
+  // The read pointer is the last boundary less at most 41 frames, so 42 counted boundaries keep
+  // every frame read after the alignment behind the first boundary counted.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       count <= '0;

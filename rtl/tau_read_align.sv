@@ -40,7 +40,7 @@ module tau_read_align (
 
   // Decide alignment
   // Link 0's frame start on a boundary arms every pointer in the same cycle,
-  // once each link has been framed for 41 crossings.
+  // once each link has counted 42 boundaries.
   assign any_unframe = |unframe;
   assign align = !aligned && enable && !bist_active && !any_unframe && first_boundary_start && &count_full;
   assign keep = aligned && enable && !bist_active && !any_unframe;

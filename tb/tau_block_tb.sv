@@ -173,6 +173,7 @@ module tau_block_tb;
       slip_word[l] = -1;
       stray_word[l] = -1;
       unframed_until[l] = -1;
+      unlocked_word[l] = -1;
       driven_word[l] = -1;
     end
     last_config_edge = -1000;
@@ -193,6 +194,7 @@ module tau_block_tb;
       "review":         run_review();
       "candidate_freeze": run_candidate_freeze();
       "candidate_reset":  run_candidate_reset();
+      "scan_quiet":       run_scan_quiet();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

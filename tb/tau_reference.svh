@@ -1,6 +1,7 @@
 // Cycle reference of the block ports
 
 localparam int FLIGHT = 32;
+localparam int FULL_COUNT = 42;
 localparam int ALIVE = 0;
 localparam int DEAD = 1;
 localparam int OPTIONAL = 2;
@@ -85,9 +86,6 @@ function automatic void reference_reset();
     boundaries[l] = 0;
   end
   enable_q = 0;
-  bist_enable_q = 0;
-  bist_mode = 0;
-  bist_mode_delayed = 0;
   request_write = 0;
   request_read = 0;
   macro_read_pending = 0;
@@ -101,6 +99,18 @@ function automatic void reference_reset();
   for (int i = 0; i < FLIGHT; i++)
     flight_used[i] = 0;
 endfunction
+
+// Follow the asynchronous assertion of the reset
+// A pulse that ends before the next edge still resets the block, so the synchronizer and the outputs
+// that clear at the assertion are cleared here and not at the edge.
+always @(negedge rst_n) begin
+  sync_first = 0;
+  sync_second = 0;
+  expected_cand_mode = ALIVE;
+  expected_cand_valid = '0;
+  expected_bist_data = '0;
+  expected_bist_known = 1;
+end
 
 // Decode one configuration word of link 0
 function automatic void reference_configure(logic [31:0] word, int edge_index);
@@ -177,6 +187,12 @@ task automatic reference_edge(int edge_index);
   expected_cand_data = '0;
   if (in_reset) begin
     reference_reset();
+    // Shift the BIST mode registers in reset
+    // A reset ends BIST at a clock edge, as bist_enable does, so the exit guard still holds the
+    // writers off in the first cycle after a short reset.
+    bist_mode_delayed = bist_mode;
+    bist_mode = bist_enable_q;
+    bist_enable_q = 0;
     return;
   end
 
@@ -210,7 +226,8 @@ task automatic reference_edge(int edge_index);
   macro_read_pending = 0;
 
   // Perform the registered BIST requests
-  if (bist_mode && !guard) begin
+  // scan_mode keeps every macro idle, so nothing is read or written while it is high.
+  if (bist_mode && !guard && !scan_mode) begin
     if (request_read) begin
       macro_read_pending = 1;
       if (request_read_select < 8) begin
@@ -242,7 +259,7 @@ task automatic reference_edge(int edge_index);
   link0_boundary = old_framed0 && ingress_valid[0] && ingress_start[0] && next_word[0] == 0;
   counts_full = 1;
   for (int l = 0; l < 8; l++)
-    if (old_boundaries[l] < 41)
+    if (old_boundaries[l] < FULL_COUNT)
       counts_full = 0;
 
   // Write the links
@@ -284,14 +301,16 @@ task automatic reference_edge(int edge_index);
       end
       else begin
         value = ingress_valid[l] ? ingress_data[l] : ZERO_WORD;
-        if (starts && boundaries[l] < 41)
+        if (starts && boundaries[l] < FULL_COUNT)
           boundaries[l]++;
       end
     end
     if (!enable_q)
       boundaries[l] = 0;
-    memory[l][3*write_frame[l] + write_word[l]] = value;
-    memory_known[l][3*write_frame[l] + write_word[l]] = 1;
+    if (!scan_mode) begin
+      memory[l][3*write_frame[l] + write_word[l]] = value;
+      memory_known[l][3*write_frame[l] + write_word[l]] = 1;
+    end
   end
 
   // Align the read side and launch reads

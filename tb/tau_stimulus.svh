@@ -13,6 +13,7 @@ int          gap_last [8];
 int          slip_word [8];
 int          stray_word [8];
 int          unframed_until [8];
+int          unlocked_word [8];
 int          driven_word [8];
 int          previous_word [8];
 bit          replay_mode;
@@ -68,6 +69,9 @@ always @(posedge clk) begin
         end
         if (u >= stray_word[l] && u <= unframed_until[l])
           stimulus[c][w][32*l +: 32] = ZERO_WORD;
+        // A link out of lock sends a wrong word in place of the crossing's, which stays as sent
+        if (u == unlocked_word[l])
+          link_data[32*l +: 32] = 32'h3FFF_FFFF;
       end
     end
     if (config_queue.size() > 0) begin

@@ -164,6 +164,49 @@ task automatic measure_latency(int crossing, output int latency);
   fail($sformatf("crossing %0d never reached the candidate port", crossing));
 endtask
 
+// Find the first crossing out after a resume and check it against the stimulus
+// The crossing is told by its due cycle, P + 3*D0 + 20 after link 0 sent its word 0. No crossing up
+// to last_frozen may leave, because some of its words were taken in frozen cycles.
+task automatic expect_first_out(int last_frozen);
+  int due_crossing [int];
+  int limit = cycle_number + 3*(FULL_COUNT + 2) + 3*delay0_now() + 40;
+  int crossing;
+  bit wrong;
+  logic [127:0] want_data;
+  logic [3:0] want_valid;
+
+  crossings_due++;
+  while (cand_valid == '0 && cycle_number < limit) begin
+    if (driven_word[0] >= 0 && driven_word[0] % 3 == 0)
+      due_crossing[cycle_number + 1 + 3*delay0_now() + 20] = driven_word[0] / 3;
+    next_cycle();
+  end
+  if (cand_valid == '0) begin
+    fail($sformatf("no candidates within %0d cycles of the resume", limit - cycle_number));
+    return;
+  end
+  if (!due_crossing.exists(cycle_number)) begin
+    fail($sformatf("candidates valid %b in a cycle in which no crossing is due", cand_valid));
+    return;
+  end
+  crossing = due_crossing[cycle_number];
+  $display("cycle %0d: first candidates after the resume, crossing %0d", cycle_number, crossing);
+  classify(stimulus[crossing % CROSSINGS], test_settings, want_data, want_valid);
+  wrong = cand_valid !== want_valid;
+  for (int k = 0; k < 4; k++)
+    if (want_valid[k] && cand_data[32*k +: 32] !== want_data[32*k +: 32])
+      wrong = 1;
+  if (wrong)
+    fail($sformatf("crossing %0d: candidates valid %b data %h, stimulus gives valid %b data %h", crossing, cand_valid,
+                   cand_data, want_valid, want_data));
+  if (crossing <= last_frozen)
+    fail($sformatf("crossing %0d left, but words of crossing %0d were taken while frozen", crossing, last_frozen));
+  if (wrong || crossing <= last_frozen)
+    return;
+  crossings_seen++;
+  $display("cycle %0d: crossing %0d out as expected (valid %b)", cycle_number, crossing, want_valid);
+endtask
+
 // Pipelined BIST reads, request {select, address}, results four cycles later
 task automatic bist_reads(logic [12:0] requests [$]);
   int count = requests.size();
@@ -340,6 +383,12 @@ endtask
 // Freeze and resume
 task automatic run_freeze();
   settings_t settings;
+  grid_t et;
+  crossing_t unlocked;
+  logic [127:0] data_sent;
+  logic [127:0] data_unlocked;
+  logic [3:0] valid_sent;
+  logic [3:0] valid_unlocked;
   int crossing;
   int hold;
 
@@ -383,6 +432,30 @@ task automatic run_freeze();
     next_cycle();
   enable = 1'b1;
   expect_crossing(current_crossing() + 52);
+
+  // Reload delays of 41, and resume on a frame start of link 0
+  // Link 1 leads link 0 by one cycle, so its frame start of that crossing is taken in the last
+  // frozen cycle. It carries the word of a link out of lock, which must never reach a tile.
+  enable = 1'b0;
+  match_delays(settings, 41);
+  send_delays(settings);
+  crossing = current_crossing() + 2;
+  clear_grid(et);
+  add_tau(et, 0, 1, 300);
+  stimulus[crossing % CROSSINGS] = pack_crossing(et);
+  unlocked = stimulus[crossing % CROSSINGS];
+  unlocked[0][32 +: 32] = 32'h3FFF_FFFF;
+  classify(stimulus[crossing % CROSSINGS], test_settings, data_sent, valid_sent);
+  classify(unlocked, test_settings, data_unlocked, valid_unlocked);
+  if (valid_sent == valid_unlocked && data_sent == data_unlocked)
+    fail("the word of a link out of lock does not change the crossing");
+  unlocked_word[1] = 3*crossing;
+  wait_crossing(crossing);
+  enable = 1'b1;
+  $display("cycle %0d: resume with delay 41, link 1 out of lock in the last frozen cycle of crossing %0d",
+           cycle_number, crossing);
+  expect_first_out(crossing);
+  expect_crossing(current_crossing() + 1);
   require_checks(40);
 endtask
 
@@ -630,6 +703,11 @@ task automatic run_links();
   require_checks(30);
 endtask
 
+// Word of macro m kept through a reset
+function automatic logic [31:0] kept_word(int macro, int address);
+  return {8'hA0 + 8'(macro), 15'd0, 9'(address)};
+endfunction
+
 // BIST entry and exit under traffic
 task automatic run_bist();
   settings_t settings;
@@ -638,6 +716,9 @@ task automatic run_bist();
   int pointer [8];
   int last_word [8];
   int guard_address;
+  int window [10] = '{0, 1, 2, 3, 4, 5, 300, 507, 508, 509};
+  int changed;
+  int moved;
   logic [31:0] want;
 
   set_skews(0, 1, 0, 2, 1, 0, 2, 1);
@@ -764,6 +845,72 @@ task automatic run_bist();
   for (int m = 0; m < 8; m++)
     if (bist_results[m] !== 32'h0F0F_F0F0)
       fail($sformatf("macro %0d: word 511 reads %h after exit guard writes", m, bist_results[m]));
+
+  // Reset during BIST, first a pulse inside one cycle, then three cycles long
+  // bist_enable stays high, so BIST resumes by itself after each reset. No macro word may change in
+  // reset. After the pulse the exit guard still holds at the first edge, so the writers write nothing
+  // and every pointer reads 0. After the longer reset the first edge writes a zero word at word 0.
+  for (int m = 0; m < 8; m++)
+    foreach (window[i])
+      bist_write(8'(1 << m), window[i], kept_word(m, window[i]));
+  for (int longer = 0; longer < 2; longer++) begin
+    bist_write_enable = 1'b1;
+    bist_write_select = 8'hFF;
+    bist_write_address = 9'd300;
+    bist_write_data = 32'hBAD0_0300;
+    bist_read_enable = 1'b1;
+    bist_read_select = 4'd0;
+    bist_read_address = 9'd0;
+    next_cycle();
+    if (!longer) begin
+      $display("cycle %0d: reset pulse inside one cycle during BIST, with a write and a read in flight", cycle_number);
+      rst_n = 1'b0;
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      next_cycle();
+    end
+    else begin
+      $display("cycle %0d: reset for three cycles during BIST, with a write and a read in flight", cycle_number);
+      apply_reset(3);
+    end
+    bist_write_enable = 1'b0;
+    bist_read_enable = 1'b0;
+    repeat (5)
+      next_cycle();
+
+    // Read the window and the pointers back
+    requests.delete();
+    for (int m = 0; m < 8; m++)
+      foreach (window[i])
+        requests.push_back({4'(m), 9'(window[i])});
+    for (int l = 0; l < 8; l++)
+      requests.push_back({4'(8 + l), 9'd0});
+    bist_reads(requests);
+    changed = 0;
+    moved = 0;
+    for (int m = 0; m < 8; m++)
+      foreach (window[i]) begin
+        int index = m*$size(window) + i;
+        want = longer && window[i] == 0 ? ZERO_WORD : kept_word(m, window[i]);
+        if (bist_results[index] !== want) begin
+          if (changed == 0)
+            fail($sformatf("macro %0d word %0d reads %h after the reset, %h expected", m, window[i],
+                           bist_results[index], want));
+          changed++;
+        end
+      end
+    if (changed > 1)
+      fail($sformatf("%0d words of the window read wrong after the reset", changed));
+    for (int l = 0; l < 8; l++)
+      if (bist_results[8*$size(window) + l] !== 32'(longer)) begin
+        if (moved == 0)
+          fail($sformatf("pointer of link %0d reads %h after the reset, %0d expected", l,
+                         bist_results[8*$size(window) + l], longer));
+        moved++;
+      end
+    if (changed == 0 && moved == 0)
+      $display("cycle %0d: every macro kept its window through the reset, pointers at %0d", cycle_number, longer);
+  end
   bist_enable = 1'b0;
   repeat (6)
     next_cycle();
@@ -1080,7 +1227,7 @@ task automatic run_review();
   join
   expect_crossing(current_crossing() + 1);
 
-  // Freeze in mid-crossing, nothing out until 41 crossings after the rise
+  // Freeze in mid-crossing, nothing out until 42 crossings after the rise
   crossing = current_crossing() + 1;
   wait_crossing(crossing);
   next_cycle();
@@ -1093,7 +1240,7 @@ task automatic run_review();
     next_cycle();
   first = cycle_number;
   $display("cycle %0d: first candidates after the freeze, %0d cycles after the rise", first, first - resume);
-  if (first - resume < 3*40 + 19 || first - 3*delay0_now() - 20 < resume)
+  if (first - resume < 3*41 + 19 || first - 3*delay0_now() - 20 < resume)
     fail($sformatf("candidates %0d cycles after the rise of enable", first - resume));
   expect_crossing(current_crossing() + 1);
 
@@ -1143,7 +1290,7 @@ task automatic run_review();
   resume = cycle_number + 1;
   while (cand_valid == '0 && cycle_number < resume + 400)
     next_cycle();
-  if (cycle_number - resume < 3*40 + 19 || cycle_number - 3*delay0_now() - 20 < resume)
+  if (cycle_number - resume < 3*41 + 19 || cycle_number - 3*delay0_now() - 20 < resume)
     fail($sformatf("candidates %0d cycles after BIST exit", cycle_number - resume));
   expect_crossing(current_crossing() + 1);
   require_checks(60);
@@ -1280,4 +1427,160 @@ task automatic run_candidate_reset();
   if (latency != 19)
     fail($sformatf("latency %0d cycles after reset, 19 expected", latency));
   require_checks(10);
+endtask
+
+// Words that show an SRAM access in scan
+function automatic logic [31:0] fill_word(int address);
+  return 32'hC5A0_0000 | 32'(address);
+endfunction
+
+function automatic logic [31:0] held_word(int macro);
+  return {24'hB0D0DA, 8'(macro)};
+endfunction
+
+// SRAMs idle in scan mode
+// Every word is filled through BIST and each macro's last read leaves its own word on B_DOUT, so a
+// write in scan changes a filled word and a read in scan changes what a BIST read returns there.
+// The reference does not follow the block in scan, so it stops judging until the reset that ends
+// scan. The case then goes on with the candidate reset case in functional mode, and stands for it
+// in the run list, because sign-off takes twelve runs at most.
+task automatic run_scan_quiet();
+  settings_t settings;
+  logic [12:0] requests [$];
+  int pointer [8];
+  int first_scan_cycle;
+  int changed;
+
+  set_skews(0, 2, 1, 0, 2, 1, 0, 1);
+  settings = random_settings(-2048);
+  fill_random(0, CROSSINGS);
+  begin_run(settings, 5);
+  settle(2);
+  expect_crossing(current_crossing() + 1);
+
+  // Fill every word, then read word 511 of each macro last
+  bist_enable = 1'b1;
+  repeat (3)
+    next_cycle();
+  $display("cycle %0d: filling all 512 words of every macro through BIST", cycle_number);
+  for (int a = 0; a < 512; a++)
+    bist_write(8'hFF, a, fill_word(a));
+  for (int m = 0; m < 8; m++)
+    bist_write(8'(1 << m), 511, held_word(m));
+  requests.delete();
+  for (int m = 0; m < 8; m++)
+    requests.push_back({4'(m), 9'd511});
+  bist_reads(requests);
+  for (int m = 0; m < 8; m++)
+    if (bist_results[m] !== held_word(m))
+      fail($sformatf("macro %0d: word 511 reads %h before scan, %h written", m, bist_results[m], held_word(m)));
+
+  // Leave BIST and enter scan before the writers resume
+  // BIST_EN falls at the second edge after bist_enable does, and the first functional write comes
+  // one edge after that, at the end of the exit guard.
+  bist_enable = 1'b0;
+  repeat (2)
+    next_cycle();
+  scan_mode = 1'b1;
+  checking = 1'b0;
+  first_scan_cycle = cycle_number;
+  $display("cycle %0d: scan_mode high, links running, enable and scan_enable toggling", cycle_number);
+
+  // Toggle enable and scan_enable under link traffic
+  for (int i = 0; i < 80; i++) begin
+    scan_enable = (i / 10) % 2 == 1;
+    if (i % 7 == 3)
+      enable = !enable;
+    next_cycle();
+  end
+
+  // Hold enable high long enough for the read side to align and read
+  scan_enable = 1'b0;
+  enable = 1'b1;
+  $display("cycle %0d: enable high for 200 cycles in scan, so the read side aligns", cycle_number);
+  repeat (200)
+    next_cycle();
+
+  // Request BIST writes and reads, first with scan_enable high
+  $display("cycle %0d: BIST requests in scan", cycle_number);
+  bist_enable = 1'b1;
+  scan_enable = 1'b1;
+  for (int i = 0; i < 12; i++) begin
+    bist_write_enable = i % 2 == 0;
+    bist_write_select = 8'hFF;
+    bist_write_address = 9'(100 + i);
+    bist_write_data = 32'h5CA0_0000 | 32'(i);
+    bist_read_enable = 1'b1;
+    bist_read_select = 4'(i % 8);
+    bist_read_address = 9'(100 + i);
+    next_cycle();
+  end
+  bist_write_enable = 1'b0;
+  bist_read_enable = 1'b0;
+  scan_enable = 1'b0;
+  repeat (4)
+    next_cycle();
+  bist_write(8'hFF, 300, 32'h5CA0_0300);
+  requests.delete();
+  for (int m = 0; m < 8; m++)
+    requests.push_back({4'(m), 9'(7*m + 3)});
+  bist_reads(requests);
+  for (int m = 0; m < 8; m++)
+    if (bist_results[m] !== held_word(m))
+      fail($sformatf("macro %0d: a BIST read in scan returns %h, but B_DOUT must hold %h, the word read before scan",
+                     m, bist_results[m], held_word(m)));
+  $display("cycle %0d: BIST reads in scan return the words held on B_DOUT", cycle_number);
+
+  // Leave BIST, shift a while longer, then end scan under reset
+  bist_enable = 1'b0;
+  scan_enable = 1'b1;
+  repeat (20) begin
+    enable = !enable;
+    next_cycle();
+  end
+  scan_enable = 1'b0;
+  enable = 1'b1;
+  rst_n = 1'b0;
+  next_cycle();
+  scan_mode = 1'b0;
+  $display("cycle %0d: scan_mode low after %0d cycles, with rst_n low", cycle_number, cycle_number - first_scan_cycle);
+  apply_reset(2);
+
+  // Enter BIST in the first cycle after reset and read every word back
+  next_cycle();
+  bist_enable = 1'b1;
+  repeat (3)
+    next_cycle();
+  requests.delete();
+  for (int l = 0; l < 8; l++)
+    requests.push_back({4'(8 + l), 9'd0});
+  bist_reads(requests);
+  for (int l = 0; l < 8; l++)
+    pointer[l] = int'(bist_results[l][8:0]);
+  $display("cycle %0d: reading back every word above the write pointers, link 0 at %0d", cycle_number, pointer[0]);
+  for (int m = 0; m < 8; m++) begin
+    requests.delete();
+    for (int a = 0; a < 512; a++)
+      requests.push_back({4'(m), 9'(a)});
+    bist_reads(requests);
+    changed = 0;
+    for (int a = pointer[m]; a < 512; a++) begin
+      logic [31:0] want = a == 511 ? held_word(m) : fill_word(a);
+      if (bist_results[a] !== want) begin
+        if (changed < 3)
+          fail($sformatf("macro %0d word %0d reads %h after scan, %h before it", m, a, bist_results[a], want));
+        changed++;
+      end
+    end
+    if (changed > 0)
+      fail($sformatf("macro %0d: %0d words changed in scan", m, changed));
+  end
+  if (errors == 0)
+    $display("cycle %0d: every macro kept its words through scan", cycle_number);
+
+  // Go on with the ports idle, as at the start of a run
+  bist_enable = 1'b0;
+  enable = 1'b0;
+  $display("cycle %0d: functional run after scan", cycle_number);
+  run_candidate_reset();
 endtask

@@ -6,8 +6,8 @@ load_stage eco
 set block [ord::get_db_block]
 
 # Fill the empty sites
-# The kit has no decap cells. The fill cells carry only the Metal1 rails, which lie on the grid's own
-# rails, so the router's result is not disturbed. The placement blockages beside the banks and between
+# Only sg13g2_fill_* cells are placed, as in the tile, and none of the kit's decap cells. The fill cells
+# carry only the Metal1 rails, which lie on the grid's own rails, so the router's result is not disturbed. The placement blockages beside the banks and between
 # the tiles are removed first, because the filler leaves their 230,644 sites empty otherwise.
 foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
