@@ -317,3 +317,38 @@ and its plan was reviewed in the same way (findings 26 to 28).
        tables at its own load, and a pin with less room is traced before the ECO is written.
      - scripts/forced_pin_screen.py on the base (least room 0.425 ns, ``u_sram3`` A_BIST_MEN) and
        the ECO top's timing (runs 33 and 34)
+
+Release 1.6 mends two faults of the plan that the released design carried, and each has its
+failing case and its cover below (findings 29 and 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Link 1 leads link 0 by one cycle and both delays are 41. ``enable`` is taken high at the edge
+       that takes a frame start of link 0, and link 1's frame start of the same crossing was taken
+       one edge earlier, still frozen, with a word from a link out of lock. Link 1's 41st counted
+       boundary comes one cycle before link 0's aligning frame start, so its read pointer lands on
+       the frame begun in the freeze and the first crossing's candidate 0 is wrong.
+     - high
+     - Alignment waits until every link has counted 42 boundaries. The read pointer lies at most 41
+       frames behind the last one, so every frame read after the alignment was begun at or after
+       the first counted boundary.
+     - ``+test=freeze`` (lead link case), ``+test=model_control``
+   * - 30
+     - A reset asserted 2 ns after an edge during BIST clears the BIST mode registers and the guard
+       at once, so BIST_EN falls and ``A_MEN`` of all eight macros rises together, and the next edge
+       sees ``A_MEN`` high in the cycle in which BIST_EN changed. The same reset moves the writers'
+       ``A_ADDR`` and ``A_DIN`` between edges while ``A_MEN`` is high, in functional mode too.
+     - high
+     - ``A_MEN`` is held low by ``reset_n_sync``, the BIST requests clear at the assertion, and the
+       BIST mode registers, the writers' location and framing and the ingress framing bits clear at
+       clock edges, so BIST_EN falls at an edge inside the guard and no address or data pin moves
+       at the assertion. The wrapper's guard assertion checks the pins in reset as well.
+     - ``+test=bist`` (reset in BIST case), the pin assertion in ``tau_sram``

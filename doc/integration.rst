@@ -363,6 +363,14 @@ the tile (1.0%) and the top (2.0%) and keeps none for the chip. The share above 
 the measured drops of run 24 and must be taken again from each release. Release 1.1's Metal5 straps
 lowered the top's drop from the 0.213% and 0.262% of run 21.
 
+Decoupling
+----------
+
+Neither level places decap cells. The tile and the top fill every empty site of their rows with
+``sg13g2_fill_*`` cells, which carry only the Metal1 rails, and the kit's ``sg13g2_decap_4`` and
+``sg13g2_decap_8`` are not used. The block therefore brings no decoupling capacitance beyond that of
+its cells, wires and macros, and the chip's decoupling must cover the block's current (Power).
+
 Power
 -----
 
@@ -525,9 +533,13 @@ record (runs/32_release.rst) gives the worst path of each mode and corner.
 Reset and enable
 ================
 
-``rst_n`` is active low and resets the whole block at once, without a clock. Each block releases it
-through its two-flop synchronizer, just after the second rising edge of ``clk`` after
-``rst_n`` rises (edge R), and its port registers first take their inputs at edge R + 1. No port
+``rst_n`` is active low and resets the block at once, without a clock, except for the registers
+that steer the SRAM pins, which clear at the edges of ``clk`` in reset so that no SRAM address or
+data pin moves at the assertion. After power-up, hold ``rst_n`` low across at least one rising edge
+of ``clk``. Every SRAM enable pin falls at the assertion, and no word is written while the reset
+lasts. Each block releases the reset through its two-flop synchronizer, just after the second
+rising edge of ``clk`` after ``rst_n`` rises (edge R), and its port registers first take their
+inputs at edge R + 1. No port
 accepts a transfer while the block is in reset. ``cand_valid`` is then low, ``bist_read_data`` is
 0 and ``cand_data`` is not reset. The latency of a crossing counts from its link's frame start and
 not from reset. Four blocks that leave reset in different cycles therefore still deliver each
@@ -537,8 +549,8 @@ After reset the pipeline is frozen until ``enable`` is taken high at edge R + 1 
 ``enable`` is taken into ``enable_q`` at each edge. While it is low the pipeline, the read pointers
 and the SRAM reads hold from the next edge on, and the link writers and the configuration keep
 running. Hold ``enable`` low while you load the configuration over link 0. After each rise of
-``enable_q`` the read side aligns once all eight links have counted 41 frame boundaries. No
-candidate leaves for at least 41 crossings (123 cycles), and ``cand_valid`` is low in frozen
+``enable_q`` the read side aligns once all eight links have counted 42 frame boundaries. No
+candidate leaves for at least 42 crossings (126 cycles), and ``cand_valid`` is low in frozen
 cycles. The exact edges are given in the interface description (Enable, Reset) and the
 specification (Freeze and resume).
 
@@ -592,8 +604,10 @@ To shift the chains:
 #. Stop ``clk`` before you lower ``scan_enable`` and ``scan_mode``.
 #. To leave scan, hold ``rst_n`` low, lower ``scan_mode``, give at least two edges of ``clk`` with
    ``rst_n`` still low, then release ``rst_n`` and load the configuration again. The chains leave
-   every control register, the BIST mode registers included, holding pattern bits, and only a reset
-   with ``scan_mode`` low clears them.
+   every control register holding pattern bits. ``rst_n`` clears most of them at once, and the two
+   edges clear the link writers' location and the BIST mode registers. BIST_EN can follow a pattern
+   bit when ``scan_mode`` falls and falls again at the second edge, with every SRAM enable pin low
+   at each edge in reset.
 
 To capture a pattern, keep ``scan_mode`` high between the load and the unload and give one capture
 edge at the 40 ns scan period:
@@ -608,13 +622,13 @@ edge at the 40 ns scan period:
    after it, and unload the chains from edge C + 1 on. Each chain's first ``scan_out`` bit after
    edge C is the captured state of its last flip-flop.
 
-From release 1.5 the SRAM macros are not accessed while ``scan_mode`` is high. Each of their
-A_MEN, B_MEN, A_BIST_MEN, B_BIST_MEN, A_BIST_EN and B_BIST_EN pins is driven by its functional
-signal and not ``scan_mode`` (specification, SRAMs in scan), so shift and capture edges neither
-write nor read an array, and BIST_EN stays low. The words in the macros survive a scan load, the
-capture edge and the unload, and after the reset that ends scan every word is as it was, except
-word 0 of each macro, which ``A_MEN`` writes with a zero word (type 2) at the reset edges and the
-first edge after them, before BIST or the links take over.
+The SRAM macros are not accessed while ``scan_mode`` is high. Each of their A_MEN, B_MEN,
+A_BIST_MEN, B_BIST_MEN, A_BIST_EN and B_BIST_EN pins is driven by its functional signal and not
+``scan_mode`` (specification, SRAMs in scan), so shift and capture edges neither write nor read an
+array, and BIST_EN stays low. The words in the macros survive a scan load, the capture edge and the
+unload, and no word is written during the reset that ends scan. From edge R + 1 the link writers
+write zero words (type 2) again, one a cycle from word 0 of every macro, until BIST or the links take
+over, so enter BIST within a few cycles of the release if you want to read the words back.
 
 Each macro's ``B_DOUT`` holds the last word read before ``scan_mode`` rose. The read capture
 registers beside the macros take that word at a capture edge where their gate is open, so treat
@@ -623,10 +637,6 @@ you do not, and the capture registers loaded from it likewise. Everything else i
 logic of the chains and the ports. Change ``scan_mode`` only as the sequence above gives it: raise
 it with BIST inactive and ``rst_n`` low, and lower it with ``rst_n`` low, because BIST_EN follows
 ``scan_mode`` without the datasheet's guard cycles (interface description, Scan).
-
-In releases 1.3 and 1.4 the enable pins come from scan flops that hold pattern bits, so a shift
-edge can read or write a macro and change BIST_EN without the guard cycles, and their macros must be
-treated as black boxes with unknown outputs, with their contents and the spy window lost in scan.
 
 The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of setup and 50 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
@@ -661,7 +671,7 @@ the ``bist`` mode at the functional period. To use it:
    data.
 #. Lower ``bist_enable`` so that it is taken low at edge X. The last request performed is the one
    taken at edge X - 1. A frame start taken at edge X + 2 or later frames its link again, and
-   candidates return once the read side has aligned, 41 crossings later at the earliest.
+   candidates return once the read side has aligned, 42 crossings later at the earliest.
 
 To read link l's buffer in crossing order, read its pointer p_l and take f = p_l / 3 (integer
 division). Frame (f - j) mod 170, at word addresses 3 x frame to 3 x frame + 2, holds the link's

@@ -267,7 +267,10 @@ spent outside the tile.
      - Scan chain outputs
 
 The tile zeroes the Et of every word on ``row_data`` whose type is not 0. Its latency from
-``row_data`` to ``seed_data`` is given in the specification (Pipeline and latency).
+``row_data`` to ``seed_data`` is given in the specification (Pipeline and latency). Rows come as
+whole crossings, rows 0, 1 and 2 with ``row_valid`` high in consecutive enabled cycles, as the top
+always sends them. For any other sequence (a row 0 or 1 not followed by the next row in the next
+enabled cycle, or rows out of order) ``seed_valid`` and ``seed_data`` are undefined.
 
 
 Cycle timing
@@ -294,7 +297,8 @@ port latency in the specification (Pipeline and latency). ``cand_valid`` is high
 after that edge and low again after the next edge, so it is high in at most one cycle of every
 three. It is low in every cycle in which ``enable_q`` is low and while the block is in reset.
 ``cand_data`` changes only at the output edge of a crossing, when its unfilled slots become 0, and
-holds in between. It is not reset.
+holds in between. At the output edge of a crossing that a freeze, an unframing or BIST entry drops,
+``cand_data`` may change while every valid is low. It is not reset.
 
 Enable
 ------
@@ -356,7 +360,7 @@ before the capture edge and stay low until the edge has passed.
 The shift edge after the capture edge unloads the captured state. ``scan_mode`` stays high from the
 first shift edge to the last.
 
-From release 1.5 no SRAM is accessed while ``scan_mode`` is high, and the words in the macros
+No SRAM is accessed while ``scan_mode`` is high, and the words in the macros
 survive shift and capture (specification, SRAMs in scan). With BIST active and ``scan_enable`` low,
 a BIST read taken at edge n in scan still loads ``bist_read_data`` at edge n + 3, with the word that
 the selected macro's ``B_DOUT`` holds, which is the last word read from it before scan.
@@ -365,17 +369,21 @@ as follows:
 
 - Raise ``scan_mode`` while BIST is inactive. If ``bist_enable`` was last taken low at edge X,
   raise it after edge X + 1, when BIST_EN has fallen.
-- Lower ``scan_mode`` while ``rst_n`` is low, and release ``rst_n`` after it. The last pattern
-  leaves the BIST port in any state, and the reset clears it before BIST_EN and the MEN pins follow
-  it again. The release then takes the synchronizer's two edges (see Reset).
+- Lower ``scan_mode`` while ``rst_n`` is low, give at least two edges of ``clk`` with ``rst_n``
+  still low, and release ``rst_n`` after them. The last pattern leaves the BIST mode registers in
+  any state, so BIST_EN can rise when ``scan_mode`` falls. Every MEN pin stays low while the reset
+  lasts, and the second edge clears ``bist_mode``, so BIST_EN falls again with the MEN pins low at
+  that edge and the next. The release then takes the synchronizer's two edges (see Reset).
 
 
 Reset
 =====
 
-``rst_n`` asserts the reset of the whole block at once, without a clock. The release and the first
-edge at which a port takes a value (edge R + 1) are given in the specification (Reset). The table
-lists what you see at each port while the block is in reset.
+``rst_n`` asserts the reset at once, without a clock, except in the registers that steer the SRAM
+pins, which clear at the edges of ``clk`` in reset (specification, Reset). After power-up, hold
+``rst_n`` low across at least one rising edge of ``clk``. The release and the first edge at which a
+port takes a value (edge R + 1) are given in the specification (Reset). The table lists what you see
+at each port and at the SRAM pins while the block is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +392,18 @@ lists what you see at each port while the block is in reset.
    * - Port
      - In reset
    * - ``link_*``
-     - Nothing is taken or written, and every link is unframed with its next location at (0, 0)
+     - Nothing is taken or written. From the first edge in reset every link is unframed with its
+       next location at (0, 0)
    * - ``enable``
      - ``enable_q`` is low and the pipeline is frozen until ``enable`` is taken high at edge R + 1
        or later
    * - ``bist_*``
-     - Requests are ignored, BIST is inactive and ``bist_read_data`` is 0. A read in flight is
-       cancelled, even by a reset pulse shorter than a cycle with ``scan_mode`` high
+     - Requests are ignored and ``bist_read_data`` is 0. A read in flight is cancelled, even by a
+       reset pulse shorter than a cycle with ``scan_mode`` high. BIST ends as when ``bist_enable``
+       falls, with BIST_EN falling at the second edge in reset
+   * - SRAM pins
+     - Every MEN pin is low from the assertion, so no word is written. The address and data pins
+       change only at clock edges, never at the assertion
    * - ``cand_valid``
      - Low
    * - ``cand_data``
@@ -499,9 +512,10 @@ Shared addresses and resources
    * - Configuration write while ``enable`` is high
      - Takes effect at once and can change crossings in flight. Each register acts on the rows
        that reach its stage after the write (K0 to K5 at the cross-multiplies, thresholds and
-       selects at the node compares, leaves at the leaf sum, the minimum score in the collector), so
-       one crossing can see parts of both configurations. A delay acts only at the next alignment.
-       To avoid mixed crossings, write while ``enable`` is low.
+       selects at the node compares, leaves at the leaf sum, the minimum score at the sort's first
+       stage, edge 14 + r of the pipeline table), so one crossing can see parts of both
+       configurations. A delay acts only at the next alignment. To avoid mixed crossings, write
+       while ``enable`` is low.
    * - Two configuration writes to one register
      - The later write wins.
    * - Write to an unmapped address or to target 2 or 3

@@ -251,8 +251,9 @@ For each crossing the four qualifying seeds of highest score are placed in slots
 holding the best. Equal scores go to the lower seed index first. The candidates leave in the cycle
 after the crossing's last merge. In that cycle ``cand_valid[k]`` is high for each filled slot k,
 and an unfilled slot carries ``cand_data`` 0. In every other cycle ``cand_valid`` is low and
-``cand_data`` keeps its value. A crossing is output only when its row 2 was valid, because rows
-are read whole.
+``cand_data`` keeps its value, except at the output edge of a crossing that a freeze, an unframing
+or BIST entry drops, where ``cand_data`` may change while every valid is low. A crossing is output
+only when its row 2 was valid, because rows are read whole.
 
 
 Candidate output registers
@@ -343,12 +344,14 @@ as current data after a valid gap or a misplaced frame start.
 Boundary count
 --------------
 
-Each link counts the frame boundaries since it was framed, from 0 to 41 with saturation. The count
+Each link counts the frame boundaries since it was framed, from 0 to 42 with saturation. The count
 is 0 at the framing start and goes up by one at each later frame start on a boundary. It is held
 at 0 while the link is unframed, while ``enable_q`` is low and while BIST is active. After every
-rise of ``enable_q``, every BIST exit and every unframing, 41 further crossings must therefore
-pass on every link before the read side can align, and every frame it then reads was written after
-the interruption.
+rise of ``enable_q``, every BIST exit and every unframing, 42 further boundaries must therefore
+pass on every link before the read side can align. The read pointer lies at most 41 frames behind
+the link's last boundary, so the oldest frame it can read begins at the first boundary counted,
+whatever the phase of the link against link 0, and every frame read after the alignment was
+written after the interruption.
 
 
 Alignment
@@ -360,7 +363,8 @@ which all of the following hold:
 - link 0's registered frame start is on a boundary of its framed link,
 - ``enable_q`` is high,
 - BIST is not active,
-- the boundary count of every link had reached 41 before this cycle.
+- no link unframes in this cycle,
+- the boundary count of every link had reached 42 before this cycle.
 
 In that cycle the read pointer of link l is loaded with 3((F_l - D_l) mod 170). F_l is link l's
 current frame, the frame whose word 0 was written most recently or is written in this cycle, so a
@@ -372,8 +376,9 @@ the link latencies and the delays, not on the cycle in which alignment happened.
 ``aligned`` is cleared by reset, by BIST entry, by any link unframing and in any cycle with
 ``enable_q`` low. While it is clear, ``row_valid`` is low and alignment is armed again. Rows that
 are in flight when alignment is cleared are discarded. The collector drops every seed that reaches
-it before the first row read after the new alignment. No candidate computed before the
-interruption leaves the block.
+it before the first row read after the new alignment. A crossing whose output edge is the edge that
+clears alignment leaves with every valid low. No candidate computed before the interruption leaves
+the block.
 
 
 Freeze and resume
@@ -387,7 +392,7 @@ link writers, the configuration decoder and the configuration registers keep run
 
 The control block holds ``enable`` low while a link is out of lock or while configuration reloads. A
 freeze clears ``aligned`` and the boundary counts. When you raise ``enable`` again, the read side
-aligns once every link has counted 41 new boundaries, and no candidate leaves for at least 41
+aligns once every link has counted 42 new boundaries, and no candidate leaves for at least 42
 crossings after the resume. Delays written during the reload take effect at this alignment.
 ``cand_valid`` is low in every frozen cycle, and the latency from link ingress to candidate is the
 same after every freeze.
@@ -405,7 +410,8 @@ drives ``A_BIST_EN`` and ``B_BIST_EN`` of every macro (held low in scan, see SRA
 ``bist_mode`` or ``bist_mode`` differs from ``bist_mode_d``, which is the cycle before and the cycle
 after each change of BIST_EN. Every MEN pin (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``)
 is low while the guard is high, as the macro datasheet requires. BIST is active while
-``bist_enable_q`` or ``bist_mode`` is high.
+``bist_enable_q`` or ``bist_mode`` is high. A reset ends BIST through the same three registers
+(see Reset), so the guard also surrounds a fall of BIST_EN that a reset causes.
 
 At BIST entry (the rise of ``bist_enable_q``) functional writes stop and the write locations hold,
 every link is unframed and alignment is cleared. Each link's write pointer, the address
@@ -433,7 +439,24 @@ synchronizer ``tau_reset_sync`` releases it synchronously as ``reset_n_sync``, w
 top's control state and drives the ``rst_n`` port of every tile. In scan mode the synchronizer is
 bypassed and its output follows ``rst_n``.
 
-A reset clears only control state. Datapath registers and the SRAM contents are kept.
+A reset clears only control state, and datapath registers are kept. Most control registers clear
+at the assertion of ``reset_n_sync``. The registers that steer the macro pins clear at rising edges
+of ``clk`` instead, so that no address or data pin of a macro moves at the assertion. The link
+writers' location and framing and the ingress valid and frame bits clear at the first edge in
+reset. ``bist_enable_q`` clears at the first edge, ``bist_mode`` at the second and ``bist_mode_d``
+at the third, even when the reset has been released by then. Because a release always follows at
+least two edges in reset, these registers are clean at the release whenever ``rst_n`` was low
+across at least one rising edge of ``clk``, which you must give after power-up.
+
+No SRAM word is written while ``reset_n_sync`` is low. ``A_MEN`` of every macro is held low by
+``reset_n_sync``, and the BIST write and read requests clear at the assertion, so every MEN pin
+falls with the reset. A reset during BIST ends it as a fall of ``bist_enable`` does. BIST_EN falls
+at the second edge in reset, and every MEN pin is low at that edge and the next. A reset asserted
+within a macro's setup or hold time of an edge can leave undefined the word that port A writes at
+that edge (at the location its link writer holds then) or the word of a BIST write performed at
+that edge. No other word changes while the reset lasts. From edge R + 1 the unframed link writers
+write a zero word a cycle again, starting at word 0 of every macro, so the SRAM contents are kept
+only until the writers reach them or BIST is entered.
 
 .. list-table:: State after reset
    :header-rows: 1
@@ -442,13 +465,15 @@ A reset clears only control state. Datapath registers and the SRAM contents are 
    * - Unit
      - State
    * - Link writers
-     - Unframed, location (169, 2), boundary counts 0, ingress valid and frame bits 0
+     - Unframed, location (169, 2), boundary counts 0, ingress valid and frame bits 0 (from the
+       first edge in reset)
    * - Read side
      - ``aligned`` clear, ``row_valid`` low
    * - Enable
      - ``enable_q`` low, pipeline frozen
    * - BIST port
-     - ``bist_enable_q``, ``bist_mode``, ``bist_mode_d`` and the read data register cleared
+     - Requests and the read data register cleared, ``bist_enable_q``, ``bist_mode`` and
+       ``bist_mode_d`` cleared at the first, second and third edge
    * - Configuration
      - Registers at their reset values, write bus idle
    * - Tiles and collector
@@ -458,7 +483,7 @@ No port accepts a transfer while the logic behind it is in reset. The synchroniz
 just after the second rising edge of ``clk`` after ``rst_n`` rises (edge R). The port registers
 first take their inputs at edge R + 1. A value presented in the cycle before edge R + 1 is therefore
 the first access accepted after reset. Old SRAM words are never read as data, because alignment
-waits for 41 crossings of new frames on every link.
+waits for 42 boundaries of new frames on every link.
 
 
 Reset tree
@@ -804,9 +829,8 @@ opens every gate during shift.
 SRAMs in scan
 -------------
 
-From release 1.5 the SRAMs are not accessed while ``scan_mode`` is high. Each enable pin of every
-macro is driven by its own signal and not ``scan_mode``, so all of them are low in shift and in
-capture.
+The SRAMs are not accessed while ``scan_mode`` is high. Each enable pin of every macro is driven by
+its own signal and not ``scan_mode``, so all of them are low in shift and in capture.
 
 .. list-table:: SRAM enable pins
    :header-rows: 1
@@ -815,7 +839,7 @@ capture.
    * - Pin
      - Driven by
    * - ``A_MEN``
-     - ``write_allowed`` and not ``scan_mode``
+     - ``write_allowed`` and ``reset_n_sync`` and not ``scan_mode``
    * - ``B_MEN``
      - ``read_enable`` of the read side and not ``scan_mode``
    * - ``A_BIST_MEN``
@@ -839,12 +863,7 @@ treat as unknown every ``B_DOUT`` whose last word read before scan it does not k
 power-up is all of them, and the capture registers that a capture edge loads from it. Every other
 flip-flop captures logic of the chains and the ports.
 
-rtl/ stays the release 1.4 source of the base layout, so the change lives in eco/scan_quiet.patch,
-which ``make eco-rtl`` applies to copies of rtl/ and tb/ under build/eco together with
-eco/scan_quiet_tb.patch, and ``make eco-synth`` synthesizes the patched copy. The layout makes the
-same change as a metal-only ECO on the release 1.4 top, with the nor2b gates of each macro group
-(see Spare cells), each with the pin's signal on B_N and ``scan_mode`` on A. The testbench run
-``scan_quiet`` fills every word through BIST, drives links, freezes, BIST requests and cycles with
+The testbench run ``scan_quiet`` fills every word through BIST, drives links, freezes, BIST requests and cycles with
 ``scan_enable`` high and low in scan, and checks the held words through BIST reads in scan and every
 word of the array after the reset that ends scan. The rules for raising and lowering ``scan_mode``
 are given in the interface description (Scan).
