@@ -212,46 +212,6 @@ views:
 	$(call view_step,lef_check,VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit -threads 1 flow/views/read_lef.tcl)
 	@awk '{ total += $$2 } END { printf "views: every step done in %d s, times in $(VIEWS_DIR)/times.txt\n", total }' $(VIEWS_DIR)/times.txt
 
-# ECO copies of the RTL and the bench
-# rtl/ and tb/ stay the sources of the release 1.4 base, so the ECO's changes are patches applied to
-# copies under build/eco. A hunk that applies only at an offset or with fuzz fails the copy, since the
-# patch was then written against other sources.
-ECO_RTL_PATCH := eco/scan_quiet.patch
-ECO_TB_PATCH := eco/scan_quiet_tb.patch
-ECO_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(BLOCK_RTL))
-
-define eco_copy
-	rm -rf build/eco/$(1)
-	cp -r $(1) build/eco/$(1)
-	@if ! patch -d build/eco -p1 -F0 --forward --batch --no-backup-if-mismatch < $(2) > build/eco/$(1).patch.txt \
-	    || grep -q "^Hunk" build/eco/$(1).patch.txt; then \
-	    cat build/eco/$(1).patch.txt; rm -rf build/eco/$(1); echo "$(2) does not apply cleanly to $(1)/"; exit 1; \
-	fi; \
-	cat build/eco/$(1).patch.txt
-endef
-
-build/eco/rtl.hash: FORCE
-	$(call content_hash,$(ECO_RTL_PATCH) $(sort $(wildcard rtl/*)))
-
-build/eco/rtl/tau_block.sv: build/eco/rtl.hash
-	$(call eco_copy,rtl,$(ECO_RTL_PATCH))
-
-build/eco/tb.hash: FORCE
-	$(call content_hash,$(ECO_TB_PATCH) $(sort $(wildcard tb/*)))
-
-build/eco/tb/tau_block_tb.sv: build/eco/tb.hash
-	$(call eco_copy,tb,$(ECO_TB_PATCH))
-
-build/eco/tau_block.hash: FORCE build/eco/rtl/tau_block.sv
-	$(call content_hash,flow/synth.tcl $(ECO_RTL))
-
-build/eco/tau_block.v: build/eco/tau_block.hash
-	RTL_DIR=build/eco/rtl SYNTH_OUT=build/eco LEVEL=tau_block yosys -c flow/synth.tcl -q -l build/eco/tau_block.log
-
-.PHONY: eco-rtl eco-synth
-eco-rtl: build/eco/rtl/tau_block.sv build/eco/tb/tau_block_tb.sv
-eco-synth: build/eco/tau_block.v
-
 # Continuous integration: the tile through placement, whose checks fail the run
 ci-flow: tile-place
 
@@ -260,13 +220,12 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-coverage ci-mutants ci-eco-bench ci-eco-coverage ci-forcing-mutants ci-early \
-        ci-floorplan-check ci-spares
+.PHONY: ci ci-model ci-bench ci-forcing-mutants ci-coverage ci-mutants ci-early ci-floorplan-check ci-spares
 
 # CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
 ci:
-	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-coverage ci-mutants ci-eco-bench ci-eco-coverage ci-forcing-mutants \
-	    ci-flow ci-early ci-floorplan-check ci-spares
+	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-forcing-mutants ci-coverage ci-mutants ci-flow ci-early \
+	    ci-floorplan-check ci-spares
 	@echo "ci: every step passed"
 
 ci-model:
@@ -276,23 +235,16 @@ ci-bench:
 	$(SIGNOFF) signoff/tau_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) signoff/tau_block.toml --only lock,design,bench --out $(CI_OUT)/block_bench
 
+# The scan_quiet run must fail on each forcing mutant, built as the block's bench was
+ci-forcing-mutants: ci-bench
+	python3 tests/scan/forcing_mutants.py --bench $(CI_OUT)/block_bench/bench --rtl rtl \
+	    --work $(CI_OUT)/forcing_mutants --jobs $(THREADS)
+
 ci-coverage:
 	$(SIGNOFF) signoff/tau_block.toml --only coverage --out $(CI_OUT)/block_coverage
 
 ci-mutants:
 	$(SIGNOFF) signoff/tau_block.toml --only mutants --out $(CI_OUT)/block_mutants
-
-# The ECO's bench and coverage on the patched copies
-ci-eco-bench: eco-rtl
-	$(SIGNOFF) signoff/tau_block_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_bench
-
-ci-eco-coverage: eco-rtl
-	$(SIGNOFF) signoff/tau_block_eco.toml --only coverage --out $(CI_OUT)/eco_coverage
-
-# The scan_quiet run must fail on each forcing mutant, built as the ECO's bench was
-ci-forcing-mutants: ci-eco-bench
-	python3 tests/eco/forcing_mutants.py --bench $(CI_OUT)/eco_bench/bench --rtl build/eco/rtl \
-	    --work $(CI_OUT)/forcing_mutants --jobs $(THREADS)
 
 ci-early: tile-place tile-abstract synth-block
 	$(SIGNOFF) signoff/tau_tile.toml --early build/tau_tile/place.odb --out $(CI_OUT)/tile_early
@@ -321,7 +273,6 @@ clean-block:
 FORCE:
 
 include signoff.mk
-include eco.mk
 
 # Equivalence proofs of mutants that no bench case at the ports can catch, outside CI
 .PHONY: prove

@@ -66,37 +66,6 @@ spare-distance:
 	SPARE_DB=build/tau_tile/final.odb SPARE_OUT=$(OWN_CHECKS)/spare_distance_tau_tile.csv \
 	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_distance.tcl
 
-# Check the spares of a metal-only fix on the top
-# The fix's final database is checked against the inventory of the base's placement and the fix's list
-# of used spares, and copies with one more spare connected or with a changed list must fail the check.
-ECO_BLOCK ?= build/tau_block_eco
-ECO_BASE ?= build/tau_block
-
-.PHONY: eco-spare-check
-eco-spare-check:
-	@mkdir -p $(OWN_CHECKS); \
-	for file in $(ECO_BLOCK)/final.odb $(ECO_BLOCK)/used_spares.txt $(ECO_BASE)/place.odb; do \
-	    test -f $$file || { echo "eco-spare-check: missing $$file"; exit 1; }; \
-	done; \
-	failed=""; \
-	SPARE_DB=$(ECO_BASE)/place.odb SPARE_LEVEL=tau_block SPARE_OUT=$(OWN_CHECKS)/spares_tau_block_eco_reference.csv \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl 2>&1 \
-	    | tee $(OWN_CHECKS)/spare_inventory_tau_block_eco_reference.log \
-	    || { echo "eco-spare-check: failed: inventory of $(ECO_BASE)/place.odb"; exit 1; }; \
-	SPARE_DB=$(ECO_BLOCK)/final.odb SPARE_LEVEL=tau_block SPARE_USED=$(ECO_BLOCK)/used_spares.txt \
-	    SPARE_REFERENCE=$(OWN_CHECKS)/spares_tau_block_eco_reference.csv \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl 2>&1 \
-	    | tee $(OWN_CHECKS)/check_spares_tau_block_eco.log || failed="$$failed check_spares"; \
-	SPARE_DB=$(ECO_BLOCK)/final.odb SPARE_LEVEL=tau_block SPARE_USED=$(ECO_BLOCK)/used_spares.txt \
-	    SPARE_OUT=$(OWN_CHECKS)/spares_tau_block_eco.csv \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl 2>&1 \
-	    | tee $(OWN_CHECKS)/spare_inventory_tau_block_eco.log || failed="$$failed inventory"; \
-	WORK=$(OWN_CHECKS)/used_spares_tau_block_eco tests/spares/used_spares.sh $(ECO_BLOCK)/final.odb tau_block \
-	    $(ECO_BLOCK)/used_spares.txt $(ECO_BASE)/place.odb 2>&1 | tee $(OWN_CHECKS)/used_spares_tau_block_eco.log \
-	    || failed="$$failed used_spares"; \
-	if [ -n "$$failed" ]; then echo "eco-spare-check: failed:$$failed"; exit 1; fi; \
-	echo "eco-spare-check: exactly the listed spares of $(ECO_BLOCK) are connected, and the rest are in place, tied and unloaded"
-
 # Compare the timing views with the layouts that they stand for
 # The tile's abstract is timed against the tile's sign-off parasitics, and what its one clock-to-output
 # table leaves on the other side is judged against the top's sign-off slack. The block's hand-off views
@@ -116,10 +85,9 @@ view-check:
 	echo "view-check: both levels' views meet their layouts"
 
 # Shift the top's chains with the SRAMs filled and read the SRAMs back through BIST
-# The negative run must fail on the top netlist with one forcing gate made an or2 and on the unforced
-# base netlist.
-SCAN_RUN_NETLIST ?= build/tau_block_eco/final.v
-SCAN_RUN_BASE ?= build/tau_block/final.v
+# The negative run must fail on two doctored copies of the same netlist, one with a macro's A_MEN
+# and one with a macro's B_BIST_EN no longer forced in scan.
+SCAN_RUN_NETLIST ?= build/tau_block/final.v
 SCAN_RUN_TILE ?= build/tau_tile/final.v
 
 .PHONY: scan-run scan-run-negative
@@ -127,19 +95,15 @@ scan-run:
 	$(PYTHON) scripts/scan_run.py $(SCAN_RUN_NETLIST) --tile-netlist $(SCAN_RUN_TILE) --work build/scan_run
 
 scan-run-negative:
-	$(PYTHON) tests/scan/scan_run_negative.py $(SCAN_RUN_NETLIST) --base $(SCAN_RUN_BASE) \
-	    --tile-netlist $(SCAN_RUN_TILE) --work build/scan_run_negative
+	$(PYTHON) tests/scan/scan_run_negative.py $(SCAN_RUN_NETLIST) --tile-netlist $(SCAN_RUN_TILE) \
+	    --work build/scan_run_negative
 
-# Rebuild every level, apply the ECO, run every sign-off step, write the hand-off views, and fail at the end
-# if any failed
+# Rebuild both levels, run every sign-off step, write the hand-off views, and fail at the end if any failed
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a layout that changed.
 # A sign-off verdict other than PASS counts as a failure here, since only PASS signs a level off.
 # The tile's sign-off runs beside the block's build, since the block only reads the tile's views and GDS.
-# A block that does not build stops the run there. The base top's sign-off then runs beside the ECO,
-# which starts from the base top's final database, and the ECO top's sign-off follows the ECO. The worst
-# paths of every sign-off run are excerpted at the end.
-ECO_SIGNOFF_THREADS ?= 6
-
+# A block that does not build stops the run there. The scan run and its negative runs go side by side,
+# three simulations in all, and the worst paths of both sign-off runs are excerpted at the end.
 signoff:
 	$(MAKE) tile-final tile-abstract
 	@mkdir -p $(OWN_CHECKS); \
@@ -152,15 +116,9 @@ signoff:
 	cat $(OWN_CHECKS)/signoff_tau_tile.log; \
 	tail -n 1 $(OWN_CHECKS)/signoff_tau_tile.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_tile"; \
 	case "$$failed" in *block-final*) echo "signoff: failed:$$failed"; exit 1;; esac; \
-	echo "signoff: tau_block in the background while the ECO is applied and signed off on $(ECO_SIGNOFF_THREADS) threads"; \
-	( signoff run signoff/tau_block.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/tau_block \
-	    > $(OWN_CHECKS)/signoff_tau_block.log 2>&1 ) & block_job=$$!; \
-	if $(MAKE) THREADS=$(ECO_SIGNOFF_THREADS) eco-synth eco-rtl eco-final; then \
-	    $(MAKE) THREADS=$(ECO_SIGNOFF_THREADS) eco-signoff || failed="$$failed signoff:tau_block_eco"; \
-	else \
-	    failed="$$failed eco-final"; \
-	fi; \
-	wait $$block_job; \
+	echo "signoff: tau_block on $(THREADS) threads"; \
+	signoff run signoff/tau_block.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/tau_block \
+	    > $(OWN_CHECKS)/signoff_tau_block.log 2>&1; \
 	cat $(OWN_CHECKS)/signoff_tau_block.log; \
 	tail -n 1 $(OWN_CHECKS)/signoff_tau_block.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff:tau_block"; \
 	$(MAKE) views || failed="$$failed views"; \
@@ -169,14 +127,10 @@ signoff:
 	$(PYTHON) scripts/scan_shift.py tau_block build/tau_block/final.v --tile-netlist build/tau_tile/final.v \
 	    --work $(OWN_CHECKS)/scan_tau_block || failed="$$failed scan:tau_block"; \
 	scripts/xcheck.sh rtl $(OWN_CHECKS)/xcheck || failed="$$failed xcheck"; \
-	case "$$failed" in *eco-final*) ;; *) \
-	    echo "signoff: the scan runs in the background while the ECO top's views and checks run"; \
-	    ( $(MAKE) -j2 scan-run scan-run-negative > $(OWN_CHECKS)/scan_run.log 2>&1 ) & scan_job=$$!; \
-	    $(MAKE) eco-views || failed="$$failed eco-views"; \
-	    $(MAKE) eco-checks || failed="$$failed eco-checks"; \
-	    wait $$scan_job || failed="$$failed scan-run"; \
-	    cat $(OWN_CHECKS)/scan_run.log;; \
-	esac; \
+	( $(MAKE) scan-run > $(OWN_CHECKS)/scan_run.log 2>&1 ) & scan_job=$$!; \
+	$(MAKE) scan-run-negative 2>&1 | tee $(OWN_CHECKS)/scan_run_negative.log || failed="$$failed scan-run-negative"; \
+	wait $$scan_job || failed="$$failed scan-run"; \
+	cat $(OWN_CHECKS)/scan_run.log; \
 	$(MAKE) path-excerpts || failed="$$failed path-excerpts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level passed sign-off and every own check passed"
@@ -192,11 +146,8 @@ path-excerpts:
 	    --output $(PATH_EXCERPTS)/paths_tau_tile.txt
 	$(PYTHON) scripts/path_excerpts.py $(BLOCK_SIGNOFF) --name tau_block --run $(RUN) --modes func,shift,bist,capture \
 	    --output $(PATH_EXCERPTS)/paths_tau_block.txt
-	$(PYTHON) scripts/path_excerpts.py $(ECO_SIGNOFF) --name tau_block_eco --run $(RUN) --modes func,shift,bist,capture \
-	    --output $(PATH_EXCERPTS)/paths_tau_block_eco.txt
 
 # Judge the released levels under the release bars, on the databases of the last make signoff
-# The released top is the ECO top.
 release-checks:
 	signoff run signoff/tau_tile.toml --release -j $(THREADS) --out build/release/tau_tile
-	signoff run signoff/tau_block_eco.toml --release -j $(THREADS) --out build/release/tau_block_eco
+	signoff run signoff/tau_block.toml --release -j $(THREADS) --out build/release/tau_block

@@ -16,9 +16,15 @@ CHAINS = 16
 MACROS = 8
 ENABLE_PINS = ["A_MEN", "B_MEN", "A_BIST_EN", "B_BIST_EN", "A_BIST_MEN", "B_BIST_MEN"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
-VERDICT = re.compile(r"^SCAN RUN (PASS|FAIL): (\d+) MEN pin-edges high, (\d+) BIST_EN pin-edges changed, "
-                     r"(\d+) words lost in scan, (\d+) of (\d+) words read back wrong, (\d+) pattern words wrong, "
-                     r"(\d+) scan_out bits wrong, (\d+) unknown writes \((\d+) scan clocks, (\d+) pin-edge checks\)$")
+VERDICT = re.compile(r"^SCAN RUN (?P<verdict>PASS|FAIL): (?P<men_high>\d+) MEN pin-edges high, "
+                     r"(?P<bist_en_changed>\d+) BIST_EN pin-edges changed, (?P<lost>\d+) words lost in scan, "
+                     r"(?P<read_wrong>\d+) of (?P<read_words>\d+) words read back wrong, "
+                     r"(?P<pattern_wrong>\d+) pattern words wrong, (?P<scan_out_wrong>\d+) scan_out bits wrong, "
+                     r"(?P<unknown_writes>\d+) unknown writes, (?P<exit_wrong>\d+) exit writes wrong, "
+                     r"(?P<reset_faults>\d+) reset pin faults, (?P<guard_faults>\d+) guard faults "
+                     r"\((?P<scan_clocks>\d+) scan clocks, (?P<pin_checks>\d+) pin-edge checks\)$")
+FAULTS = ("men_high", "bist_en_changed", "lost", "read_wrong", "pattern_wrong", "scan_out_wrong", "unknown_writes",
+          "exit_wrong", "reset_faults", "guard_faults")
 
 
 def fail(message):
@@ -39,7 +45,7 @@ def output_drivers(module):
 def main():
     parser = argparse.ArgumentParser(description="Shift every scan chain of the top with the SRAMs filled, "
                                                  "and check that the SRAM contents survive")
-    parser.add_argument("netlist", nargs="?", default="build/tau_block_eco/final.v")
+    parser.add_argument("netlist", nargs="?", default="build/tau_block/final.v")
     parser.add_argument("--tile-netlist", default="build/tau_tile/final.v")
     parser.add_argument("--work", default="build/scan_run")
     parser.add_argument("--seed", type=int, default=1)
@@ -162,10 +168,10 @@ def main():
     match = VERDICT.match(verdicts[0])
     if match is None:
         fail(f"cannot read the verdict line of {log_path}")
-    if match.group(1) != "PASS" or any(int(match.group(group)) for group in (2, 3, 4, 5, 7, 8, 9)):
+    if match["verdict"] != "PASS" or any(int(match[fault]) for fault in FAULTS):
         fail(f"scan run on {arguments.netlist}")
-    print(f"scan_run: PASS {arguments.netlist}, {match.group(6)} words read back, "
-          f"{match.group(11)} pin-edge checks in {match.group(10)} scan clocks", flush=True)
+    print(f"scan_run: PASS {arguments.netlist}, {match['read_words']} words read back, "
+          f"{match['pin_checks']} pin-edge checks in {match['scan_clocks']} scan clocks", flush=True)
 
 
 if __name__ == "__main__":

@@ -262,7 +262,8 @@ def mutate(netlist, mutant):
     # The driver and the net name keep the original value, as in the
     # mutants of the sign-off draw, and so do the checkers. A location
     # limits the change to the readers whose source is that line, a cell
-    # name to the pins of that cell.
+    # name to the pins of that cell and the gates that feed that cell alone,
+    # such as the scan_mode term in front of an SRAM pin.
     spec, _, place = mutant.partition("@")
     net, index, change = spec.rsplit(":", 2)
     if change not in ("invert", "0", "1", "noreset"):
@@ -286,13 +287,30 @@ def mutate(netlist, mutant):
                 return f"{net}[{index}] never reset"
         raise Undecided(f"{net}[{index}] is not a one-bit register with a reset")
 
+    # Find the gates that feed the named cell alone
+    private = set()
+    if place in netlist.cells:
+        loads = {}
+        for cell_name, cell in netlist.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    for b in bits:
+                        loads.setdefault(b, set()).add(cell_name)
+        ports = {b for port in netlist.module["ports"].values() for b in port["bits"]}
+        for cell_name, cell in netlist.cells.items():
+            outputs = [b for port, bits in cell["connections"].items()
+                       if cell["port_directions"].get(port) == "output" for b in bits]
+            if (cell_name != place and cell["type"].startswith("$") and cell["type"] not in FLOPS and outputs
+                    and all(loads.get(b) == {place} and b not in ports for b in outputs)):
+                private.add(cell_name)
+
     # Change what the chosen readers see
     value = netlist.bit() if change == "invert" else change
     readers = 0
     for cell_name, cell in netlist.cells.items():
         if "proof_checker" in cell["attributes"]:
             continue
-        if place and not (cell_name == place or
+        if place and not (cell_name == place or cell_name in private or
                           cell["attributes"].get("src", "").split("/")[-1].startswith(place + ".")):
             continue
         for port, bits in cell["connections"].items():

@@ -47,10 +47,11 @@ module enable_reset #(
       index_seen[2*stage +: 2] = tag_valid[stage] ? tag_index[8 - stage] : 2'd0;
 
   // Require an idle pipeline until the tiles settle
+  // framed is cleared at a clock edge in reset, so it is required clear only once the reset has ended.
   always_comb begin
     broken = 1'b0;
     for (int link = 0; link < 8; link++) begin
-      if (!running && (framed[link] || count[6*link +: 6] != 6'd0))
+      if (!running && (reset_n && framed[link] || count[6*link +: 6] != 6'd0))
         broken = 1'b1;
       if (!settled && count[6*link +: 6] > enabled_cycles)
         broken = 1'b1;

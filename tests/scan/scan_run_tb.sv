@@ -12,6 +12,15 @@ module scan_run_tb;
   localparam int  TRAFFIC_FRAMES = 173;
   localparam real SCAN_PERIOD = 40.0;
   localparam int  REPORT_LIMIT = 8;
+  localparam logic [31:0] ZERO_WORD = 32'h8000_0000;
+
+  // Leave scan with rst_n low for three edges
+  // The synchronizer holds the reset for two edges more, and the writers then write EXIT_WORDS zero
+  // words from word 0 before BIST takes over, the first at exit edge FIRST_EXIT_WRITE.
+  localparam int  EXIT_RESET_EDGES = 3;
+  localparam int  SYNC_EDGES = 2;
+  localparam int  EXIT_WORDS = 4;
+  localparam int  FIRST_EXIT_WRITE = EXIT_RESET_EDGES + SYNC_EDGES + 1;
 
   // Run the functional phases at 10 ns rather than 8.3167 ns
   // The cells carry no delays apart from the flop outputs, so only the order of events matters.
@@ -145,8 +154,18 @@ module scan_run_tb;
   int          lost = 0;
   int          untracked = 0;
   int          exit_writes [MACROS];
+  int          exit_right [MACROS];
   int          exit_first [MACROS];
   int          exit_last [MACROS];
+  int          exit_wrong = 0;
+  int          exit_clocks = 0;
+  int          reset_faults = 0;
+  int          guard_faults = 0;
+  int          men_pin_high [MACROS][4];
+  int          bist_en_pin_changed [MACROS][2];
+  logic [MACROS-1:0] last_a_bist_en;
+  logic [MACROS-1:0] last_b_bist_en;
+  logic [3:0]  last_men [MACROS];
   int          rewritten = 0;
   int          read_words = 0;
   int          read_wrong = 0;
@@ -192,17 +211,24 @@ module scan_run_tb;
 
   // Track the writes of port A at the macro pins
   // Writes are tracked outside scan until BIST takes over for the readback, so that a write in scan
-  // shows up as a lost word and a write during the readback as a wrong one.
+  // shows up as a lost word and a write during the readback as a wrong one. After scan each write
+  // must be the zero word of its exit edge, with none while the reset or its synchronizer holds.
   for (genvar m = 0; m < MACROS; m++) begin : g_track
     logic        enabled;
     logic [8:0]  address;
     logic [31:0] data;
+    int          exit_edge = 0;
+    int          word;
+    string       wanted;
 
     always @(posedge a_clk[m])
       if (tracking) begin
         enabled = a_bist_en[m] ? a_bist_men[m] && a_bist_wen[m] : a_men[m] && a_wen[m];
         address = a_bist_en[m] ? a_bist_addr[9*m +: 9] : a_addr[9*m +: 9];
         data = a_bist_en[m] ? a_bist_din[32*m +: 32] : a_din[32*m +: 32];
+        if (after_scan)
+          exit_edge++;
+        word = exit_edge - FIRST_EXIT_WRITE;
         if (enabled === 1'b1 && !$isunknown(address)) begin
           expected[m][address] = data;
           if (after_scan) begin
@@ -210,8 +236,18 @@ module scan_run_tb;
             exit_first[m] = exit_writes[m] == 1 || address < exit_first[m] ? address : exit_first[m];
             exit_last[m] = exit_writes[m] == 1 || address > exit_last[m] ? address : exit_last[m];
             if (m == 0 && exit_writes[m] <= REPORT_LIMIT)
-              $display("scan_run_tb: u_sram0 write %0d after scan_mode fell, clock %0d: word %0d <= %h",
-                       exit_writes[m], clocks, address, data);
+              $display("scan_run_tb: u_sram0 write %0d after scan_mode fell, exit edge %0d: word %0d <= %h",
+                       exit_writes[m], exit_edge, address, data);
+            if (word >= 0 && word < EXIT_WORDS && address == word && data === ZERO_WORD)
+              exit_right[m]++;
+            else begin
+              exit_wrong++;
+              wanted = "no write";
+              if (word >= 0 && word < EXIT_WORDS)
+                wanted = $sformatf("word %0d <= %h", word, ZERO_WORD);
+              report(exit_wrong, $sformatf("u_sram%0d: word %0d <= %h at exit edge %0d, expected %s",
+                                           m, address, data, exit_edge, wanted));
+            end
           end
         end
         else if (enabled !== 1'b0) begin
@@ -241,20 +277,67 @@ module scan_run_tb;
         for (int pin = 0; pin < 4; pin++)
           if (men[pin] !== 1'b0) begin
             men_high++;
+            men_pin_high[m][pin]++;
             report(men_high, $sformatf("u_sram%0d: %s is %b at scan clock %0d",
                                        m, men_name(pin), men[pin], scan_clocks));
           end
         if (a_bist_en[m] !== a_bist_en_reference[m]) begin
           bist_en_changed++;
+          bist_en_pin_changed[m][0]++;
           report(bist_en_changed, $sformatf("u_sram%0d: A_BIST_EN is %b at scan clock %0d, was %b at scan entry",
                                             m, a_bist_en[m], scan_clocks, a_bist_en_reference[m]));
         end
         if (b_bist_en[m] !== b_bist_en_reference[m]) begin
           bist_en_changed++;
+          bist_en_pin_changed[m][1]++;
           report(bist_en_changed, $sformatf("u_sram%0d: B_BIST_EN is %b at scan clock %0d, was %b at scan entry",
                                             m, b_bist_en[m], scan_clocks, b_bist_en_reference[m]));
         end
         pin_checks += 6;
+      end
+    end
+
+  // Check the pins while the reset holds after scan
+  // Every MEN pin must be low until the synchronizer releases the reset, and BIST_EN must be low
+  // once the second edge in reset has cleared bist_mode.
+  always @(posedge clk)
+    if (after_scan && tracking) begin
+      exit_clocks++;
+      for (int m = 0; m < MACROS; m++) begin
+        logic [3:0] men;
+        men = {b_bist_men[m], a_bist_men[m], b_men[m], a_men[m]};
+        if (exit_clocks < FIRST_EXIT_WRITE && men !== 4'b0000) begin
+          reset_faults++;
+          report(reset_faults, $sformatf("u_sram%0d: MEN pins %b at exit edge %0d, in reset",
+                                         m, men, exit_clocks));
+        end
+        if (exit_clocks > 2 && exit_clocks < FIRST_EXIT_WRITE && {a_bist_en[m], b_bist_en[m]} !== 2'b00) begin
+          reset_faults++;
+          report(reset_faults, $sformatf("u_sram%0d: A_BIST_EN %b, B_BIST_EN %b at exit edge %0d, in reset",
+                                         m, a_bist_en[m], b_bist_en[m], exit_clocks));
+        end
+      end
+    end
+
+  // Check the guard cycles around every BIST_EN change outside scan
+  // Every MEN pin must be low at the edge that last sees the old BIST_EN and at the first edge that
+  // sees the new one. The edge before the first one after scan is taken as the moment scan_mode fell.
+  always @(posedge clk)
+    if (!scan_mode) begin
+      for (int m = 0; m < MACROS; m++) begin
+        logic [3:0] men;
+        men = {b_bist_men[m], a_bist_men[m], b_men[m], a_men[m]};
+        if (!$isunknown({a_bist_en[m], b_bist_en[m], last_a_bist_en[m], last_b_bist_en[m]})
+            && {a_bist_en[m], b_bist_en[m]} != {last_a_bist_en[m], last_b_bist_en[m]}
+            && (men !== 4'b0000 || last_men[m] !== 4'b0000)) begin
+          guard_faults++;
+          report(guard_faults, $sformatf("u_sram%0d: BIST_EN %b%b after %b%b at clock %0d, MEN pins %b before, %b after",
+                                         m, a_bist_en[m], b_bist_en[m], last_a_bist_en[m], last_b_bist_en[m],
+                                         clocks, last_men[m], men));
+        end
+        last_a_bist_en[m] = a_bist_en[m];
+        last_b_bist_en[m] = b_bist_en[m];
+        last_men[m] = men;
       end
     end
 
@@ -296,6 +379,13 @@ module scan_run_tb;
   // Compare the arrays when scan_mode falls
   always @(negedge scan_mode) begin
     in_scan = 1'b0;
+    for (int m = 0; m < MACROS; m++)
+      if (men_pin_high[m][0] + men_pin_high[m][1] + men_pin_high[m][2] + men_pin_high[m][3]
+          + bist_en_pin_changed[m][0] + bist_en_pin_changed[m][1] > 0)
+        $display({"scan_run_tb: u_sram%0d in scan: A_MEN %0d, B_MEN %0d, A_BIST_MEN %0d, B_BIST_MEN %0d pin-edges high, ",
+                  "A_BIST_EN %0d, B_BIST_EN %0d pin-edges changed"},
+                 m, men_pin_high[m][0], men_pin_high[m][1], men_pin_high[m][2], men_pin_high[m][3],
+                 bist_en_pin_changed[m][0], bist_en_pin_changed[m][1]);
     for (int m = 0; m < MACROS; m++) begin
       int wrong;
       wrong = 0;
@@ -317,6 +407,14 @@ module scan_run_tb;
     $display("scan_run_tb: %0d scan clocks, %0d pin-edge checks", scan_clocks, pin_checks);
     after_scan = 1'b1;
     tracking = 1'b1;
+
+    // Take the pins as scan_mode left them as the edge before the first one after scan
+    #1;
+    last_a_bist_en = a_bist_en;
+    last_b_bist_en = b_bist_en;
+    for (int m = 0; m < MACROS; m++)
+      last_men[m] = {b_bist_men[m], a_bist_men[m], b_men[m], a_men[m]};
+    $display("scan_run_tb: A_BIST_EN %b and B_BIST_EN %b when scan_mode fell", a_bist_en, b_bist_en);
   end
 
   // Shift one pass through every chain, checking the bits that come out whole
@@ -326,6 +424,10 @@ module scan_run_tb;
         applied[pass][k][edge_number] = $random(seed) & 1;
         scan_in[k] = applied[pass][k][edge_number];
       end
+
+      // Let the first bit reach the chains before a stopped clock starts, since its edge comes at once
+      if (!running)
+        #(period / 4);
       running = 1'b1;
       next_edge();
       for (int k = 0; k < CHAINS; k++) begin
@@ -360,8 +462,14 @@ module scan_run_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    for (int m = 0; m < MACROS; m++)
+    for (int m = 0; m < MACROS; m++) begin
       exit_writes[m] = 0;
+      exit_right[m] = 0;
+      for (int pin = 0; pin < 4; pin++)
+        men_pin_high[m][pin] = 0;
+      for (int pin = 0; pin < 2; pin++)
+        bist_en_pin_changed[m][pin] = 0;
+    end
     $display("scan_run_tb: seed %0d", seed);
 
     // Reset in the functional mode
@@ -440,11 +548,16 @@ module scan_run_tb;
     #20;
     period = FUNCTIONAL_PERIOD;
     running = 1'b1;
-    repeat (3) next_edge();
+    repeat (EXIT_RESET_EDGES) next_edge();
     rst_n = 1'b1;
 
-    // Enter BIST, tracking the writes until BIST_EN rises
+    // Let the writers write their zero words, then enter BIST
+    // bist_enable is sampled at the edge after it is set, and the writers stop at that edge.
+    repeat (SYNC_EDGES + EXIT_WORDS - 1) next_edge();
+    $display("scan_run_tb: bist_enable rises after exit edge %0d", exit_clocks);
     bist_enable = 1'b1;
+
+    // Track the writes until BIST_EN rises
     for (int wait_clocks = 0; wait_clocks < 8 && (a_bist_en !== '1 || b_bist_en !== '1); wait_clocks++)
       next_edge();
     tracking = 1'b0;
@@ -458,9 +571,16 @@ module scan_run_tb;
       if (exit_writes[m] > 0)
         $display("scan_run_tb: u_sram%0d: %0d writes after scan_mode fell, to words %0d to %0d",
                  m, exit_writes[m], exit_first[m], exit_last[m]);
+      if (exit_right[m] != EXIT_WORDS) begin
+        exit_wrong += EXIT_WORDS - exit_right[m];
+        $display("scan_run_tb: u_sram%0d: %0d of the %0d zero words after scan written at their edges",
+                 m, exit_right[m], EXIT_WORDS);
+      end
     end
-    $display("scan_run_tb: BIST_EN rose at clock %0d, %0d words rewritten after scan, %0d unknown writes",
-             clocks, rewritten, untracked);
+    $display("scan_run_tb: BIST_EN rose at exit edge %0d, %0d words rewritten after scan, %0d exit writes wrong",
+             exit_clocks, rewritten, exit_wrong);
+    $display("scan_run_tb: %0d unknown writes, %0d reset pin faults, %0d guard faults", untracked, reset_faults,
+             guard_faults);
 
     // Read every word back through the BIST port
     // A read taken at one edge shows on bist_read_data after the third edge from it.
@@ -491,14 +611,16 @@ module scan_run_tb;
 
     // Give the verdict
     passed = men_high == 0 && bist_en_changed == 0 && lost == 0 && read_wrong == 0 && pattern_wrong == 0
-             && scan_out_wrong == 0 && untracked == 0 && read_words == MACROS * WORDS
-             && scan_clocks == 2 * SHIFT_EDGES + 1;
+             && scan_out_wrong == 0 && untracked == 0 && exit_wrong == 0 && reset_faults == 0 && guard_faults == 0
+             && read_words == MACROS * WORDS && scan_clocks == 2 * SHIFT_EDGES + 1;
     verdict = $sformatf("%0d MEN pin-edges high, %0d BIST_EN pin-edges changed, %0d words lost in scan, ",
                         men_high, bist_en_changed, lost);
     verdict = {verdict, $sformatf("%0d of %0d words read back wrong, %0d pattern words wrong, ",
                                   read_wrong, read_words, pattern_wrong)};
-    verdict = {verdict, $sformatf("%0d scan_out bits wrong, %0d unknown writes (%0d scan clocks, %0d pin-edge checks)",
-                                  scan_out_wrong, untracked, scan_clocks, pin_checks)};
+    verdict = {verdict, $sformatf("%0d scan_out bits wrong, %0d unknown writes, %0d exit writes wrong, ",
+                                  scan_out_wrong, untracked, exit_wrong)};
+    verdict = {verdict, $sformatf("%0d reset pin faults, %0d guard faults (%0d scan clocks, %0d pin-edge checks)",
+                                  reset_faults, guard_faults, scan_clocks, pin_checks)};
     $display("SCAN RUN %s: %s", passed ? "PASS" : "FAIL", verdict);
     $finish;
   end

@@ -29,7 +29,7 @@ forced-pin-screen:
 # Sign the ECO top off
 eco-signoff:
 	@mkdir -p $(OWN_CHECKS)
-	signoff run signoff/tau_block_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF) 2>&1 \
+	signoff run eco/tau_block_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF) 2>&1 \
 	    | tee $(OWN_CHECKS)/signoff_tau_block_eco.log
 	@tail -n 1 $(OWN_CHECKS)/signoff_tau_block_eco.log | grep -q "SIGNOFF PASS"
 
@@ -85,6 +85,36 @@ eco-checks:
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every script passed"
 
+# Check the spares of a metal-only fix on the top
+# The fix's final database is checked against the inventory of the base's placement and the fix's list
+# of used spares, and copies with one more spare connected or with a changed list must fail the check.
+ECO_BASE ?= build/tau_block
+
+.PHONY: eco-spare-check
+eco-spare-check:
+	@mkdir -p $(OWN_CHECKS); \
+	for file in $(ECO_BLOCK)/final.odb $(ECO_BLOCK)/used_spares.txt $(ECO_BASE)/place.odb; do \
+	    test -f $$file || { echo "eco-spare-check: missing $$file"; exit 1; }; \
+	done; \
+	failed=""; \
+	SPARE_DB=$(ECO_BASE)/place.odb SPARE_LEVEL=tau_block SPARE_OUT=$(OWN_CHECKS)/spares_tau_block_eco_reference.csv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl 2>&1 \
+	    | tee $(OWN_CHECKS)/spare_inventory_tau_block_eco_reference.log \
+	    || { echo "eco-spare-check: failed: inventory of $(ECO_BASE)/place.odb"; exit 1; }; \
+	SPARE_DB=$(ECO_BLOCK)/final.odb SPARE_LEVEL=tau_block SPARE_USED=$(ECO_BLOCK)/used_spares.txt \
+	    SPARE_REFERENCE=$(OWN_CHECKS)/spares_tau_block_eco_reference.csv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl 2>&1 \
+	    | tee $(OWN_CHECKS)/check_spares_tau_block_eco.log || failed="$$failed check_spares"; \
+	SPARE_DB=$(ECO_BLOCK)/final.odb SPARE_LEVEL=tau_block SPARE_USED=$(ECO_BLOCK)/used_spares.txt \
+	    SPARE_OUT=$(OWN_CHECKS)/spares_tau_block_eco.csv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_inventory.tcl 2>&1 \
+	    | tee $(OWN_CHECKS)/spare_inventory_tau_block_eco.log || failed="$$failed inventory"; \
+	WORK=$(OWN_CHECKS)/used_spares_tau_block_eco tests/spares/used_spares.sh $(ECO_BLOCK)/final.odb tau_block \
+	    $(ECO_BLOCK)/used_spares.txt $(ECO_BASE)/place.odb 2>&1 | tee $(OWN_CHECKS)/used_spares_tau_block_eco.log \
+	    || failed="$$failed used_spares"; \
+	if [ -n "$$failed" ]; then echo "eco-spare-check: failed:$$failed"; exit 1; fi; \
+	echo "eco-spare-check: exactly the listed spares of $(ECO_BLOCK) are connected, and the rest are in place, tied and unloaded"
+
 # Judge the ECO top under the release bars, on the database of the last make signoff
 eco-release-checks:
-	signoff run signoff/tau_block_eco.toml --release -j $(THREADS) --out build/release/tau_block_eco
+	signoff run eco/tau_block_eco.toml --release -j $(THREADS) --out build/release/tau_block_eco

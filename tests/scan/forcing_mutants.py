@@ -16,7 +16,8 @@ RUN_SECONDS = 300
 
 # Name, file, text, replacement (every occurrence is replaced)
 MUTANTS = [
-    ("bare_a_men", "tau_sram.sv", ".A_MEN       (write_enable && !scan_mode)", ".A_MEN       (write_enable)"),
+    ("bare_a_men", "tau_sram.sv", ".A_MEN       (write_enable && rst_n && !scan_mode)",
+     ".A_MEN       (write_enable && rst_n)"),
     ("or_forcing", "tau_sram.sv", "&& !scan_mode)", "|| scan_mode)"),
 ]
 
@@ -61,9 +62,9 @@ def run_logged(command, folder, log_path, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description="Expect the scan_quiet run to fail on each forcing mutant")
-    parser.add_argument("--bench", default="build/ci/eco_bench/bench",
-                        help="bench folder of a sign-off run of signoff/tau_block_eco.toml")
-    parser.add_argument("--rtl", default="build/eco/rtl")
+    parser.add_argument("--bench", default="build/ci/block_bench/bench",
+                        help="bench folder of a sign-off run of signoff/tau_block.toml")
+    parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--work", default=f"build/ci/{NAME}")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--mutant", nargs=4, action="append", metavar=("NAME", "FILE", "TEXT", "REPLACEMENT"),
@@ -89,8 +90,8 @@ def main():
 
     # Require the run to pass on the unchanged RTL
     if not passed(read(os.path.join(bench, f"run.{RUN}.log")).splitlines()):
-        fail(f"{RUN} does not pass on the patched RTL, see {bench}/run.{RUN}.log")
-    print(f"{NAME}: {RUN} passed on the patched RTL in the sign-off run", flush=True)
+        fail(f"{RUN} does not pass on the RTL, see {bench}/run.{RUN}.log")
+    print(f"{NAME}: {RUN} passed on the RTL in the sign-off run", flush=True)
 
     caught = []
     for name, file_name, text, replacement in mutants:
@@ -112,7 +113,7 @@ def main():
         print(f"{NAME}: {name}: '{text}' -> '{replacement}' at {count} places of {file_name}", flush=True)
 
         # Build the bench with the sign-off's options on the mutant's copy
-        # Every RTL file and include folder of the patched copy is taken from the mutant's copy instead.
+        # Every RTL file and include folder under the RTL folder is taken from the mutant's copy instead.
         objects = os.path.join(folder, "obj")
         command = []
         moved = 0

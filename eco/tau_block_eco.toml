@@ -1,5 +1,5 @@
 include = "signoff/tau_block.limits.toml"
-design = "designs/tau_block_eco.json"
+design = "eco/tau_block_eco.json"
 
 # The tile's views: the finished tile's by default, a placed tile's with -D tile_views=...
 [vars]

@@ -36,7 +36,8 @@ crash all print `FAILS`. `--mutant NET:BIT:CHANGE` applies another mutant instea
 CHANGE is `invert`, `0` or `1` and NET is a net name of the flattened block. Add `@FILE:LINE`
 (for example `@tau_link_writer.sv:44`) to change the bit only for the cells read from that
 source line, or `@CELL` (for example `@u_sram7.u_macro`) to change it only at the pins of that
-cell. CHANGE `noreset` takes the asynchronous reset off the one-bit register that drives NET.
+cell and in the gates that feed that cell alone, such as the `scan_mode` term in front of an SRAM
+pin. CHANGE `noreset` takes the asynchronous reset off the one-bit register that drives NET.
 
 A run takes about 110 s on one core. It is not part of CI.
 
@@ -246,8 +247,9 @@ outputs are compared in both copies:
 | `settled` | The tiles have settled |
 | `broken` | The invariant below is violated |
 
-In reset and in the first cycle after it, no link is framed, every count is 0 and so is the
-cycle count. Until the tiles settle, the read side is not aligned, no valid of the read side or
+In reset and in the first cycle after it, every count is 0 and so is the cycle count, and no
+link is framed in that first cycle. A link writer clears `framed` at a clock edge in reset, so
+the invariant leaves it free while the reset holds. Until the tiles settle, the read side is not aligned, no valid of the read side or
 the collector is set, `crossing_open` is clear and no link count exceeds the cycle count. The
 induction closes at length 1. Every register except `enable_q` and `tag_index` is compared,
 and those two are compared through `enable_seen` and `index_seen`.
@@ -282,8 +284,10 @@ Two mutants add reads on port B of the link SRAMs:
 
 - mutant 7 of `--seed 2` reads `read_request && access` as `access` (rtl/tau_bist_port.sv,
   line 86), so in BIST mode the selected macro is read in every access cycle,
-- mutant 20 of `--seed 2` ties `B_MEN` of `u_sram7.u_macro` high (rtl/tau_sram.sv, line 34),
-  so that macro is read at every edge of its read clock outside BIST.
+- mutant 20 of `--seed 2` ties `B_MEN` of `u_sram7.u_macro` high (rtl/tau_sram.sv, line 37),
+  so that macro is read at every edge of its read clock outside BIST. `B_MEN` now takes
+  `read_enable` through the `scan_mode` term of line 56, so `@u_sram7.u_macro` changes
+  `read_enable` in that term, which in `func` mode ties the pin high as before.
 
 The data of an extra read is meant to be overwritten by the next real read before any register
 uses it. `sram_read.py` models the read ports exactly enough to check this, and it does not
