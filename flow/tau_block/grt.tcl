@@ -137,6 +137,44 @@ foreach tile [$block getInsts] {
 }
 puts "Closed $blocked open strips of the tiles' outlines to routing"
 
+# Keep Metal4 off the SRAMs
+# The turned macros' Metal4 bars and obstruction stripes run east to west with gaps between them, so
+# the global router counts vertical Metal4 tracks across a bank that the detailed router can only use
+# by shorting a bar. A run that routed the BIST write bus across the south bank this way ended with 107
+# such markers. Metal4 is blocked over each SRAM up to one gcell from its pin edge, as Metal5 is.
+set pin_strip 7.2
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set pin_x 0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pin_count
+    }
+    if {$pin_x / $pin_count - $x1 < $x2 - $pin_x / $pin_count} {
+        incr x1 [ord::microns_to_dbu $pin_strip]
+    } else {
+        incr x2 -[ord::microns_to_dbu $pin_strip]
+    }
+    odb::dbObstruction_create $block $metal4 $x1 [$box yMin] $x2 [$box yMax]
+    incr sram_count
+}
+if {$sram_count != 8} {
+    flow_fail "grt: found $sram_count SRAMs, 8 expected"
+}
+puts "Blocked Metal4 over $sram_count SRAMs"
+
 # Route globally with the detailed router's layer adjustments
 # Metal3 keeps 70% of its tracks here instead of half. The spine carries the row broadcast, the seeds
 # and the configuration bus past the tiles, and with half of Metal3 it overflowed by 1,292, so the
