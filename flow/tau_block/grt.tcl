@@ -229,8 +229,11 @@ detailed_placement
 
 # Route again from the start
 # The incremental router ran on one thread for over 45 minutes after the repair, while a whole
-# global route takes about a minute with few congestion iterations.
-global_route -allow_congestion -congestion_iterations $::route_iterations -verbose \
+# global route takes about a minute with few congestion iterations. This route gives the detailed
+# router its guides, so it gets 50 congestion iterations. With ten, the shared enable gates and repeater
+# nets of the mended RTL kept eight nets straight across an SRAM (210 overflowing gcells), and the
+# detailed router ended on 107 Metal4 shorts over the south bank. Fifty left 2, in about 14 minutes.
+global_route -allow_congestion -congestion_iterations 50 -verbose \
     -congestion_report_file [report_file congestion]
 
 # Protect gates from long wires
