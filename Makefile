@@ -15,7 +15,7 @@ BLOCK_RTL := $(sort $(wildcard rtl/tau_*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all synth-tile synth-block tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-images tile-place-report tile-grt-report tile-abstract \
-        block-floorplan block-place block-cts block-grt block-route block-eco block-final block-place-report ci-flow clean-tile \
+        block-floorplan block-place block-cts block-grt block-route block-eco block-hold block-final block-place-report ci-flow clean-tile \
         clean-block FORCE
 
 all: tile-place
@@ -147,8 +147,10 @@ $(eval $(call stage,tau_block,route,flow/tau_block/route.tcl,\
     $(BLOCK_SETUP) flow/tau_block/route.tcl build/tau_block/grt.hash,build/tau_block/grt.odb,$(THREADS)))
 $(eval $(call stage,tau_block,eco,flow/tau_block/eco.tcl,\
     $(BLOCK_SETUP) flow/tau_block/eco.tcl flow/tau_block/eco_procs.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/route.hash,build/tau_block/route.odb,$(THREADS)))
+$(eval $(call stage,tau_block,hold,flow/tau_block/hold.tcl,\
+    $(BLOCK_SETUP) flow/tau_block/hold.tcl flow/tau_block/eco_procs.tcl flow/tau_block/clock_groups.tcl flow/tau_block/reset_tree.tcl build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
 $(eval $(call stage,tau_block,final,flow/tau_block/final.tcl,\
-    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/eco.hash,build/tau_block/eco.odb,$(THREADS)))
+    $(BLOCK_SETUP) flow/tau_block/final.tcl flow/split_nets.tcl flow/tau_block/gds.py $(TILE_GDS) build/tau_block/hold.hash,build/tau_block/hold.odb,$(THREADS)))
 
 block-floorplan: build/tau_block/floorplan.odb
 block-place: build/tau_block/place.odb
@@ -156,6 +158,7 @@ block-cts: build/tau_block/cts.odb
 block-grt: build/tau_block/grt.odb
 block-route: build/tau_block/route.odb
 block-eco: build/tau_block/eco.odb
+block-hold: build/tau_block/hold.odb
 block-final: build/tau_block/final.odb
 
 block-place-report: build/tau_block/place.odb

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/tau_block/setup.tcl
-load_stage eco
+load_stage hold
 set block [ord::get_db_block]
 
 # Fill the empty sites
@@ -37,7 +37,7 @@ puts "Fill: every one of $sites sites covered"
 
 # Join the wire runs that the extractor splits
 source flow/split_nets.tcl
-repair_split_nets $::build/eco_nominal.spef
+repair_split_nets $::build/hold_nominal.spef
 
 # Write the database, netlist and DEF
 save_stage final
