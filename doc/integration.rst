@@ -10,15 +10,12 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe release 1.5, which is release 1.4's tile and top with one metal-only ECO on
-the top that keeps the SRAMs quiet in scan (Scan). Figures measured on the layout come from run 34
-(runs/34_release.rst) where a table names it, and otherwise from run 32 (runs/32_release.rst),
-whose tile and top run 34 rebuilt byte for byte before the ECO. Release 1.4 laid both levels out
-again on the outlines, pins, pin order, macro places, grid and reset tree plan of release 1.3,
-with the registered candidate port in the RTL (specification, Candidate output registers), shared
-tie cells and spare groups for metal-only fixes (Spare cells). The tile and the ECO top of run 34
-are signed off in all four modes. The items
-that are still open or have little margin are listed at the end.
+These notes describe the main line's release 1.6 design (commit 86f096e): release 1.5's tile and a
+top laid out again from RTL that holds the SRAM forcing in scan and the mended reset and alignment.
+It is signed off at both levels in run 37's working build (runs/37_hold_stage.rst) and is not yet
+released. Figures measured on the layout name their run. Where a table still names run 32 or 34, it
+describes release 1.4's or 1.5's top, and the figure was not measured again on run 37's top. The
+items that are still open or have little margin are listed at the end.
 
 
 Placement
@@ -645,11 +642,12 @@ hand-off reports of that mode, with its case analysis lifted (``scan_enable, unt
 the recovery and removal of ``rst_n``. In runs 21, 24, 26 to 28, and 30 to 32 the scan shift
 testbench drove a walking one and then as many pseudo-random bits as the chain holds through each
 chain of the final netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
-off. From run 34 the scan run (scripts/scan_run.py) fills every macro through the BIST port and the
-links, enters scan by the sequence above, loads a random pattern into every chain, gives a capture
-edge, unloads, leaves scan and reads every word back through the BIST port. It requires every MEN
-pin low and BIST_EN steady at each edge in scan and every word kept, and it fails on release 1.4's
-netlist, in which every macro loses words.
+off. The scan run (scripts/scan_run.py) fills every macro through the BIST port and the links,
+enters scan by the sequence above, loads a random pattern into every chain, gives a capture edge,
+unloads, leaves scan and reads every word back through the BIST port. It requires every MEN pin low
+and BIST_EN steady at each edge in scan, every word kept and the writers' zero words after the exit,
+and it fails on copies of the netlist in which one macro's A_MEN or B_BIST_EN is not forced. It
+passed on the top of run 37 before its hold stage, which changed no pin that it checks.
 
 
 BIST
@@ -851,12 +849,11 @@ buffer ``wire6063``).
 Hand-off views
 ==============
 
-The hand-off set of release 1.5 is the tile's views from ``make views`` and the ECO top's views
-from ``make eco-views`` (build/views_eco, which also holds a copy of the tile's). The GDS and the
-parasitics are those that the sign-off of run 34 read, and the netlists and the SDC of each mode
-are written from the same final databases and constraint files. The set also holds each level's
-spare inventory, with the ECO's used spares marked, a picture of the spare groups and a picture of
-the ECO's nets (tau_block_forcing.png).
+The hand-off set is both levels' views from ``make views`` (build/views). The GDS and the parasitics
+are those that the sign-off read, and the netlists and the SDC of each mode are written from the
+same final databases and constraint files. The set also holds each level's spare inventory and a
+picture of the spare groups. The table below gives the sign-off results of release 1.5's ECO top in
+run 34; run 37's results for the release 1.6 top are in runs/37_hold_stage.rst.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
@@ -937,16 +934,10 @@ the same GDS and RTL, which run 34 gave for the ECO top (SIGNOFF PASS with 31 ch
 Open items
 ==========
 
-The tile and the ECO top of run 34 pass their sign-off in all four modes and under the release
-bars, and every project script passes. The thinnest margins are the ECO top's hold (+0.054 ns at
-fast, ``g_link[7].u_writer.address[6]`` into ``u_sram7``), flat hold at the outputs (+0.017 ns,
-see Hand-off views) and the tile's setup (+0.041 ns). The latest tile port register is clocked 0.384 ns after the mean
-of the top's registers at slow, against the 0.5 ns of the specification. The east tiles
-(``u_tile2`` and ``u_tile5``) share one trunk net for their clock and arrive about 0.18 ns after
-their due time, because no earlier free clock net lies near them.
-
-From release 1.5 the SRAM macros are not accessed in scan and keep their contents, but their
-``B_DOUT`` and the capture registers loaded from it stay unknown to a pattern (Scan). The edges of
-``scan_enable`` are timed only in the hand-off reports, and ``scan_mode`` is a constant in every
-mode, so its change must follow the sequence in Scan. The ECO used 60 spares of the top, and every
-other spare of both levels is free.
+The tile of run 37 is release 1.5's, and its thinnest margin is its setup (+0.041 ns). The top of
+run 37 passes its sign-off in all four modes (runs/37_hold_stage.rst), but its views, flat timing,
+clock insertion and current density were checked only as that record says, and its release run in a
+fresh clone has not been made. The SRAM macros are not accessed in scan and keep their contents,
+but their ``B_DOUT`` and the capture registers loaded from it stay unknown to a pattern (Scan). The
+edges of ``scan_enable`` are timed only in the hand-off reports, and ``scan_mode`` is a constant in
+every mode, so its change must follow the sequence in Scan. Every spare of both levels is free.

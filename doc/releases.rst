@@ -64,6 +64,51 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
 
+Release 1.6 (not yet released)
+==============================
+
+Release 1.6 is the design of commit 86f096e on the main line. It is not released and has no tag:
+its release run, one uninterrupted ``make signoff`` in a fresh clone, has not been made. Run 37
+built it in a working build folder and signed both levels off (runs/37_hold_stage.rst). Run 35 was
+the first layout of its RTL and stopped in detailed routing (runs/35_block_route_overflow.rst), and
+run 36, a release attempt of commit 4131b42, built both levels and failed the top's sign-off on the
+items that the hold stage now mends (runs/36_release_attempt.rst).
+
+What changed
+------------
+
+Release 1.6 mends two faults of the RTL and lays the top out again from its floorplan (design
+review, findings 29 and 30). The tile is release 1.5's, rebuilt from the same files.
+
+- Alignment waits until every link has counted 42 frame boundaries, not 41, so a link whose frame
+  starts lead link 0's never reads a frame begun during a freeze. Candidates return 42 crossings
+  (126 cycles) after a resume, a BIST exit or a reset at the earliest.
+- A reset keeps the SRAM pins still. ``A_MEN`` is held low by ``reset_n_sync``, the BIST requests
+  clear at the assertion, and the BIST mode registers, the writers' location and framing and the
+  ingress framing bits clear at clock edges in reset. BIST_EN therefore falls at an edge inside the
+  guard, and no address or data pin of a macro moves at the assertion. No SRAM word is written in
+  reset (specification, Reset).
+- The SRAM forcing of release 1.5 is part of rtl/ and tb/, so the top is synthesized with it and
+  no ECO is built. Its patches, script, make file and sign-off configuration stay in eco/ and run
+  at bbb2595 (eco/README.md).
+- New bench cases in the ``freeze`` and ``bist`` runs fail on release 1.5's RTL and pass here. The
+  SRAM wrapper's guard check reads the pins and runs in reset, and a new check fails when
+  ``A_ADDR`` or ``A_DIN`` move between clock edges.
+- The top's last global route takes 50 congestion iterations and Metal4 is blocked over the SRAMs
+  (run 35), and a hold stage between the top's ECO and final stages mends the hold, slew and clock
+  arrival misses that the ECO's passes leave (run 37).
+- The scan run runs on the top's own netlist, with negative runs on two copies in which one SRAM
+  pin is no longer forced.
+
+Results
+-------
+
+Run 37 gives SIGNOFF PASS on ``tau_tile`` (29 checks, with the record of run 34) and ``tau_block``
+(30 checks) in every mode, and every own script passes on it. The top has setup +0.120 ns, hold
++0.045 ns at fast, port skew 0.446 ns and clock slew 123.5 ps, flat timing +0.120 ns and +0.032 ns,
+and its latest tile port register 0.436 ns from the mean at slow (runs/37_hold_stage.rst). The
+release bars were not run.
+
 Release 1.5
 ===========
 
@@ -597,42 +642,43 @@ Size and margins
   The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
   cells, and runs 26 to 34 record 22,733 synthesized cells (runs/signoff.csv), which the
   specification ("Measured size") gives.
-- The thinnest margins of release 1.5 (run 34): the tile's setup +0.041 ns at slow, the ECO top's
-  hold +0.054 ns at fast (``g_link[7].u_writer.address[6]`` into ``u_sram7``), flat hold at the
-  outputs +0.017 ns (below), and the latest tile port register 0.384 ns from the top's mean at
-  slow against 0.5 ns. Removal of ``rst_n`` in shift is +0.240 ns at fast. All pass.
+- The thinnest margins of release 1.6 (run 37): the tile's setup +0.041 ns at slow, the top's hold
+  +0.045 ns at fast, flat hold +0.032 ns, the port skew 0.446 ns and the latest tile port register
+  0.436 ns from the top's mean at slow, both against 0.5 ns. All pass.
 - The worst drop of the top lies in the spine, which keeps only its edge pairs of Metal5 straps so
   that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.210% in runs
-  32 and 34, against the 2.0% target.
+  32, 34 and 37, against the 2.0% target.
 
-Release 1.5
+Release 1.6
 -----------
 
-- The ECO's router moved 37 neighbouring nets to make room, among them three clock nets and the
-  reset branch ``reset_branch_0_7_net``, and the ``scan_mode`` tap net ``net353`` was routed again
-  whole, so the spine's wires to ``u_tile0`` and ``u_tile3`` moved as well. The clocks and slack
-  groups pass on the result, and the port register insertion is unchanged (0.384 ns).
-- Three nets needed a spare diode after the first route: the B_N nets of the B_BIST_MEN gates of
-  ``u_sram2`` and ``u_sram3`` and ``net353`` at the reset bypass mux. ``net353`` now has eight pins
-  with the diode, the kit's fanout limit (the sign-off counts diodes as capacitance only).
-- The pin screen's estimate came within 0.07 ns of the measured loss at every pin but
-  ``u_sram5`` A_BIST_MEN (0.32 ns estimated, 0.10 ns lost). The least room after the ECO is
-  +0.473 ns at ``u_sram3`` A_BIST_MEN.
+- The testbench cannot read the macro pins, because the sign-off's design check rejects references
+  into the design under test and the netlist runs have no wrapper. The MEN rule around BIST_EN and
+  the still address and data pins at a reset are checked by the SRAM wrapper's assertions in the RTL
+  runs only, and at gate level by the scan run, which checks the pins around scan alone. The
+  ``bist`` run's reset case tells the mended reset from release 1.5's at the ports only with a pulse
+  inside one cycle and ``bist_enable`` held high, because after a longer reset both write a zero
+  word at word 0 (release 1.5 in reset, release 1.6 at edge R + 1).
+- A reset asserted within a macro's setup or hold time of an edge can leave one word undefined, the
+  one that port A or a BIST write writes at that edge (specification, Reset). ``bist_enable_q``,
+  ``bist_mode`` and ``bist_mode_d`` have no asynchronous reset, so after power-up ``rst_n`` must be
+  low across at least one rising edge of ``clk``.
 - A pattern must treat each macro's ``B_DOUT`` as unknown unless it knows the last read before
-  scan, and the capture registers loaded from it. Changing ``scan_mode`` switches BIST_EN without
-  the datasheet's guard cycles, so the integration notes' sequence must be kept.
-- The scan run uses one seed and idle functional inputs at the capture edge, checks the macro
-  pins at clock edges only, and compares ``scan_out`` only on the top's four chains. The bench's
-  forcing mutants that drop ``scan_mode`` from a BIST pin alone change nothing at the ports and are
-  caught only by the wrapper's pin assertion.
-- ``scan_quiet`` took the place of ``candidate_reset`` in the ECO bench's list of twelve runs, the
-  most that the sign-off accepts. It ends by running the ``candidate_reset`` case after a reset with
-  ``scan_mode`` low.
-- The kit's antenna deck made stricter (``signoff help closing``) flags on release 1.4's top, and
-  so on both tops of run 34, the input gate of ``row_data[169]`` in ``u_tile3`` at a cumulative ratio
-  of 253.1, above the 220 that may stand, and five more gates at 205.0 to 219.9. The ECO adds one,
-  the B_N input of ``spare_6_a_bist_men`` at 200.7 (runs/34_release.rst). OpenROAD's check does not
-  see gates inside the tile, and no fix was made. The drc group's extra rules were not run.
+  scan, and the capture registers loaded from it. BIST_EN can follow a pattern bit when
+  ``scan_mode`` falls, with every MEN pin low, until the second edge in reset clears it.
+- The scan run uses one seed and idle functional inputs at the capture edge, checks the macro pins
+  at clock edges only, and compares ``scan_out`` only on the top's four chains. The bench's forcing
+  mutants that drop ``scan_mode`` from a BIST pin alone change nothing at the ports and are caught
+  only by the wrapper's pin assertion.
+- ``scan_quiet`` takes the place of ``candidate_reset`` in the bench's list of twelve runs, the most
+  that the sign-off accepts, and ends by running the ``candidate_reset`` case.
+- The kit's antenna deck made stricter (``signoff help closing``) ran on the top's GDS of run 37
+  before the hold stage, which changed none of the nets it names, and not on the final GDS. Its
+  report flags two gates at x 1,337 um, y 900 to 903 um, at the pin edge of ``u_tile0`` and so
+  inside the tile, with a cumulative ratio of 239.5 on Metal1 and Metal2 (above the 220 that may
+  stand), and two at x 813 to 816 um, y 777 um, in the bank channel, at 22.2. The findings were not
+  traced to their nets, and no fix was made. Release 1.5's ``row_data[169]`` gate of ``u_tile3``
+  (253.1) is not among them.
 
 Release 1.4
 -----------
@@ -650,16 +696,15 @@ Release 1.4
   timing refers outputs to a register of ``u_tile1`` that is clocked 0.083 ns after the top's own
   reference register at fast. The top's ECO repairs output hold 0.05 ns stricter than its
   constraints, which covers most of that difference.
-- The metal-only trial of release 1.4 checked the frozen, routing and antenna groups only, on runs
-  29, 31 and 32. Release 1.5's ECO replaced it.
 - After the ties were shared, the top's placement stage once took every tied pin for an
   unconstrained endpoint. The stage check now propagates the constants again first. The cause
   inside the timer was not traced (runs/29_spare_base.rst).
-- tests/proof/ was written for release 1.3's RTL. On the 1.4 RTL ``make prove`` passed (all nine
-  runs proven, 13 minutes on one core), and ``make prove-negative`` shows that the four proofs in
-  ``func`` mode still find a counterexample, for ``final_valid`` read as 1 where the valid registers
-  load. Its former mutant, ``u_collector.output_valid`` stuck at 1, reaches no port since the
-  registered port went into rtl/.
+- tests/proof/ was written for release 1.3's RTL. On release 1.6's RTL every proof of ``make prove``
+  was run on its own and proven; the whole target did not finish within 20 minutes beside the other
+  runs of that day. The ``u_sram7`` mutant's cell now takes in the gates that feed only that cell,
+  because ``B_MEN`` passes the forcing gate, and ``enable_reset`` requires ``framed`` clear once the
+  reset has ended, since it now clears at a clock edge in reset. ``make prove-negative`` still finds
+  its counterexample on ``cand_valid``.
 - Four tile groups of the north row (30, 31, 34 and 35) stand 34 to 117 um from the nearest logic
   cell, in the parts of the core that the placer left nearly empty, as the regular grid puts them
   (integration notes, Spare cells).

@@ -489,7 +489,7 @@ waits for 42 boundaries of new frames on every link.
 Reset tree
 ----------
 
-``reset_n_sync`` reaches 6 tile pins and 433 reset pins of the top's own logic. It is distributed by
+``reset_n_sync`` reaches 6 tile pins and 289 pins of the top's own logic, the reset pins and the gates that clear the writers' and the BIST port's registers at clock edges (run 37). It is distributed by
 a buffer tree that the placement stage builds from the floorplan and the placed loads, and that the
 repair steps leave alone. The tile's timing views are characterized with its inputs driven by a
 ``sg13g2_buf_4`` (the tile's constraints), and the view's recovery and removal of ``rst_n`` are
@@ -962,7 +962,7 @@ floorplan removes (21,850 cells remain), and 1,411 are tie cells, 1,408 of which
 of flip-flops without a reset, because every flip-flop of the kit has one. An earlier count of
 21,819 was taken before the tie cells of the scan ports were counted and is superseded. A tree
 costs about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1 feature
-multiplexers and comparators. The top's own logic synthesizes to 11,683 cells. The tile is
+multiplexers and comparators. The top's own logic synthesizes to 11,985 cells (11,683 before release 1.6). The tile is
 therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to meet
 it. The counts for each value of TREES are kept with the run records.
 

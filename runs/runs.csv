@@ -133,3 +133,10 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 34,2026-12-24,bbb2595,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,SIGNOFF PASS (28 checks); --release PASS (29); same figures as run 32
 34,2026-12-24,bbb2595,tau_block,signoff,0.228,0.000,0.051,,0,7777197,16931,SIGNOFF PASS (30 checks); the base top; final DEF equal to run 32's
 34,2026-12-24,bbb2595,tau_block_eco,signoff,0.248,0.000,0.054,,0,7777197,16931,SIGNOFF PASS (31 checks); --release PASS (32); release 1.5; forcing ECO with 0 cells added or moved and 153 nets rerouted; scan run passes and fails on release 1.4 and on the or2 copy; every own check passes
+35,2026-12-24,71fe8e7,tau_block,grt,-0.64,,-0.08,210,,,,first layout of the mended RTL; ten congestion iterations left eight nets straight across SRAMs
+35,2026-12-24,71fe8e7,tau_block,route,,,,,107,,,96 Metal4 shorts over u_sram6 and u_sram7 after 8 iterations; stopped
+35,2026-12-24,4131b42,tau_block,grt,-0.60,,-0.11,0,,,,same build from cts; last global route with 50 congestion iterations and Metal4 blocked over the SRAMs
+36,2026-12-24,4131b42,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,release attempt in a fresh clone; SIGNOFF PASS (28 checks)
+36,2026-12-24,4131b42,tau_block,signoff,,,-0.004,,,7777197,,release attempt; electrical (two SRAM data pins' slew) and slack (hold -0.004 ns at slow) failed; stopped during drc
+37,2026-12-24,86f096e,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,working build; SIGNOFF PASS (29 checks with the record of run 34)
+37,2026-12-24,86f096e,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,working build with the hold stage; SIGNOFF PASS (30 checks, figures recorded); every own check passes; not a release run

@@ -7,46 +7,47 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![The release 1.5 top (run 34), SRAM banks in the west and six tiles around the spine, with the forcing ECO's scan_mode tap in red, its branch to the macro groups in yellow and the forced pin nets in cyan](runs/images/block_34_forcing.png)
+![The top of run 37, SRAM banks in the west and six tiles around the spine](runs/images/block_37.png)
 
-The current release is 1.5 (tag `v1.5`, design commit bbb2595, run 34). It is release 1.4's routed
-top with one metal-only ECO, and release 1.4's tile. What changed from 1.4:
+The last release is 1.5 (tag `v1.5`, doc/releases.rst). The main line holds release 1.6, commit
+86f096e, which run 37 signed off at both levels in a working build folder. It is not released yet:
+its release run, one uninterrupted `make signoff` in a fresh clone, has not been made. Both levels
+are laid out from the RTL, and the tile is release 1.5's, rebuilt from the same files. What changed
+from 1.5:
 
-- every SRAM's A_MEN, B_MEN, A_BIST_EN, B_BIST_EN, A_BIST_MEN and B_BIST_MEN pin is driven by its
-  signal and not `scan_mode`, so the macros are not accessed in scan and keep their contents
-  (design review, finding 19);
-- the RTL change is eco/scan_quiet.patch, with its bench case in eco/scan_quiet_tb.patch, applied by
-  make to copies of rtl/ and tb/ under build/eco; rtl/ and tb/ stay release 1.4's, the source of
-  the base layout;
-- the layout change is eco/forcing.tcl on a copy of the base top's final database: the 48 spare
-  nor2b gates of the macro groups, nine spare buf_4 and three spare diodes, with only metal and via
-  wiring changed, signed off by signoff/tau_block_eco.toml with a `[frozen]` table on the base;
-- the hand-off views of the top are the ECO top's (build/views_eco), and a gate-level scan run
-  (scripts/scan_run.py) shows the macros quiet and their contents kept through load, capture and
-  unload.
+- the read side aligns once every link has counted 42 frame boundaries, not 41, so a link whose
+  frame starts lead link 0's never reads a frame begun during a freeze (design review, finding 29);
+- a reset keeps the SRAM pins still: every MEN pin falls at the assertion, BIST_EN falls at a clock
+  edge inside the guard, and the writers' address and data pins move only at clock edges, so no
+  word is written in reset (finding 30);
+- the SRAM forcing in scan, release 1.5's metal-only ECO, is part of rtl/ and is synthesized with
+  the top; the ECO's files stay in eco/ and run only at commit bbb2595;
+- the top's last global route takes 50 congestion iterations, and Metal4 is blocked over the SRAMs
+  (runs/35_block_route_overflow.rst), and a hold stage after the top's ECO stage mends the hold, slew
+  and clock arrival misses that the ECO's passes leave (runs/37_hold_stage.rst).
 
-The history of releases 1.0 to 1.5 is in doc/releases.rst. The
+The history of releases 1.0 to 1.6 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
 for placing the block on the chip are in doc/integration.rst, and the design review is
 doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Every figure below comes from run 34, `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh
-clone of commit bbb2595 on an empty build folder, uninterrupted (runs/34_release.rst), unless the
-row names another run. Top figures are those of the ECO top, the released one. Its tile and base
-top repeat every figure of run 32 (release 1.4). Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock
-gates in, unless the row says otherwise. Sign-off figures come from the installed `signoff`
-command. Release 1.4's figures are in runs/32_release.rst.
+Tile figures come from run 34 (release 1.5, runs/34_release.rst), whose tile run 37 rebuilt from the
+same files: the tile's sign-off in run 37 passed with its record check, which holds every main figure
+within 2% of run 34's. Top figures come from run 37, the working build of commit 86f096e
+(runs/37_hold_stage.rst), where the row says so; rows that still name run 34 describe release 1.5's
+top and were not measured again on run 37's top. Timing is at the slow corner (1.08 V, 125 C) with
+5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock gates in, unless the row says
+otherwise. Sign-off figures come from the installed `signoff` command.
 
 | target | specification | result |
 |---|---|---|
-| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS, and PASS under `--release` |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.248 ns, hold +0.054 ns at fast, removal of `rst_n` +0.240 ns at fast in shift; SIGNOFF PASS, and PASS under `--release` (the base top: +0.228 ns, +0.051 ns, SIGNOFF PASS) |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.336 ns in func and bist, 0.391 ns in shift and capture; clock slew 122.7 ps |
+| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS in run 37 (29 checks with the record of run 34), and PASS under `--release` in run 34 |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | run 37: setup +0.120 ns, hold +0.045 ns at fast (+0.080 ns at slow); SIGNOFF PASS with 30 checks, every mode and corner; `--release` not run |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | run 37: port skew 0.446 ns, clock slew 123.5 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
-| Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers |
+| Top DRC, LVS, antennas, routing | no violation | run 37: all pass; 0 router markers |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles (bench workload) |
 | Throughput | at least 6.0 seeds a cycle | 6.0 (bench workload) |
@@ -57,19 +58,19 @@ command. Release 1.4's figures are in runs/32_release.rst.
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
 | Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
-| Cells, top's own logic | about 12,000 | 11,683 synthesized from rtl/ (11,619 from the patched copy); 16,931 routed without fill, with 995 shared ties and 504 spare cells, 60 of them used by the ECO |
+| Cells, top's own logic | about 12,000 | 11,985 synthesized by the project's script (11,971 as the sign-off counts them); 17,333 placed cells in run 37's final top, spares and ties included |
 | Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
-| Metal-only ECO | SRAMs quiet in scan, only metal and vias changed | 48 nor2b gates, 9 buf_4 and 3 diodes of the spares wired; 0 cells added, removed or moved, 153 nets rerouted (at most 160), no marker, no antenna violation; the 48 pins had at least 0.425 ns of room in the screen on the base |
-| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on both final netlists with the spare flops counted apart and release 1.4's chain lengths |
-| SRAMs in scan | not accessed, contents kept (finding 19) | scripts/scan_run.py on the ECO top: 0 of 108,912 pin-edge checks failed, 4,096 words read back right after load, capture and unload; it fails on release 1.4's netlist and on a copy with one nor2b made an or2 |
-| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | default draw: block and tile 100%; second and third draws 86.7% and 96.7% by the bench on release 1.3's RTL, 100% with the survivors proven equivalent (tests/proof/) |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.109%, top 0.210% |
-| DC current density | technology LEF limits | both levels within the limits, worst 37.4% of the limit at the top (scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.248 ns, hold +0.017 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.384 ns at slow, 0.300 ns at typical, 0.242 ns at fast (scripts/clock_insertion.tcl) |
-| Timing views against the layouts | never optimistic | both levels pass within 0.5 ps, and one table holds every candidate output (scripts/compare_views.tcl) |
-| Power, bench workload | none set | tile 26.24 mW, top 264.4 mW with each tile at its own figure |
+| Release 1.5's metal-only ECO | SRAMs quiet in scan, only metal and vias changed | replaced by the forcing in rtl/; its files run at commit bbb2595 (eco/README.md) |
+| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on run 37's final netlists |
+| SRAMs in scan | not accessed, contents kept (finding 19) | scripts/scan_run.py on run 37's top before its hold stage: 0 of 108,912 pin-edge checks failed, 4,096 words read back after load, capture, unload and the reset that ends scan; it fails on copies with u_sram0's A_MEN or u_sram7's B_BIST_EN not forced |
+| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches (run 37); tile 99.4% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | default draw: block 100% (run 37) and tile 100%; tests/proof/ proofs each proven on release 1.6's RTL when run alone |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.109%, top 0.210% (run 37) |
+| DC current density | technology LEF limits | both levels within the limits, worst 36.0% of the limit at the top (run 37, scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | run 37: in all four modes setup +0.120 ns, hold +0.032 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | run 37: 0.436 ns at slow, 0.369 ns at typical, 0.307 ns at fast (scripts/clock_insertion.tcl) |
+| Timing views against the layouts | never optimistic | both levels pass within 0.5 ps on run 37's views, and one table holds every candidate output (scripts/compare_views.tcl) |
+| Power, bench workload | none set | tile 26.24 mW, top 265.0 mW with each tile at its own figure (run 37) |
 
 ## What is closed and what is open
 
@@ -94,28 +95,33 @@ Closed:
   screen before wiring, an equivalence with `scan_mode` free, the used-spare check and the scan
   run (runs/33_forcing_eco.rst and runs/34_release.rst, design review findings 19, 22 and 26 to
   28).
+- Release 1.6: alignment after 42 counted boundaries, a reset that keeps the SRAM pins still, and
+  the forcing in rtl/ with the top laid out again (runs/35_block_route_overflow.rst to
+  runs/37_hold_stage.rst, design review findings 29 and 30), signed off in a working build.
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
-- The global-route stage still places the east tiles' clock pins late (0.22 and 0.39 ns at slow
-  on the route stage's parasitics), and the top's ECO brings them within 0.18 ns by driving both
-  tiles' buffers from one trunk net. No earlier free clock net lies within 700 um of them.
+- Release 1.6 is signed off only in run 37's working build. Its release run, one uninterrupted
+  `make signoff` in a fresh clone of commit 86f096e, and `--release` on both levels have not been
+  made, so no tag is set.
+- The top's thinnest margins in run 37: hold +0.045 ns at fast, flat hold +0.032 ns, port skew
+  0.446 ns and the latest tile port register 0.436 ns from the mean at slow, both against 0.5 ns.
+  The hold stage moved `enable_q`'s clock onto a chain of 19 buffers to get there.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
   reaches. tests/proof/ proves each of them equivalent at the ports from reset, most only with the
-  scan inputs low. On the 1.4 RTL `make prove` passes, and `make prove-negative` shows that the
-  four proofs in `func` mode still find a counterexample for a mutant that reaches `cand_valid`.
-- Flat hold is +0.017 ns at `scan_out[1]`, where the top's own sign-off gives +0.100 ns. Flat
-  timing refers the outputs to the register nearest the whole hierarchy's mean, a register of
-  `u_tile1` clocked 0.083 ns later at fast than the top's own reference (runs/32_release.rst).
+  scan inputs low; on release 1.6's RTL each proof passed when run alone.
 - A pattern must still treat each macro's `B_DOUT` as unknown unless it knows the last read before
   scan, and the read capture registers loaded from it (integration notes, Scan). The scan run used
-  one seed with idle functional inputs at the capture edge.
-- The ECO's router moved 37 neighbouring nets, three clock nets and a reset branch among them, and
-  routed the `scan_mode` tap net (`net353`) again whole, so the spine's wires to two tiles moved too.
-- The kit's antenna deck made stricter flags the input gate of `row_data[169]` in `u_tile3` at a
-  ratio of 253 on release 1.4's top and on the ECO top, above the 220 that may stand; it is not
-  fixed (runs/34_release.rst).
+  one seed with idle functional inputs at the capture edge, and ran on the top before its hold
+  stage.
+- The testbench cannot read the macro pins (the sign-off's design check rejects references into the
+  design), so the MEN rule at a reset and the still address pins are checked by the SRAM wrapper's
+  assertions in RTL runs, and at gate level only around scan by the scan run. A reset within a
+  macro's setup or hold time of an edge can leave the one word written at that edge undefined.
+- The kit's antenna deck made stricter flags two gates at `u_tile0`'s pin edge at a ratio of 239.5
+  in run 37's top before its hold stage, above the 220 that may stand; they were not traced or
+  fixed.
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -126,9 +132,8 @@ then calls it. It runs:
 - the model's self-test;
 - the testbench at both levels (`signoff run --only lock,design,bench`), and coverage and mutants
   at the block;
-- the bench and coverage on the copies patched with the SRAM forcing (signoff/tau_block_eco.toml),
-  and tests/eco/forcing_mutants.py, which needs the `scan_quiet` run to fail with one pin left
-  without `scan_mode` and with the forcing made an or;
+- tests/scan/forcing_mutants.py on the block's bench, which needs the `scan_quiet` run to fail
+  with one SRAM pin left without `scan_mode` and with the forcing made an or;
 - the tile's flow through placement, whose placement stage fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed tile and on the block's netlist;
@@ -152,20 +157,15 @@ On a clean clone of commit 34e1f64 it took 15.4 minutes on 15 cores with an empt
 | `make own-checks`, `make view-check` | the own scripts on the built levels, or the view check alone |
 | `make signoff` | every level rebuilt and signed off, with views, own scripts and path excerpts |
 | `make path-excerpts RUN=N` | the worst setup and hold path of each level, mode and corner under runs/reports/ |
-| `make release-checks` | `signoff run --release` on the tile and the ECO top, on the databases of `make signoff` |
+| `make release-checks` | `signoff run --release` on the tile and the top, on the databases of `make signoff` |
 | `make prove` | the equivalence proofs of surviving mutants in tests/proof/, outside CI |
 | `make spare-check` | the spare inventories of both levels and scripts/check_spares.tcl against the placement's inventory, with doctored copies (part of `make own-checks`) |
-| `make eco-rtl`, `make eco-synth` | the copies of rtl/ and tb/ with eco/scan_quiet.patch and eco/scan_quiet_tb.patch under build/eco, and the patched netlist |
-| `make forced-pin-screen` | the timing screen of the 48 forced SRAM pins on the base top |
-| `make eco-final` | the forcing ECO on a copy of the base top's final database, under build/tau_block_eco |
-| `make eco-signoff`, `make eco-views`, `make eco-checks` | the ECO top's sign-off, its hand-off views under build/views_eco, and the own scripts on it |
-| `make scan-run`, `make scan-run-negative` | the scan run on the ECO top (`SCAN_RUN_NETLIST`), and its negative run on a copy with one forcing gate made an or2 and on release 1.4's top |
+| `make scan-run`, `make scan-run-negative` | the scan run on the top's final netlist (`SCAN_RUN_NETLIST`), and its negative runs on two copies in which one SRAM pin is no longer forced |
 | `make spare-distance` | each tile spare group's distance to the nearest logic cell |
 | `make ci` | the checks above |
 
-`make signoff` rebuilds both levels to GDS, applies the ECO to the base top, runs the `signoff`
-command on the tile, the base top and the ECO top, writes the hand-off views, runs the own scripts
-and the scan runs and excerpts the worst paths. It fails at the end if any step failed,
+`make signoff` rebuilds both levels to GDS, runs the `signoff` command on the tile and the top,
+writes the hand-off views, runs the own scripts and the scan runs and excerpts the worst paths. It fails at the end if any step failed,
 and only SIGNOFF PASS counts. The tile's sign-off runs beside the top's build. These variables change
 it:
 
@@ -173,7 +173,6 @@ it:
 |---|---|
 | `THREADS` | threads of each tool (4 by default, 8 in the release runs) |
 | `TILE_SIGNOFF_THREADS` | threads of the tile's sign-off beside the top's build (6 by default) |
-| `ECO_SIGNOFF_THREADS` | threads of the ECO and its sign-off beside the base top's sign-off (6 by default) |
 | `SIGNOFF_RECORD=--record` | the sign-off runs write their figures to runs/signoff.csv, which the record check of later runs compares with; commit the file after such a run |
 | `ALLOW_ROUTE_MARKERS=1` | keeps a block route that has markers, for a first look; `make signoff` leaves it off, so a route or ECO with markers stops the run |
 | `TILE_FINAL_FROM=route` | finishes the tile from its route stage, without the ECO |
@@ -184,10 +183,8 @@ build/ may be a link to a cache folder, and every result is rebuilt from the com
 
 The hand-off views are GDS, LEF, Liberty at slow, fast and typical, netlists with and without
 supply pins, SPEF at slow and fast, the SDC of each mode and the timing reports. The block's GDS
-holds the tile's and the SRAMs' layouts, not references to them. Release 1.5's top views are
-the ECO top's, which `make eco-views` writes under build/views_eco beside a copy of the tile's.
-Releases 1.2 and 1.3 wrote their top's views from the ECO's layout, with the flow of their own
-commits (doc/releases.rst).
+holds the tile's and the SRAMs' layouts, not references to them. Releases 1.2, 1.3 and 1.5 wrote
+their top's views from an ECO's layout, with the flow of their own commits (doc/releases.rst).
 
 The own scripts stand beside the sign-off:
 
@@ -204,9 +201,7 @@ The own scripts stand beside the sign-off:
 | scripts/current_density.py | the ir check's current files against the technology LEF's DCCURRENTDENSITY |
 | scripts/ir_map.py | draws the ir check's voltage file as a picture |
 | scripts/spare_inventory.tcl, scripts/check_spares.tcl | the spare inventory of a level, and its check: every group present, inputs tied, outputs unloaded, no tie above eight loads, no spare moved, and with a fix's used list exactly the listed spares connected |
-| scripts/forced_pin_screen.py | the forced SRAM pins' slack on the base with the nor2b's cost from the kit's tables |
 | scripts/spare_distance.tcl | each tile spare group's distance to the nearest logic cell |
-| scripts/mark_nets.py | draws chosen routed nets on a picture of the level |
 | scripts/mark_spares.py | frames the spare groups on a picture of the level |
 
 `make own-checks` runs flat timing, clock insertion, the view check, utilization and current
