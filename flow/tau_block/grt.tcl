@@ -138,10 +138,10 @@ foreach tile [$block getInsts] {
 puts "Closed $blocked open strips of the tiles' outlines to routing"
 
 # Keep Metal4 off the SRAMs
-# The turned macros' Metal4 bars and obstruction stripes run east to west with gaps between them, so
-# the global router counts vertical Metal4 tracks across a bank that the detailed router can only use
-# by shorting a bar. A run that routed the BIST write bus across the south bank this way ended with 107
-# such markers. Metal4 is blocked over each SRAM up to one gcell from its pin edge, as Metal5 is.
+# The turned macros' Metal4 bars and obstruction stripes run east to west with gaps between them. The
+# global router already counts no Metal4 there, but the detailed router used the gaps when guides
+# crossed a macro, and a run ended with 107 shorts against the bars. Metal4 is blocked over each SRAM
+# up to one gcell from its pin edge, as Metal5 is.
 set pin_strip 7.2
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 set sram_count 0
