@@ -10,12 +10,11 @@ TopMetal2 is left to you. You place the block whole, join your TopMetal2 grid to
 time your side of the ports against the budgets given here. The ports and their cycle behaviour
 are listed in the interface description, and the function is given in the specification.
 
-These notes describe the main line's release 1.6 design (commit 86f096e): release 1.5's tile and a
+These notes describe release 1.6 (tag ``v1.6``, design commit 1c4b021): release 1.5's tile and a
 top laid out again from RTL that holds the SRAM forcing in scan and the mended reset and alignment.
-It is signed off at both levels in run 37's working build (runs/37_hold_stage.rst) and is not yet
-released. Figures measured on the layout name their run. Where a table still names run 32 or 34, it
-describes release 1.4's or 1.5's top, and the figure was not measured again on run 37's top. The
-items that are still open or have little margin are listed at the end.
+Run 38 built it in a fresh clone and signed both levels off (runs/38_release.rst). Figures measured
+on the layout name their run. The items that are still open or have little margin are listed at
+the end.
 
 
 Placement
@@ -397,13 +396,15 @@ Clock
 ``clk`` is the only clock. It enters on the south edge and runs up the channel between ``u_tile0``
 and ``u_tile1`` to the spine, from where the block's tree reaches its registers, the SRAM channels
 and a ``buf_16`` beside each tile's clock pin. Chains of delay buffers in the spine set each tile's
-arrival, so that the tile's registers straddle the mean of the top's registers. The middle tiles'
-buffers are fed from a chain by the root and drive their pins through three (``u_tile1``) and five
-(``u_tile4``) more ``buf_8``, which the top's ECO adds. Both east tiles' buffers share one trunk net
-east of the collector, because the ECO found every other free clock net near them later than their
-due time (runs/32_release.rst).
+arrival, so that the tile's registers straddle the mean of the top's registers. The global-route
+stage hangs each tile's buffer on the clock or delay-chain net whose arrival comes nearest the tile's
+due time. The top's ECO then puts ``buf_8`` in series ahead of an early tile's pin and drives a late
+tile's buffer from an earlier net. In run 38 it added two buffers for ``u_tile1`` and moved
+``u_tile5``'s buffer, and the pins of ``u_tile2`` and ``u_tile5`` still come about 0.22 ns after
+their due time at slow, because no earlier clock net lies within 700 um of them. The port register
+spread below allows for that.
 
-.. list-table:: Insertion delay from the clk pin (ns, run 32)
+.. list-table:: Insertion delay from the clk pin (ns, run 38)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -411,24 +412,22 @@ due time (runs/32_release.rst).
      - Mean of the top's registers
      - Port registers
    * - slow, 1.08 V, 125 C
-     - 3.392
-     - 3.063 to 3.728
+     - 3.161
+     - 2.795 to 3.529
    * - typical, 1.20 V, 25 C
-     - 2.145
-     - 1.900 to 2.405
+     - 1.997
+     - 1.746 to 2.234
    * - fast, 1.32 V, -40 C
-     - 1.457
-     - 1.264 to 1.664
+     - 1.356
+     - 1.174 to 1.549
 
 The mean covers the top's 2,119 registers, and the last column the 502 registers that take the
-block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the mean arrival,
-which the constraints take at the register nearest it (``u_collector.input_seed_data[39]`` at the
-slow corner, ``g_link[4].u_writer.count[3]`` in run 32).
-The ECO of run 34 moved three clock nets of the top, and its port registers lie at 3.064 to
-3.730 ns at slow, 1.900 to 2.407 ns at typical and 1.264 to 1.665 ns at fast, within 2 ps of the
-table. Your registers on the block's ports must be clocked at that arrival. Bring ``clk`` to the block's
-pin 3.392 ns at slow, 2.145 ns at typical and 1.457 ns at fast ahead of them, and balance at every
-corner.
+block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budgets count from the
+mean arrival, which the constraints take at the register nearest it. The sign-off of run 38 puts
+that register at 3.161 ns at slow, 1.997 ns at typical and 1.356 ns at fast. Your registers on the
+block's ports must be clocked at that arrival. Bring ``clk`` to the block's pin 3.161 ns at slow,
+1.997 ns at typical and 1.356 ns at fast ahead of them, and balance at every corner. These figures
+differ from release 1.5's (3.392 ns at slow), because the top's tree was built again.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
 arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate
@@ -486,7 +485,7 @@ sign-off mode times an edge of ``scan_enable`` or ``scan_mode``. Change ``scan_m
 ``clk`` is stopped. ``scan_enable`` may change between the last shift edge and the capture edge, and
 back after it, within the 40% budget of the other ports (see Scan).
 
-.. list-table:: Worst port slack in func (ns, run 34)
+.. list-table:: Worst port slack in func (ns, run 38)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -494,37 +493,35 @@ back after it, within the 40% budget of the other ports (see Scan).
      - Setup at slow
      - Hold at fast
    * - ``link_*``
-     - 2.267
-     - 0.081
+     - 1.910
+     - 0.064
    * - ``cand_*``
-     - 2.584
-     - 0.326
+     - 2.305
+     - 0.238
    * - ``enable``
-     - 0.801
-     - 0.216
+     - 0.837
+     - 0.421
    * - ``bist_*`` inputs
-     - 2.448
-     - 0.121
+     - 2.935
+     - 0.091
    * - ``bist_read_data``
-     - 3.555
-     - 0.099
+     - 3.758
+     - 0.137
    * - ``scan_in``
-     - 2.433
-     - 0.121
+     - 2.495
+     - 0.045
    * - ``scan_out``
-     - 2.523
-     - 0.100
+     - 2.200
+     - 0.191
 
-The table comes from the hand-off reports of release 1.5's ECO top in run 34, which time the
-final layout with its extracted parasitics one corner at a time. Release 1.4's top differs by at
-most 13 ps (``link_*`` setup 2.280 ns in run 32). The ``enable`` port has the least setup
-slack because its branch reaches the candidate valid registers at the east end of the spine
-(Hand-off views). ``rst_n`` meets its one-period bound in ``func`` with 7.292 ns to spare. The
-``bist`` mode gives the same figures, because the ``bist_*`` inputs already have 2.448 ns of setup
-slack at slow in ``func``. In ``shift`` and ``capture`` every port group has at least 18.408 ns of
-setup slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.240 ns at
-fast. ``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The run
-record (runs/32_release.rst) gives the worst path of each mode and corner.
+The table comes from the hand-off reports of run 38, which time the final layout with its
+extracted parasitics one corner at a time. The ``enable`` port has the least setup slack because
+its branch reaches the candidate valid registers at the east end of the spine (Hand-off views).
+``rst_n`` meets its one-period bound in ``func`` with 7.246 ns to spare. The ``bist`` mode gives
+the same figures. In ``shift`` and ``capture`` every port group has at least 15.473 ns of setup
+slack at slow (``rst_n``), and the removal of ``rst_n`` at the synchronizer has +0.276 ns at fast.
+``capture`` adds no port path that ``func`` and ``shift`` do not already bound. The worst path of
+each mode and corner is in runs/reports/paths_tau_block_38.txt.
 
 
 Reset and enable
@@ -639,15 +636,16 @@ The ``capture`` mode times these paths at slow, typical and fast, with 250 ps of
 hold uncertainty and 5% on-chip variation. The edges of ``scan_enable`` are timed only in the
 hand-off reports of that mode, with its case analysis lifted (``scan_enable, untied``). Setup in
 ``capture`` is loose, and the mode is there for hold at the fast corner on the capture edge and for
-the recovery and removal of ``rst_n``. In runs 21, 24, 26 to 28, and 30 to 32 the scan shift
+the recovery and removal of ``rst_n``. In runs 21, 24, 26 to 28, 30 to 32, 34 and 38 the scan shift
 testbench drove a walking one and then as many pseudo-random bits as the chain holds through each
 chain of the final netlists of both levels, 2,276 edges in all, and all 16 passed. The equivalence proofs hold scan
 off. The scan run (scripts/scan_run.py) fills every macro through the BIST port and the links,
 enters scan by the sequence above, loads a random pattern into every chain, gives a capture edge,
 unloads, leaves scan and reads every word back through the BIST port. It requires every MEN pin low
 and BIST_EN steady at each edge in scan, every word kept and the writers' zero words after the exit,
-and it fails on copies of the netlist in which one macro's A_MEN or B_BIST_EN is not forced. It
-passed on the top of run 37 before its hold stage, which changed no pin that it checks.
+and it fails on copies of the netlist in which one macro's A_MEN or B_BIST_EN is not forced. On the
+final top of run 38 it passed 108,912 pin-edge checks in 2,269 scan clocks and read 4,096 words
+back, and the copies failed with 212 MEN pin-edges high and 1,145 BIST_EN changes.
 
 
 BIST
@@ -734,7 +732,7 @@ In the tile, 36 plain groups stand on a 6 x 6 grid over the core, 142.96 um apar
 in y, so that every cell lies within about 100 um of a group. Group 6r + c is in row r and column c,
 counted from the south-west corner. They take 8,424 um2, 1.1% of the core.
 
-.. list-table:: Spare groups of the top (run 29)
+.. list-table:: Spare groups of the top (run 38)
    :header-rows: 1
    :widths: 15 15 70
 
@@ -759,7 +757,7 @@ counted from the south-west corner. They take 8,424 um2, 1.1% of the core.
      - At the ingress registers of the links, at the west end of the spine
    * - 21
      - plain
-     - At ``enable_q`` and the reset synchronizer, by the south edge (y 30.2 um)
+     - At ``enable_q`` and the reset synchronizer (y 740.9 um)
 
 The spare inventory lists every spare cell of a level with its group, kind, cell, origin in
 microns, orientation and placement status. ``make views`` writes it from the final database as
@@ -776,9 +774,9 @@ load. A fix lists the spares that it used, and with that list (``SPARE_USED``) t
 when exactly those spares are connected and every other one is as placed. The inventory's last
 column, ``used``, marks them. eco/README.md describes how such a fix is made and checked.
 
-Release 1.5's ECO used 60 spares of the top: the six nor2b gates and the buf_4 of every macro group,
-the buf_4 of spine group 9, and the diodes of groups 2, 3 and 21 (doc/spares/tau_block_eco.csv).
-Every tile spare and the other spares of the top are free.
+Every spare of both levels is free in release 1.6. Release 1.5's ECO used 60 spares of its top (the
+six nor2b gates and the buf_4 of every macro group, the buf_4 of spine group 9, and the diodes of
+groups 2, 3 and 21), which doc/spares/tau_block_eco.csv lists for that top.
 
 A tile group serves the logic around it only if logic stands near it. scripts/spare_distance.tcl
 gives each group's distance to the nearest logic cell, edge to edge, ties, fill and diodes left
@@ -852,8 +850,7 @@ Hand-off views
 The hand-off set is both levels' views from ``make views`` (build/views). The GDS and the parasitics
 are those that the sign-off read, and the netlists and the SDC of each mode are written from the
 same final databases and constraint files. The set also holds each level's spare inventory and a
-picture of the spare groups. The table below gives the sign-off results of release 1.5's ECO top in
-run 34; run 37's results for the release 1.6 top are in runs/37_hold_stage.rst.
+picture of the spare groups. The table below gives the sign-off results of run 38.
 
 Each Liberty view is written with one corner loaded and then calibrated: every arc is moved onto
 the worst figure that the block's own extracted timing gives in any mode, under the sign-off
@@ -882,9 +879,9 @@ before run 26.
      - Checked by the sign-off groups
    * - GDS
      - The block with the tiles' and the kit's SRAM layouts
-     - In run 34 ``drc`` found no violation in the ECO top with the kit's deck, and ``lvs`` found
+     - In run 38 ``drc`` found no violation in the top with the kit's deck, and ``lvs`` found
        the GDS equal to the database with no fault at a macro's edge. The tile's inside is checked
-       by the tile's sign-off, which passed in run 34.
+       by the tile's sign-off, which passed in run 38.
    * - LEF
      - Outline, signal and supply pins, obstructions
      - Written from the final database. At your level ``macros`` compares it with the Liberty and
@@ -897,47 +894,53 @@ before run 26.
        Sign-off does not judge a hardened block's Liberty against its layout.
    * - Netlists of ``tau_block`` and ``tau_tile``
      - The final netlist of each level
-     - In run 34 ``equiv`` proved the ECO top equal to the patched RTL's netlist with only
-       ``scan_enable`` held, ``rtl`` matched the patched RTL, ``gatesim`` passed all bench runs and
+     - In run 38 ``equiv`` proved the top equal to the RTL's netlist with ``scan_enable`` and
+       ``scan_mode`` held at 0, ``rtl`` matched the RTL, ``gatesim`` passed all bench runs and
        ``structure`` passed. The project's scan shift passed on all 16 chains, each of release
        1.3's length, with the spare flops counted apart, and the scan run passed.
    * - SPEF of both levels at slow, typical and fast
      - Extraction of the final layouts
-     - In run 34 ``parasitics`` found every loaded net of the ECO top annotated at all three
+     - In run 38 ``parasitics`` found every loaded net of the top annotated at all three
        corners, and ``corners`` passed. The tile's file is read under each of ``u_tile0`` to
        ``u_tile5``.
    * - SDC for ``func``, ``shift``, ``bist`` and ``capture``
      - The block's constraints by mode
-     - In run 34 ``sdc``, ``constrained`` and ``exceptions`` passed on the ECO top, with no target
+     - In run 38 ``sdc``, ``constrained`` and ``exceptions`` passed on the top, with no target
        eased, nothing unconstrained and a reason for each of the 12 exceptions. ``slack`` was met in
-       all modes and corners, with setup +0.248 ns and hold +0.054 ns.
+       all modes and corners, with setup +0.120 ns and hold +0.045 ns.
 
 The timing reports of the hand-off set count antenna diodes among a pin's loads, so they list
-drivers of the top over the kit's fanout limit of 8. In run 32 there are eight, as in run 31, from
-``reset_branch_7`` and ``place5297`` with 14 pins (8 and 6 of them cells, the rest diodes) to
-``place4804`` and ``place5811`` with 9. The top's ECO no longer adds a fanout buffer where only
+drivers of the top over the kit's fanout limit of 8. In run 38 there are seven, from ``place4530``
+with 17 pins (7 of them cells, the rest diodes) to ``place4455``, ``place4964`` and
+``reset_branch_7`` with 9. The top's ECO no longer adds a fanout buffer where only
 diodes exceed the limit. Without the diodes every driver is within the limit, and the sign-off's
 ``electrical`` check, which leaves diodes out, passes.
 
 Your sign-off times the block by its Liberty and therefore leaves out the paths inside it. The
 project's flat timing check (scripts/flat_timing.tcl) times them with the netlists and parasitics
-of both levels and the nets across the tiles' edges annotated whole, and in run 34 on the ECO top
-setup (+0.248 ns at slow) and hold (+0.017 ns at fast) are met in all four modes. Flat timing refers the
-outputs to the register nearest the mean of the whole hierarchy, ``u_tile1``'s
-``u_row_input.current_slice[70]``, which is clocked 0.083 ns after the top's own reference at
-fast, so output hold reads that much less there than at the top (+0.017 against +0.100 ns at
-``scan_out[1]``). The ``levels`` check of your sign-off needs a PASS from the block's whole run on
-the same GDS and RTL, which run 34 gave for the ECO top (SIGNOFF PASS with 31 checks passed, and
-32 under the release bars).
+of both levels and the nets across the tiles' edges annotated whole, and in run 38 setup
+(+0.120 ns at slow) and hold (+0.032 ns at fast) are met in all four modes. Flat timing refers the
+outputs to the register nearest the mean of the whole hierarchy, which is clocked about 0.1 ns
+after the top's own reference at fast, so output hold reads that much less there than at the top
+(+0.032 against +0.137 ns at ``bist_read_data[15]``). The ``levels`` check of your sign-off needs a
+PASS from the block's whole run on the same GDS and RTL, which run 38 gave (SIGNOFF PASS with 30
+checks passed, and 31 under the release bars).
 
 
 Open items
 ==========
 
-The tile of run 37 is release 1.5's, and its thinnest margin is its setup (+0.041 ns). The top of
-run 37 passes its sign-off in all four modes (runs/37_hold_stage.rst), but its views, flat timing,
-clock insertion and current density were checked only as that record says, and its release run in a
-fresh clone has not been made. The SRAM macros are not accessed in scan and keep their contents,
-but their ``B_DOUT`` and the capture registers loaded from it stay unknown to a pattern (Scan). The
-edges of ``scan_enable`` are timed only in the hand-off reports, and ``scan_mode`` is a constant in
-every mode, so its change must follow the sequence in Scan. Every spare of both levels is free.
+The tile of run 38 is release 1.5's, and its thinnest margin is its setup (+0.041 ns). The top's
+thinnest margins are its hold (+0.045 ns at fast), flat hold (+0.032 ns) and the latest tile port
+register, 0.436 ns from the mean at slow against 0.5 ns. The SRAM macros are not accessed in scan
+and keep their contents, but their ``B_DOUT`` and the capture registers loaded from it stay unknown
+to a pattern (Scan). The edges of ``scan_enable`` are timed only in the hand-off reports, and
+``scan_mode`` is a constant in every mode, so its change must follow the sequence in Scan. Every
+spare of both levels is free.
+
+The block's LEF carries antenna gate and diffusion areas on its pins, but the tile's abstract that
+the top was built with carries none, so the top's antenna repair and the sign-off's antenna check
+did not see the gates behind the tiles' inputs. A stricter copy of the kit's antenna deck finds one
+such net in run 38's GDS at a ratio of 239.5 against the limit of 200 (``u_tile0``'s
+``row_data[38]``), while the kit's own deck passed on run 37's GDS, which run 38 repeats. If your
+flow runs a stricter antenna deck on the whole chip, expect that net.

@@ -40,6 +40,10 @@ again on the records commits with ``git tag -a``:
      - bbb2595
      - d8b9fcd
      - 34
+   * - ``v1.6``
+     - 1c4b021
+     - the records commit of run 38
+     - 38
 
 To build a release again, clone the repository afresh, check out the release tag (or the design
 commit) and run ``make signoff`` on an empty build folder:
@@ -48,7 +52,7 @@ commit) and run ``make signoff`` on an empty build folder:
 
     git clone REPOSITORY tau_release
     cd tau_release
-    git checkout v1.5
+    git checkout v1.6
     make signoff THREADS=8
 
 The run ends with ``signoff: every level passed sign-off and every own check passed``. Leave out
@@ -64,15 +68,16 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
 
-Release 1.6 (not yet released)
-==============================
+Release 1.6
+===========
 
-Release 1.6 is the design of commit 86f096e on the main line. It is not released and has no tag:
-its release run, one uninterrupted ``make signoff`` in a fresh clone, has not been made. Run 37
-built it in a working build folder and signed both levels off (runs/37_hold_stage.rst). Run 35 was
-the first layout of its RTL and stopped in detailed routing (runs/35_block_route_overflow.rst), and
-run 36, a release attempt of commit 4131b42, built both levels and failed the top's sign-off on the
-items that the hold stage now mends (runs/36_release_attempt.rst).
+Release 1.6 is the design of commit 1c4b021. Run 38 built it in a fresh clone and signed it off
+(run record "Release 1.6 run", runs/38_release.rst), and the run is recorded in the commit that
+carries the tag ``v1.6``. Run 35 was the first layout of its RTL and stopped in detailed routing
+(runs/35_block_route_overflow.rst), run 36, a release attempt of commit 4131b42, failed the top's
+sign-off on the items that the hold stage now mends (runs/36_release_attempt.rst), and run 37
+developed the hold stage in a working build (runs/37_hold_stage.rst). Commit 1c4b021 differs from
+run 37's commit 86f096e in comments and documents only.
 
 What changed
 ------------
@@ -103,11 +108,39 @@ review, findings 29 and 30). The tile is release 1.5's, rebuilt from the same fi
 Results
 -------
 
-Run 37 gives SIGNOFF PASS on ``tau_tile`` (29 checks, with the record of run 34) and ``tau_block``
-(30 checks) in every mode, and every own script passes on it. The top has setup +0.120 ns, hold
-+0.045 ns at fast, port skew 0.446 ns and clock slew 123.5 ps, flat timing +0.120 ns and +0.032 ns,
-and its latest tile port register 0.436 ns from the mean at slow (runs/37_hold_stage.rst). The
-release bars were not run.
+Run 38 took 3 hours 48 minutes, and the release bars 18 minutes more. It gives SIGNOFF PASS on ``tau_tile`` (28
+checks) and ``tau_block`` (30) in every mode, PASS under ``--release`` on both (29 and 31
+checks), and every own script and the scan run pass. It repeats run 37's figures: the top has setup
++0.120 ns, hold +0.045 ns at fast, port skew 0.446 ns and clock slew 123.5 ps, flat timing
++0.120 ns and +0.032 ns, and its latest tile port register 0.436 ns from the mean at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (run 38)
+     - Release 1.5 (run 34, ECO top)
+   * - Top setup, hold
+     - +0.120 ns, +0.045 ns
+     - +0.248 ns, +0.054 ns
+   * - Removal of ``rst_n``, shift, fast
+     - +0.276 ns
+     - +0.240 ns
+   * - Top port skew, clock slew
+     - 0.446 ns, 123.5 ps
+     - 0.336 ns, 122.7 ps
+   * - Port registers from the top's mean, slow
+     - 0.436 ns
+     - 0.384 ns
+   * - Flat timing setup, hold
+     - +0.120 ns, +0.032 ns
+     - +0.248 ns, +0.017 ns
+   * - Top's placed cells, power
+     - 17,333, 265.0 mW
+     - 16,931, 264.4 mW
+   * - Scan run: MEN pin-edges high, words lost
+     - 0, 0
+     - 0, 0
 
 Release 1.5
 ===========
@@ -642,12 +675,12 @@ Size and margins
   The project's synthesis script gave 22,687 cells in runs/01_tile_trees.rst, 1,408 of them tie
   cells, and runs 26 to 34 record 22,733 synthesized cells (runs/signoff.csv), which the
   specification ("Measured size") gives.
-- The thinnest margins of release 1.6 (run 37): the tile's setup +0.041 ns at slow, the top's hold
+- The thinnest margins of release 1.6 (run 38): the tile's setup +0.041 ns at slow, the top's hold
   +0.045 ns at fast, flat hold +0.032 ns, the port skew 0.446 ns and the latest tile port register
   0.436 ns from the top's mean at slow, both against 0.5 ns. All pass.
 - The worst drop of the top lies in the spine, which keeps only its edge pairs of Metal5 straps so
   that its broadcast tracks stay open (runs/22_supply_straps_reset_tree.rst). It is 0.210% in runs
-  32, 34 and 37, against the 2.0% target.
+  32, 34, 37 and 38, against the 2.0% target.
 
 Release 1.6
 -----------
@@ -672,13 +705,16 @@ Release 1.6
   only by the wrapper's pin assertion.
 - ``scan_quiet`` takes the place of ``candidate_reset`` in the bench's list of twelve runs, the most
   that the sign-off accepts, and ends by running the ``candidate_reset`` case.
-- The kit's antenna deck made stricter (``signoff help closing``) ran on the top's GDS of run 37
-  before the hold stage, which changed none of the nets it names, and not on the final GDS. Its
-  report flags two gates at x 1,337 um, y 900 to 903 um, at the pin edge of ``u_tile0`` and so
-  inside the tile, with a cumulative ratio of 239.5 on Metal1 and Metal2 (above the 220 that may
-  stand), and two at x 813 to 816 um, y 777 um, in the bank channel, at 22.2. The findings were not
-  traced to their nets, and no fix was made. Release 1.5's ``row_data[169]`` gate of ``u_tile3``
-  (253.1) is not among them.
+- The kit's antenna deck finds no violation in the top's GDS of run 37, which run 38 repeats. A
+  stricter copy of it (``signoff help closing``), which counts a diode only on the layers that join
+  it to the gate, flags two nets in run 38's GDS. The gate behind ``u_tile0``'s ``row_data[38]``
+  (the input of a hold delay cell at the tile's edge) reads 239.5 on Metal2, above the 220 that may
+  stand against the limit of 200: the top's wire runs some 128 um on Metal2 from the pin, and the
+  net's two diodes join it only through higher layers. ``u_sram6``'s ``A_DIN[24]`` reads 218.6 on
+  Metal4, within what may stand. The tile's abstract gives no gate area for its inputs, so the
+  sign-off's antenna check leaves them out (its note names the tile's inputs) and the top's repair
+  cannot see the first net. ``check_antennas`` gives the second 197.9, because it leaves out the
+  3.9 um2 of Metal2 that the macro's LEF states inside the pin.
 
 Release 1.4
 -----------

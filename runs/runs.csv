@@ -140,3 +140,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 36,2026-12-24,4131b42,tau_block,signoff,,,-0.004,,,7777197,,release attempt; electrical (two SRAM data pins' slew) and slack (hold -0.004 ns at slow) failed; stopped during drc
 37,2026-12-24,86f096e,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,working build; SIGNOFF PASS (29 checks with the record of run 34)
 37,2026-12-24,86f096e,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,working build with the hold stage; SIGNOFF PASS (30 checks, figures recorded); every own check passes; not a release run
+38,2026-12-25,1c4b021,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,release 1.6 run in a fresh clone; SIGNOFF PASS (28 checks); --release PASS (29)
+38,2026-12-25,1c4b021,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,release 1.6; SIGNOFF PASS (30 checks); --release PASS (31); repeats run 37; every own check and the scan run pass

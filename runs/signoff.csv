@@ -31,7 +31,7 @@ tau_block_eco,setup_slack_ns,0.248167
 tau_block_eco,synth_cells,11619
 tau_block_eco,timed_endpoints,28144
 tau_block_eco,wire_length_um,2.83873e+06
-tau_tile,bench_cycles,2739
+tau_tile,bench_cycles,2742
 tau_tile,bench_latency_cycles,19
 tau_tile,bench_seeds_per_cycle,6
 tau_tile,cell_area_um2,397733
@@ -41,7 +41,7 @@ tau_tile,excepted_endpoints,0
 tau_tile,exceptions,6
 tau_tile,hold_slack_ns,0.035032
 tau_tile,period_ns,8.3167
-tau_tile,power_mw,26.2424
+tau_tile,power_mw,26.2364
 tau_tile,setup_slack_ns,0.041243
 tau_tile,synth_cells,22733
 tau_tile,timed_endpoints,16593

@@ -7,13 +7,12 @@ per 40.08 MHz bunch crossing). Eight links of supercell Et are buffered and alig
 classifier tiles, and the best four tau candidates of each crossing leave on the east edge. The
 tile `tau_tile` is hardened once and placed six times in the top `tau_block`.
 
-![The top of run 37, SRAM banks in the west and six tiles around the spine](runs/images/block_37.png)
+![The top of run 38, SRAM banks in the west and six tiles around the spine](runs/images/block_38.png)
 
-The last release is 1.5 (tag `v1.5`, doc/releases.rst). The main line holds release 1.6, commit
-86f096e, which run 37 signed off at both levels in a working build folder. It is not released yet:
-its release run, one uninterrupted `make signoff` in a fresh clone, has not been made. Both levels
-are laid out from the RTL, and the tile is release 1.5's, rebuilt from the same files. What changed
-from 1.5:
+The last release is 1.6 (tag `v1.6`, design commit 1c4b021, doc/releases.rst). Run 38 built it in
+a fresh clone with one uninterrupted `make signoff` and signed both levels off, also under the
+release bars (runs/38_release.rst). Both levels are laid out from the RTL, and the tile is release
+1.5's, rebuilt from the same files. What changed from 1.5:
 
 - the read side aligns once every link has counted 42 frame boundaries, not 41, so a link whose
   frame starts lead link 0's never reads a frame begun during a freeze (design review, finding 29);
@@ -33,21 +32,18 @@ doc/design_review.rst. Run records are in runs/.
 
 ## Targets and results
 
-Tile figures come from run 34 (release 1.5, runs/34_release.rst), whose tile run 37 rebuilt from the
-same files: the tile's sign-off in run 37 passed with its record check, which holds every main figure
-within 2% of run 34's. Top figures come from run 37, the working build of commit 86f096e
-(runs/37_hold_stage.rst), where the row says so; rows that still name run 34 describe release 1.5's
-top and were not measured again on run 37's top. Timing is at the slow corner (1.08 V, 125 C) with
+Figures come from run 38, the release run of 1.6 (runs/38_release.rst), where the row names no other
+run. Timing is at the slow corner (1.08 V, 125 C) with
 5% OCV, 250 ps setup and 50 ps hold uncertainty, scan flops and clock gates in, unless the row says
 otherwise. Sign-off figures come from the installed `signoff` command.
 
 | target | specification | result |
 |---|---|---|
-| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS in run 37 (29 checks with the record of run 34), and PASS under `--release` in run 34 |
-| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | run 37: setup +0.120 ns, hold +0.045 ns at fast (+0.080 ns at slow); SIGNOFF PASS with 30 checks, every mode and corner; `--release` not run |
-| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | run 37: port skew 0.446 ns, clock slew 123.5 ps |
+| Clock, tile (sign-off, func, shift and capture) | 8.3167 ns met, hold met at fast | setup +0.041 ns, hold +0.035 ns; SIGNOFF PASS (28 checks, figures recorded), and PASS under `--release` (29 checks) |
+| Clock, top (sign-off, func, shift, bist and capture) | met, hold met at fast | setup +0.120 ns, hold +0.045 ns at fast (+0.080 ns at slow); SIGNOFF PASS with 30 checks, every mode and corner, and PASS under `--release` (31 checks) |
+| Top clock tree (sign-off) | port skew at most 0.5 ns in func and bist (1.2 ns in shift and capture), clock slew at most 150 ps at typical | port skew 0.446 ns, clock slew 123.5 ps |
 | Tile DRC, LVS, antennas, routing | no violation | all pass |
-| Top DRC, LVS, antennas, routing | no violation | run 37: all pass; 0 router markers |
+| Top DRC, LVS, antennas, routing | no violation | all pass; 0 router markers; a stricter copy of the kit's antenna deck flags one net beyond what may stand (Open) |
 | Slew, capacitance, fanout | kit and macro limits | both levels pass |
 | Latency, SRAM read address to candidate | at most 22 cycles | 19 cycles (bench workload) |
 | Throughput | at least 6.0 seeds a cycle | 6.0 (bench workload) |
@@ -58,19 +54,19 @@ otherwise. Sign-off figures come from the installed `signoff` command.
 | Tile layers | signals Metal1 to Metal4, straps on Metal5 | signals Metal2 to Metal4, supply pins on Metal5 |
 | Top layers | signals to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, grid of horizontal Metal5 and vertical TopMetal1 straps |
 | Cells, tile | about 18,000 | 22,733 synthesized (883 mapper buffers and 1,411 ties among them); 24,840 placed and 26,449 routed without fill, with 421 shared ties and 720 spare cells |
-| Cells, top's own logic | about 12,000 | 11,985 synthesized by the project's script (11,971 as the sign-off counts them); 17,333 placed cells in run 37's final top, spares and ties included |
+| Cells, top's own logic | about 12,000 | 11,985 synthesized by the project's script (11,971 as the sign-off counts them); 17,333 placed cells in the final top, spares and ties included |
 | Spare groups | none set; the plan's groups for metal-only fixes | tile 36 on a 6 x 6 grid; top 8 macro groups (with six nor2b each) and 14 plain; inventories in doc/spares; scripts/check_spares.tcl passes on both final databases and fails on doctored copies |
 | Release 1.5's metal-only ECO | SRAMs quiet in scan, only metal and vias changed | replaced by the forcing in rtl/; its files run at commit bbb2595 (eco/README.md) |
-| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on run 37's final netlists |
-| SRAMs in scan | not accessed, contents kept (finding 19) | scripts/scan_run.py on run 37's top before its hold stage: 0 of 108,912 pin-edge checks failed, 4,096 words read back after load, capture, unload and the reset that ends scan; it fails on copies with u_sram0's A_MEN or u_sram7's B_BIST_EN not forced |
-| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches (run 37); tile 99.4% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 in control | default draw: block 100% (run 37) and tile 100%; tests/proof/ proofs each proven on release 1.6's RTL when run alone |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.109%, top 0.210% (run 37) |
-| DC current density | technology LEF limits | both levels within the limits, worst 36.0% of the limit at the top (run 37, scripts/current_density.py) |
-| Flat timing across the hierarchy | met in every mode | run 37: in all four modes setup +0.120 ns, hold +0.032 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
-| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | run 37: 0.436 ns at slow, 0.369 ns at typical, 0.307 ns at fast (scripts/clock_insertion.tcl) |
-| Timing views against the layouts | never optimistic | both levels pass within 0.5 ps on run 37's views, and one table holds every candidate output (scripts/compare_views.tcl) |
-| Power, bench workload | none set | tile 26.24 mW, top 265.0 mW with each tile at its own figure (run 37) |
+| Scan | full scan, 2 chains a tile, 16 at the top; shift and capture timed | tile 2 x 1,134 flip-flops; top 4 own chains and 12 tile chains; scripts/scan_shift.py passes on the final netlists |
+| SRAMs in scan | not accessed, contents kept (finding 19) | scripts/scan_run.py on the final top: 0 of 108,912 pin-edge checks failed, 4,096 words read back after load, capture, unload and the reset that ends scan; it fails on copies with u_sram0's A_MEN or u_sram7's B_BIST_EN not forced |
+| Coverage | 90% of lines and branches | block 99.8% of lines, 99.3% of branches; tile 99.4% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 in control | default draw: block 100% and tile 100%; tests/proof/ proofs each proven on release 1.6's RTL when run alone |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.108%, top 0.210% |
+| DC current density | technology LEF limits | both levels within the limits, worst 36.0% of the limit at the top (scripts/current_density.py) |
+| Flat timing across the hierarchy | met in every mode | in all four modes setup +0.120 ns, hold +0.032 ns at fast; every net annotated whole (scripts/flat_timing.tcl) |
+| Port register insertion across the hierarchy | within 0.5 ns of the top's mean (specification) | 0.436 ns at slow, 0.369 ns at typical, 0.307 ns at fast (scripts/clock_insertion.tcl) |
+| Timing views against the layouts | never optimistic | both levels pass within 0.5 ps, and one table holds every candidate output (scripts/compare_views.tcl) |
+| Power, bench workload | none set | tile 26.24 mW, top 265.0 mW with each tile at its own figure |
 
 ## What is closed and what is open
 
@@ -82,7 +78,7 @@ Closed:
   mutants in CI.
 - Both levels from RTL to a streamed GDS in one uninterrupted `make signoff`, with their hand-off
   views, signed off within the outlines fixed at RTL freeze (run 28 for release 1.3, run 32 for
-  release 1.4, run 34 for release 1.5 with its ECO top).
+  release 1.4, run 34 for release 1.5 with its ECO top, run 38 for release 1.6).
 - Release 1.1 closed the top grid's layers and the drive of the tiles' `rst_n` pins, release 1.2
   the block's views at `cand_valid[3:0]` by a scripted ECO, and release 1.3 timed the capture
   cycle of scan as the mode `capture` (doc/releases.rst).
@@ -97,15 +93,12 @@ Closed:
   28).
 - Release 1.6: alignment after 42 counted boundaries, a reset that keeps the SRAM pins still, and
   the forcing in rtl/ with the top laid out again (runs/35_block_route_overflow.rst to
-  runs/37_hold_stage.rst, design review findings 29 and 30), signed off in a working build.
+  runs/38_release.rst, design review findings 29 and 30).
 
 Open, in short (doc/releases.rst lists every known weakness with its figure and run, under
 "Known weaknesses"):
 
-- Release 1.6 is signed off only in run 37's working build. Its release run, one uninterrupted
-  `make signoff` in a fresh clone of commit 86f096e, and `--release` on both levels have not been
-  made, so no tag is set.
-- The top's thinnest margins in run 37: hold +0.045 ns at fast, flat hold +0.032 ns, port skew
+- The top's thinnest margins in run 38: hold +0.045 ns at fast, flat hold +0.032 ns, port skew
   0.446 ns and the latest tile port register 0.436 ns from the mean at slow, both against 0.5 ns.
   The hold stage moved `enable_q`'s clock onto a chain of 19 buffers to get there.
 - Draws of mutants beyond the default one leave survivors that no bench case at the ports
@@ -113,15 +106,17 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   scan inputs low; on release 1.6's RTL each proof passed when run alone.
 - A pattern must still treat each macro's `B_DOUT` as unknown unless it knows the last read before
   scan, and the read capture registers loaded from it (integration notes, Scan). The scan run used
-  one seed with idle functional inputs at the capture edge, and ran on the top before its hold
-  stage.
+  one seed with idle functional inputs at the capture edge.
 - The testbench cannot read the macro pins (the sign-off's design check rejects references into the
   design), so the MEN rule at a reset and the still address pins are checked by the SRAM wrapper's
   assertions in RTL runs, and at gate level only around scan by the scan run. A reset within a
   macro's setup or hold time of an edge can leave the one word written at that edge undefined.
-- The kit's antenna deck made stricter flags two gates at `u_tile0`'s pin edge at a ratio of 239.5
-  in run 37's top before its hold stage, above the 220 that may stand; they were not traced or
-  fixed.
+- The kit's antenna deck passes on the top of run 38, but a stricter copy, which counts a diode only
+  on the layers that join it to the gate, flags the gate behind `u_tile0`'s `row_data[38]` at a
+  ratio of 239.5, above the 220 that may stand against the limit of 200. The tile's abstract gives
+  no gate area for its inputs, so the sign-off's antenna check and the top's repair cannot see
+  that wire (the sign-off notes the tile's inputs as not checked). `u_sram6`'s `A_DIN[24]` reads
+  218.6 with that copy.
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
