@@ -42,7 +42,7 @@ again on the records commits with ``git tag -a``:
      - 34
    * - ``v1.6``
      - 1c4b021
-     - the records commit of run 38
+     - 02c615a
      - 38
 
 To build a release again, clone the repository afresh, check out the release tag (or the design
