@@ -310,8 +310,6 @@ proc remove_diode_fanout_buffers {before} {
 
 # Repair antennas on the detailed routes
 # The diodes' nets get guides from an incremental global route before the block is routed again.
-# check_antennas cannot see the gates behind the tile's input pins, which the global-route stage
-# covers with its own diodes.
 # In run 13 one round took the count from 44 nets to 13, so up to three rounds run.
 proc repair_antenna_rounds {rounds} {
     set antenna_nets [check_antennas]

@@ -23,9 +23,10 @@ proc add_diode {name net x y} {
 }
 
 # Protect the nets across the tile's edge with diodes
-# The tile's abstract carries no antenna values, so check_antennas and repair_antennas cannot see
-# the gates behind its input pins or the wires that its outputs drive. Every tile input gets a diode
-# beside its pin, in the spine, and every gate that a tile output drives gets one beside it.
+# Every tile input gets a diode beside its pin, in the spine, and every gate that a tile output drives
+# gets one beside it, ahead of the routes. A diode joins the net on the layer that the router picks,
+# so a wire on a lower layer can still break the rule, and the ECO's antenna repair judges those
+# wires with the gate areas that the tile's abstract gives its inputs.
 set diodes 0
 foreach tile [$block getInsts] {
     if {[[$tile getMaster] getName] ne "tau_tile"} {

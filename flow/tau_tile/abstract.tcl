@@ -50,9 +50,12 @@ if {$extracted} {
     estimate_parasitics -placement
 }
 
-# Write the LEF once
+# Write the LEF once, with antenna areas
+# Without the gate areas behind the input pins, the block's antenna repair and check would count a
+# wire to a tile input as unloaded.
 if {$corner eq "slow"} {
     views::write_lef $output/tau_tile.lef
+    views::add_antennas $output/tau_tile.lef [list $::cell_lef {*}$::macro_lefs]
 }
 
 # Write the timing view
