@@ -68,6 +68,19 @@ the top. To rebuild release 1.2 or 1.3, check out its design commit from the tab
 1.1's top and the ECO on that top. The tags ``v1.2`` and ``v1.3``, where they are set, mark the
 records commits, which carry the same flow.
 
+Main line after release 1.6
+===========================
+
+The main line differs from release 1.6 in one flow change, which is not released. The tile's
+abstract (flow/tau_tile/abstract.tcl), the LEF that the top is built with, now carries the gate
+and diffusion areas of the tile's pins, as the hand-off LEF already did. The top's antenna repair
+and the sign-off's antenna check then see the gates behind the tiles' inputs, and the check's note
+that it left them out is gone. Run 39 built that top in a working folder and signed it off
+(runs/39_tile_antenna_areas.rst): SIGNOFF PASS with 31 checks, setup +0.105 ns, hold +0.048 ns at
+fast, port skew 0.427 ns, flat hold +0.008 ns, and every own script passed. The stricter antenna
+deck no longer flags release 1.6's two nets, but finds ``row_data[149]`` of ``u_tile0`` at 226.7.
+The tile's layout is unchanged. No release run has been made of it.
+
 Release 1.6
 ===========
 
@@ -714,7 +727,10 @@ Release 1.6
   Metal4, within what may stand. The tile's abstract gives no gate area for its inputs, so the
   sign-off's antenna check leaves them out (its note names the tile's inputs) and the top's repair
   cannot see the first net. ``check_antennas`` gives the second 197.9, because it leaves out the
-  3.9 um2 of Metal2 that the macro's LEF states inside the pin.
+  3.9 um2 of Metal2 that the macro's LEF states inside the pin. The main line's abstract carries
+  the tiles' gate areas (run 39), and there the deck finds ``u_tile0``'s ``row_data[149]`` at 226.7,
+  of which about 71 is the tile's own Metal2 from the pin to its hold delay cell, which
+  ``check_antennas`` leaves out in the same way.
 
 Release 1.4
 -----------

@@ -142,3 +142,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 37,2026-12-24,86f096e,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,working build with the hold stage; SIGNOFF PASS (30 checks, figures recorded); every own check passes; not a release run
 38,2026-12-25,1c4b021,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,release 1.6 run in a fresh clone; SIGNOFF PASS (28 checks); --release PASS (29)
 38,2026-12-25,1c4b021,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,release 1.6; SIGNOFF PASS (30 checks); --release PASS (31); repeats run 37; every own check and the scan run pass
+39,2026-12-25,fcb1979,tau_block,signoff,0.105,0.000,0.048,,0,7777197,17340,working build with antenna areas in the tile's abstract; SIGNOFF PASS (31 checks with the record of run 37); every own check passes; stricter antenna deck 226.7 at u_tile0 row_data[149]; not a release run

@@ -25,6 +25,13 @@ release bars (runs/38_release.rst). Both levels are laid out from the RTL, and t
   (runs/35_block_route_overflow.rst), and a hold stage after the top's ECO stage mends the hold, slew
   and clock arrival misses that the ECO's passes leave (runs/37_hold_stage.rst).
 
+The main line after release 1.6 differs from it in one flow change: the tile's abstract, which the
+top is built with, carries the antenna areas of the tile's pins, so the top's antenna repair and
+the sign-off's antenna check see the gates behind the tiles' inputs. Run 39 built that top in a
+working folder and signed it off (SIGNOFF PASS, 31 checks, setup +0.105 ns, hold +0.048 ns), and
+every own script passed on it (runs/39_tile_antenna_areas.rst). It is not released, and the table
+below is release 1.6's.
+
 The history of releases 1.0 to 1.6 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
 for placing the block on the chip are in doc/integration.rst, and the design review is
@@ -111,12 +118,13 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   design), so the MEN rule at a reset and the still address pins are checked by the SRAM wrapper's
   assertions in RTL runs, and at gate level only around scan by the scan run. A reset within a
   macro's setup or hold time of an edge can leave the one word written at that edge undefined.
-- The kit's antenna deck passes on the top of run 38, but a stricter copy, which counts a diode only
-  on the layers that join it to the gate, flags the gate behind `u_tile0`'s `row_data[38]` at a
-  ratio of 239.5, above the 220 that may stand against the limit of 200. The tile's abstract gives
-  no gate area for its inputs, so the sign-off's antenna check and the top's repair cannot see
-  that wire (the sign-off notes the tile's inputs as not checked). `u_sram6`'s `A_DIN[24]` reads
-  218.6 with that copy.
+- The kit's antenna deck passes on the top of release 1.6, but a stricter copy, which counts a
+  diode only on the layers that join it to the gate, flags the gate behind `u_tile0`'s
+  `row_data[38]` at a ratio of 239.5, above the 220 that may stand against the limit of 200. The
+  tile's abstract gave no gate area for its inputs, so the sign-off's antenna check and the top's
+  repair could not see that wire. On the main line's top of run 39 that net is gone, and
+  `row_data[149]` reads 226.7, because the check that drives the repair leaves out the tile's own
+  wire from the pin to its hold delay cell.
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
