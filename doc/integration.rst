@@ -426,8 +426,7 @@ block's inputs or drive its outputs (scripts/clock_insertion.tcl). The port budg
 mean arrival, which the constraints take at the register nearest it. The sign-off of run 38 puts
 that register at 3.161 ns at slow, 1.997 ns at typical and 1.356 ns at fast. Your registers on the
 block's ports must be clocked at that arrival. Bring ``clk`` to the block's pin 3.161 ns at slow,
-1.997 ns at typical and 1.356 ns at fast ahead of them, and balance at every corner. These figures
-differ from release 1.5's (3.392 ns at slow), because the top's tree was built again.
+1.997 ns at typical and 1.356 ns at fast ahead of them, and balance at every corner.
 
 An offset that is left comes out of the budgets. If your launch comes later than the block's mean
 arrival by d, a link input has 3.7 - d ns, and if your capture comes earlier by d, a candidate

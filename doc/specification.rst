@@ -454,9 +454,11 @@ falls with the reset. A reset during BIST ends it as a fall of ``bist_enable`` d
 at the second edge in reset, and every MEN pin is low at that edge and the next. A reset asserted
 within a macro's setup or hold time of an edge can leave undefined the word that port A writes at
 that edge (at the location its link writer holds then) or the word of a BIST write performed at
-that edge. No other word changes while the reset lasts. From edge R + 1 the unframed link writers
-write a zero word a cycle again, starting at word 0 of every macro, so the SRAM contents are kept
-only until the writers reach them or BIST is entered.
+that edge. No other word changes while the reset lasts. From edge R + 1 (edge R + 2 after a reset
+during BIST in which ``rst_n`` was low across no rising edge of ``clk``, because ``bist_mode_d``
+still holds the writes off at edge R + 1) the unframed link writers write a zero word a cycle
+again, starting at word 0 of every macro, so the SRAM contents are kept only until the writers
+reach them or BIST is entered.
 
 .. list-table:: State after reset
    :header-rows: 1
@@ -959,10 +961,9 @@ The tile is synthesized with TREES = 4, the accepted value nearest the estimate.
 synthesis gave 17,264 cells and 2,265 flip-flops. The project's synthesis script gives 22,733
 cells, the figure that sign-off records. Of these, 883 are buffers of the mapper, which the
 floorplan removes (21,850 cells remain), and 1,411 are tie cells, 1,408 of which hold the reset pins
-of flip-flops without a reset, because every flip-flop of the kit has one. An earlier count of
-21,819 was taken before the tie cells of the scan ports were counted and is superseded. A tree
-costs about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1 feature
-multiplexers and comparators. The top's own logic synthesizes to 11,985 cells (11,683 before release 1.6). The tile is
+of flip-flops without a reset, because every flip-flop of the kit has one. A tree costs
+about 1,400 cells rather than the estimated 950, mostly in its seven 16-bit 8:1 feature multiplexers
+and comparators. The top's own logic synthesizes to 11,985 cells. The tile is
 therefore above the estimate of 18,000 cells, and the function is neither padded nor cut to meet
 it. The counts for each value of TREES are kept with the run records.
 
