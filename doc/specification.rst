@@ -455,10 +455,10 @@ at the second edge in reset, and every MEN pin is low at that edge and the next.
 within a macro's setup or hold time of an edge can leave undefined the word that port A writes at
 that edge (at the location its link writer holds then) or the word of a BIST write performed at
 that edge. No other word changes while the reset lasts. From edge R + 1 (edge R + 2 after a reset
-during BIST in which ``rst_n`` was low across no rising edge of ``clk``, because ``bist_mode_d``
-still holds the writes off at edge R + 1) the unframed link writers write a zero word a cycle
-again, starting at word 0 of every macro, so the SRAM contents are kept only until the writers
-reach them or BIST is entered.
+that asserted while ``bist_enable_q`` was high and in which ``rst_n`` was low across no rising
+edge of ``clk``, because ``bist_mode_d`` still holds the writes off at edge R + 1) the unframed
+link writers write a zero word a cycle again, starting at word 0 of every macro, so the SRAM
+contents are kept only until the writers reach them or BIST is entered.
 
 .. list-table:: State after reset
    :header-rows: 1
