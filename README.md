@@ -148,7 +148,7 @@ then calls it. It runs:
   and the chain check, the stage's constraint check and scripts/scan_shift.py on a spare flop
   renamed without its prefix, each of which must fail.
 
-On a clean clone of commit e1b95a6 it took 26.3 minutes on 15 cores with an empty HOME (2026-12-25); alone it took about 15 minutes at commit 34e1f64. The main make targets are these:
+On a clean clone of commit e8a41dd it took 24.1 minutes on 15 cores with an empty HOME (2026-12-25); alone it took about 15 minutes at commit 34e1f64. The main make targets are these:
 
 | target | what it builds |
 |---|---|
