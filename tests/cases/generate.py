@@ -10,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from tau_block_model import TauBlockModel  # noqa: E402
-from tau_model import (COLUMNS, LAYERS, LINKS, ROWS, TileConfig, classify,  # noqa: E402
+from tau_model import (COLUMNS, LAYERS, LINKS, ROWS, WEIGHTS, TileConfig, classify,  # noqa: E402
                        empty_grid, grid_to_rows, local_maximum, score_crossing, score_seed,
                        seed_features)
 from tau_stimulus import (TARGET_TILES, TARGET_TOP, Timeline, configuration_word,  # noqa: E402
@@ -300,6 +300,31 @@ def extreme_grids():
         grid[2][1][1] = 40
         grids.append(("hadronic near limit", grid))
 
+    # Weighted sums whose bit 18 alone is set above bit 15
+    # Each saturation must look at bit 18 as well as bits 17 and 16 of its 19-bit weighted sum.
+    core_cells = [(column, row) for column in (1, 2, 3) for row in range(ROWS)]
+    grid = grid_with({(column, row, layer): 700 for column, row in core_cells for layer in range(LAYERS)})
+    grid[2][1][1] = 701
+    grids.append(("total sum in bit 18", grid))
+    grid = grid_with({(column, row, layer): 920 for column, row in core_cells for layer in range(3)})
+    grid[2][1][1] = 921
+    grids.append(("core sum in bit 18", grid))
+    grid = grid_with({(column, row, layer): 600 for column, row in core_cells for layer in range(3)})
+    for column, row in core_cells:
+        grid[column][row][3] = 400
+    for column in (0, 4):
+        for row in range(ROWS):
+            for layer in range(3):
+                grid[column][row][layer] = 500
+    grid[2][1][1] = 601
+    grids.append(("wide sum in bit 18", grid))
+    for name, sum_name in (("total sum in bit 18", "total"), ("core sum in bit 18", "core"),
+                           ("wide sum in bit 18", "wide")):
+        value = weighted_sums(dict(grids)[name], 2, 1)[sum_name]
+        if not 0x40000 <= value < 0x40000 + 0x8000:
+            raise SystemExit("%s: weighted %s sum %d is not in bit 18 with bits 17 to 15 low"
+                             % (name, sum_name, value))
+
     # Checkerboard and corners
     grid = empty_grid()
     for column in range(COLUMNS):
@@ -350,6 +375,14 @@ def extreme_grids():
         grid[column][row] = [et // 4, et, et // 3, et // 8]
     grids.append(("six taus of different scores", grid))
     return grids
+
+
+def weighted_sums(grid, column, row):
+    """Return a seed's weighted core, wide and total sums before saturation."""
+    seed = seed_features(grid, column, row, [0] * 6)
+    core = sum(WEIGHTS[layer] * seed.core_sums[layer] for layer in range(3))
+    wide = sum(WEIGHTS[layer] * seed.wide_sums[layer] for layer in range(3))
+    return {"core": core, "wide": wide, "total": core + WEIGHTS[3] * seed.hadronic_sum}
 
 
 def ring_grid(column, seed, back):
