@@ -223,12 +223,13 @@ ci-flow: tile-place
 CI_OUT := build/ci
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-model ci-bench ci-forcing-mutants ci-coverage ci-mutants ci-early ci-floorplan-check ci-spares
+.PHONY: ci ci-model ci-bench ci-forcing-mutants ci-coverage ci-mutants ci-early ci-floorplan-check ci-spares \
+        ci-input-diodes
 
 # CI stops the tile at placement, so the block reads the tile's abstract from the placed tile.
 ci:
 	$(MAKE) ABSTRACT_STAGE=place ci-model ci-bench ci-forcing-mutants ci-coverage ci-mutants ci-flow ci-early \
-	    ci-floorplan-check ci-spares
+	    ci-floorplan-check ci-spares ci-input-diodes
 	@echo "ci: every step passed"
 
 ci-model:
@@ -266,6 +267,15 @@ ci-spares: tile-place
 	TILE_DB=build/tau_tile/place.odb WORK=$(CI_OUT)/renamed_flop_constraints THREADS=$(THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) tests/spares/renamed_flop_constraints.tcl
 	python3 tests/spares/renamed_flop_shift.py build/tau_tile/place.v --work $(CI_OUT)/renamed_flop_shift
+
+# The input diode check must fail on the placed tile, whose diodes come at global route
+ci-input-diodes: tile-place
+	@mkdir -p $(CI_OUT)
+	if DIODE_DB=build/tau_tile/place.odb DIODE_LEVEL=tau_tile openroad -no_init -no_splash -exit -threads 1 \
+	    scripts/check_input_diodes.tcl > $(CI_OUT)/input_diodes_place.log 2>&1; then \
+	    echo "ci-input-diodes: the check passed a tile without diodes"; exit 1; fi
+	grep -Eq "FAIL: ([0-9]+) of \1 pins have no diode beside them" $(CI_OUT)/input_diodes_place.log
+	@echo "ci-input-diodes: the check fails on the placed tile, as it must"
 
 clean-tile:
 	rm -rf build/tau_tile build/synth/tau_tile.*

@@ -56,6 +56,30 @@ foreach tile [$block getInsts] {
         }
     }
 }
+
+# Protect the SRAM inputs with diodes
+# Each input of the macro carries a wire of its own (ANTENNAPARTIALMETALAREA) that takes up to 41% of
+# the limit, and check_antennas does not add it to the route. Every connected input gets a diode
+# just outside the halo at its pin's height.
+set halo [ord::microns_to_dbu 3.0]
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $::sram_name} {
+        continue
+    }
+    set sram_box [$sram getBBox]
+    set pin_box [[$sram findITerm B_CLK] getBBox]
+    set toward_east [expr {[$pin_box xMin] > ([$sram_box xMin] + [$sram_box xMax]) / 2}]
+    set x [expr {$toward_east ? [$sram_box xMax] + $halo : [$sram_box xMin] - $halo - [ord::microns_to_dbu 1.44]}]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        add_diode diode_[incr diodes] $net $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+puts "Diodes beside the tiles and SRAMs: $diodes"
 global_connect
 detailed_placement
 puts "Placed $diodes diodes at the tiles' pins and loads"

@@ -34,6 +34,57 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_timing]
 
+# Add a diode beside each cell that an input drives
+# The block joins an input pin with a long wire on a higher metal than the tile's own route to its
+# gates, and the block's antenna check cannot see that route. A diode beside each driven cell joins
+# the gate on the gate's own low metal, wherever the route of the block runs. The input logic fills
+# the rows along the pin edge, where legalization put a plain diode 40 to 140 um away, so each
+# driven cell is first padded on its right by a diode's width for each of its input nets and
+# legalized, and its diodes then take that gap.
+global_route -start_incremental
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set diode_sites [expr {[$diode_master getWidth] / $site_width}]
+set driven [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend driven [[$iterm getInst] getName] $net
+        }
+    }
+}
+dict for {name nets} $driven {
+    set_placement_padding -instances [get_cells $name] -right [expr {$diode_sites * [llength $nets]}]
+}
+detailed_placement
+dict for {name nets} $driven {
+    set_placement_padding -instances [get_cells $name] -right 0
+}
+
+set diodes 0
+dict for {name nets} $driven {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [$box xMax]
+    foreach net $nets {
+        set diode [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
+        [$diode findITerm A] connect $net
+        $diode setOrient [$inst getOrient]
+        $diode setLocation $x [$box yMin]
+        $diode setPlacementStatus PLACED
+        set x [expr {$x + [$diode_master getWidth]}]
+    }
+}
+puts "Input diodes: $diodes beside [dict size $driven] cells"
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_diodes]
+
 # Protect gates from long wires
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file [report_file antenna]
