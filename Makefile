@@ -271,10 +271,10 @@ ci-spares: tile-place
 # The input diode check must fail on the placed tile, whose diodes come at global route
 ci-input-diodes: tile-place
 	@mkdir -p $(CI_OUT)
-	if DIODE_DB=build/tau_tile/place.odb DIODE_LEVEL=tau_tile openroad -no_init -no_splash -exit -threads 1 \
+	if DIODE_DB=build/tau_tile/place.odb openroad -no_init -no_splash -exit -threads 1 \
 	    scripts/check_input_diodes.tcl > $(CI_OUT)/input_diodes_place.log 2>&1; then \
 	    echo "ci-input-diodes: the check passed a tile without diodes"; exit 1; fi
-	grep -Eq "FAIL: ([0-9]+) of \1 pins have no diode beside them" $(CI_OUT)/input_diodes_place.log
+	grep -Eq "FAIL: ([0-9]+) of \1 driven cells have no diode beside them" $(CI_OUT)/input_diodes_place.log
 	@echo "ci-input-diodes: the check fails on the placed tile, as it must"
 
 clean-tile:

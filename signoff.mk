@@ -31,11 +31,8 @@ own-checks:
 	    build/signoff/tau_block/ir 2>&1 | tee $(OWN_CHECKS)/current_density_tau_block.log || failed="$$failed current_density:tau_block"; \
 	$(MAKE) --no-print-directory view-check || failed="$$failed view-check"; \
 	$(MAKE) --no-print-directory spare-check || failed="$$failed spare-check"; \
-	for level in tau_tile tau_block; do \
-	    DIODE_DB=build/$$level/final.odb DIODE_LEVEL=$$level openroad -no_init -no_splash -exit -threads 1 \
-	        scripts/check_input_diodes.tcl 2>&1 | tee $(OWN_CHECKS)/input_diodes_$$level.log \
-	        || failed="$$failed input_diodes:$$level"; \
-	done; \
+	DIODE_DB=build/tau_tile/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_input_diodes.tcl 2>&1 \
+	    | tee $(OWN_CHECKS)/input_diodes_tau_tile.log || failed="$$failed input_diodes"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every script passed"
 

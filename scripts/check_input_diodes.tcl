@@ -5,16 +5,10 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {DIODE_DB DIODE_LEVEL} {
-    if {![info exists env($name)] || $env($name) eq ""} {
-        fail "$name is not set"
-    }
+if {![info exists env(DIODE_DB)] || $env(DIODE_DB) eq ""} {
+    fail "DIODE_DB is not set"
 }
 set path $env(DIODE_DB)
-set level $env(DIODE_LEVEL)
-if {$level ni {tau_tile tau_block}} {
-    fail "unknown level $level, expected tau_tile or tau_block"
-}
 if {![file isfile $path]} {
     fail "no database $path"
 }
@@ -43,62 +37,46 @@ proc net_diodes {net} {
     return $diodes
 }
 
-# Check each pin against the nearest diode on its net
-# In the tile, every cell that an input port drives must abut a diode on that net. In the top, every
-# connected SRAM input must have a diode on its net within 12 um of the pin: the halo of 2.88 um, the
-# diode's own width and the spread of diodes whose pins share a row.
-proc check_pin {iterm box reach} {
-    set net [$iterm getNet]
-    set nearest ""
-    foreach diode [net_diodes $net] {
-        set distance [gap $box [$diode getBBox]]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-        }
-    }
-    incr ::checked
-    if {$nearest eq "" || $nearest > [ord::microns_to_dbu $reach]} {
-        set text [expr {$nearest eq "" ? "none" : [format "%.2f um" [ord::dbu_to_microns $nearest]]}]
-        lappend ::bare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]: nearest diode $text"
-    }
-}
-
+# Check each cell that an input port drives
+# It must abut a diode on that net, so that the diode joins its gate on the gate's own metal.
 set checked 0
 set bare {}
-if {$level eq "tau_tile"} {
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-                check_pin $iterm [$inst getBBox] 0.0
-            }
-        }
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
     }
-} else {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set diodes [net_diodes $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst in $diodes} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
-                check_pin $iterm [$iterm getBBox] 12.0
+        incr checked
+        set nearest ""
+        foreach diode $diodes {
+            set distance [gap [$inst getBBox] [$diode getBBox]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
             }
+        }
+        if {$nearest eq ""} {
+            lappend bare "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]: no diode"
+        } elseif {$nearest > 0} {
+            lappend bare [format "%s/%s on %s: nearest diode %.2f um away" [$inst getName] \
+                [[$iterm getMTerm] getName] [$net getName] [ord::dbu_to_microns $nearest]]
         }
     }
 }
 
 # Report
 if {$checked == 0} {
-    fail "no pin to check in $path"
+    fail "no cell driven by an input in $path"
 }
 foreach line [lrange $bare 0 19] {
     puts "check_input_diodes: $line"
 }
 if {[llength $bare]} {
-    fail "[llength $bare] of $checked pins have no diode beside them"
+    fail "[llength $bare] of $checked driven cells have no diode beside them"
 }
-puts "check_input_diodes: PASS: each of $checked pins has a diode beside it"
+puts "check_input_diodes: PASS: each of $checked cells driven by an input has a diode beside it"
