@@ -84,12 +84,20 @@ foreach pin $slew_pins {
 # tree and clocked 0.675 ns after the mean at slow, over the specification's 0.5 ns for port
 # registers, and the free nets near it are the tiles' early trunks. A buffer left without a load is
 # removed.
+# A net takes new loads only up to the fanout limit of 8, and a late register within 50 um of a chain
+# that already ends at the mean joins that chain while its end has a free load. In run 40, 23 ingress
+# and SRAM address registers in the bank channels were late, and without these limits eleven chains
+# hung on one net, whose buffer then drove 15 loads and clocked its other registers up to 0.29 ns
+# later, which broke hold at fast by 0.061 ns.
+proc input_loads {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
 set corner [lindex $::corners 0]
 set mean [mean_clock_arrival clk $corner]
 set candidates {}
 foreach net [free_clock_nets] {
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-    if {$loads >= 8} {
+    if {[input_loads $net] >= 8} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -103,6 +111,7 @@ foreach net [free_clock_nets] {
         }
     }
 }
+set chain_ends {}
 foreach pin [all_registers -clock_pins] {
     if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
         continue
@@ -114,32 +123,52 @@ foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set old_net [$iterm getNet]
     lassign [pin_center $iterm] x y
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate candidate_pin candidate_arrival
-        lassign [pin_center $candidate_pin] candidate_x candidate_y
-        set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-        if {[$candidate_pin getNet] ne $old_net && $distance <= 300.0
-            && ($best eq "" || $candidate_arrival > $best_arrival)} {
-            set best $candidate_pin
-            set best_arrival $candidate_arrival
+
+    # Join a chain that ends nearby
+    set shared ""
+    foreach chain_end $chain_ends {
+        lassign $chain_end end_net end_x end_y
+        if {$end_net ne $old_net && abs($end_x - $x) + abs($end_y - $y) <= 50.0 && [input_loads $end_net] < 8} {
+            set shared $end_net
+            break
         }
     }
-    if {$best eq ""} {
-        flow_fail "hold: no free clock net within 300 um of [get_full_name $pin] arrives before the mean"
-    }
-    set count [expr {max(1, int(round(($mean - $best_arrival) / 0.09)))}]
-    $iterm disconnect
-    $iterm connect [$best getNet]
-    for {set index 0} {$index < $count} {incr index} {
-        set name [[$iterm getInst] getName]_clock_delay[incr ::clock_delays]
-        set output [add_clock_buffer $name sg13g2_buf_8 [$iterm getNet] $x $y]
+    if {$shared ne ""} {
         $iterm disconnect
-        $iterm connect $output
+        $iterm connect $shared
+        puts [format "Clock: %s at %.3f ns against a mean of %.3f ns joined the chain ending in %s" \
+            [get_full_name $pin] $arrival $mean [$shared getName]]
+    } else {
+
+        # Start a chain from the latest early net with a free slot
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate candidate_pin candidate_arrival
+            lassign [pin_center $candidate_pin] candidate_x candidate_y
+            set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+            if {[$candidate_pin getNet] ne $old_net && $distance <= 300.0 && [input_loads [$candidate_pin getNet]] < 8
+                && ($best eq "" || $candidate_arrival > $best_arrival)} {
+                set best $candidate_pin
+                set best_arrival $candidate_arrival
+            }
+        }
+        if {$best eq ""} {
+            flow_fail "hold: no free clock net within 300 um of [get_full_name $pin] arrives before the mean with a free load"
+        }
+        set count [expr {max(1, int(round(($mean - $best_arrival) / 0.09)))}]
+        $iterm disconnect
+        $iterm connect [$best getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            set name [[$iterm getInst] getName]_clock_delay[incr ::clock_delays]
+            set output [add_clock_buffer $name sg13g2_buf_8 [$iterm getNet] $x $y]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend chain_ends [list [$iterm getNet] $x $y]
+        puts [format "Clock: %s at %.3f ns against a mean of %.3f ns moved to %s at %.3f ns with %d buffers" \
+            [get_full_name $pin] $arrival $mean [[$best getNet] getName] $best_arrival $count]
     }
-    puts [format "Clock: %s at %.3f ns against a mean of %.3f ns moved to %s at %.3f ns with %d buffers" \
-        [get_full_name $pin] $arrival $mean [[$best getNet] getName] $best_arrival $count]
-    while {[llength [lmap load [$old_net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]] == 0} {
+    while {[input_loads $old_net] == 0} {
         set driver ""
         foreach load [$old_net getITerms] {
             set driver [$load getInst]

@@ -66,8 +66,11 @@ proc views::antenna_areas {lefs} {
 
 # Give each signal pin the antenna areas that its net reaches inside the level
 # write_abstract_lef writes none, so an antenna check at the level above would see a wire into the level
-# as unloaded. A pin gets the gate area of every input and the diffusion area of every driver and diode
-# on its net, as their own LEF gives them, on the pin's layer as the kit's macros do.
+# as unloaded. A pin gets the gate area of every input and the diffusion area of every driver on its
+# net, as their own LEF gives them, on the pin's layer as the kit's macros do. Antenna diodes are left
+# out, because the router may join a diode through a metal above the pin's: in run 40, 7 of the 12 tile
+# inputs whose gate met the pin on Metal2 had their diode joined only through Metal3, and the top's
+# repair, told of the diode, left a 150 um Metal2 wire on one such pin at a ratio of 323.
 proc views::add_antennas {path lefs} {
     set areas [views::antenna_areas $lefs]
     set block [ord::get_db_block]
@@ -94,7 +97,9 @@ proc views::add_antennas {path lefs} {
                     continue
                 }
                 set gate [expr {$gate + [dict get $areas [$master getName] $name gate]}]
-                set diff [expr {$diff + [dict get $areas [$master getName] $name diff]}]
+                if {[$master getName] ne "sg13g2_antennanp"} {
+                    set diff [expr {$diff + [dict get $areas [$master getName] $name diff]}]
+                }
             }
             lappend lines $line
             set pending [list $gate $diff]
