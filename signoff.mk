@@ -153,3 +153,21 @@ path-excerpts:
 release-checks:
 	signoff run signoff/tau_tile.toml --release -j $(THREADS) --out build/release/tau_tile
 	signoff run signoff/tau_block.toml --release -j $(THREADS) --out build/release/tau_block
+
+# Run the kit's antenna deck made stricter on the top's GDS, outside make signoff
+# A diode or driver then counts only from the metal that joins it to the gate, and a ratio up to 220
+# may stand against the limit of 200. The run takes about 20 minutes.
+STRICT_DIR := build/antenna_strict
+STRICT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	@mkdir -p $(STRICT_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(STRICT_DECKS)'|" $(STRICT_DECKS)/antenna.drc > $(STRICT_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(STRICT_DIR)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(STRICT_DIR)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(' $(STRICT_DIR)/strict.drc
+	klayout -b -r $(STRICT_DIR)/strict.drc -rd input=build/tau_block/final.gds -rd topcell=tau_block \
+	    -rd report=$(STRICT_DIR)/antenna.lyrdb > $(STRICT_DIR)/klayout.log 2>&1
+	$(PYTHON_EXE) scripts/antenna_report.py $(STRICT_DIR)/antenna.lyrdb | tee $(STRICT_DIR)/summary.txt
