@@ -84,11 +84,14 @@ foreach pin $slew_pins {
 # tree and clocked 0.675 ns after the mean at slow, over the specification's 0.5 ns for port
 # registers, and the free nets near it are the tiles' early trunks. A buffer left without a load is
 # removed.
-# A net takes new loads only up to the fanout limit of 8, and a late register within 50 um of a chain
-# that already ends at the mean joins that chain while its end has a free load. In run 40, 23 ingress
-# and SRAM address registers in the bank channels were late, and without these limits eleven chains
-# hung on one net, whose buffer then drove 15 loads and clocked its other registers up to 0.29 ns
-# later, which broke hold at fast by 0.061 ns.
+# A net takes new loads only up to the fanout limit of 8, and a late register within 50 um of a chain's
+# first register joins that chain while its end has a free load. In run 40, 23 ingress and SRAM
+# address registers in the bank channels were late, and without these limits eleven chains hung on one
+# net, whose buffer then drove 15 loads and clocked its other registers up to 0.29 ns later, which
+# broke hold at fast by 0.061 ns. The chain stands beside the pin it taps, so the early net gains only
+# a short wire and the chain's last buffer drives the wire to its registers. In run 41, chains beside
+# their registers added about 380 um of wire to one net, and a register on it saw a clock slew of
+# 201 ps at typical against 150 ps.
 proc input_loads {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
 }
@@ -156,11 +159,12 @@ foreach pin [all_registers -clock_pins] {
             flow_fail "hold: no free clock net within 300 um of [get_full_name $pin] arrives before the mean with a free load"
         }
         set count [expr {max(1, int(round(($mean - $best_arrival) / 0.09)))}]
+        lassign [pin_center $best] tap_x tap_y
         $iterm disconnect
         $iterm connect [$best getNet]
         for {set index 0} {$index < $count} {incr index} {
             set name [[$iterm getInst] getName]_clock_delay[incr ::clock_delays]
-            set output [add_clock_buffer $name sg13g2_buf_8 [$iterm getNet] $x $y]
+            set output [add_clock_buffer $name sg13g2_buf_8 [$iterm getNet] $tap_x $tap_y]
             $iterm disconnect
             $iterm connect $output
         }
