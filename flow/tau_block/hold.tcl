@@ -18,35 +18,43 @@ report_slack "ECO stage"
 # repair_timing can end with an endpoint unrepaired and no buffer inserted. In run 35 it left
 # u_sram3's A_DIN[23] 4 ps short at slow through every pass of the ECO stage, and sign-off failed on
 # it. Every endpoint below the margin at either corner is listed here, with the scan ports free.
-set margin 0.02
-set misses {}
-foreach corner $::corners {
-    foreach path [sta::find_timing_paths -path_delay min -scenes $corner -group_path_count 50 \
-            -endpoint_path_count 1 -slack_max $margin] {
-        set pin [get_full_name [$path pin]]
-        puts [format "Hold at %s: %.3f ns at %s" $corner [$path slack] $pin]
-        if {$pin ni $misses} {
-            lappend misses $pin
+proc hold_misses {margin} {
+    set misses {}
+    foreach corner $::corners {
+        foreach path [sta::find_timing_paths -path_delay min -scenes $corner -group_path_count 50 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_full_name [$path pin]]
+            puts [format "Hold at %s: %.3f ns at %s" $corner [$path slack] $pin]
+            if {$pin ni $misses} {
+                lappend misses $pin
+            }
         }
     }
-}
-if {[llength $misses] > 20} {
-    flow_fail "hold: [llength $misses] endpoints below $margin ns, which is a repair's job, not this stage's"
+    if {[llength $misses] > 20} {
+        flow_fail "hold: [llength $misses] endpoints below $margin ns, which is a repair's job, not this stage's"
+    }
+    return $misses
 }
 
 # Delay each miss by a buffer ahead of its pin
 # A buf_1 adds about 0.08 ns at slow. The pins listed here have nanoseconds of setup to spare, which
 # the report after the route confirms.
+proc delay_pins {pins} {
+    foreach pin $pins {
+        set index [incr ::hold_delays]
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin] -buffer_name hold_delay_$index \
+            -net_name hold_delay_${index}_net
+        puts "Hold: hold_delay_$index ahead of $pin"
+    }
+}
+
+set margin 0.02
+set misses [hold_misses $margin]
 set ::clock_delays 0
+set ::hold_delays 0
 set before [cell_masters]
 start_reroute congestion
-set index 0
-foreach pin $misses {
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin] -buffer_name hold_delay_$index \
-        -net_name hold_delay_${index}_net
-    puts "Hold: hold_delay_$index ahead of $pin"
-    incr index
-}
+delay_pins $misses
 
 # Drive each pin over its slew limit from a buffer beside it
 # In run 37 two SRAM data pins, each 400 um up a crowded bank channel from its buf_8, saw 1.0 and
@@ -192,18 +200,38 @@ route_touched "hold delays"
 repair_antenna_rounds 2
 
 # Check and save the block
-set antenna_nets [check_antennas -report_file [report_file antenna]]
-puts "Antenna violations left on $antenna_nets nets"
-check_markers
-check_legal
-check_constraints rst_n
-global_connect
-check_supplies
-save_stage hold
+proc save_block {} {
+    set antenna_nets [check_antennas -report_file [report_file antenna]]
+    puts "Antenna violations left on $antenna_nets nets"
+    check_markers
+    check_legal
+    check_constraints rst_n
+    global_connect
+    check_supplies
+    save_stage hold
+}
+save_block
 
 # Report timing on the extracted wires
 extract_database $::build/hold.odb hold
 lassign [report_slack "After the hold fix"] setup_slack
+
+# Delay the misses that the clock moves left
+# A moved register's clock arrives as the extracted wires say, so the misses are listed again on them,
+# delayed as above, and the block is routed, saved and extracted again. In run 42 a chain's wire from
+# its tap left the scan hop into g_link[7].u_writer.link_data[11] at -0.000 ns at fast.
+set misses [hold_misses $margin]
+if {[llength $misses]} {
+    set before [cell_masters]
+    start_reroute congestion_second
+    delay_pins $misses
+    legalize_changes $before
+    route_touched "second hold delays"
+    repair_antenna_rounds 2
+    save_block
+    extract_database $::build/hold.odb hold
+    lassign [report_slack "After the second hold pass"] setup_slack
+}
 foreach corner $::corners {
     report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > [report_file hold_$corner]
