@@ -942,4 +942,7 @@ the top was built with carries none, so the top's antenna repair and the sign-of
 did not see the gates behind the tiles' inputs. A stricter copy of the kit's antenna deck finds one
 such net in run 38's GDS at a ratio of 239.5 against the limit of 200 (``u_tile0``'s
 ``row_data[38]``), while the kit's own deck passed on run 37's GDS, which run 38 repeats. If your
-flow runs a stricter antenna deck on the whole chip, expect that net.
+flow runs a stricter antenna deck on the whole chip, expect that net. On the main line, which is not
+released, the block's LEF gives each pin the gate area and its drivers' diffusion area but no antenna
+diode's, since the router may join a diode above the pin's metal, and the stricter deck's worst gate
+in run 43 is an input inside ``u_sram3`` at 229.4.

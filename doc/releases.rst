@@ -71,15 +71,31 @@ records commits, which carry the same flow.
 Main line after release 1.6
 ===========================
 
-The main line differs from release 1.6 in one flow change, which is not released. The tile's
-abstract (flow/tau_tile/abstract.tcl), the LEF that the top is built with, now carries the gate
-and diffusion areas of the tile's pins, as the hand-off LEF already did. The top's antenna repair
-and the sign-off's antenna check then see the gates behind the tiles' inputs, and the check's note
-that it left them out is gone. Run 39 built that top in a working folder and signed it off
-(runs/39_tile_antenna_areas.rst): SIGNOFF PASS with 31 checks, setup +0.105 ns, hold +0.048 ns at
-fast, port skew 0.427 ns, flat hold +0.008 ns, and every own script passed. The stricter antenna
-deck no longer flags release 1.6's two nets, but finds ``row_data[149]`` of ``u_tile0`` at 226.7.
-The tile's layout is unchanged. No release run has been made of it.
+The main line differs from release 1.6 in its antenna protection, the top's hold stage and one bench
+case, and none of it is released.
+
+- The tile's abstract (flow/tau_tile/abstract.tcl), the LEF that the top is built with, carries the
+  gate area and the drivers' diffusion area of the tile's pins, as the hand-off LEF does. Antenna
+  diodes are left out of both, because the router may join a diode through a metal above the pin's
+  (run 40). Run 39 signed off the first of these tops (runs/39_tile_antenna_areas.rst).
+- The tile's global-route stage pads each cell that a tile input drives and puts an antenna diode
+  in the gap, 294 in all, and scripts/check_input_diodes.tcl checks them in ``make own-checks``. The
+  top's global-route stage puts a diode just outside the halo beside each connected SRAM input.
+- The top's hold stage gives a clock net new loads only up to 8, lets late registers within 50 um
+  share a delay chain, stands each chain beside the pin it taps, and lists the hold misses again
+  after its clock moves (runs 40 to 43).
+- ``model_extremes`` has three crossings whose weighted total, core and wide sums set bit 18 with
+  bits 17 to 15 low. Each saturation that looked at bits 17 and 16 alone passed every bench case
+  before, and each fails ``model_extremes`` now, at the block's bench and at the tile's.
+- ``make antenna-strict`` runs the stricter copy of the kit's antenna deck on the top's GDS.
+
+Run 43 built the main line in a working folder (runs/40_input_diodes.rst). The tile signed off with
+setup +0.131 ns and hold +0.028 ns. The top passed 29 sign-off checks, with setup +0.394 ns, hold
++0.024 ns at fast and port skew 0.397 ns, and failed ``clocks`` on one pin, 161.39 ps of clock slew
+at typical against 150 ps at ``macro_read_address[6]``, whose net carries two of the hold stage's
+chains. The stricter antenna deck no longer flags a tile input. Its worst gate is an input inside
+``u_sram3`` at 229.4, above the 220 that may stand, because the diode beside the pin joins only
+through Metal3 under a 160 um Metal2 wire of the top. Both misses stand in signoff/pending.
 
 Release 1.6
 ===========

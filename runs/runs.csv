@@ -143,3 +143,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 38,2026-12-25,1c4b021,tau_tile,signoff,0.041,0.000,0.035,,0,757361,26449,release 1.6 run in a fresh clone; SIGNOFF PASS (28 checks); --release PASS (29)
 38,2026-12-25,1c4b021,tau_block,signoff,0.120,0.000,0.045,,0,7777197,17333,release 1.6; SIGNOFF PASS (30 checks); --release PASS (31); repeats run 37; every own check and the scan run pass
 39,2026-12-25,fcb1979,tau_block,signoff,0.105,0.000,0.048,,0,7777197,17340,working build with antenna areas in the tile's abstract; SIGNOFF PASS (31 checks with the record of run 37); every own check passes; stricter antenna deck 226.7 at u_tile0 row_data[149]; not a release run
+40,2026-12-26,1c536c8,tau_tile,signoff,0.131,0.000,0.028,,0,757361,26736,working build; diode beside each of the 294 cells that tile inputs drive; SIGNOFF PASS (29 checks)
+40,2026-12-26,1c536c8,tau_block,signoff,0.260,0.000,-0.061,0,0,7777197,,working build; diodes at tile inputs and 2496 SRAM inputs; SIGNOFF FAIL on fanout 15 and hold and port skew 0.588 ns and record; stricter antenna deck 326.7 at u_tile4 row_data[121]
+41,2026-12-26,7630bf1,tau_block,signoff,0.394,0.000,0.024,0,0,7777197,19899,working build; no diode claimed on the tile pins; hold stage within the fanout; SIGNOFF FAIL on clock slew 201.41 ps; stricter antenna deck 229.4 at u_sram3
+42,2026-12-26,95037a9,tau_block,hold,0.394,0.000,-0.000,,,,,working build stopped after the hold stage; chains beside their taps left a scan hop at -0.000 ns at fast
+43,2026-12-26,49ea095,tau_tile,signoff,0.131,0.000,0.028,,0,757361,26736,working build; same tile as run 40; SIGNOFF PASS (28 checks and the record written)
+43,2026-12-26,49ea095,tau_block,signoff,0.394,0.000,0.024,0,0,7777197,19899,working build; hold misses listed again after the clock moves; SIGNOFF FAIL on clock slew 161.39 ps at one pin (pending); stricter antenna deck 229.4 at u_sram3 (pending)

@@ -25,12 +25,14 @@ release bars (runs/38_release.rst). Both levels are laid out from the RTL, and t
   (runs/35_block_route_overflow.rst), and a hold stage after the top's ECO stage mends the hold, slew
   and clock arrival misses that the ECO's passes leave (runs/37_hold_stage.rst).
 
-The main line after release 1.6 differs from it in one flow change: the tile's abstract, which the
-top is built with, carries the antenna areas of the tile's pins, so the top's antenna repair and
-the sign-off's antenna check see the gates behind the tiles' inputs. Run 39 built that top in a
-working folder and signed it off (SIGNOFF PASS, 31 checks, setup +0.105 ns, hold +0.048 ns), and
-every own script passed on it (runs/39_tile_antenna_areas.rst). It is not released, and the table
-below is release 1.6's.
+The main line after release 1.6 differs from it in its antenna protection, the top's hold stage
+and one bench case. The tile's abstract carries the antenna areas of the tile's pins, a diode
+stands beside every cell that a tile input drives and beside every connected SRAM input, and the
+top's hold stage keeps its clock moves within the fanout limit and delays the hold misses they leave
+(runs/40_input_diodes.rst). Run 43 built it in a working folder: the tile signed off, and the top
+passed every sign-off check but the clock slew at one register's clock pin (161.39 ps against 150 ps
+at typical, listed in signoff/pending), with setup +0.394 ns and hold +0.024 ns at fast. The main
+line is therefore not signed off and not released, and the table below is release 1.6's.
 
 The history of releases 1.0 to 1.6 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
@@ -118,13 +120,16 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   design), so the MEN rule at a reset and the still address pins are checked by the SRAM wrapper's
   assertions in RTL runs, and at gate level only around scan by the scan run. A reset within a
   macro's setup or hold time of an edge can leave the one word written at that edge undefined.
-- The kit's antenna deck passes on the top of release 1.6, but a stricter copy, which counts a
-  diode only on the layers that join it to the gate, flags the gate behind `u_tile0`'s
-  `row_data[38]` at a ratio of 239.5, above the 220 that may stand against the limit of 200. The
-  tile's abstract gave no gate area for its inputs, so the sign-off's antenna check and the top's
-  repair could not see that wire. On the main line's top of run 39 that net is gone, and
-  `row_data[149]` reads 226.7, because the check that drives the repair leaves out the tile's own
-  wire from the pin to its hold delay cell.
+- The kit's antenna deck passes on the top of release 1.6, but a stricter copy (`make
+  antenna-strict`), which counts a diode only from the metal that joins it to the gate, flags the
+  gate behind `u_tile0`'s `row_data[38]` there at 239.5, above the 220 that may stand against the
+  limit of 200. On the main line's top of run 43 no tile input is flagged, and the worst gate is an
+  input inside `u_sram3` at 229.4, whose diode joins the net only through Metal3 under a 160 um
+  Metal2 wire of the top (signoff/pending). The router picks the layer that joins a diode, so a
+  diode beside a gate does not bound the ratio on the layers below it.
+- On the main line's top of run 43 the clock slew at `macro_read_address[6]` is 161.39 ps at
+  typical against 150 ps, because the hold stage hung two delay chains on its clock net
+  (signoff/pending).
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -146,7 +151,8 @@ then calls it. It runs:
 - the spare tests of tests/spares on the placed tile: scripts/check_spares.tcl on doctored copies
   (a spare connected, a ninth load on a tie, a spare moved, an input untied, broken references),
   and the chain check, the stage's constraint check and scripts/scan_shift.py on a spare flop
-  renamed without its prefix, each of which must fail.
+  renamed without its prefix, each of which must fail;
+- scripts/check_input_diodes.tcl on the placed tile, which has no input diodes yet and must fail.
 
 On a clean clone of commit e8a41dd it took 24.1 minutes on 15 cores with an empty HOME (2026-12-25); alone it took about 15 minutes at commit 34e1f64. The main make targets are these:
 
@@ -165,6 +171,7 @@ On a clean clone of commit e8a41dd it took 24.1 minutes on 15 cores with an empt
 | `make spare-check` | the spare inventories of both levels and scripts/check_spares.tcl against the placement's inventory, with doctored copies (part of `make own-checks`) |
 | `make scan-run`, `make scan-run-negative` | the scan run on the top's final netlist (`SCAN_RUN_NETLIST`), and its negative runs on two copies in which one SRAM pin is no longer forced |
 | `make spare-distance` | each tile spare group's distance to the nearest logic cell |
+| `make antenna-strict` | the kit's antenna deck made stricter (`signoff help closing`) on the top's GDS, about 20 minutes, summarized by scripts/antenna_report.py, which fails above a ratio of 220 |
 | `make ci` | the checks above |
 
 `make signoff` rebuilds both levels to GDS, runs the `signoff` command on the tile and the top,
@@ -206,9 +213,11 @@ The own scripts stand beside the sign-off:
 | scripts/spare_inventory.tcl, scripts/check_spares.tcl | the spare inventory of a level, and its check: every group present, inputs tied, outputs unloaded, no tie above eight loads, no spare moved, and with a fix's used list exactly the listed spares connected |
 | scripts/spare_distance.tcl | each tile spare group's distance to the nearest logic cell |
 | scripts/mark_spares.py | frames the spare groups on a picture of the level |
+| scripts/check_input_diodes.tcl | every cell that a tile input drives abuts a diode on that net |
+| scripts/antenna_report.py | lists the gates of an antenna deck's report by ratio, and fails above the ratio that may stand |
 
-`make own-checks` runs flat timing, clock insertion, the view check, utilization and current
-density, each to its end, and fails if any failed. After `make signoff`,
+`make own-checks` runs flat timing, clock insertion, the view check, utilization, current
+density, the spare check and the input diode check, each to its end, and fails if any failed. After `make signoff`,
 tests/views/doctored_reset_arc.sh shortens the recovery of `rst_n` in a copy of the tile's slow
 view and expects scripts/compare_views.tcl to fail there.
 
