@@ -92,14 +92,15 @@ foreach pin $slew_pins {
 # tree and clocked 0.675 ns after the mean at slow, over the specification's 0.5 ns for port
 # registers, and the free nets near it are the tiles' early trunks. A buffer left without a load is
 # removed.
-# A net takes new loads only up to the fanout limit of 8, and a late register within 50 um of a chain's
-# first register joins that chain while its end has a free load. In run 40, 23 ingress and SRAM
+# A net takes a new chain only while it has fewer than 6 loads, and a late register within 50 um of a
+# chain's first register joins that chain while its end has a free load. In run 40, 23 ingress and SRAM
 # address registers in the bank channels were late, and without these limits eleven chains hung on one
 # net, whose buffer then drove 15 loads and clocked its other registers up to 0.29 ns later, which
 # broke hold at fast by 0.061 ns. The chain stands beside the pin it taps, so the early net gains only
 # a short wire and the chain's last buffer drives the wire to its registers. In run 41, chains beside
 # their registers added about 380 um of wire to one net, and a register on it saw a clock slew of
-# 201 ps at typical against 150 ps.
+# 201 ps at typical against 150 ps, and 161 ps in run 43 with the chains at their taps, where the net
+# had been filled to 8 loads.
 proc input_loads {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
 }
@@ -157,7 +158,7 @@ foreach pin [all_registers -clock_pins] {
             lassign $candidate candidate_pin candidate_arrival
             lassign [pin_center $candidate_pin] candidate_x candidate_y
             set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-            if {[$candidate_pin getNet] ne $old_net && $distance <= 300.0 && [input_loads [$candidate_pin getNet]] < 8
+            if {[$candidate_pin getNet] ne $old_net && $distance <= 300.0 && [input_loads [$candidate_pin getNet]] < 6
                 && ($best eq "" || $candidate_arrival > $best_arrival)} {
                 set best $candidate_pin
                 set best_arrival $candidate_arrival
