@@ -90,12 +90,16 @@ case, and none of it is released.
 - ``make antenna-strict`` runs the stricter copy of the kit's antenna deck on the top's GDS.
 
 Run 43 built the main line in a working folder (runs/40_input_diodes.rst). The tile signed off with
-setup +0.131 ns and hold +0.028 ns. The top passed 29 sign-off checks, with setup +0.394 ns, hold
-+0.024 ns at fast and port skew 0.397 ns, and failed ``clocks`` on one pin, 161.39 ps of clock slew
-at typical against 150 ps at ``macro_read_address[6]``, whose net carries two of the hold stage's
-chains. The stricter antenna deck no longer flags a tile input. Its worst gate is an input inside
-``u_sram3`` at 229.4, above the 220 that may stand, because the diode beside the pin joins only
-through Metal3 under a 160 um Metal2 wire of the top. Both misses stand in signoff/pending.
+setup +0.131 ns and hold +0.028 ns. The top failed ``clocks`` on one pin, 161.39 ps of clock slew at
+typical against 150 ps, whose net the hold stage had filled to 8 loads, and the spare check failed,
+because the SRAM banks' shared ties drive the diodes beside the tied SRAM inputs as well (12 pins
+against 8). Run 44 ran the hold stage of commit 54758c1, which gives a net a new chain only below 6
+loads, on run 43's ECO database, and the top's sign-off on the result: 28 checks passed, and ``clocks`` failed only on the pending row of run 43's slew miss and passed all 20 items when run again without it, with setup
++0.383 ns, hold +0.024 ns at fast and port skew 0.398 ns. The stricter antenna deck no longer
+flags a tile input. Its worst gate is an input inside ``u_sram3`` at 229.4, above the 220 that may
+stand, because the diode beside the pin joins only through Metal3 under a 160 um Metal2 wire of the
+top. That and the spare check stand in signoff/pending, and the own scripts did not run on run 44's
+database.
 
 Release 1.6
 ===========

@@ -149,3 +149,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 42,2026-12-26,95037a9,tau_block,hold,0.394,0.000,-0.000,,,,,working build stopped after the hold stage; chains beside their taps left a scan hop at -0.000 ns at fast
 43,2026-12-26,49ea095,tau_tile,signoff,0.131,0.000,0.028,,0,757361,26736,working build; same tile as run 40; SIGNOFF PASS (28 checks and the record written)
 43,2026-12-26,49ea095,tau_block,signoff,0.394,0.000,0.024,0,0,7777197,19899,working build; hold misses listed again after the clock moves; SIGNOFF FAIL on clock slew 161.39 ps at one pin (pending); stricter antenna deck 229.4 at u_sram3 (pending)
+44,2026-12-26,54758c1,tau_block,signoff,0.383,0.000,0.024,,0,7777197,,hold and final stages of 54758c1 on run 43 ECO database in a copy of the build folder; clocks failed only on a stale pending row and passed 20 of 20 when run again; stricter antenna deck 229.4 at u_sram3 (pending); own scripts not run

@@ -2,19 +2,19 @@ name,figure,value
 tau_block,bench_cycles,2742
 tau_block,bench_latency_cycles,19
 tau_block,bench_seeds_per_cycle,6
-tau_block,cell_area_um2,317738
+tau_block,cell_area_um2,317832
 tau_block,core_area_um2,7.69911e+06
 tau_block,die_area_um2,7.7772e+06
 tau_block,excepted_endpoints,12
 tau_block,exceptions,12
-tau_block,hold_slack_ns,0.024177
+tau_block,hold_slack_ns,0.024175
 tau_block,max_delays_ns,8.3167
 tau_block,period_ns,8.3167
-tau_block,power_mw,265.197
-tau_block,setup_slack_ns,0.394266
+tau_block,power_mw,265.233
+tau_block,setup_slack_ns,0.382977
 tau_block,synth_cells,11971
 tau_block,timed_endpoints,27433
-tau_block,wire_length_um,2.91827e+06
+tau_block,wire_length_um,2.91804e+06
 tau_block_eco,bench_cycles,2739
 tau_block_eco,bench_latency_cycles,19
 tau_block_eco,bench_seeds_per_cycle,6

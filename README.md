@@ -29,10 +29,12 @@ The main line after release 1.6 differs from it in its antenna protection, the t
 and one bench case. The tile's abstract carries the antenna areas of the tile's pins, a diode
 stands beside every cell that a tile input drives and beside every connected SRAM input, and the
 top's hold stage keeps its clock moves within the fanout limit and delays the hold misses they leave
-(runs/40_input_diodes.rst). Run 43 built it in a working folder: the tile signed off, and the top
-passed every sign-off check but the clock slew at one register's clock pin (161.39 ps against 150 ps
-at typical, listed in signoff/pending), with setup +0.394 ns and hold +0.024 ns at fast. The main
-line is therefore not signed off and not released, and the table below is release 1.6's.
+(runs/40_input_diodes.rst). Run 43 built it in a working folder, and run 44 ran the last hold stage
+and the top's sign-off again on run 43's ECO database: the tile signed off, and the top passed
+every sign-off check but `clocks`, which failed only on the pending row of run 43's slew miss and passed all 20 items when run again without it (115.66 ps of clock slew), with setup +0.383 ns and hold +0.024 ns at fast. Two own
+checks miss and are listed in signoff/pending: the spare check, because the SRAM banks' shared ties
+now drive diodes as well, and the stricter antenna deck, at 229.4 on an input inside `u_sram3`. The
+main line is therefore not signed off and not released, and the table below is release 1.6's.
 
 The history of releases 1.0 to 1.6 is in doc/releases.rst. The
 specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the notes
@@ -125,11 +127,11 @@ Open, in short (doc/releases.rst lists every known weakness with its figure and 
   gate behind `u_tile0`'s `row_data[38]` there at 239.5, above the 220 that may stand against the
   limit of 200. On the main line's top of run 43 no tile input is flagged, and the worst gate is an
   input inside `u_sram3` at 229.4, whose diode joins the net only through Metal3 under a 160 um
-  Metal2 wire of the top (signoff/pending). The router picks the layer that joins a diode, so a
+  Metal2 wire of the top (signoff/pending, the same in run 44). The router picks the layer that joins a diode, so a
   diode beside a gate does not bound the ratio on the layers below it.
-- On the main line's top of run 43 the clock slew at `macro_read_address[6]` is 161.39 ps at
-  typical against 150 ps, because the hold stage hung two delay chains on its clock net
-  (signoff/pending).
+- On the main line's top of run 43 the shared ties of the SRAM banks drive 12 pins each against 8
+  (scripts/check_spares.tcl), because the global-route stage puts a diode beside every connected
+  SRAM input, tied ones too (signoff/pending).
 - The tile is above the estimate of 18,000 cells.
 
 ## Building and testing
@@ -154,7 +156,7 @@ then calls it. It runs:
   renamed without its prefix, each of which must fail;
 - scripts/check_input_diodes.tcl on the placed tile, which has no input diodes yet and must fail.
 
-On a clean clone of commit e8a41dd it took 24.1 minutes on 15 cores with an empty HOME (2026-12-25); alone it took about 15 minutes at commit 34e1f64. The main make targets are these:
+On a clean clone of commit 3e0cdf8 it took 18.1 minutes on 15 cores with an empty HOME (2026-12-26); alone it took about 15 minutes at commit 34e1f64. The main make targets are these:
 
 | target | what it builds |
 |---|---|
